@@ -1,0 +1,139 @@
+Kosciuszko-MD design plan
+=========================
+
+Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines one reference set per CU, stores each CU's unsplit candidate, compares the four children's cost with their parent's, keeps the winner's border state and sends the final quadtree of the CTU to the entropy coder. The block is one flat level in IHP SG13G2 at 118 MHz (8.474 ns), with ten single-port SRAMs and about 32,000 cells after scan. What it does at its ports is specified in the interface document (``doc/interface.rst``). This plan gives the structure behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Function
+   * - ``qt_walk``
+     - Visits the nodes of a CTU in Z-order, classifies them (inside, crossing, outside), holds the quadrant path, the ping-pong select of each depth and the closing state, orders candidate writes, merges, fetches and the CTU write-back, takes configuration sets at CTU boundaries
+   * - ``rd_compare``
+     - ``J = D + lambda*R`` in two stages, the running split sum of each depth, the compare of a closing node, the decision word of the CTU, the depth-tag check
+   * - ``merge_xbar``
+     - The pin-row registers of all ten SRAMs (address, control, write data, byte enables, read data), the arbitration of each single port, the candidate write path, and the merge mover with its byte rotation and byte enables
+   * - ``ref_assembler``
+     - Computes availability, reads the neighbour words for a set, applies substitution, holds ``REF_SETS`` set buffers and streams them north
+   * - ``line_buffer``
+     - CTU-row addressing of ``u_lb_pix`` and ``u_lb_mode``, the corner save and the write-back of the CTU's bottom row, right column and end state
+   * - ``apb_regs``
+     - Registers in the ``pclk`` domain and the crossings to and from ``clk``
+   * - ``kosciuszko``
+     - Skid buffers on every port, reset synchronizers, SRAM wrappers and clock gates
+
+Copies and their roles
+----------------------
+
+Each depth has two copies of coding state, ``a`` and ``b``, each a 64x64 SRAM (``u_copy_dD_a``, ``u_copy_dD_b``). At depths 0 to 2 one copy is the *best* copy and receives the candidate words of the CU being evaluated at that depth. The other is the *split* copy and collects the merges of the CU's children. The select of the depth says which is which.
+
+When a node closes, its winner is its best copy (unsplit won) or its split copy (split won or crossing). The loser becomes the best copy of the next CU at that depth, so the select flips exactly when unsplit wins. The winner becomes the next CU's split copy, which its children overwrite only after the winner's merge upward has ended. At depth 3 there is no split copy, and the two copies alternate with every CU.
+
+A split copy holds a running front of its node, in the node's own word map:
+
+- a child's bottom row (luma, chroma and mode records) goes to the bottom-row words at the child's column offset, and its right column to the right-column words at its row offset;
+- every child writes its end state (words 40 to 48);
+- the first child also writes its bottom-right luma, Cb and Cr samples (bytes 0, 1, 2) and its bottom-right mode record (bits 63:32) into word 49, because the fourth child needs them as its above-left corner after the second and third children have overwritten those borders.
+
+After children 0 and 1 the front holds the row just above children 2 and 3, and the column just left of children 1 and 3. A set therefore always finds its neighbours in the split copies of the CU's ancestors or in the line buffer.
+
+Copy word map
+-------------
+
+The word map is the candidate word map of the interface document (words 0 to 48) plus word 49. A CU of size 64, 32, 16 or 8 uses 49, 29, 19 or 17 words.
+
+Line buffer map
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Words
+     - Contents
+   * - ``u_lb_pix`` 0-239
+     - Luma row above the CTU row, 8 samples a word (picture column ``8w`` to ``8w + 7``)
+   * - ``u_lb_pix`` 240-359, 360-479
+     - Cb and Cr rows above, 8 chroma samples a word
+   * - ``u_lb_pix`` 480-487, 488-491, 492-495
+     - Left CTU column: luma, Cb, Cr, 8 rows a word
+   * - ``u_lb_pix`` 496
+     - Saved corner: luma, Cb and Cr samples in bytes 0, 1, 2
+   * - ``u_lb_mode`` 0-239
+     - Mode record of each 8x8 unit in the row above
+   * - ``u_lb_mode`` 240-247
+     - Mode records of the left CTU column
+   * - ``u_lb_mode`` 248-265
+     - End state of the previous CTU: word ``40 + i`` in 248 + 2i (low half) and 249 + 2i, coder state in 264 and 265
+   * - ``u_lb_mode`` 266
+     - Saved corner mode record
+
+When the root closes, the line buffer first saves the samples and the mode record above the CTU's last column (row-above words of column ``64c + 63``) into words 496 and 266, because the next CTU needs them as its above-left corner. Then the root's winner is written back: its bottom row to the row-above words of the CTU's columns, its right column to the left-column words, and its end state to the carry.
+
+Sources of a set
+----------------
+
+For a CU ``X`` of depth ``d`` and quadrant path ``q1 ... qd`` let ``A(k)`` be its ancestor at depth ``k``. Three ancestors matter:
+
+- ``kL``, the deepest ``k < d`` with ``q(k+1)`` odd. ``X`` touches the left edge of child ``q(k+1)`` of ``A(kL)``, so its left column lies in the right-column front of ``A(kL)``'s split copy. Without such ``k`` the CU touches the CTU's left edge, and the left column comes from the line buffer (previous CTU).
+- ``kA``, the deepest ``k < d`` with ``q(k+1) >= 2``. The row above lies in the bottom-row front of ``A(kA)``'s split copy, or, without such ``k``, in the line buffer's row above.
+- ``j``, the deepest ``i <= d`` with ``qi != 0``. The start state is words 40 to 48 of ``A(j-1)``'s split copy. Without such ``i`` the CU starts the CTU, and the start state is the carry, or zeros at the picture's top-left corner.
+
+The corner sample comes from the right-column front of ``A(kL)`` when ``kL < kA``, from the bottom-row front of ``A(kA)`` when ``kA < kL``, and from word 49 of ``A(k)``'s split copy when ``kA = kL = k`` (then ``X`` is at the top-left of child 3). At the CTU's edges it comes from the line buffer (left column, row above, or word 496 at the CTU's own corner). Mode records follow their samples, the corner record included. Below-left and above-right units use the same front as the left column and the row above, and are read only when available.
+
+Decisions and merges
+--------------------
+
+``rd_compare`` has three stages behind the skid buffer of the cost port, counted in edges after the accepting edge:
+
+1. partial products of ``lambda*R`` and ``lambda*Rs``;
+2. ``J``, and the split sum of the closing node (the children's final costs plus ``lambda*Rs``);
+3. compare of the deepest closing node and the flip of its select.
+
+Every further closing node takes one more edge. Costs are 44 bits wide, which holds a 64x64 split sum without overflow.
+
+A depth-3 cost closes a chain of nodes: its parent when it is the parent's last inside child, the grandparent when that parent is in turn the last inside child, and so on. Only the top of the chain, ``T``, is merged: into the split copy of ``T``'s parent at ``T``'s quadrant, or, when ``T`` is the root, into the line buffer. The merges of the lower closing nodes are not made. Each word of ``T``'s border is instead read from where it finally lies: ``T``'s best copy when unsplit won, else ``T``'s split copy, except for the part that ``T``'s last inside child writes, which is taken from that child's winner in the same way, down to the depth-3 copy. A word that two children share (chroma and mode words of 8x8 children) moves in two parts with complementary byte enables. Every source is a decided winner that nothing writes until the next CU at its depth is decided, so a merge needs no interlock with candidate writes of later CUs.
+
+Alignment is a byte rotation and a byte enable on the destination. A word of a 16x16 or larger child lands word-aligned at the child's offset. A chroma or mode word of an 8x8 child lands in byte half ``q & 1`` (bottom row) or ``q >> 1`` (right column) of the parent's word.
+
+Decision latency. The first word that a merge writes is the luma bottom-row word of ``T`` on the side that ``T``'s last inside child does not write, so its source depends on ``T``'s own decision alone. Both possible sources are read speculatively while ``J`` is computed, taking their ports at edge 1, and the compare only selects a registered word. The write reaches the SRAM at edge 5 for a chain of one node and edge 6 for a chain of two. The limit is 7 edges from the accepting edge of the cost to the first write of the merge into the parent's split copy, for every merge except the root's write-back, and an assertion in ``merge_xbar`` holds it.
+
+Ordering on the single ports. The walk runs one thing at a time on each copy:
+
+- candidate words go only to the best copy of the CU's depth;
+- a merge reads winners and writes one split copy or the line buffer;
+- the fetch of a set whose contents depend on a cost starts only after the merge that the cost started has ended, so every front it reads is complete (this closes the hazard of a fetch reading words that the last child has not yet written);
+- the set of a first child depends on nothing that its parent's candidate or cost changes, so it is fetched while the parent's candidate words arrive, and may leave before the parent's cost.
+
+Set assembly
+------------
+
+``ref_assembler`` receives a fetch request with the CU's depth, position, CTU position, picture size, picture-start flag and the selects of depths 0 to 2. It computes the availability of the ``N/2 + 1`` units, reads only the words of available units (and the start state) through ``merge_xbar``, places each word into its lanes of a free set buffer, and fills unavailable units by the substitution rule. A set buffer holds the largest set, 49 beats of 128 bits (6,272 flops). ``REF_SETS`` buffers are kept, used in turn, and streamed in order. The chroma units of a front word are split by byte halves, and left-column units are reversed into scan order.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 8.474 ns
+     - Everything but the APB registers
+   * - ``pclk``
+     - 20 ns
+     - ``apb_regs`` registers and its side of the crossings
+
+The clocks are asynchronous. The only crossings are in ``apb_regs``: the enable level, the commit request and acknowledge toggles and the status toggles, each through a ``sync_bit``, and two held words (the committed set and the status snapshot), captured only under a synchronized toggle. Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. A reset reaches the other domain only through a ``reset_sync`` clocked there: ``rst_n`` cancels the ``pclk`` side of the commit and clears the status snapshot, and ``presetn`` clears the ``clk`` side of the commit handshake, so a request in flight is dropped consistently on both sides.
+
+Minimum reset length. A ``reset_sync`` needs its input low over at least two of its clock's edges, and the slower clock has a 20 ns period, so each reset must stay low for four ``pclk`` periods (80 ns). That covers the ``clk`` side (17 ns for two edges) and leaves margin for a reset that starts just after an edge.
+
+All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 1,000 flops and one ``pclk`` chain. ``test_mode`` bypasses the reset synchronizers. No chain ends on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on each set buffer's beat groups.
