@@ -142,12 +142,12 @@ with ``D``, ``R`` and the split-flag rate ``Rs`` from its cost word and ``lambda
 
 and split wins only when ``Jsplit < J``; a tie keeps the node unsplit. The final cost of a node is ``J`` when it stays unsplit, ``Jsplit`` when split wins, and the final cost of a depth-3 node is its ``J``. A crossing node is split, its ``Rs`` and costs are not used, and its parent is also crossing.
 
-A node closes when its last inside child closes, and a depth-3 node closes when its cost is accepted. The CTU closes with its 64x64 node.
+A node closes when its last child that is not outside closes, and a depth-3 node closes when its cost is accepted. The CTU closes with its 64x64 node.
 
 Candidate words
 ---------------
 
-The engines send the unsplit candidate's state as 64-bit words, each with its address in the copy word map below on ``cand_word``, in any order, ending with ``cand_last``. A word sent twice keeps the later value. The block stores every word it is given, also at addresses the CU size does not use, which have no effect.
+The engines send the unsplit candidate's state as 64-bit words, each with its address in the copy word map below on ``cand_word``, in any order, ending with ``cand_last``. A word sent twice keeps the later value. The block stores every word it is given, also at addresses the CU size does not use, which have no effect. Bytes and records that the size does not use inside a used word (Cb and Cr bytes 4 to 7 and the upper record of words 32 and 36 at ``S = 8``) are ignored.
 
 Word map for a CU of size ``S`` (``n = S/8``, chroma size ``S/2``):
 
@@ -205,7 +205,7 @@ Cost word
 Reference sets
 --------------
 
-A set for a CU of size ``N`` at luma position ``(x0, y0)`` is a stream of 128-bit beats with ``ref_last`` on the final one. Each beat carries two 64-bit lanes: lane ``2b`` in bits 63:0 of beat ``b`` of a section and lane ``2b + 1`` in bits 127:64. Sections start on a beat boundary, and unused lanes and records are zero.
+A set for a CU of size ``N`` at luma position ``(x0, y0)`` is a stream of 128-bit beats with ``ref_last`` on the final one. Each beat carries two 64-bit lanes: lane ``2b`` in bits 63:0 of beat ``b`` of a section and lane ``2b + 1`` in bits 127:64. Sections start on a beat boundary. Unused lanes, bytes (bytes 1 to 7 of a corner lane), records and availability bits are zero.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Header lane:
 
 Neighbour units and scan order. The neighbour samples of a CU are those of HEVC intra prediction for a block of size ``N``: the left column ``p[-1][y]`` for ``y = 2N-1`` down to 0, the corner ``p[-1][-1]``, and the row above ``p[x][-1]`` for ``x = 0`` to ``2N-1``, in that order (the scan order). They form ``N/2 + 1`` units: ``N/4`` units of 8 left samples from the bottom up, the corner, then ``N/4`` units of 8 samples above from left to right. For chroma the same units hold 4 samples (and the corner one), and for mode records each unit is one 8x8 unit's record.
 
-In the luma section, lane ``u`` holds unit ``u``: for a left unit, byte ``j`` is the ``j``-th sample of the unit in scan order (so byte 0 is the lowest), the corner lane holds the corner sample in byte 0, and for an above unit byte ``j`` is ``p[8k + j][-1]``. The chroma sections hold two units a lane: left units in lanes ``0`` to ``N/8 - 1`` (unit ``2l`` in bytes 0 to 3, unit ``2l + 1`` in bytes 4 to 7, each in scan order), the corner in byte 0 of lane ``N/8``, and the above units in the lanes after it in the same way. The modes section holds record ``u`` for unit ``u``.
+In the luma section, lane ``u`` holds unit ``u``: for a left unit, byte ``j`` is the ``j``-th sample of the unit in scan order (so byte 0 is the lowest), the corner lane holds the corner sample in byte 0, and for an above unit byte ``j`` is ``p[8k + j][-1]``. The chroma sections hold two units a lane: left units in lanes ``0`` to ``N/8 - 1`` (unit ``2l`` in bytes 0 to 3, unit ``2l + 1`` in bytes 4 to 7, each in scan order), the corner in byte 0 of lane ``N/8``, and the above units in the lanes after it in the same way (above unit ``k``, counted from 0, in lane ``N/8 + 1 + k/2``, bytes ``4(k mod 2)`` to ``4(k mod 2) + 3``). The modes section holds record ``u`` for unit ``u``.
 
 Availability. A unit whose top-left luma sample is at ``(px, py)`` is available when ``0 <= px < width``, ``0 <= py < height``, and the unit comes before the CU in coding order: it lies in an earlier CTU in raster order, or in the same CTU and earlier in Z-order than the CU's top-left 8x8 unit.
 
@@ -270,7 +270,7 @@ Sample values. An available sample has the value that the decisions so far give 
 
 Substitution follows H.265 clause 8.4.4.2.2 with a bit depth of 8, separately for luma, Cb and Cr. When no unit is available, every sample is 128. Otherwise, when the first sample in scan order is unavailable, it takes the value of the first available sample in scan order, and then every unavailable sample takes the value of the sample before it in scan order. The corner sample, where it is unavailable, takes part like any other. Records of unavailable units are zero, and the availability bits of the header tell the engines which records are real.
 
-Start state. The contexts and coder state in a set are those that the CU starts from under the decisions so far. For the first CU of a CTU that is the end state of the previous CTU. For a CU that is the first child of its parent, it is the parent's start state. For any other CU, it is the end state of its previous sibling, which is the winning candidate's words 40 to 48 for a node that stayed unsplit or a depth-3 CU, and the end state of its last inside child for a node won by split or a crossing node. For the CUs at the top-left corner of the picture (one at each depth, marked by the picture-start bit) the engines initialise contexts and coder state themselves, and the set carries zeros in their place.
+Start state. The contexts and coder state in a set are those that the CU starts from under the decisions so far. For the first CU of a CTU that is the end state of the previous CTU. For a CU that is the first child of its parent, it is the parent's start state. For any other CU, it is the end state of its previous sibling that is not outside (the previous node in coding order at that depth), which is the winning candidate's words 40 to 48 for a node that stayed unsplit or a depth-3 CU, and the end state of its last child that is not outside for a node won by split or a crossing node. For the CUs at the top-left corner of the picture (one at each depth, marked by the picture-start bit) the engines initialise contexts and coder state themselves, and the set carries zeros in their place.
 
 Decision words
 --------------
@@ -310,7 +310,7 @@ Malformed input
    * - Cost with a depth tag other than the CU's depth
      - The cost is used as if the tag were right, and the status flag ``err_depth`` is set.
    * - Cost accepted while the CU's candidate has had no ``cand_last``
-     - ``cost_ready`` is high during the candidate phase, so the cost is accepted. The candidate phase ends, the words already received stand, and ``err_last`` is set.
+     - ``cost_ready`` is high during the candidate phase, so the cost is accepted. The candidate phase ends, the words already received stand, and ``err_last`` is set. Words of the CU that were never received leave its state undefined for later sets.
    * - Candidate word or cost when no CU expects one
      - Not accepted: ``cand_ready`` and ``cost_ready`` stay low.
 
@@ -364,7 +364,7 @@ The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]
 
 Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pending set. Writing 1 to ``COMMIT[0]`` copies the pending set into a held register and requests the core. A commit written while ``COMMIT[0]`` reads 1 is ignored, and later writes to the pending set do not change the held copy. The core takes the whole held set in one step at its next CTU boundary: before it starts a CTU, or at once while it is stopped or disabled. The generation count then increments and ``COMMIT[0]`` clears.
 
-A set taken before CTU (0, 0) applies to the whole picture. A set taken before another CTU applies from that CTU on. If that CTU lies outside the new picture size, the next CTU is (0, 0) of a new picture.
+A set taken before CTU (0, 0) applies to the whole picture. A set taken before another CTU applies from that CTU on. If that CTU lies outside the new picture size, it is replaced by CTU (0, 0) of a new picture. Software must change the picture size only with a set taken at CTU (0, 0), because a new size taken elsewhere can make units available that the current picture has not coded, and their values are then undefined.
 
 Enable. While ``enable`` is 0, the core finishes the CTU in progress, sends its decision word and stops at the CTU boundary. Set to 1 again, it resumes at the next CTU.
 
