@@ -55,7 +55,7 @@ The plan was reviewed against the requirements before design work, in three pass
    * - R9
      - ``presetn`` alone during the configuration handshake cleared the ``clk`` side inside the capture window, so settings loaded mixed or the request hung.
      - Medium
-     - Each reset reaches the other domain through that domain's synchronizer, the capture reads a held word without reset, and the synchronized ``presetn`` drops a pending request on the ``clk`` side.
+     - Each reset reaches the other domain through that domain's synchronizer, the capture reads a held word without reset, and the commit is a four-phase level handshake, so ``presetn`` alone lowers the request and the ``clk`` side sees that only through its synchronizer.
      - ``rst_apb``, ``rst_min``
    * - S1
      - After split wins for a 16x16 node on its fourth 8x8 cost, the next 16x16 CU could read word 9 and words 40 to 48 of the winner before the fourth child's merge had written them, getting the third child's column and contexts.

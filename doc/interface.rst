@@ -338,7 +338,7 @@ The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]
    * - 0x008
      - ``PIC_SIZE``
      - RW
-     - Pending set. [10:0] ``width`` (1920), [26:16] ``height`` (1080). Bits [2:0] and [18:16] read as zero. A width outside 8 to 1920 or a height outside 8 to 1088 returns ``pslverr`` and is not written.
+     - Pending set. [10:0] ``width`` (1920), [26:16] ``height`` (1080). Bits [2:0] and [18:16] read as zero. A written width outside 8 to 1920 or height outside 8 to 1088 (as written, before bits [2:0] are dropped) returns ``pslverr`` and is not written.
    * - 0x00C
      - ``LAMBDA``
      - RW
@@ -362,7 +362,7 @@ The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]
 
 ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` are snapshots that the core refreshes continuously through a handshake. A change in the core shows in them within 12 ``pclk`` cycles.
 
-Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pending set. Writing 1 to ``COMMIT[0]`` copies the pending set into a held register and requests the core. A commit written while ``COMMIT[0]`` reads 1 is ignored, and later writes to the pending set do not change the held copy. The core takes the whole held set in one step at its next CTU boundary: before it starts a CTU, or at once while it is stopped or disabled. The generation count then increments and ``COMMIT[0]`` clears.
+Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pending set. Writing 1 to ``COMMIT[0]`` copies the pending set into a held register and requests the core. A commit written while ``COMMIT[0]`` reads 1 is ignored, and later writes to the pending set do not change the held copy. The core takes the whole held set in one step at its next CTU boundary: before it starts a CTU, or at once while it is stopped or disabled. The generation count then increments, and ``COMMIT[0]`` clears once the acknowledge has returned. ``COMMIT[0]`` may clear up to 12 ``pclk`` cycles before ``STATUS`` shows the new generation. A commit written while the core is in reset is cancelled at once.
 
 A set taken before CTU (0, 0) applies to the whole picture. A set taken before another CTU applies from that CTU on. If that CTU lies outside the new picture size, it is replaced by CTU (0, 0) of a new picture. Software must change the picture size only with a set taken at CTU (0, 0), because a new size taken elsewhere can make units available that the current picture has not coded, and their values are then undefined.
 

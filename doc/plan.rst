@@ -132,7 +132,11 @@ Clocks, resets and test
      - 20 ns
      - ``apb_regs`` registers and its side of the crossings
 
-The clocks are asynchronous. The only crossings are in ``apb_regs``: the enable level, the commit request and acknowledge toggles and the status toggles, each through a ``sync_bit``, and two held words (the committed set and the status snapshot), captured only under a synchronized toggle. Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. A reset reaches the other domain only through a ``reset_sync`` clocked there: ``rst_n`` cancels the ``pclk`` side of the commit and clears the status snapshot, and ``presetn`` clears the ``clk`` side of the commit handshake, so a request in flight is dropped consistently on both sides.
+The clocks are asynchronous. The only crossings are in ``apb_regs``, each through a ``sync_bit``: the enable level, a four-phase commit request and acknowledge, and the status toggle with its acknowledge. Two held words, the committed set and the status snapshot, have no reset and are captured only under a synchronized qualifier, while the other side keeps them still.
+
+The commit uses levels rather than toggles. ``presetn`` alone only lowers the request level on the ``pclk`` side, and that reaches ``clk`` through its synchronizer like any other change, so the core either has taken the whole set or drops the request. Clearing the ``clk`` side directly from a synchronized ``presetn`` was tried first and reopens the failure of finding R9, because that reset asserts at any phase of ``clk`` and can cut the request inside the capture edge's setup window. ``COMMIT[0]`` reads 1 until the acknowledge has returned and fallen, about 150 ns after the take.
+
+Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. ``rst_n`` also reaches the ``pclk`` domain through a ``reset_sync`` clocked by ``pclk``, where it cancels a pending commit and clears the status snapshot.
 
 Minimum reset length. A ``reset_sync`` needs its input low over at least two of its clock's edges, and the slower clock has a 20 ns period, so each reset must stay low for four ``pclk`` periods (80 ns). That covers the ``clk`` side (17 ns for two edges) and leaves margin for a reset that starts just after an edge.
 
