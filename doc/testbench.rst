@@ -1,0 +1,131 @@
+Testbench
+=========
+
+The top-level testbench ``kosciuszko_tb`` drives the block from its ports alone, as its neighbours and the APB host would. It was written from the Kosciuszko-MD interface specification, not from the RTL. The block stands once, as ``dut``, with the scan inputs held at 0. Around it sit the RDO engines, the reference-set sink and the decision sink (``neighbours``), which replay one case of ``tests/cases`` and compare everything that the block sends, and an APB requester (``apb_host``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``tb/kosciuszko_tb.sv``
+     - Clocks, resets, the block, the test sequences and the watchdog
+   * - ``tb/neighbours.sv``
+     - Engines, sinks, case loading, the port checks and the throughput figures
+   * - ``tb/apb_host.sv``
+     - APB accesses and the ``pready`` checks
+   * - ``tb/bench_pkg.sv``
+     - Register map, reset values and helpers
+   * - ``tb/sg13g2_slgcp_1.sv``
+     - Functional model of the kit's clock gate cell, for Verilator builds outside sign-off
+
+Cases
+-----
+
+A case is written by the model's case generator and holds four ``$readmemh`` files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Contents
+   * - ``cfg.hex``
+     - 32-bit words: width, height, lambda, number of CTUs, the CTU index (counted from the first CTU of the run) from which a second configuration applies or ``ffffffff``, its width, height and lambda, then the numbers of sets, beats and engine entries, and flags (bit 0 malformed input, bit 1 ``err_depth`` expected, bit 2 ``err_last`` expected)
+   * - ``engine.hex``
+     - 76-bit engine entries in visit order: [75:72] kind (1 candidate word, 2 candidate word with ``cand_last``, 3 cost), [71:64] word address, [63:0] data
+   * - ``ref.hex``
+     - 132-bit beats of every set in order, [128] ``ref_last``
+   * - ``dec.hex``
+     - The decision words in order
+
+When a case is loaded, the bench cross-checks it against the specification before it trusts it. Sets are counted from ``ref_last``, each set's length must match the depth in its header, and the evaluated CUs of each CTU, computed from the picture size, must match both the headers and the CTU fields of the decision words. The bench also finds the malformed CUs itself (a cost whose depth tag differs from the set's depth, or a CU without ``cand_last``) and compares them with the flags.
+
+The engines answer set ``k`` with the entries of CU ``k`` up to and including its cost. They offer the next entry in the cycle after the previous transfer, unless a test asks for pauses or holds them before a given entry. A core reset restarts the expected streams from the first set, because the core restarts at CTU (0, 0).
+
+Checks in every run
+-------------------
+
+- Every reference beat and every decision word equals the case data. A mismatch prints the beat or word index, the set, its section and CU, and the expected and received values. Unknown bits count as a mismatch.
+- A valid holds its data until the transfer (``ref_valid``, ``dec_valid``).
+- No candidate word or cost is accepted for a CU before its set has arrived in full.
+- A set is offered before the previous CU's cost only when its CU is that CU's first child.
+- A decision word is offered only after the last cost of its CTU, and no beat or word is offered beyond the case.
+- While ``rst_n`` is low, ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low. While ``presetn`` is low, and at the first two ``pclk`` edges after its release, ``pready`` is low.
+- An APB access has no wait state outside reset, and a refused access returns ``pslverr`` with read data 0.
+- After the last CTU the core stops, ``STATUS`` shows it idle at the next CTU with the expected generation and error flags, and no further set leaves.
+- A watchdog fails the run after 30,000 ``clk`` cycles without any transfer on any port, or after 6 ms of simulated time.
+
+From a random start a synchronized reset can already be low and so make no edge, and the registers behind it clear only at the first clock edge. The port checks therefore start two edges of each clock into the first reset. Every later reset is checked from its first edge.
+
+To end a run the engines hold the first CU of the last CTU until ``STATUS`` shows that the core has seen ``enable`` cleared, because a CTU at the picture corner can be shorter than that crossing. The workload leaves this hold out and clears ``enable`` when the last CTU's first set arrives.
+
+Runs
+----
+
+Each run is one line of plusargs. The sign-off configuration and ``tools/sim.mk`` list the same twelve. ``+period_ns`` sets the ``clk`` period (8.474 ns), ``pclk`` runs at 20 ns with a phase that follows ``+seed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 26 16
+
+   * - Run
+     - Stimulus
+     - Checks beyond every run's
+     - Covers
+   * - ``+test=workload +case=workload``
+     - 192x120, two pictures, 12 CTUs. Engines and sinks answer at once.
+     - Prints ``FIGURE ctu_cycles`` and ``FIGURE copy_fetch_cycles``, and gives the activity for power.
+     - Throughput figures; R1 to R4, R7, S1 to S3
+   * - ``+test=backpressure +case=backpressure +seed=1`` and ``+seed=2``, ``+test=backpressure +case=workload +seed=3``
+     - Random pauses before every ``cand_valid`` and ``cost_valid``, random stalls of ``ref_ready`` and ``dec_ready`` (some long), first candidate word offered before its set. Even seeds raise a ready only after its valid. ``dec_ready`` is held low from the start until CTU 1 has closed.
+     - Decision 0 stays offered, and no set of CTU 2 leaves while it waits.
+     - Handshake rules; Requests that meet (ready low, early valid); one decision word waiting
+   * - ``+test=rst_core +case=defaults``
+     - ``rst_n`` alone during a set of CTU 1 with decision 0 held back, then during the candidate words of a CU with a commit pending. A candidate word is offered from the first cycle after release.
+     - ``STATUS`` and ``ACTIVE_*`` read 0 in reset, a commit pending or written in reset is cancelled, the pending registers keep their values, the core restarts at CTU (0, 0) with the defaults, and the whole case passes from its start.
+     - Resets (``rst_n`` alone, first cycle after release)
+   * - ``+test=rst_apb +case=workload``
+     - ``presetn`` alone in CTU 1, then with a commit pending in CTU 3 while the engines hold the CTU. APB access in the first cycle after release.
+     - Registers at reset values, ``COMMIT`` reads 0, the core finishes its CTU and waits, keeps its configuration, position and generation, and resumes when enabled.
+     - Resets (``presetn`` alone); R9
+   * - ``+test=rst_min +case=defaults +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+     - Both resets for exactly 80 ns from a random start. Then ``rst_n``, ``presetn`` and both for exactly 80 ns, each swept from 0.1 ns to 260 ns after the edge that completes a commit, in steps of 2.9 ns, which places the assertion in every cycle of the commit handshake and of a status snapshot transfer. CTU 0 runs after each sweep, the whole case at the end.
+     - After each reset: ``COMMIT`` reads 0, ``ACTIVE_*`` and the generation hold the old or the new set whole (the defaults after ``rst_n``), and a new commit is taken.
+     - Resets (minimum length); R9
+   * - ``+test=regs +case=commit``
+     - Every register, aliases of ``paddr[1:0]``, unlisted addresses, writes to read-only registers, sizes out of range, ``COMMIT[1]`` alone, 257 commits. Then the case, with the second configuration committed while the engines hold CTU 2.
+     - Reset values, ``pslverr`` with read data 0 and no change, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary.
+     - Registers; Configuration commit; R8
+   * - ``+test=edges +case=edges_a,edges_b``
+     - Two cases behind a core reset, each with a second picture size committed before its CTU (0, 0), including 8x8 pictures.
+     - Beats and decisions at picture edges and with unavailable neighbours.
+     - Coding units and visit order; Availability; R4, S2, S3
+   * - ``+test=malformed +case=malformed``
+     - A cost with a wrong depth tag and a CU without ``cand_last``. The engines hold before each malformed cost. Words and costs offered while the core is stopped.
+     - The flag is clear before the cost and set after it, traffic continues and matches, ``COMMIT[1]`` alone leaves the flags, with ``COMMIT[0]`` it clears them. Stray words are not accepted.
+     - Malformed input
+   * - ``+test=nested +case=nested``
+     - Nested splits, inner corners and CTU corners.
+     - Beats and decisions.
+     - R1, R2, R3, S1
+   * - ``+test=enable +case=workload``
+     - ``enable`` cleared with the engines holding CTU 1, cleared and set again within CTU 2, and cleared while decision 4 waits for ``dec_ready``.
+     - ``STATUS`` running and idle, the CTU finishes and its decision is sent, no set of the next CTU leaves, and the core resumes at the next CTU.
+     - Enable
+
+Readings of the specification
+-----------------------------
+
+Some checks rest on a reading that the specification implies rather than states:
+
+- A core that is out of reset and disabled before its first CTU is stopped at a CTU boundary, so ``STATUS.idle`` reads 1.
+- ``STATUS.generation`` belongs to the core, so ``presetn`` alone does not clear it.
+- ``pready`` is checked low at the first two ``pclk`` edges after ``presetn`` rises. The block may raise it from the third.
+- A set is offered when ``ref_valid`` rises for its first beat, and the ordering rule for sets is judged there.
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator as sign-off does and runs the twelve lines. It fails when a run fails or when the runs take more than 40 s of CPU time together. ``make bench-4state`` runs the same lines in the four-state simulator with the kit's cell models. Both are defined in ``tools/sim.mk``, which also names the simulator. A single run is ``make bench-NAME`` or ``make bench-4state-NAME``, with the run names of that file. ``+cases=DIR`` points the bench at another folder of cases.
