@@ -147,7 +147,7 @@ A node closes when its last child that is not outside closes, and a depth-3 node
 Candidate words
 ---------------
 
-The engines send the unsplit candidate's state as 64-bit words, each with its address in the copy word map below on ``cand_word``, in any order, ending with ``cand_last``. A word sent twice keeps the later value. The block stores every word it is given, also at addresses the CU size does not use, which have no effect. Bytes and records that the size does not use inside a used word (Cb and Cr bytes 4 to 7 and the upper record of words 32 and 36 at ``S = 8``) are ignored.
+The engines send the unsplit candidate's state as 64-bit words, each with its address in the copy word map below on ``cand_word``, in any order, ending with ``cand_last``. A word sent twice keeps the later value. Words at addresses that the CU size does not use have no effect. Bytes and records that the size does not use inside a used word (Cb and Cr bytes 4 to 7 and the upper record of words 32 and 36 at ``S = 8``) are ignored.
 
 Word map for a CU of size ``S`` (``n = S/8``, chroma size ``S/2``):
 

@@ -21,7 +21,7 @@ Units
    * - ``ref_assembler``
      - Computes availability, reads the neighbour words for a set, applies substitution, holds ``REF_SETS`` set buffers and streams them north
    * - ``line_buffer``
-     - CTU-row addressing of ``u_lb_pix`` and ``u_lb_mode``, the corner save and the write-back of the CTU's bottom row, right column and end state
+     - CTU-row addressing of ``u_lb_pix`` and ``u_lb_mode``, the corner save and the write-back of the CTU's bottom row and right column
    * - ``apb_regs``
      - Registers in the ``pclk`` domain and the crossings to and from ``clk``
    * - ``kosciuszko``
@@ -37,7 +37,6 @@ When a node closes, its winner is its best copy (unsplit won) or its split copy 
 A split copy holds a running front of its node, in the node's own word map:
 
 - a child's bottom row (luma, chroma and mode records) goes to the bottom-row words at the child's column offset, and its right column to the right-column words at its row offset;
-- every child writes its end state (words 40 to 48);
 - the first child also writes its bottom-right luma, Cb and Cr samples (bytes 0, 1, 2) and its bottom-right mode record (bits 63:32) into word 49, because the fourth child needs them as its above-left corner after the second and third children have overwritten those borders.
 
 After children 0 and 1 the front holds the row just above children 2 and 3, and the column just left of children 1 and 3. A set therefore always finds its neighbours in the split copies of the CU's ancestors or in the line buffer.
@@ -69,20 +68,19 @@ Line buffer map
    * - ``u_lb_mode`` 240-247
      - Mode records of the left CTU column
    * - ``u_lb_mode`` 248-265
-     - End state of the previous CTU: word ``40 + i`` in 248 + 2i (low half) and 249 + 2i, coder state in 264 and 265
+     - Not used (the end state of the previous CTU is kept in the start-state register)
    * - ``u_lb_mode`` 266
      - Saved corner mode record
 
-When the root closes, the line buffer first saves the samples and the mode record above the CTU's last column (row-above words of column ``64c + 63``) into words 496 and 266, because the next CTU needs them as its above-left corner. Then the root's winner is written back: its bottom row to the row-above words of the CTU's columns, its right column to the left-column words, and its end state to the carry.
+When the root closes, the line buffer first saves the samples and the mode record above the CTU's last column (row-above words of column ``64c + 63``) into words 496 and 266, because the next CTU needs them as its above-left corner. Then the root's winner is written back: its bottom row to the row-above words of the CTU's columns, and its right column to the left-column words.
 
 Sources of a set
 ----------------
 
-For a CU ``X`` of depth ``d`` and quadrant path ``q1 ... qd`` let ``A(k)`` be its ancestor at depth ``k``. Three ancestors matter:
+For a CU ``X`` of depth ``d`` and quadrant path ``q1 ... qd`` let ``A(k)`` be its ancestor at depth ``k``. Two ancestors matter:
 
 - ``kL``, the deepest ``k < d`` with ``q(k+1)`` odd. ``X`` touches the left edge of child ``q(k+1)`` of ``A(kL)``, so its left column lies in the right-column front of ``A(kL)``'s split copy. Without such ``k`` the CU touches the CTU's left edge, and the left column comes from the line buffer (previous CTU).
 - ``kA``, the deepest ``k < d`` with ``q(k+1) >= 2``. The row above lies in the bottom-row front of ``A(kA)``'s split copy, or, without such ``k``, in the line buffer's row above.
-- ``j``, the deepest ``i <= d`` with ``qi != 0``. The start state is words 40 to 48 of ``A(j-1)``'s split copy. Without such ``i`` the CU starts the CTU, and the start state is the carry, or zeros at the picture's top-left corner.
 
 The corner sample comes from the right-column front of ``A(kL)`` when ``kL < kA``, from the bottom-row front of ``A(kA)`` when ``kA < kL``, and from word 49 of ``A(k)``'s split copy when ``kA = kL = k`` (then ``X`` is at the top-left of child 3). At the CTU's edges it comes from the line buffer (left column, row above, or word 496 at the CTU's own corner). Mode records follow their samples, the corner record included. Below-left and above-right units use the same front as the left column and the row above, and are read only when available.
 
@@ -107,13 +105,51 @@ Ordering on the single ports. The walk runs one thing at a time on each copy:
 
 - candidate words go only to the best copy of the CU's depth;
 - a merge reads winners and writes one split copy or the line buffer;
-- the fetch of a set whose contents depend on a cost starts only after the merge that the cost started has ended, so every front it reads is complete (this closes the hazard of a fetch reading words that the last child has not yet written);
+- the fetch of a set whose contents depend on a cost starts once the chain that the cost closed is decided and the start state is loaded. While the merge still runs, the fetch reads the copy that the merge writes only below the lowest word that the merge has still to write, and never in a cycle in which the merge writes, so every word it reads is final (this closes the hazard of a fetch reading words that the last child has not yet written);
 - the set of a first child depends on nothing that its parent's candidate or cost changes, so it is fetched while the parent's candidate words arrive, and may leave before the parent's cost.
+
+End states
+----------
+
+Contexts and coder state never pass through the copies: candidate words 40 and above are not written to them. The start state of a set is always the end state of the node closed last, because a first child starts where its parent started and every other CU starts where its previous sibling ended. So ``merge_xbar`` keeps:
+
+- one end-state register a depth (words 40 to 48 of the latest candidate at that depth, 576 bits), loaded as the candidate words arrive, each word behind its own clock gate;
+- one start-state register, loaded as soon as the chain is decided with the end state of ``T``: the end-state register of ``T``'s depth when ``T`` stayed unsplit or is a depth-3 CU, else that of its last child that is not outside, down the chain. The root's write-back loads it for the next CTU's first CU.
+
+A first child's set is fetched while its parent's candidate words arrive, which changes only the parent's end-state register and not the start state. Keeping the states in registers takes 2,880 flops and saves the nine start-state reads of every fetch and the nine end-state moves of every merge. The assembler writes the header and context beats from the register while its first reads are under way.
 
 Set assembly
 ------------
 
-``ref_assembler`` receives a fetch request with the CU's depth, position, CTU position, picture size, picture-start flag and the selects of depths 0 to 2. It computes the availability of the ``N/2 + 1`` units, reads only the words of available units (and the start state) through ``merge_xbar``, places each word into its lanes of a free set buffer, and fills unavailable units by the substitution rule. A set buffer holds the largest set, 49 beats of 128 bits (6,272 flops). ``REF_SETS`` buffers are kept, used in turn, and streamed in order. The chroma units of a front word are split by byte halves, and left-column units are reversed into scan order.
+``ref_assembler`` receives a fetch request with the CU's depth, position, CTU position, picture size, picture-start flag and the selects of depths 0 to 2. It computes the availability of the ``N/2 + 1`` units, reads only the words of available units through ``merge_xbar``, takes the start state from the start-state register, places each word into its lanes of a free set buffer, and fills unavailable units by the substitution rule. A set buffer holds the largest set, 49 beats of 128 bits (6,272 flops). ``REF_SETS`` buffers are kept, used in turn, and streamed in order. The chroma units of a front word are split by byte halves, and left-column units are reversed into scan order.
+
+Size
+----
+
+``REF_SETS`` was set at the first synthesis of the whole RTL (slow library, cells without fill), by the count that comes nearest 32,000 cells after scan. Scan adds the enable tree, about 2,300 buffers, since the scan flops replace the plain ones one for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``REF_SETS``
+     - Cells
+     - Registers
+     - After scan (estimate)
+   * - 1
+     - 29,681
+     - 9,998
+     - about 32,000
+   * - 2
+     - 36,850
+     - 16,274
+     - about 39,200
+   * - 3
+     - 43,484
+     - 22,553
+     - about 45,800
+
+We chose ``REF_SETS = 1``. The workload gives the same figures with one set buffer as with two, because a set streams while it is written and a first child's set is fetched while its parent's candidate arrives, when the single buffer is already free. The end-state registers, added later for throughput, brought the synthesized count at ``REF_SETS = 1`` to 36,286 cells and 12,881 registers (``runs/sizing.rst``).
 
 Clocks, resets and test
 -----------------------

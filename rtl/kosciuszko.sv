@@ -1,6 +1,6 @@
 // Kosciuszko-MD: CU partition decisions and neighbour state of a 64x64 CTU.
 module kosciuszko #(
-  parameter int REF_SETS = 2
+  parameter int REF_SETS = 1
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -133,6 +133,7 @@ module kosciuszko #(
   logic [7:0]  copy_busy;
   logic        merge_start;
   logic        merge_done;
+  logic        merge_settled;
   logic        writeback_start;
   logic        writeback_done;
   logic        decide_valid;
@@ -140,6 +141,7 @@ module kosciuszko #(
   logic        decide_split;
   logic [2:0]  level_split;
   logic        chain_done;
+  logic [575:0] start_state;
   logic        dec_held;
   logic        dec_room;
   logic        dec_push;
@@ -343,6 +345,7 @@ module kosciuszko #(
     .merge_start         (merge_start),
     .direct_close        (direct_close),
     .merge_done          (merge_done),
+    .merge_settled       (merge_settled),
     .writeback_done      (writeback_done),
     .decide_valid        (decide_valid),
     .decide_level        (decide_level),
@@ -401,6 +404,7 @@ module kosciuszko #(
 
   merge_xbar u_xbar (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .rst_n               (rst_core_n),
     .copy_enable         (copy_enable),
     .copy_write          (copy_write),
@@ -424,6 +428,7 @@ module kosciuszko #(
     .cand_memory         (cand_memory),
     .cand_direct         (cand_direct),
     .cand_quadrant       (cand_quadrant),
+    .cand_depth          (cu_depth),
     .cand_address        (cand_skid_data[70:65]),
     .cand_data           (cand_skid_data[63:0]),
     .direct_close        (direct_close),
@@ -444,8 +449,10 @@ module kosciuszko #(
     .level_split         (level_split),
     .chain_done          (chain_done),
     .merge_done          (merge_done),
+    .merge_settled       (merge_settled),
     .writeback_start     (writeback_start),
     .writeback_done      (writeback_done),
+    .start_state         (start_state),
     .move_valid          (move_valid),
     .move_ready          (move_ready),
     .move_raw            (move_raw),
@@ -495,6 +502,7 @@ module kosciuszko #(
     .fetch_height8       (fetch_height8),
     .fetch_picture_start (fetch_picture_start),
     .fetch_split_select  (fetch_split_select),
+    .start_state         (start_state),
     .fetch_done          (fetch_done),
     .rd_valid            (rd_valid),
     .rd_ready            (rd_ready),

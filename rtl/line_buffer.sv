@@ -1,4 +1,4 @@
-// Write-back of the CTU's border and end state into the line buffer, after the corner save.
+// Write-back of the CTU's border into the line buffer, after the corner save.
 module line_buffer (
   input  logic       clk,
   input  logic       rst_n,
@@ -33,7 +33,6 @@ module line_buffer (
   localparam logic [8:0] CR_LEFT      = 9'd492;
   localparam logic [8:0] PIXEL_CORNER = 9'd496;
   localparam logic [8:0] MODE_LEFT    = 9'd240;
-  localparam logic [8:0] MODE_CARRY   = 9'd248;
   localparam logic [8:0] MODE_CORNER  = 9'd266;
 
   logic       active_q;
@@ -102,14 +101,13 @@ module line_buffer (
         4'd6: move_dest_address = CR_ABOVE + chroma_column + 9'(index[1:0]);
         4'd7: move_dest_address = CR_LEFT + 9'(index[1:0]);
         4'd8: move_dest_address = mode_column + 9'({index[1:0], half_q});
-        4'd9: move_dest_address = MODE_LEFT + 9'({index[1:0], half_q});
-        default: move_dest_address = MODE_CARRY + 9'({word_q - 6'd40, half_q});
+        default: move_dest_address = MODE_LEFT + 9'({index[1:0], half_q});
       endcase
     end
   end
 
   assign move_valid = active_q;
-  assign move_last = !corner_q && word_q == 6'd48 && half_q;
+  assign move_last = !corner_q && word_q == 6'd39 && half_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

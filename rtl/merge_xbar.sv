@@ -1,6 +1,7 @@
 // SRAM pin rows, arbitration of the single ports, the fetch read port and the merge mover.
 module merge_xbar (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          rst_n,
 
   // SRAM PINS
@@ -28,6 +29,7 @@ module merge_xbar (
   input  logic [2:0]    cand_memory,
   input  logic          cand_direct,
   input  logic [1:0]    cand_quadrant,
+  input  logic [1:0]    cand_depth,
   input  logic [5:0]    cand_address,
   input  logic [63:0]   cand_data,
   input  logic          direct_close,
@@ -52,8 +54,10 @@ module merge_xbar (
   input  logic [2:0]    level_split,
   input  logic          chain_done,
   output logic          merge_done,
+  output logic          merge_settled,
   output logic          writeback_start,
   output logic          writeback_done,
+  output logic [575:0]  start_state,
 
   // LINE-BUFFER MOVES
   input  logic          move_valid,
@@ -94,15 +98,13 @@ module merge_xbar (
         default: side = word[0];
       endcase
       return side == (word[3] ? quadrant[1] : quadrant[0]);
-    end else if (word < 6'd40) begin
-      case (depth)
-        2'd0: side = word[1];
-        2'd1: side = word[0];
-        default: side = half;
-      endcase
-      return side == (word[2] ? quadrant[1] : quadrant[0]);
     end
-    return word <= 6'd48;
+    case (depth)
+      2'd0: side = word[1];
+      2'd1: side = word[0];
+      default: side = half;
+    endcase
+    return side == (word[2] ? quadrant[1] : quadrant[0]);
   endfunction
 
   // The same part in the word map of that child: {word, half}
@@ -113,14 +115,12 @@ module merge_xbar (
         2'd1: return {word[5:3], 2'b00, word[0], half};
         default: return {word[5:3], 3'b000, half};
       endcase
-    end else if (word < 6'd40) begin
-      case (depth)
-        2'd0: return {word[5:2], 1'b0, word[0], half};
-        2'd1: return {word[5:2], 2'b00, half};
-        default: return {word[5:2], 2'b00, 1'b0};
-      endcase
     end
-    return {word, half};
+    case (depth)
+      2'd0: return {word[5:2], 1'b0, word[0], half};
+      2'd1: return {word[5:2], 2'b00, half};
+      default: return {word[5:2], 2'b00, 1'b0};
+    endcase
   endfunction
 
   // Where a part of the merged node's border finally lies: {depth, word, half}.
@@ -147,7 +147,7 @@ module merge_xbar (
     return {depth, place};
   endfunction
 
-  // Next word of a node's border after the given one, 49 at the end
+  // Next word of a node's border after the given one, 49 after the last mode word
   function automatic logic [5:0] next_word(input logic [1:0] top, input logic [5:0] word);
     logic [3:0] luma_words;
     logic [2:0] group_words;
@@ -157,10 +157,10 @@ module merge_xbar (
       return 4'(word[2:0]) + 4'd1 < luma_words ? word + 6'd1 : 6'd8;
     end else if (word < 6'd16) begin
       return 4'(word[2:0]) + 4'd1 < luma_words ? word + 6'd1 : 6'd16;
-    end else if (word < 6'd40) begin
-      return 3'(word[1:0]) + 3'd1 < group_words ? word + 6'd1 : {word[5:2], 2'b00} + 6'd4;
+    end else if (3'(word[1:0]) + 3'd1 < group_words) begin
+      return word + 6'd1;
     end
-    return word + 6'd1;
+    return word[5:2] == 4'd9 ? 6'd49 : {word[5:2], 2'b00} + 6'd4;
   endfunction
 
   // Place of a border word in the parent's front: {word, byte, length}
@@ -175,14 +175,12 @@ module merge_xbar (
       return {word + (quadrant[0] ? luma_words : 6'd0), 3'd0, LENGTH_FULL};
     end else if (word < 6'd16) begin
       return {word + (quadrant[1] ? luma_words : 6'd0), 3'd0, LENGTH_FULL};
-    end else if (word < 6'd40) begin
-      side = word[2] ? quadrant[1] : quadrant[0];
-      if (top == 2'd3) begin
-        return {word[5:2], 2'b00, side, 2'b00, LENGTH_HALF};
-      end
-      return {word + (side ? group_words : 6'd0), 3'd0, LENGTH_FULL};
     end
-    return {word, 3'd0, LENGTH_FULL};
+    side = word[2] ? quadrant[1] : quadrant[0];
+    if (top == 2'd3) begin
+      return {word[5:2], 2'b00, side, 2'b00, LENGTH_HALF};
+    end
+    return {word + (side ? group_words : 6'd0), 3'd0, LENGTH_FULL};
   endfunction
 
   function automatic logic [63:0] read_word(input logic [63:0] words [10], input logic [3:0] memory);
@@ -605,17 +603,16 @@ module merge_xbar (
   logic [63:0] cand_write_data;
   logic [7:0]  cand_write_byte_enable;
 
+  // Words 40 and up never reach a copy: the end state goes to its register.
   always_comb begin
     if (cand_address < 6'd16) begin
       direct_used = cand_address[2:0] == 3'd0;
-    end else if (cand_address < 6'd40) begin
-      direct_used = cand_address[1:0] == 2'd0;
     end else begin
-      direct_used = cand_address <= 6'd48;
+      direct_used = cand_address[1:0] == 2'd0;
     end
   end
   assign direct_place = merge_place(2'd3, cand_quadrant, cand_address);
-  assign cand_write = cand_take && (!cand_direct || direct_used);
+  assign cand_write = cand_take && cand_address < 6'd40 && (!cand_direct || direct_used);
 
   always_comb begin
     if (cand_direct) begin
@@ -751,6 +748,88 @@ module merge_xbar (
   end
 
   // ===========================================================================
+  // END STATES
+  // ===========================================================================
+
+  // The start state of a set is the end state of the node closed last: an
+  // 8x8 CU closed straight into its parent, or the top of a merged chain,
+  // followed down through its last children while they are split. It is
+  // taken once the chain is decided, which is before the merge ends.
+  logic [63:0] end_state_q [4][9];
+  logic [63:0] start_state_q [9];
+  logic        state_pending_q;
+  logic [1:0]  state_depth;
+
+  // Each state word has its own clock gate, which saves the hold multiplexer
+  // of its 64 flops.
+  for (genvar depth = 0; depth < 4; depth++) begin : g_end_depth
+    for (genvar word = 0; word < 9; word++) begin : g_end_word
+      logic end_load;
+      logic end_clock;
+
+      assign end_load = cand_take && cand_depth == 2'(depth) && cand_address == 6'(40 + word);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (end_load),
+        .test_enable (scan_en),
+        .gated_clk   (end_clock)
+      );
+
+      always_ff @(posedge end_clock) begin
+        end_state_q[depth][word] <= cand_data;
+      end
+    end
+  end
+
+  always_comb begin
+    state_depth = top_q;
+    for (int level = 0; level < 3; level++) begin
+      if (state_depth == 2'(level) && splits[level]) begin
+        state_depth = 2'(level + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_pending_q <= 1'b0;
+    end else if (merge_start) begin
+      state_pending_q <= 1'b1;
+    end else if (decided) begin
+      state_pending_q <= 1'b0;
+    end
+  end
+
+  logic start_load;
+  logic start_clock;
+  logic [1:0] start_depth;
+
+  assign start_load = direct_close || (state_pending_q && decided);
+  assign start_depth = direct_close ? 2'd3 : state_depth;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    for (int word = 0; word < 9; word++) begin
+      start_state_q[word] <= end_state_q[start_depth][word];
+    end
+  end
+
+  // Once the chain is decided and the start state taken, the next set may be
+  // fetched. Its reads of the copy that the merge writes wait for the port.
+  assign merge_settled = active_q && !writeback_q && !state_pending_q;
+
+  for (genvar word = 0; word < 9; word++) begin : g_start_state
+    assign start_state[64 * word +: 64] = start_state_q[word];
+  end
+
+  // ===========================================================================
   // PORT ARBITRATION
   // ===========================================================================
 
@@ -761,7 +840,48 @@ module merge_xbar (
 
   assign port_busy = ports_q | {MEMORIES{merge_start || direct_close}};
   assign copy_busy = port_busy[7:0];
-  assign fetch_busy = {6'b111111, port_busy} | (cand_take ? 16'(1) << cand_memory : 16'd0);
+
+  // After its first word a merge writes the parent's front in address order,
+  // so a fetch may read that copy below the oldest write still to come, in a
+  // cycle without a write of the mover. The bound is taken one cycle late,
+  // which only holds a read back.
+  logic [5:0] pending_address;
+  logic [5:0] written_below_q;
+  logic       front_readable;
+  logic [9:0] fetch_port_busy;
+
+  always_comb begin
+    if (first_pending_q) begin
+      pending_address = 6'd0;
+    end else if (stage_valid_q[2]) begin
+      pending_address = stage_address_q[2][5:0];
+    end else if (stage_valid_q[1]) begin
+      pending_address = stage_address_q[1][5:0];
+    end else if (stage_valid_q[0]) begin
+      pending_address = stage_address_q[0][5:0];
+    end else if (held_q) begin
+      pending_address = held_dest_address_q[5:0];
+    end else if (sequence_q == SEQUENCE_WORDS) begin
+      pending_address = word_place[10:5];
+    end else if (sequence_q == SEQUENCE_CORNER) begin
+      pending_address = 6'd49;
+    end else begin
+      pending_address = 6'd63;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_start) begin
+      written_below_q <= 6'd0;
+    end else begin
+      written_below_q <= pending_address;
+    end
+  end
+
+  assign front_readable = active_q && !writeback_q && rd_address < {3'b000, written_below_q}
+                          && !(write_valid && write_memory == dest_memory);
+  assign fetch_port_busy = port_busy & ~(front_readable ? 10'(1) << dest_memory : 10'd0);
+  assign fetch_busy = {6'b111111, fetch_port_busy} | (cand_take ? 16'(1) << cand_memory : 16'd0);
   assign rd_ready = !fetch_busy[rd_memory];
 
   logic [9:0] write_hit;

@@ -51,6 +51,7 @@ module qt_walk (
   output logic        merge_start,
   output logic        direct_close,
   input  logic        merge_done,
+  input  logic        merge_settled,
   input  logic        writeback_done,
   input  logic        decide_valid,
   input  logic [1:0]  decide_level,
@@ -549,16 +550,15 @@ module qt_walk (
 
   // A first child may be fetched while its parent waits for its cost, which
   // keeps one set ahead of the engines at most. Every other set waits until
-  // the merge of the previous cost has ended.
+  // the merge of the previous cost is decided.
   logic fetch_busy_q;
 
   // A set that depends on a cost may be requested in the cycle that the
-  // cost is taken, when the CU wrote its words straight into its parent,
-  // and in the cycle of the last write of a merge.
+  // cost is taken, when the CU wrote its words straight into its parent.
   logic head_closing;
 
   assign head_closing = count_q == 2'd1 && direct_close;
-  assign fetch_valid = in_ctu_q && walk_mode_q == FOUND && !fetch_busy_q && (!merge_busy_q || merge_done)
+  assign fetch_valid = in_ctu_q && walk_mode_q == FOUND && !fetch_busy_q && (!merge_busy_q || merge_settled)
                        && (walk_first_child_q ? count_q != 2'd2 : count_q == 2'd0 || head_closing);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,6 @@
 // Reference-set assembler: reads the neighbour words of a CU, substitutes and streams the set north.
 module ref_assembler #(
-    parameter int REF_SETS = 2
+    parameter int REF_SETS = 1
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -17,6 +17,7 @@ module ref_assembler #(
     input  logic [7:0]   fetch_height8,
     input  logic         fetch_picture_start,
     input  logic [2:0]   fetch_split_select,
+    input  logic [575:0] start_state,
     output logic         fetch_done,
 
     output logic         rd_valid,
@@ -58,10 +59,6 @@ module ref_assembler #(
     localparam logic [1:0] CORNER_SAVED = 2'd2;
     localparam logic [1:0] CORNER_LINE = 2'd3;
 
-    localparam logic [1:0] STATE_COPY = 2'd0;
-    localparam logic [1:0] STATE_CARRY = 2'd1;
-    localparam logic [1:0] STATE_ZERO = 2'd2;
-
     // Lane builders: HALF takes one 32-bit half into both lane halves (+1 upper half, +2 byte-reversed),
     // CORNER puts one byte (+ its index) into bytes 0 and 7 so that it serves as first and last sample.
     localparam logic [3:0] OP_IDENTITY = 4'd0;
@@ -80,7 +77,6 @@ module ref_assembler #(
         logic       commit;
         logic       keep;           // leave the beat being assembled as it is
         logic       last;
-        logic       header;
         logic       capture_first;
         logic       capture_last;
         logic [3:0] op;
@@ -153,17 +149,12 @@ module ref_assembler #(
 
     logic [2:0]             phase;
     logic                   accept;
-    logic                   request_new;
-    logic                   request_second;
-    logic                   request_third;
     logic [1:0]             depth;
     logic [3:0]             units;           // CU size in 8-sample units
     logic [2:0]             x8;
     logic [2:0]             y8;
     logic [4:0]             column;
     logic [4:0]             row;
-    logic [7:0]             width8;
-    logic [7:0]             height8;
     logic                   picture_start;
     logic [2:0]             split_select;
     logic [BUFFER_BITS-1:0] set_buffer;
@@ -183,22 +174,8 @@ module ref_assembler #(
             y8 <= fetch_y8;
             column <= fetch_ctu_column;
             row <= fetch_ctu_row;
-            width8 <= fetch_width8;
-            height8 <= fetch_height8;
             picture_start <= fetch_picture_start;
             split_select <= fetch_split_select;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            request_new <= 1'b0;
-            request_second <= 1'b0;
-            request_third <= 1'b0;
-        end else begin
-            request_new <= accept;
-            request_second <= request_new;
-            request_third <= request_second;
         end
     end
 
@@ -210,19 +187,15 @@ module ref_assembler #(
     logic       above_line;
     logic [1:0] left_low;
     logic [1:0] above_low;
-    logic [1:0] state_low;
     logic [1:0] left_level;
     logic [1:0] above_level;
-    logic [1:0] state_level;
     logic [3:0] left_memory;
     logic [3:0] above_memory;
-    logic [3:0] state_memory;
     logic [2:0] left_mask;
     logic [2:0] above_mask;
     logic [2:0] left_base;
     logic [7:0] above_base;
     logic [1:0] corner_mode;
-    logic [1:0] state_mode;
 
     assign units2 = {units, 1'b0};
     assign units4 = {units, 2'b00};
@@ -232,13 +205,10 @@ module ref_assembler #(
     // Ancestor k of the CU is the one whose quadrant bit is the lowest set bit, at 2 - bit.
     assign left_low = lowest_bit(x8[1:0]);
     assign above_low = lowest_bit(y8[1:0]);
-    assign state_low = lowest_bit(x8[1:0] | y8[1:0]);
     assign left_level = 2'd2 - left_low;
     assign above_level = 2'd2 - above_low;
-    assign state_level = 2'd2 - state_low;
     assign left_memory = {1'b0, left_level, split_select[left_level]};
     assign above_memory = {1'b0, above_level, split_select[above_level]};
-    assign state_memory = {1'b0, state_level, split_select[state_level]};
 
     // Offsets of the CU within the front it reads: the row offset in the ancestor's right
     // column, and the column offset in its bottom row or the picture column in the line buffer.
@@ -262,17 +232,9 @@ module ref_assembler #(
             corner_mode = CORNER_SAVED;
     end
 
-    always_comb begin
-        if (picture_start)
-            state_mode = STATE_ZERO;
-        else if (left_line & above_line)
-            state_mode = STATE_CARRY;
-        else
-            state_mode = STATE_COPY;
-    end
-
     // AVAILABILITY
 
+    logic [3:0] request_units;
     logic       left_ok;
     logic       above_ok;
     logic [3:0] below_y;
@@ -281,10 +243,6 @@ module ref_assembler #(
     logic       right_coded;
     logic [3:0] below_count;
     logic [3:0] right_count;
-    logic       left_ok_q;
-    logic       above_ok_q;
-    logic [3:0] below_count_q;
-    logic [3:0] right_count_q;
     logic [5:0] first_next;
     logic [5:0] last_next;
     logic [5:0] first_unit;
@@ -294,36 +252,29 @@ module ref_assembler #(
     logic [32:0] availability;
     logic [63:0] header_lane;
 
-    assign left_ok = ~left_line | (column != 5'd0);
-    assign above_ok = ~above_line | (row != 5'd0);
-    assign below_y = {1'b0, y8} + units;
-    assign right_x = {1'b0, x8} + units;
-    assign below_coded = left_ok & ~below_y[3] & (left_line | z_before(x8 - 3'd1, below_y[2:0], x8, y8));
-    assign right_coded = above_ok & (above_line | (~right_x[3] & z_before(right_x[2:0], y8 - 3'd1, x8, y8)));
-    assign below_count = below_coded ? clamp_count({1'b0, height8}, {1'b0, row, 3'b000} + {5'd0, below_y}, units) : 4'd0;
-    assign right_count = right_coded ? clamp_count({1'b0, width8}, {1'b0, column, 3'b000} + {5'd0, right_x}, units) : 4'd0;
+    assign request_units = 4'd8 >> fetch_depth;
+    assign left_ok = (fetch_x8 != 3'd0) | (fetch_ctu_column != 5'd0);
+    assign above_ok = (fetch_y8 != 3'd0) | (fetch_ctu_row != 5'd0);
+    assign below_y = {1'b0, fetch_y8} + request_units;
+    assign right_x = {1'b0, fetch_x8} + request_units;
+    assign below_coded = left_ok & ~below_y[3] & ((fetch_x8 == 3'd0) | z_before(fetch_x8 - 3'd1, below_y[2:0], fetch_x8, fetch_y8));
+    assign right_coded = above_ok & ((fetch_y8 == 3'd0) | (~right_x[3] & z_before(right_x[2:0], fetch_y8 - 3'd1, fetch_x8, fetch_y8)));
+    assign below_count = below_coded ? clamp_count({1'b0, fetch_height8}, {1'b0, fetch_ctu_row, 3'b000} + {5'd0, below_y}, request_units) : 4'd0;
+    assign right_count = right_coded ? clamp_count({1'b0, fetch_width8}, {1'b0, fetch_ctu_column, 3'b000} + {5'd0, right_x}, request_units) : 4'd0;
 
-    // The run of available units is ready two edges after the request, and its section beats
-    // three. Nothing uses them before the last item of the start state, the fifth at the earliest.
-    always_ff @(posedge clk) begin
-        if (request_new) begin
-            left_ok_q <= left_ok;
-            above_ok_q <= above_ok;
-            below_count_q <= below_count;
-            right_count_q <= right_count;
-        end
-    end
-
-    // Available units always form one run in scan order, from first_unit to last_unit.
-    assign first_next = left_ok_q ? {2'd0, units - below_count_q} : {1'b0, units2} + 6'd1;
-    assign last_next = above_ok_q ? {1'b0, units2} + {2'd0, units} + {2'd0, right_count_q} : {1'b0, units2} - 6'd1;
+    // Available units always form one run in scan order, from first_unit to last_unit. The run
+    // is taken with the request, in time for the header beat, and its section beats one edge
+    // later, in time for the first group.
+    assign first_next = left_ok ? {2'd0, request_units - below_count} : {1'b0, request_units, 1'b1};
+    assign last_next = above_ok ? {1'b0, request_units, 1'b0} + {2'd0, request_units} + {2'd0, right_count}
+                                : {1'b0, request_units, 1'b0} - 6'd1;
 
     always_ff @(posedge clk) begin
-        if (request_second) begin
+        if (accept) begin
             first_unit <= first_next;
             last_unit <= last_next;
             last_before <= last_next - 6'd1;
-            nothing <= ~left_ok_q & ~above_ok_q;
+            nothing <= ~left_ok & ~above_ok;
         end
     end
 
@@ -354,23 +305,22 @@ module ref_assembler #(
     logic [5:0] last_position;
     logic       past_corner;
 
-    // Section figures, registered to keep them out of the walker's loop
+    // Section figures, registered to keep them out of the walker's loop. They follow the run,
+    // which changes only with a request.
     logic [4:0] section_first_beat [4];
     logic [4:0] section_last_beat [4];
     logic [3:0] section_trail;
 
     for (genvar section = 0; section < 4; section++) begin : g_section
         always_ff @(posedge clk) begin
-            if (request_third) begin
-                section_first_beat[section] <= unit_beat(2'(section), first_unit, units2);
-                section_last_beat[section] <= unit_beat(2'(section), last_unit, units2);
-                section_trail[section] <= unit_beat(2'(section), last_unit, units2) != ((section == 0) ? units2 : {1'b0, units});
-            end
+            section_first_beat[section] <= unit_beat(2'(section), first_unit, units2);
+            section_last_beat[section] <= unit_beat(2'(section), last_unit, units2);
+            section_trail[section] <= unit_beat(2'(section), last_unit, units2) != ((section == 0) ? units2 : {1'b0, units});
         end
     end
 
     assign entry_plane = (phase == PHASE_STATE) ? PLANE_LUMA : plane + 2'd1;
-    assign entry_first_beat = section_first_beat[entry_plane];
+    assign entry_first_beat = (phase == PHASE_STATE) ? first_unit[5:1] : section_first_beat[entry_plane];
     assign first_beat = section_first_beat[plane];
     assign last_beat = section_last_beat[plane];
     assign plane_last = (plane == PLANE_LUMA) ? units2 : {1'b0, units};
@@ -580,17 +530,12 @@ module ref_assembler #(
     logic       lead_next;
     logic       flush_next;
     logic       state_end;
-    logic       state_lane;
-    logic [1:0] state_slot;
     logic       plane_finish;
-
-    assign state_lane = ~unit[0];
-    assign state_slot = unit[1:0] - 2'd2;
 
     always_comb begin
         item = '0;
-        item_memory = state_memory;
-        item_address = 9'd48;
+        item_memory = group_memory;
+        item_address = group_address;
         state_end = 1'b0;
         plane_finish = 1'b0;
         plane_entry = 1'b0;
@@ -603,45 +548,8 @@ module ref_assembler #(
 
         case (phase)
             PHASE_STATE: begin
-                item.commit = 1'b1;
-                case (state_mode)
-                    STATE_ZERO: begin
-                        item.slot_source = {SOURCE_ZERO, SOURCE_ZERO, SOURCE_ZERO, SOURCE_ZERO};
-                        item.slot_enable = 4'b1111;
-                        item.header = unit == 6'd0;
-                        state_end = unit == 6'd4;
-                    end
-                    STATE_CARRY: begin
-                        item.read = 1'b1;
-                        item.op = OP_HALF;
-                        item_memory = LB_MODE;
-                        if (unit < 6'd2) begin
-                            item_address = 9'd264 + {8'd0, unit[0]};
-                            item.header = ~unit[0];
-                            item.slot_enable = unit[0] ? 4'b1000 : 4'b0111;
-                            item.commit = unit[0];
-                        end else begin
-                            item_address = 9'd246 + {3'd0, unit};
-                            item.slot_enable = 4'b0001 << state_slot;
-                            item.commit = state_slot == 2'b11;
-                        end
-                        state_end = unit == 6'd17;
-                    end
-                    default: begin
-                        item.read = 1'b1;
-                        item.op = OP_IDENTITY;
-                        if (unit == 6'd0) begin
-                            item.header = 1'b1;
-                            item.slot_enable = 4'b1111;
-                        end else begin
-                            item_address = 9'd39 + {3'd0, unit};
-                            item.slot_enable = state_lane ? 4'b1100 : 4'b0011;
-                            item.commit = state_lane;
-                        end
-                        state_end = unit == 6'd8;
-                    end
-                endcase
-                unit_next = unit + 6'd1;
+                // No item: the header and start-state beats are written beside the walker.
+                state_end = 1'b1;
             end
 
             PHASE_GROUP: begin
@@ -755,10 +663,10 @@ module ref_assembler #(
     logic       write_valid;
     item_t      write_item;
 
-    assign walker_emit = (phase != PHASE_IDLE) & (phase != PHASE_DRAIN);
+    assign walker_emit = (phase != PHASE_IDLE) & (phase != PHASE_STATE) & (phase != PHASE_DRAIN);
     assign issue_fire = issue_valid & (~issue_item.read | rd_ready);
     assign issue_accept = ~issue_valid | issue_fire;
-    assign walker_advance = walker_emit & issue_accept;
+    assign walker_advance = (walker_emit | (phase == PHASE_STATE)) & issue_accept;
 
     assign rd_valid = issue_valid & issue_item.read;
     assign rd_memory = issue_memory;
@@ -794,7 +702,7 @@ module ref_assembler #(
             lead_pending <= lead_next;
             flush_pending <= flush_next;
         end
-        if (walker_advance) begin
+        if (walker_advance & walker_emit) begin
             issue_item <= item;
             issue_memory <= item_memory;
             issue_address <= item_address;
@@ -838,6 +746,42 @@ module ref_assembler #(
     logic [31:0]  staging [4];
     logic [127:0] commit_data;
     logic         commit_now;
+    logic [127:0] state_data;
+    logic         state_write;
+    logic [2:0]   state_beat;
+
+    // Header and start-state beats, in the five cycles before the first item arrives
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            state_write <= 1'b0;
+        else if (accept)
+            state_write <= 1'b1;
+        else if (state_beat == 3'd4)
+            state_write <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept)
+            state_beat <= 3'd0;
+        else if (state_write)
+            state_beat <= state_beat + 3'd1;
+    end
+
+    // verilator lint_off SYNCASYNCNET
+    state_beside_items: assert property (@(posedge clk) disable iff (!rst_n) !(state_write & write_valid));
+    // verilator lint_on SYNCASYNCNET
+
+    // Coder state beside the header lane, then the contexts two words a beat. At the picture
+    // start the engines set up their own state, and the set carries zeros.
+    always_comb begin
+        case (state_beat)
+            3'd0: state_data = {start_state[575:512], 64'd0};
+            3'd1: state_data = start_state[127:0];
+            3'd2: state_data = start_state[255:128];
+            3'd3: state_data = start_state[383:256];
+            default: state_data = start_state[511:384];
+        endcase
+    end
 
     for (genvar index = 0; index < 8; index++) begin : g_lane
         assign lane[8 * index +: 8] = lane_byte(write_item.op, rd_data, 3'(index));
@@ -875,14 +819,16 @@ module ref_assembler #(
                 default:
                     data = 32'd0;
             endcase
-            if (write_item.header & (slot < 2))
+            if (state_write)
+                data = picture_start ? 32'd0 : state_data[32 * slot +: 32];
+            if (state_write & (state_beat == 3'd0) & (slot < 2))
                 data = header_lane[32 * (slot & 1) +: 32];
         end
 
-        assign commit_data[32 * slot +: 32] = write_item.slot_enable[slot] ? data : staging[slot];
+        assign commit_data[32 * slot +: 32] = (state_write | write_item.slot_enable[slot]) ? data : staging[slot];
 
         always_ff @(posedge clk) begin
-            if (write_valid & ~write_item.keep)
+            if ((write_valid & ~write_item.keep) | state_write)
                 staging[slot] <= commit_data[32 * slot +: 32];
         end
     end
@@ -894,7 +840,7 @@ module ref_assembler #(
             fill_last <= lane[63:56];
     end
 
-    assign commit_now = write_valid & write_item.commit;
+    assign commit_now = (write_valid & write_item.commit) | state_write;
 
     // SET BUFFERS AND STREAM
 
