@@ -7,6 +7,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 SIGNOFF := signoff/$(DESIGN).toml
+STREAM := klayout -b -r
+STREAM_VERSION := $(shell klayout -v 2>/dev/null)
 
 # Cells of the flat netlist counted by the top-level instance that their names begin with
 UNIT_CELLS := awk '$$1 ~ /^(sg13g2_|RM_IHPSG13)/ && NF >= 2 { name = $$2; sub(/^\\/, "", name); \
@@ -14,7 +16,7 @@ UNIT_CELLS := awk '$$1 ~ /^(sg13g2_|RM_IHPSG13)/ && NF >= 2 { name = $$2; sub(/^
     END { for (unit in cells) printf "%-16s %7d\n", unit, cells[unit] }'
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place ci-flow picture equiv early floorplan-check check-bad signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place route final power-sources signoff ci-flow picture equiv early floorplan-check check-bad signoff-ci ci clean FORCE
 all: place
 
 # STAMPS
@@ -87,6 +89,66 @@ $(BUILD)/reports/placed/summary.rpt: $(BUILD)/sig/report_placed
 	@mkdir -p $(dir $@)
 	$(call stage,report_placed,$(BUILD)/detail_place.odb,$(dir $@))
 	@cat $@
+
+# CLOCK TREE AND ROUTING
+$(BUILD)/sig/clock_tree: $(BUILD)/detail_place.odb FORCE
+	$(call sign,$< flow/clock_tree.tcl $(COMMON),$(PNR_VERSION))
+$(BUILD)/clock_tree.odb: $(BUILD)/sig/clock_tree
+	$(call stage,clock_tree,$(BUILD)/detail_place.odb,$@)
+
+$(BUILD)/sig/global_route: $(BUILD)/clock_tree.odb FORCE
+	$(call sign,$< flow/global_route.tcl $(COMMON),$(PNR_VERSION))
+$(BUILD)/global_route.odb: $(BUILD)/sig/global_route
+	$(call stage,global_route,$(BUILD)/clock_tree.odb,$@)
+
+# The database and DEF of the routed and filled layout, which sign-off reads.
+$(BUILD)/sig/detailed_route: $(BUILD)/global_route.odb FORCE
+	$(call sign,$< flow/detailed_route.tcl $(COMMON),$(PNR_VERSION))
+$(BUILD)/final.odb: $(BUILD)/sig/detailed_route
+	$(call stage,detailed_route,$(BUILD)/global_route.odb,$@)
+	@grep -E '^router violations' $(BUILD)/logs/detailed_route.log
+
+# FINAL VIEWS AND REPORTS
+$(BUILD)/sig/extract: $(BUILD)/final.odb FORCE
+	$(call sign,$< flow/extract.tcl $(COMMON),$(PNR_VERSION))
+$(BUILD)/final.spef: $(BUILD)/sig/extract
+	$(call stage,extract,$(BUILD)/final.odb,$@)
+
+$(BUILD)/sig/stream: $(BUILD)/final.odb FORCE
+	$(call sign,$(BUILD)/final.def flow/stream.py flow/settings.tcl,$(STREAM_VERSION))
+$(BUILD)/final.gds: $(BUILD)/sig/stream
+	@echo "stream: $$(date +%T)"
+	@FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ $(STREAM) flow/stream.py > $(BUILD)/logs/stream.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
+	@tail -1 $(BUILD)/logs/stream.log
+
+# Timing at each corner and in each mode, one session each, on the extracted parasitics.
+TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/final/$(mode)_$(corner).rpt))
+$(BUILD)/reports/final/%.rpt: $(BUILD)/final.spef flow/report_final.tcl $(COMMON) constraints/$(DESIGN).shift.sdc
+	@mkdir -p $(dir $@)
+	@echo "report $*: $$(date +%T)"
+	@FLOW_INPUT=$(BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(PNR) flow/report_final.tcl > $(BUILD)/logs/report_$*.log 2>&1 || { tail -20 $(BUILD)/logs/report_$*.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $@ | paste -sd ' ' | sed 's/^/  /'
+
+$(BUILD)/sig/final_picture: $(BUILD)/final.odb FORCE
+	$(call sign,$(BUILD)/final.def flow/picture.tcl flow/settings.tcl,)
+$(BUILD)/final.png: $(BUILD)/sig/final_picture
+	@FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Feed points of the grid for the sign-off configuration, pasted under [power] there.
+power-sources: $(BUILD)/final.odb
+	@FLOW_INPUT=$(BUILD)/final.odb FLOW_OUTPUT=$(BUILD)/power_sources.toml $(PNR) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/power_sources.log; exit 1; }
+	@cat $(BUILD)/power_sources.toml
+
+route: $(BUILD)/final.odb
+final: $(BUILD)/final.gds $(BUILD)/final.png $(TIMING_VIEWS)
+
+signoff: final
+	signoff run $(SIGNOFF) --out build/signoff -j 8
 
 floorplan: $(BUILD)/power_grid.odb
 ci-flow: $(BUILD)/scan_stitch.odb

@@ -31,6 +31,26 @@ proc read_checkpoint {file} {
     source $::platform/setRC.tcl
 }
 
+# From the clock tree on, hold is repaired at the fast corner too.
+proc read_corner_checkpoint {file} {
+    define_corners slow fast
+    foreach name {slow fast} cells [list $::corner $::fast_corner] macros [list $::corner $::sram_fast_corner] {
+        read_liberty -corner $name $::platform/lib/sg13g2_stdcell_$cells.lib
+        foreach master $::macro_masters { read_liberty -corner $name [macro_view lib $master _$macros.lib] }
+    }
+    read_db $file
+    source $::platform/setRC.tcl
+}
+
+# Clocks are propagated from the tree on. Both modes are timed in one view with the mode pins left
+# free, so that repair sees the shift paths into the scan inputs as well as the functional ones.
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::func_sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_max_transition $::slew_target [current_design]
+}
+
 proc block {} { [[ord::get_db] getChip] getBlock }
 
 # The SRAM inside a wrapper instance, whichever separator the netlist uses.
@@ -46,10 +66,62 @@ proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
 proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
 
 # The scan enable tree is built by hand at stitching. Each stage after it holds the tree against
-# repair, which would take it apart, since scan_en is a constant in both modes.
-proc hold_scan_enable_tree {} {
-    set_dont_touch [get_cells scan_enable_*]
-    set_dont_touch [get_nets scan_enable_*]
+# repair, which would take it apart, since scan_en is a constant in both modes. The router leaves
+# a net under dont_touch unrouted, so the routing stages hold the cells alone.
+proc hold_scan_enable_tree {{kinds {cells nets}}} {
+    if {"cells" in $kinds} { set_dont_touch [get_cells scan_enable_*] }
+    if {"nets" in $kinds} { set_dont_touch [get_nets scan_enable_*] }
+}
+
+# The SRAM clock branch is built by hand at the clock tree, and repair must leave it as it stands.
+proc hold_sram_clock_branch {{kinds {cells nets}}} {
+    if {"cells" in $kinds} { set_dont_touch [get_cells clock_sram_*] }
+    if {"nets" in $kinds} { set_dont_touch [get_nets clock_sram_*] }
+}
+
+# CLOCK FIGURES
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+# Early and late arrival of the core clock at a pin, in ns.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    if {![regexp "\\($::core_clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} { error "no clock at [get_full_name $pin]" }
+    list $early $late
+}
+
+proc worst_slack {side scene {pins {}}} {
+    set to [expr {[llength $pins] ? [list -to $pins] : {}}]
+    with_output_to_variable text { report_checks -path_delay $side {*}$to -scenes $scene -format slack_only -digits 4 }
+    set slacks [regexp -all -inline -line {\s-?[0-9]+\.[0-9]+\s*$} $text]
+    if {![llength $slacks]} { error "no $side slack at $scene:\n$text" }
+    tcl::mathfunc::min {*}$slacks
+}
+
+proc sram_clock_pins {} { get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK" }
+proc sram_inputs {} { get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name =~ A_DIN* || name =~ A_BM*" }
+
+# Hold at the SRAM data and mask inputs with stepping B's uncertainty in place of the SDC's.
+proc sram_hold {scene} {
+    set file [open $::func_sdc]
+    set constraints [read $file]
+    close $file
+    if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} $constraints -> uncertainty]} { error "no hold uncertainty in $::func_sdc" }
+    expr {[worst_slack min $scene [sram_inputs]] - ($::sram_hold_uncertainty - $uncertainty)}
+}
+
+# The register leaves and SRAM clock pins of the core clock at each corner, as lines of a report.
+proc sram_offset {} {
+    set lines {}
+    dict for {scene pins} [::clock_arrival::sinks $::core_clock] {
+        set arrivals [dict values [dict filter $pins script {pin time} { expr {![string match */A_CLK [get_full_name $pin]]} }]]
+        set sram_arrivals [lmap pin [sram_clock_pins] { mean [clock_arrival $pin $scene] }]
+        lappend lines [format "  %s: registers at %.3f to %.3f ns (mean %.3f, spread %.3f), SRAMs at %.3f to %.3f ns, offset %.3f ns, SRAM input hold %+.3f ns with %.0f ps" \
+            $scene [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals] \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+            [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
+            [expr {[mean $arrivals] - [tcl::mathfunc::max {*}$sram_arrivals]}] [sram_hold $scene] [expr {$::sram_hold_uncertainty * 1000}]]
+    }
+    join $lines \n
 }
 
 # CLOCK DOMAINS

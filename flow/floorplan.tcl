@@ -124,7 +124,25 @@ foreach pair $sram_pairs {
     set previous_top [microns [[[sram $upper] getBBox] yMax]]
 }
 set column_left [expr {$core_right - $column_width}]
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channel of each pair is held to a low placement density, which leaves its rows to the
+# registers at the SRAM pins. Filled with logic, it needs more wires across its mouth than the
+# horizontal layers there can carry.
+foreach pair $sram_pairs {
+    lassign $pair lower upper
+    set channel_box [odb::dbBlockage_create [block] [[[sram $lower] getBBox] xMin] [[[sram $lower] getBBox] yMax] \
+        [dbu $core_right] [[[sram $upper] getBBox] yMin]]
+    $channel_box setMaxDensity $channel_density
+}
+
+# The band under the column is a dead end for wires, which leave it westward on the horizontal
+# layers alone, so it too is kept for the east port registers.
+set lowest [sram [lindex $sram_pairs 0 0]]
+set band_box [odb::dbBlockage_create [block] [[$lowest getBBox] xMin] [dbu $core_bottom] \
+    [dbu $core_right] [expr {[[$lowest getBBox] yMin] - [dbu $macro_halo]}]]
+$band_box setMaxDensity $band_density
 
 stop_on_illegal_macros
 

@@ -10,4 +10,6 @@ foreach master $macro_masters {
     }
 }
 read_def $layout
-save_image -resolution 1.5 $picture
+# Microns a pixel; the routed layout is drawn coarser, for a small picture.
+set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 1.5}]
+save_image -resolution $resolution $picture

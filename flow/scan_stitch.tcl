@@ -131,6 +131,7 @@ puts [join $report \n]
 
 # SCAN ENABLE TREE
 # Loads are taken in chain order, which keeps each group close, eight to a buffer at every level.
+# A net never takes its buffer's name, since a parasitics file could not tell their nodes apart.
 proc centroid {iterms} {
     set x 0
     set y 0
@@ -155,7 +156,7 @@ while {[llength $ranked] > $scan_enable_fanout} {
         set group [lrange $ranked $start [expr {$start + $scan_enable_fanout - 1}]]
         set name scan_enable_${level}_[expr {$start / $scan_enable_fanout}]
         set buffer [odb::dbInst_create [block] $master $name]
-        set net [odb::dbNet_create [block] $name]
+        set net [odb::dbNet_create [block] ${name}_net]
         foreach iterm $group { $iterm disconnect; $iterm connect $net }
         [$buffer findITerm X] connect $net
         [$buffer findITerm A] connect $scan_enable

@@ -16,6 +16,8 @@ set south_band 350.0                    ;# least height of the logic band south 
 set channel 100.0                       ;# between the pin rows of a facing pair, um
 set pair_gap 10.0                       ;# least gap between the backs of neighbouring pairs, um
 set macro_halo 5.0                      ;# keep-out round each SRAM on its open sides, um
+set channel_density 30.0                ;# placement density limit in a channel, percent
+set band_density 35.0                   ;# and in the band under the column
 # SRAM pairs from south to north; the first of each pair is the lower one, mirrored (MX)
 set sram_pairs {
     {u_copy_d3_a u_copy_d3_b}
@@ -55,7 +57,8 @@ set bus_clock pclk
 set bus_chain 16
 set sync_first_stage meta_q             ;# first flop of sync_bit and reset_sync
 set scan_enable_fanout 8                ;# the Liberty limit
-set scan_leaf_buffer sg13g2_buf_2
+# The tree is held against repair, so its leaves are sized for stepping B's 0.75 ns from the start.
+set scan_leaf_buffer sg13g2_buf_4
 set scan_trunk_buffer sg13g2_buf_8
 
 # POWER GRID
@@ -67,6 +70,10 @@ set sram_strap_width 2.0
 set sram_strap_pitch 36.0                ;# a VSS and a VDD strap each
 set sram_strap_offset_r0 35.0           ;# first strap VSS, from the SRAM's lower edge
 set sram_strap_offset_mx 9.0            ;# first strap VDD
+# The chip's TopMetal2 straps cross ours at right angles and feed the block where they meet a
+# strap of the same net. Their pitch is an assumption until the chip grid is known.
+set chip_strap_pitch 200.0              ;# from one VDD strap to the next, um
+set chip_strap_offset 100.0             ;# first VDD strap above the die's lower edge; VSS half a pitch on
 
 # PLACEMENT
 # Repair keeps to the cells that synthesis may use, and leaves delay cells to hold repair.
@@ -74,3 +81,32 @@ set dont_use {sg13g2_sdfrbp* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2
 set place_density 0.70
 set slew_target 0.75                    ;# stepping B's limit, repaired where cheap
 set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# CLOCK TREE
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+set fast_corner fast_1p32V_m40C
+set sram_fast_corner fast_1p32V_m55C
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8                ;# the Liberty fanout limit
+set clock_cluster_diameter 60.0         ;# um
+set clock_max_skew 0.15                 ;# ns, the tree's own skew and a reserve for routing
+set sram_branch_buffer sg13g2_buf_16
+set sram_leaf_buffer sg13g2_buf_8
+set sram_hold_uncertainty 0.06          ;# stepping B's, held at the SRAM inputs from the start
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_limit 12                ;# most buffers put ahead of the register tree
+set hold_margin 0.1                     ;# on top of the SDC's 40 ps
+# Sign-off extracts the slow corner with 12% more capacitance than the estimates, so repair keeps
+# these shares of the slew and capacitance limits in hand.
+set slew_margin 10                      ;# percent
+set cap_margin 20                       ;# percent
+set tie_group_span 30.0                 ;# um, the square from which one tie cell serves up to eight loads
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                   ;# percent below the allowed ratio
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The kit's extraction rules are nominal. Sign-off takes the slow corner's capacitance 12% above
+# them and the fast corner's 12% below, and so do the final reports.
+set capacitance_scale {slow 1.12 fast 0.88}

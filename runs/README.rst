@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each layout run that decided something. Setup is the worst slack at the slow corner
+and hold at the fast corner, both in functional mode. Overflow is that of global routing, DRC the
+router's markers after fill, and area the standard cells without fill.
+
+=====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
+Run                    Stage reached   Setup (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (mm2)    Record
+=====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
+Channels open          global route    \-           \-          \-         stopped   \-     \-            ``first_route.rst``
+Channel limits         global route    \-           \-          \-         stopped   \-     \-            ``first_route.rst``
+Limits at placement    sign-off        +1.01        0           +0.03      0         0      1.38          ``first_route.rst``
+SRAM leaves at mouths  sign-off        +1.19        0           +0.04      0         0      1.38          ``first_route.rst``
+Scan leaves buf_4      sign-off        +1.29        0           +0.09      0         0      1.40          ``first_route.rst``
+=====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
