@@ -1020,14 +1020,15 @@ module merge_xbar (
     end
   end
 
+  // The checks wait for the reset, since the state is unknown before it.
   always_ff @(posedge clk) begin
-    if (first_write) begin
+    if (rst_n && first_write) begin
       assert (latency_q <= 4'd6)
       else $error("merge wrote its first word %0d edges after the cost, more than 7", latency_q + 4'd1);
       assert (!stage_valid_q[2])
       else $error("first word of a merge met another write of the mover");
     end
-    if (issue && write_valid) begin
+    if (rst_n && issue && write_valid) begin
       assert (issue_memory != write_memory)
       else $error("mover read and write met on memory %0d", write_memory);
     end
