@@ -755,7 +755,7 @@ module merge_xbar (
   // 8x8 CU closed straight into its parent, or the top of a merged chain,
   // followed down through its last children while they are split. It is
   // taken once the chain is decided, which is before the merge ends.
-  logic [63:0] end_state_q [4][9];
+  logic [3:0][8:0][63:0] end_state;     // packed, so that it reads as logic rather than a memory
   logic [63:0] start_state_q [9];
   logic        state_pending_q;
   logic [1:0]  state_depth;
@@ -776,9 +776,13 @@ module merge_xbar (
         .gated_clk   (end_clock)
       );
 
+      logic [63:0] state_q;
+
       always_ff @(posedge end_clock) begin
-        end_state_q[depth][word] <= cand_data;
+        state_q <= cand_data;
       end
+
+      assign end_state[depth][word] = state_q;
     end
   end
 
@@ -817,7 +821,7 @@ module merge_xbar (
 
   always_ff @(posedge start_clock) begin
     for (int word = 0; word < 9; word++) begin
-      start_state_q[word] <= end_state_q[start_depth][word];
+      start_state_q[word] <= end_state[start_depth][word];
     end
   end
 
