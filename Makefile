@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 .DEFAULT_GOAL := all
 
 DESIGN := kosciuszko
@@ -16,7 +17,7 @@ UNIT_CELLS := awk '$$1 ~ /^(sg13g2_|RM_IHPSG13)/ && NF >= 2 { name = $$2; sub(/^
     END { for (unit in cells) printf "%-16s %7d\n", unit, cells[unit] }'
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place route final power-sources signoff ci-flow picture equiv early floorplan-check check-bad signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place route final power-sources handoff signoff ci-flow picture equiv early floorplan-check check-bad signoff-ci ci clean FORCE
 all: place
 
 # STAMPS
@@ -147,12 +148,60 @@ power-sources: $(BUILD)/final.odb
 route: $(BUILD)/final.odb
 final: $(BUILD)/final.gds $(BUILD)/final.png $(TIMING_VIEWS)
 
+# The project's own checks run after the sign-off command, whatever its verdict, and either failure fails.
 signoff: final
-	signoff run $(SIGNOFF) --out build/signoff -j 8
+	@status=0; signoff run $(SIGNOFF) --out build/signoff -j 8 || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 floorplan: $(BUILD)/power_grid.odb
 ci-flow: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/reports/placed/summary.rpt
+
+# HAND-OFF VIEWS
+# What the chip team integrates, taken from the routed layout. The timing views are written one
+# corner a session, from the functional SDC without its driving cells.
+HANDOFF := build/handoff
+VIEW_CORNERS := slow typ fast
+VIEW_SDC := $(BUILD)/views/$(DESIGN).func.sdc
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .pins .func.sdc .shift.sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(dir $@)
+	@cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.odb
+	@mkdir -p $(dir $@)
+	@cp $(BUILD)/final.v $@
+
+$(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(dir $@)
+	@cp $< $@
+
+$(HANDOFF)/$(DESIGN).pins: $(BUILD)/final.odb flow/pin_order.tcl
+	@mkdir -p $(dir $@)
+	@tclsh flow/pin_order.tcl $(BUILD)/final.def $@
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(dir $@)
+	$(call stage,handoff,$(BUILD)/final.odb,$@)
+	@tail -1 $(BUILD)/logs/handoff.log
+
+$(VIEW_SDC): $(FUNC_SDC) flow/view_sdc.tcl
+	@mkdir -p $(dir $@)
+	@tclsh flow/view_sdc.tcl $< $@
+
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.spef $(VIEW_SDC) flow/timing_view.tcl $(COMMON)
+	@mkdir -p $(dir $@)
+	@echo "timing view $*: $$(date +%T)"
+	@FLOW_INPUT=$(BUILD)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(DESIGN)_$*.lib FLOW_CORNER=$* FLOW_SDC=$(VIEW_SDC) \
+	    $(PNR) flow/timing_view.tcl > $(BUILD)/logs/timing_view_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/timing_view_$*.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/timing_view_$*.log; then \
+	    echo "timing view $*: a constraint matches nothing"; exit 1; fi
+	@grep -E '^worst slack' $(BUILD)/logs/timing_view_$*.log | paste -sd ' ' | sed 's/^/  /'
+
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_FILES)) | awk '{ printf "  %-24s %12d\n", $$NF, $$5 }'
 
 # PICTURE
 $(BUILD)/sig/picture: $(BUILD)/detail_place.odb FORCE
@@ -180,7 +229,7 @@ equiv: $(BUILD)/equiv/passed
 
 # SIGN-OFF CHECKS
 signoff-ci:
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 12
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/scan_stitch.def
@@ -198,6 +247,152 @@ check-bad: $(BUILD)/scan_stitch.odb
 	    if [ $$? -eq 0 ]; then echo "floorplan check passed a bad layout"; exit 1; fi
 	@grep -E '^FAIL' $(BUILD)/logs/floorplan_check_bad.log
 	@echo "floorplan check caught the bad layout"
+
+# PROJECT CHECKS
+# The targets that sign-off does not measure, on the current build. They never start a layout
+# stage, and a missing input fails them. Each has a bad input in tests/cases, and its -bad target
+# passes only when the check fails on that input for the expected reason.
+CHECKS := build/checks
+.PHONY: checks checks-bad scan-shift x-after-reset hold-buffers decision-latency outline-check
+.PHONY: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad
+checks: scan-shift x-after-reset hold-buffers decision-latency outline-check
+checks-bad: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad
+
+define need
+	@mkdir -p $(CHECKS)
+	@for file in $(1); do test -f $$file || { echo "$(2): no $$file"; exit 1; }; done
+endef
+
+# A check passes when it exits with 0 and its log holds its figure.
+define passed
+	@if [ $$(cat $(1).rc) -ne 0 ] || ! grep -q -E '$(3)' $(1); then \
+	    grep -E '^(FAIL|ERROR|Error)|%Error|unknown|broken' $(1) | head -10; echo "$(2): FAIL, see $(1)"; exit 1; fi
+	@grep -E '$(3)' $(1) | sed 's/^/  /'
+	@echo "$(2): pass"
+endef
+
+# A bad input passes when the check fails on it and its log shows why.
+define caught
+	@if [ $$(cat $(1).rc) -eq 0 ]; then echo "$(2): the check passed a bad input, see $(1)"; exit 1; fi
+	@grep -E '$(3)' $(1) | head -5 | sed 's/^/  /'; grep -q -E '$(3)' $(1) || { echo "$(2): failed for another reason, see $(1)"; exit 1; }
+	@echo "$(2): bad input caught"
+endef
+
+# RTL copies with a patch from tests/cases
+define patched_rtl
+	@rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2)
+endef
+
+# SCAN SHIFT
+# The chains are traced in the final netlist, and a pattern is shifted through each of them.
+define scan_shift
+	@python3 checks/scan_chains.py $(1) $(CHECKS)/$(2).f > $(CHECKS)/$(2).log 2>&1 \
+	    && timeout 300 $(call four_state,scan_shift,checks/scan_shift.sv $(1),-f $(CHECKS)/$(2).f) >> $(CHECKS)/$(2).log 2>&1; \
+	    echo $$? > $(CHECKS)/$(2).log.rc
+endef
+
+scan-shift:
+	$(call need,$(BUILD)/final.v,scan shift)
+	$(call scan_shift,$(BUILD)/final.v,scan_shift)
+	$(call passed,$(CHECKS)/scan_shift.log,scan shift,^scan shift: )
+
+# One flop early in the netlist has its scan enable tied low, which cuts its chain in shift.
+scan-shift-bad:
+	$(call need,$(BUILD)/final.v,scan shift)
+	@sed -f tests/cases/scan_cut.sed $(BUILD)/final.v > $(CHECKS)/scan_cut.v
+	$(call scan_shift,$(CHECKS)/scan_cut.v,scan_cut)
+	$(call caught,$(CHECKS)/scan_cut.log,scan shift,^FAIL chain)
+
+# X AFTER RESET
+define x_after_reset
+	@timeout 300 $(call four_state,x_after_reset,checks/x_after_reset.sv $(1)) > $(CHECKS)/$(2).log 2>&1; echo $$? > $(CHECKS)/$(2).log.rc
+endef
+
+x-after-reset:
+	$(call need,$(RTL_FILES),x after reset)
+	$(call x_after_reset,$(RTL_FILES),x_after_reset)
+	$(call passed,$(CHECKS)/x_after_reset.log,x after reset,^x after reset: )
+
+# The skid buffer's output valid register without its reset
+x-after-reset-bad:
+	$(call patched_rtl,$(CHECKS)/reset_removed,tests/cases/reset_removed.patch)
+	$(call x_after_reset,$(addprefix $(CHECKS)/reset_removed/,$(RTL_FILES)),reset_removed)
+	$(call caught,$(CHECKS)/reset_removed.log,x after reset,is unknown)
+
+# HOLD BUFFERS
+define hold_buffers
+	@FLOW_INPUT=$(BUILD)/final.odb $(1) $(PNR) checks/hold_buffers.tcl > $(CHECKS)/$(2).log 2>&1; echo $$? > $(CHECKS)/$(2).log.rc
+endef
+
+hold-buffers:
+	$(call need,$(BUILD)/final.odb,hold buffers)
+	$(call hold_buffers,,hold_buffers)
+	$(call passed,$(CHECKS)/hold_buffers.log,hold buffers,^PASS hold buffers: )
+
+# Every buffer of the layout renamed in the way hold repair names its own
+hold-buffers-bad:
+	$(call need,$(BUILD)/final.odb,hold buffers)
+	$(call hold_buffers,FLOW_CASE=tests/cases/hold_renamed.tcl,hold_renamed)
+	$(call caught,$(CHECKS)/hold_renamed.log,hold buffers,^FAIL hold buffers: )
+
+# DECISION LATENCY
+# The harness wraps the top-level testbench and runs its workload and nested cases.
+LATENCY_SOURCES = $(RTL_FILES) $(CHECK_SRAM_MODELS) tb/bench_pkg.sv tb/apb_host.sv tb/neighbours.sv tb/kosciuszko_tb.sv checks/decision_latency.sv
+LATENCY_RUNS := workload nested
+
+$(CHECKS)/latency/decision_latency: $(LATENCY_SOURCES) tb/sg13g2_slgcp_1.sv
+	@mkdir -p $(dir $@)
+	@$(call verilate,decision_latency,$(dir $@),$(LATENCY_SOURCES)) > $(dir $@)build.log 2>&1 \
+	    || { grep -m5 '%Error' $(dir $@)build.log; exit 1; }
+
+# Both runs must pass the bench with no error, the harness's limit included.
+define decision_latency
+	@status=0; for run in $(LATENCY_RUNS); do \
+	    $(call verilated_run,$(1),+test=$$run +case=$$run) > $(CHECKS)/$(2)_$$run.log 2>&1 || status=1; \
+	    grep -q '^BENCH PASS' $(CHECKS)/$(2)_$$run.log || status=1; \
+	done; \
+	cat $(addprefix $(CHECKS)/$(2)_,$(addsuffix .log,$(LATENCY_RUNS))) > $(CHECKS)/$(2).log; \
+	grep -q -e '%Error' -e 'BENCH FAIL' $(CHECKS)/$(2).log && status=1; \
+	[ $$(grep -c '^decision latency max' $(CHECKS)/$(2).log) -eq $(words $(LATENCY_RUNS)) ] || status=1; \
+	echo $$status > $(CHECKS)/$(2).log.rc
+endef
+
+decision-latency: $(CHECKS)/latency/decision_latency
+	$(call decision_latency,$<,decision_latency)
+	$(call passed,$(CHECKS)/decision_latency.log,decision latency,^decision latency max)
+
+# The first write of a merge waits four more edges.
+decision-latency-bad:
+	$(call patched_rtl,$(CHECKS)/late_first_write,tests/cases/late_first_write.patch)
+	@mkdir -p $(CHECKS)/late_first_write/obj
+	@$(call verilate,decision_latency,$(CHECKS)/late_first_write/obj,$(subst rtl/,$(CHECKS)/late_first_write/rtl/,$(LATENCY_SOURCES))) \
+	    > $(CHECKS)/late_first_write/build.log 2>&1 || { grep -m5 '%Error' $(CHECKS)/late_first_write/build.log; exit 1; }
+	$(call decision_latency,$(CHECKS)/late_first_write/obj/decision_latency,late_first_write)
+	$(call caught,$(CHECKS)/late_first_write.log,decision latency,decision latency of [0-9]+ edges)
+
+# OUTLINE
+# Utilization is held at the floorplan, the outline and aspect on both databases, and the
+# router must not have moved the outline.
+define outline
+	@status=0; for stage in floorplan final; do \
+	    FLOW_INPUT=$(BUILD)/$$stage.odb $(1) $(PNR) checks/outline_check.tcl > $(CHECKS)/$(2)_$$stage.log 2>&1 || status=1; \
+	done; \
+	cat $(CHECKS)/$(2)_floorplan.log $(CHECKS)/$(2)_final.log > $(CHECKS)/$(2).log; \
+	for stage in floorplan final; do grep '^outline:' $(CHECKS)/$(2)_$$stage.log > $(CHECKS)/$(2)_$$stage.outline; done; \
+	cmp -s $(CHECKS)/$(2)_floorplan.outline $(CHECKS)/$(2)_final.outline || { echo "FAIL outline moved after the floorplan" >> $(CHECKS)/$(2).log; status=1; }; \
+	echo $$status > $(CHECKS)/$(2).log.rc
+endef
+
+outline-check:
+	$(call need,$(BUILD)/floorplan.odb $(BUILD)/final.odb,outline)
+	$(call outline,,outline)
+	$(call passed,$(CHECKS)/outline.log,outline,^(outline|PASS|placed))
+
+# Core and die narrowed to an aspect of 1.4
+outline-check-bad:
+	$(call need,$(BUILD)/floorplan.odb $(BUILD)/final.odb,outline)
+	$(call outline,FLOW_CASE=tests/cases/outline_bad.tcl,outline_bad)
+	$(call caught,$(CHECKS)/outline_bad.log,outline,^FAIL)
 
 # CI
 ci: signoff-ci ci-flow equiv early floorplan-check check-bad
