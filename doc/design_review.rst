@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work, in three pass
      - An SRAM clock 0.8 ns early left DIN and BM hold negative with stepping B's 60 ps, so about 1,150 pins would need ECO cells under a frozen tree.
      - High
      - SRAM clock branch sized for DIN and BM hold at both corners with stepping B's uncertainty, checked before the tree is built.
-     - Not built yet (clock tree stage)
+     - Clock tree stage check; ``runs/first_route.rst`` (DIN and BM hold with 60 ps: +0.39 ns slow, +0.16 ns fast)
    * - R7
      - Fetches cannot overlap candidate writes except for first children, so a fully split CTU took about 2,770 cycles and the block's own part about 2,180.
      - Medium
@@ -77,3 +77,8 @@ The plan was reviewed against the requirements before design work, in three pass
      - Medium
      - The cost word carries ``Rs``, the rate of ``split_cu_flag = 1``. The split sum starts at ``lambda * Rs``, and ``R`` includes the flag's 0 value.
      - ``workload``, model self-test
+   * - A1
+     - Later change, not yet reviewed by reviewers outside it: start and end states in registers instead of the copies. Case checked while it was designed: a first child's set is fetched during its parent's candidate words, which overwrite the parent depth's end-state register, so the start state needs a register of its own that only a decided chain loads.
+     - Medium
+     - Separate start-state register, loaded once a chain is decided (plan, End states).
+     - ``nested``, ``workload``, ``rst_core``

@@ -177,3 +177,39 @@ Each reset is asserted asynchronously and released by a ``reset_sync`` in its ow
 Minimum reset length. A ``reset_sync`` needs its input low over at least two of its clock's edges, and the slower clock has a 20 ns period, so each reset must stay low for four ``pclk`` periods (80 ns). That covers the ``clk`` side (17 ns for two edges) and leaves margin for a reset that starts just after an edge.
 
 All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 1,000 flops and one ``pclk`` chain. ``test_mode`` bypasses the reset synchronizers. No chain ends on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on each set buffer's beat groups.
+
+Floorplan
+---------
+
+The outline follows from the cell area after scan and the SRAM area at 56% utilization, near-square, but never lower than the SRAM column plus a 350 um band south of it. ``flow/floorplan.tcl`` computes it from the scan-swapped netlist and fails if the aspect exceeds 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure (frozen RTL, ``runs/README.rst``)
+     - Value
+   * - Standard cells after scan
+     - 1,028,654 um2
+   * - SRAMs (8 x 50,489, 150,102, 79,720)
+     - 633,735 um2
+   * - Core at 56%
+     - 1646.4 x 1803.1 um, aspect 1.095
+   * - Die (10 um core margin, snapped to rows and sites)
+     - 1666.56 x 1825.74 um
+
+The ten SRAMs stand in one column against the east core edge, as five facing pairs from south to north: d3, d2, d1, d0 and the line buffer (``u_lb_pix`` with ``u_lb_mode``). In each pair the lower macro is mirrored (MX) and the upper one is upright (R0), so both pin rows face a shared channel of 100 um. The backs of neighbouring pairs are at least 10 um apart for the grid. The column is 4 x (2 x 64.36 + 100) + (2 x 191.34 + 100) + 4 x 11.24 = 1,442.5 um tall and 784.5 um wide.
+
+- The pin-row registers sit in the channels along the pins. During global placement the channels are held to 30% density and the band under the column to 35%, since the SRAMs block the vertical layers there and every wire into a channel must come through its west mouth. The limits are lifted before legalization.
+- West pins (``cand_*``, ``cost_*``) spread along the west edge, north pins (``ref_*``) over the logic region, east pins (``dec_*``) in the band south of the column, and the APB, clock, reset and scan pins in the middle of the south edge. Signal pins are on Metal3 (west and east edges) and Metal4 (north and south).
+- Grid: Metal1 rails and vertical TopMetal1 straps (2.2 um every 75.6 um), block supply pins on TopMetal1, TopMetal2 free for the chip. Metal5 straps (2 um, a VDD and a VSS strap every 36 um) cross the SRAMs' upright Metal4 supply pins in a macro grid for each orientation and join the TopMetal1 straps. Horizontal Metal5 straps over the logic were tried and dropped, because straps parallel to the rails kept the grid generator from joining the rails under them (PDN-0179). The measured static drop is far below the 3% limit (README).
+- Signals route on Metal2 to Metal5.
+
+Timing budgets
+--------------
+
+The SRAMs set the clock plan. Their read data arrives 5.15 ns (64x64) and 6.42 ns (512x64) after the clock at the slow corner, and their data and mask inputs need up to 1.11 ns of hold (0.41 ns at the fast corner). Every SRAM therefore has its address, control, write-data and read-data registers beside its pins, and its clock comes from an early branch: a hub on the column's west side with one leaf at each channel mouth, built before the register tree and checked for data and mask hold with stepping B's 60 ps at both corners. On the frozen layout the SRAM clocks arrive 1.15 ns ahead of the register mean at the slow corner, which gives the read path that much more time and leaves the SRAM inputs about 5 ns of setup.
+
+Port budgets count from the mean clock arrival of the registers. Every port has a register straight behind it, so an input with a 3.8 ns budget leaves 8.474 - 3.8 - 0.25 (uncertainty) = 4.4 ns less the derate for the wire and the input buffer, and the same holds for outputs. The crossings between ``clk`` and ``pclk`` and the two resets are bounded at 8 ns with ``set_max_delay -ignore_clock_latency``, and their hold checks are removed because the synchronizers take care of them.
+
+The flow repairs hold with a 0.1 ns margin over the 40 ps uncertainty, which covered stepping B's 60 ps in a trial of its limits on the routed database (``runs/first_route.rst``).
