@@ -95,6 +95,8 @@ Decisions and merges
 
 Every further closing node takes one more edge. Costs are 44 bits wide, which holds a 64x64 split sum without overflow.
 
+An 8x8 CU has no split of its own, so its candidate is already its winner. Unless it is its parent's last child that is not outside, its candidate words go straight into the parent's split copy at its quadrant, with the byte enables of its running-front position, and no merge follows its cost. A first child's bottom-right samples and record are gathered in a register as they pass and written to word 49 once. Only the last 8x8 child of a node is written to a depth-3 copy, because its words must wait for the compare of the node it closes.
+
 A depth-3 cost closes a chain of nodes: its parent when it is the parent's last inside child, the grandparent when that parent is in turn the last inside child, and so on. Only the top of the chain, ``T``, is merged: into the split copy of ``T``'s parent at ``T``'s quadrant, or, when ``T`` is the root, into the line buffer. The merges of the lower closing nodes are not made. Each word of ``T``'s border is instead read from where it finally lies: ``T``'s best copy when unsplit won, else ``T``'s split copy, except for the part that ``T``'s last inside child writes, which is taken from that child's winner in the same way, down to the depth-3 copy. A word that two children share (chroma and mode words of 8x8 children) moves in two parts with complementary byte enables. Every source is a decided winner that nothing writes until the next CU at its depth is decided, so a merge needs no interlock with candidate writes of later CUs.
 
 Alignment is a byte rotation and a byte enable on the destination. A word of a 16x16 or larger child lands word-aligned at the child's offset. A chroma or mode word of an 8x8 child lands in byte half ``q & 1`` (bottom row) or ``q >> 1`` (right column) of the parent's word.
@@ -103,7 +105,7 @@ Decision latency. The first word that a merge writes is the luma bottom-row word
 
 Ordering on the single ports. The walk runs one thing at a time on each copy:
 
-- candidate words go only to the best copy of the CU's depth;
+- candidate words go to the best copy of the CU's depth, or, for an 8x8 CU that closes nothing, to its parent's split copy, which no merge uses at that time;
 - a merge reads winners and writes one split copy or the line buffer;
 - the fetch of a set whose contents depend on a cost starts once the chain that the cost closed is decided and the start state is loaded. While the merge still runs, the fetch reads the copy that the merge writes only below the lowest word that the merge has still to write, and never in a cycle in which the merge writes, so every word it reads is final (this closes the hazard of a fetch reading words that the last child has not yet written);
 - the set of a first child depends on nothing that its parent's candidate or cost changes, so it is fetched while the parent's candidate words arrive, and may leave before the parent's cost.
