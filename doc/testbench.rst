@@ -1,7 +1,7 @@
 Testbench
 =========
 
-The top-level testbench ``kosciuszko_tb`` drives the block from its ports alone, as its neighbours and the APB host would. It was written from the Kosciuszko-MD interface specification, not from the RTL. The block stands once, as ``dut``, with the scan inputs held at 0. Around it sit the RDO engines, the reference-set sink and the decision sink (``neighbours``), which replay one case of ``tests/cases`` and compare everything that the block sends, and an APB requester (``apb_host``).
+The top-level testbench ``kosciuszko_tb`` drives the block from its ports alone, as its neighbours and the APB host would. It was written from the Kosciuszko-MD interface specification, not from the RTL. The block stands once, as ``dut``, with the scan inputs held at 0 except ``test_mode``, which one run raises. Around it sit the RDO engines, the reference-set sink and the decision sink (``neighbours``), which replay one case of ``tests/cases`` and compare everything that the block sends, and an APB requester (``apb_host``).
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +42,21 @@ A case is written by the model's case generator and holds four ``$readmemh`` fil
 
 When a case is loaded, the bench cross-checks it against the specification before it trusts it. Sets are counted from ``ref_last``, each set's length must match the depth in its header, and the evaluated CUs of each CTU, computed from the picture size, must match both the headers and the CTU fields of the decision words. The bench also finds the malformed CUs itself (a cost whose depth tag differs from the set's depth, or a CU without ``cand_last``) and compares them with the flags.
 
+Most costs are drawn so that the decisions come out as the case's target tree wants, by a random margin. Some cases also decide nodes by a margin under 32 on either side, with bit 5 of ``J`` set where split wins and clear where it loses, so that an error of 32 in ``J`` turns the decision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Nodes with a margin under 32
+   * - ``nested``
+     - Every node of depth 0 to 2
+   * - ``backpressure``
+     - The 64x64 and 16x16 nodes
+   * - ``commit``
+     - The 64x64 nodes
+
 The engines answer set ``k`` with the entries of CU ``k`` up to and including its cost. They offer the next entry in the cycle after the previous transfer, unless a test asks for pauses or holds them before a given entry. A core reset restarts the expected streams from the first set, because the core restarts at CTU (0, 0).
 
 Checks in every run
@@ -52,7 +67,7 @@ Checks in every run
 - No candidate word or cost is accepted for a CU before its set has arrived in full.
 - A set is offered before the previous CU's cost only when its CU is that CU's first child.
 - A decision word is offered only after the last cost of its CTU, and no beat or word is offered beyond the case.
-- While ``rst_n`` is low, ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low. While ``presetn`` is low, and at the first two ``pclk`` edges after its release, ``pready`` is low.
+- While ``rst_n`` is low, ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low. While ``presetn`` is low, and at the first two ``pclk`` edges after its release, ``pready`` is low. In test mode only the first condition holds.
 - An APB access has no wait state outside reset, and a refused access returns ``pslverr`` with read data 0.
 - After the last CTU the core stops, ``STATUS`` shows it idle at the next CTU with the expected generation and error flags, and no further set leaves.
 - A watchdog fails the run after 30,000 ``clk`` cycles without any transfer on any port, or after 6 ms of simulated time.
@@ -87,9 +102,9 @@ Each run is one line of plusargs. The sign-off configuration and ``tools/sim.mk`
      - ``STATUS`` and ``ACTIVE_*`` read 0 in reset, a commit pending or written in reset is cancelled, the pending registers keep their values, the core restarts at CTU (0, 0) with the defaults, and the whole case passes from its start.
      - Resets (``rst_n`` alone, first cycle after release)
    * - ``+test=rst_apb +case=workload``
-     - ``presetn`` alone in CTU 1, then with a commit pending in CTU 3 while the engines hold the CTU. APB access in the first cycle after release.
-     - Registers at reset values, ``COMMIT`` reads 0, the core finishes its CTU and waits, keeps its configuration, position and generation, and resumes when enabled.
-     - Resets (``presetn`` alone); R9
+     - First in test mode (``test_mode`` 1, ``scan_en`` 0) before the case: ``presetn`` with an access waiting, ``presetn`` with an access in the first cycle after release, ``rst_n``, and a commit. Then in functional mode, ``presetn`` alone in CTU 1, then with a commit pending in CTU 3 while the engines hold the CTU. APB access in the first cycle after release.
+     - In test mode: ``pready`` low during ``presetn``, the access right after release without wait state, registers and ``STATUS`` at their reset values, and the commit taken. Then registers at reset values, ``COMMIT`` reads 0, the core finishes its CTU and waits, keeps its configuration, position and generation, and resumes when enabled.
+     - Resets (``presetn`` alone); test mode; R9
    * - ``+test=rst_min +case=defaults +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
      - Both resets for exactly 80 ns from a random start. Then ``rst_n``, ``presetn`` and both for exactly 80 ns, each swept from 0.1 ns to 260 ns after the edge that completes a commit, in steps of 2.9 ns, which places the assertion in every cycle of the commit handshake and of a status snapshot transfer. CTU 0 runs after each sweep, the whole case at the end.
      - After each reset: ``COMMIT`` reads 0, ``ACTIVE_*`` and the generation hold the old or the new set whole (the defaults after ``rst_n``), and a new commit is taken.
@@ -107,7 +122,7 @@ Each run is one line of plusargs. The sign-off configuration and ``tools/sim.mk`
      - The flag is clear before the cost and set after it, traffic continues and matches, ``COMMIT[1]`` alone leaves the flags, with ``COMMIT[0]`` it clears them. Stray words are not accepted.
      - Malformed input
    * - ``+test=nested +case=nested``
-     - Nested splits, inner corners and CTU corners.
+     - Nested splits, inner corners and CTU corners, with margins under 32.
      - Beats and decisions.
      - R1, R2, R3, S1
    * - ``+test=enable +case=workload``
@@ -124,6 +139,7 @@ Some checks rest on a reading that the specification implies rather than states:
 - ``STATUS.generation`` belongs to the core, so ``presetn`` alone does not clear it.
 - ``pready`` is checked low at the first two ``pclk`` edges after ``presetn`` rises. The block may raise it from the third.
 - A set is offered when ``ref_valid`` rises for its first beat, and the ordering rule for sets is judged there.
+- With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, except that both resets bypass their synchronizers. The register logic therefore leaves reset as ``presetn`` rises, and an access that starts in that cycle has no wait state.
 
 Running
 -------

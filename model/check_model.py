@@ -237,7 +237,8 @@ def main():
     check_start_states()
     check_malformed()
 
-    names = sorted(name for name in os.listdir(CASES) if name != BAD_CASE)
+    names = sorted(name for name in os.listdir(CASES)
+                   if name != BAD_CASE and os.path.isdir(os.path.join(CASES, name)))
     if not names:
         failures.append("no case folders")
         print("FAIL  no case folders in %s" % CASES)

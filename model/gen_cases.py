@@ -94,6 +94,7 @@ class CostPlan:
         self.tie_rate = options.get("ties", 0.1)
         self.edge_rate = options.get("edges", 0.1)
         self.rate_sensitive = options.get("rate_sensitive", set())
+        self.close_depths = options.get("close", set())
         self.costs = {}
         self.wanted = {}
         self.plan(ctu_root(step.column, step.row))
@@ -129,6 +130,8 @@ class CostPlan:
 
         split_cost = lam * split_rate + children
         self.wanted[node.path] = self.target(node)
+        if node.depth in self.close_depths:
+            return self.close_cost(node, split_cost, split_rate)
         if self.wanted[node.path]:
             rate = rng.randrange(1 << 12)
             floor = split_cost - lam * rate + 1
@@ -141,6 +144,19 @@ class CostPlan:
         distortion = ceiling if rng.random() < self.tie_rate else rng.randrange(ceiling + 1)
         self.costs[node.path] = (distortion, rate, split_rate)
         return distortion + lam * rate
+
+    # J lies within 32 of Jsplit, on the side of the wanted decision. Bit 5 of J is set where
+    # split wins and clear where it loses, so that an error of 32 in J turns the decision.
+    def close_cost(self, node, split_cost, split_rate):
+        lam = self.config.lam
+        if self.wanted[node.path]:
+            choices = [value for value in range(split_cost + 1, split_cost + 33) if value & 32]
+        else:
+            choices = [value for value in range(max(0, split_cost - 31), split_cost + 1) if not value & 32]
+        unsplit = self.rng.choice(choices)
+        rate = self.rng.randrange(min(1 << 12, unsplit // lam + 1))
+        self.costs[node.path] = (unsplit - lam * rate, rate, split_rate)
+        return split_cost if self.wanted[node.path] else unsplit
 
     def cost_word(self, node, tag, reserved):
         distortion, rate, split_rate = self.costs[node.path]
@@ -218,18 +234,19 @@ def malformed_trees(rng, step):
 CASES = [
     dict(name="workload", seed=101, schedule=[(0, 192, 120, 64)], ctus=12, trees=first_ctu_full),
     dict(name="backpressure", seed=202, schedule=[(0, 192, 64, 64)], ctus=4, trees=split_some,
-         options=dict(shuffle=0.5, repeat=0.3, extra=0.3, reserved=True)),
+         options=dict(shuffle=0.5, repeat=0.3, extra=0.3, reserved=True, close={0, 2})),
     dict(name="defaults", seed=303, schedule=[(0, 1920, 1080, 64)], ctus=3, trees=split_some),
     dict(name="edges_a", seed=404, schedule=[(0, 200, 72, 64), (8, 8, 8, 64)], ctus=10, trees=split_some,
          options=dict(shuffle=0.25, repeat=0.1, reserved=True)),
     dict(name="edges_b", seed=505, schedule=[(0, 8, 8, 64), (1, 136, 80, 64)], ctus=7, trees=split_some,
          options=dict(shuffle=0.25, repeat=0.1, reserved=True)),
     dict(name="nested", seed=606, schedule=[(0, 128, 128, 16)], ctus=4, trees=nested_trees,
-         options=dict(ties=0.3), check_trees=True),
+         options=dict(ties=0.3, close={0, 1, 2}), check_trees=True),
     dict(name="malformed", seed=707, schedule=[(0, 128, 64, 64)], ctus=2, trees=malformed_trees,
          malformed=True, wrong_tag={(0, (0, 1)): 3}, no_last={(1, (2, 1, 3))},
          options=dict(rate_sensitive={(0, (0, 1))})),
-    dict(name="commit", seed=808, schedule=[(0, 192, 64, 64), (3, 192, 64, 300)], ctus=6, trees=split_some),
+    dict(name="commit", seed=808, schedule=[(0, 192, 64, 64), (3, 192, 64, 300)], ctus=6, trees=split_some,
+         options=dict(close={0})),
     dict(name="model_bad", seed=909, schedule=[(0, 64, 64, 64)], ctus=1, trees=split_some, corrupt_beat=102),
 ]
 

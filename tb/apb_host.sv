@@ -11,17 +11,20 @@ module apb_host
   output logic [31:0] pwdata = '0,
   input  logic [31:0] prdata,
   input  logic        pready,
-  input  logic        pslverr
+  input  logic        pslverr,
+  input  logic        test_mode
 );
 
   bit armed = 1'b0;            // set by the top once the first reset has acted
   int edges_since_reset = 0;   // pclk edges since presetn was released
   int accesses = 0;            // completed accesses, for the watchdog
   int ending = 0;              // accesses whose completing edge is the next rising edge
+  int last_waits = 0;          // wait states of the last completed access
 
   // PREADY DURING AND AFTER RESET
   // The register logic stays in reset for two pclk edges after the release, so pready
-  // must still be low at those edges. From the third edge on it may rise.
+  // must still be low at those edges. From the third edge on it may rise. Test mode
+  // bypasses the synchronizer, so there pready may rise at the first edge.
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       edges_since_reset <= 0;
@@ -35,7 +38,7 @@ module apb_host
       fail("pready is unknown");
     if (armed && !presetn && pready)
       fail("pready is high while presetn is asserted");
-    if (armed && presetn && edges_since_reset < 2 && pready)
+    if (armed && presetn && !test_mode && edges_since_reset < 2 && pready)
       fail($sformatf("pready is high at pclk edge %0d after presetn was released", edges_since_reset + 1));
   end
 
@@ -74,6 +77,7 @@ module apb_host
       fail($sformatf("APB %s of 0x%03h completed with pslverr %b, prdata %h", pick(write, "write", "read"), address, pslverr, prdata));
     read_data = prdata;
     error = pslverr;
+    last_waits = waits;
     @(posedge pclk);
     @(negedge pclk);
     psel = 1'b0;

@@ -93,16 +93,17 @@ module kosciuszko_tb;
   );
 
   apb_host apb (
-    .pclk    (pclk),
-    .presetn (presetn),
-    .psel    (psel),
-    .penable (penable),
-    .pwrite  (pwrite),
-    .paddr   (paddr),
-    .pwdata  (pwdata),
-    .prdata  (prdata),
-    .pready  (pready),
-    .pslverr (pslverr)
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .test_mode (test_mode)
   );
 
   // RUN OPTIONS
@@ -615,10 +616,60 @@ module kosciuszko_tb;
     run_through(traffic.ctu_count - 1);
   endtask
 
+  // TEST MODE
+  // With scan_en low the block works as in functional mode, but both resets reach the
+  // logic straight from the pins, so no synchronizer delay follows a release.
+  task automatic test_mode_resets();
+    @(negedge pclk);
+    test_mode = 1'b1;
+    wait_pclk(3);
+    write_register(LAMBDA_ADDR, 32'd1234);
+
+    // presetn with an access waiting
+    #(draw_ns(PCLK_PERIOD_NS));
+    presetn = 1'b0;
+    fork
+      begin
+        wait_pclk(5);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+      check_register(LAMBDA_ADDR, DEFAULT_LAMBDA, "access waiting through presetn in test mode");
+    join
+
+    // First access after presetn, without wait state
+    #(draw_ns(PCLK_PERIOD_NS));
+    presetn = 1'b0;
+    wait_pclk(4);
+    @(negedge pclk);
+    presetn = 1'b1;
+    check_register(ID_ADDR, ID_VALUE, "first access after presetn in test mode", 32'hFFFF_FFFF, 1'b1);
+    if (apb.last_waits != 0)
+      fail($sformatf("the first access after presetn in test mode took %0d wait states", apb.last_waits));
+    check_register(LAMBDA_ADDR, DEFAULT_LAMBDA, "after presetn in test mode");
+
+    // rst_n, then a commit that the core must take
+    #(draw_ns(clk_period_ns));
+    rst_n = 1'b0;
+    check_snapshot(STATUS_ADDR, 32'h0, "during rst_n in test mode");
+    rst_n = 1'b1;
+    generation = 0;
+    check_snapshot(STATUS_ADDR, status_word(1'b0, 1'b1, 1'b0, 1'b0, 0, 0, 0), "after rst_n in test mode");
+    commit_now(64, 64, 77, "in test mode");
+    check_active(64, 64, 77, "commit in test mode");
+    check_register(STATUS_ADDR, status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, 0, 0), "commit in test mode");
+
+    @(negedge pclk);
+    test_mode = 1'b0;
+    wait_pclk(3);
+    note("test mode: presetn and rst_n act without synchronizer delay");
+  endtask
+
   // APB RESET
   task automatic test_rst_apb();
     int cu;
     power_up(200.0);
+    test_mode_resets();
     start_case("rst_apb");
 
     // Alone, in the middle of CTU 1
