@@ -180,6 +180,11 @@ Minimum reset length. A ``reset_sync`` needs its input low over at least two of 
 
 All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 1,000 flops and one ``pclk`` chain. ``test_mode`` bypasses the reset synchronizers. No chain ends on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on each set buffer's beat groups.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c439479``. Its outline at 56% utilization is a core of 1646.40 x 1803.06 um inside a die of 1666.56 x 1825.74 um. A later change to the RTL needs a reason from a report, a review or a failing test, and gets the same review as the plan where it changes the architecture.
+
 Floorplan
 ---------
 

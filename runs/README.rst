@@ -13,4 +13,5 @@ Channel limits         global route    \-           \-          \-         stopp
 Limits at placement    sign-off        +1.01        0           +0.03      0         0      1.38          ``first_route.rst``
 SRAM leaves at mouths  sign-off        +1.19        0           +0.04      0         0      1.38          ``first_route.rst``
 Scan leaves buf_4      sign-off        +1.29        0           +0.09      0         0      1.40          ``first_route.rst``
+Frozen RTL             sign-off        +0.98        0           +0.05      0         0      1.18          ``frozen.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
