@@ -118,7 +118,7 @@ The clock tree inside the block is built to the registers. We measured these arr
 Port budgets
 ------------
 
-Every port delay in the SDC counts from the clock edge at the block's own registers, not from its clock pin. The SDC takes as reference the register nearest to the mean arrival of the tree (the ``at_mean_arrival`` helper of sign-off, which both SDCs source). The minimum delay of every budget is 0 ns, so hold is met at the block for data that changes no earlier than that edge.
+Every port delay in the SDC counts from the clock edge at the block's own registers, not from its clock pin. The SDC takes as reference the register nearest to the mean arrival of the tree (the ``at_mean_arrival`` procedure of the sign-off command, which both SDCs source from ``/opt/signoff/sdc.tcl``, so the chip team needs that file or the same procedure to read them). The minimum delay of every budget is 0 ns, so hold is met at the block for data that changes no earlier than that edge.
 
 .. list-table::
    :header-rows: 1
