@@ -90,5 +90,10 @@ figure = "bench_ctu_cycles"        # longest CTU period of the workload run; 108
 max = 3850
 
 [[goal]]
-figure = "bench_copy_fetch_cycles"  # the block's own copy and fetch cycles for the longest CTU, at REF_SETS = 2
-max = 1600
+figure = "bench_copy_fetch_cycles"  # the block's own copy and fetch cycles for the longest CTU
+max = 2200                          # the specification's figure for one reference set in flight (REF_SETS = 1)
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # the outline at 56% utilization of the frozen RTL, 1666.56 x 1825.74 um
+max = 3050000
