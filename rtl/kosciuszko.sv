@@ -142,6 +142,9 @@ module kosciuszko #(
   logic [2:0]  level_split;
   logic        chain_done;
   logic [575:0] start_state;
+  logic [3:0]  state_words;
+  logic        state_started;
+  logic [5:0]  writeback_skip;
   logic        dec_held;
   logic        dec_room;
   logic        dec_push;
@@ -324,6 +327,7 @@ module kosciuszko #(
     .cand_skid_valid     (cand_skid_valid),
     .cand_skid_tag       (cand_skid_data[71]),
     .cand_skid_last      (cand_skid_data[64]),
+    .cand_skid_word      (cand_skid_data[70:65]),
     .cand_take           (cand_take),
     .cand_memory         (cand_memory),
     .cand_direct         (cand_direct),
@@ -428,7 +432,6 @@ module kosciuszko #(
     .cand_memory         (cand_memory),
     .cand_direct         (cand_direct),
     .cand_quadrant       (cand_quadrant),
-    .cand_depth          (cu_depth),
     .cand_address        (cand_skid_data[70:65]),
     .cand_data           (cand_skid_data[63:0]),
     .direct_close        (direct_close),
@@ -453,6 +456,10 @@ module kosciuszko #(
     .writeback_start     (writeback_start),
     .writeback_done      (writeback_done),
     .start_state         (start_state),
+    .state_words         (state_words),
+    .state_started       (state_started),
+    .ctu_column          (ctu_column),
+    .first_word          (writeback_skip),
     .move_valid          (move_valid),
     .move_ready          (move_ready),
     .move_raw            (move_raw),
@@ -473,6 +480,7 @@ module kosciuszko #(
     .rst_n               (rst_core_n),
     .writeback_start     (writeback_start),
     .ctu_column          (ctu_column),
+    .skip_word           (writeback_skip),
     .move_valid          (move_valid),
     .move_ready          (move_ready),
     .move_raw            (move_raw),
@@ -503,6 +511,8 @@ module kosciuszko #(
     .fetch_picture_start (fetch_picture_start),
     .fetch_split_select  (fetch_split_select),
     .start_state         (start_state),
+    .state_words         (state_words),
+    .state_started       (state_started),
     .fetch_done          (fetch_done),
     .rd_valid            (rd_valid),
     .rd_ready            (rd_ready),

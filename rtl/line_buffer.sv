@@ -1,9 +1,10 @@
-// Write-back of the CTU's border into the line buffer, after the corner save.
+// Write-back of the CTU's border into the line buffer, after its first word and the corner save.
 module line_buffer (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       writeback_start,
   input  logic [4:0] ctu_column,
+  input  logic [5:0] skip_word,           // written ahead of the corner save
   output logic       move_valid,
   input  logic       move_ready,
   output logic       move_raw,
@@ -41,6 +42,7 @@ module line_buffer (
   logic [5:0] word_q;
   logic       half_q;
 
+  logic [5:0] after_word;
   logic [8:0] luma_column;
   logic [8:0] chroma_column;
   logic [8:0] mode_column;
@@ -52,10 +54,12 @@ module line_buffer (
   assign mode_column = {1'b0, ctu_column, 3'b000};
   assign index = word_q[2:0];
   assign paired = word_q >= 6'd32;
+  assign after_word = word_q + 6'd1 == skip_word ? word_q + 6'd2 : word_q + 6'd1;
 
   // The samples and the mode record above the CTU's last column are saved
-  // first, because the write-back below overwrites them and the next CTU
-  // needs them as its above-left corner.
+  // before the write-back overwrites them, because the next CTU needs them
+  // as its above-left corner. The merge writes the first luma word (0 or 4)
+  // ahead of the save, which it never covers.
   always_comb begin
     move_raw = corner_q;
     move_source_memory = PIXEL;
@@ -120,7 +124,7 @@ module line_buffer (
       active_q <= 1'b1;
       corner_q <= 1'b1;
       part_q <= '0;
-      word_q <= '0;
+      word_q <= skip_word == 6'd0 ? 6'd1 : 6'd0;
       half_q <= 1'b0;
     end else if (active_q && move_ready) begin
       if (corner_q) begin
@@ -130,7 +134,7 @@ module line_buffer (
         half_q <= 1'b1;
       end else begin
         half_q <= 1'b0;
-        word_q <= word_q + 6'd1;
+        word_q <= after_word;
         active_q <= !move_last;
       end
     end

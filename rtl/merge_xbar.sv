@@ -29,7 +29,6 @@ module merge_xbar (
   input  logic [2:0]    cand_memory,
   input  logic          cand_direct,
   input  logic [1:0]    cand_quadrant,
-  input  logic [1:0]    cand_depth,
   input  logic [5:0]    cand_address,
   input  logic [63:0]   cand_data,
   input  logic          direct_close,
@@ -58,6 +57,10 @@ module merge_xbar (
   output logic          writeback_start,
   output logic          writeback_done,
   output logic [575:0]  start_state,
+  output logic [3:0]    state_words,
+  output logic          state_started,
+  input  logic [4:0]    ctu_column,
+  output logic [5:0]    first_word,
 
   // LINE-BUFFER MOVES
   input  logic          move_valid,
@@ -236,7 +239,13 @@ module merge_xbar (
   assign quadrants = {y8_q[0], x8_q[0], y8_q[1], x8_q[1], y8_q[2], x8_q[2]};
   assign top_quadrant = top_q == 2'd1 ? {y8_q[2], x8_q[2]} : {y8_q[1], x8_q[1]};
   assign top_crossing = top_q < first_inside_q;
-  assign dest_memory = top_q == 2'd1 ? {3'b000, select_q[0]} : {3'b001, select_q[1]};
+  always_comb begin
+    case (top_q)
+      2'd0: dest_memory = 4'd8;
+      2'd1: dest_memory = {3'b000, select_q[0]};
+      default: dest_memory = {3'b001, select_q[1]};
+    endcase
+  end
   assign luma_words = 6'd8 >> top_q;
   assign group_words = luma_words >> 1;
 
@@ -257,7 +266,8 @@ module merge_xbar (
   // The first word written is the luma bottom-row word on the side that the
   // last inside child does not write, so its source depends on the top node
   // alone. Both possible sources are read as the cost is taken, and the
-  // decision then only selects a registered word.
+  // decision then only selects a registered word. The root's first word goes
+  // to the row above in the line buffer, ahead of its write-back.
   logic       start_merge;
   logic       start_crossing;
   logic       start_last_right;
@@ -268,27 +278,47 @@ module merge_xbar (
   logic [3:0] start_split;
   logic [3:0] start_parent;
 
-  assign start_merge = merge_start && cu_top != 2'd0;
+  assign start_merge = merge_start;
   assign start_crossing = cu_top < cu_first_inside;
-  assign start_last_right = cu_top == 2'd1 ? cu_x8[1] : cu_x8[0];
-  assign start_right = cu_top == 2'd1 ? cu_x8[2] : cu_x8[1];
   assign start_luma_words = 6'd8 >> cu_top;
   assign start_word = start_last_right ? 6'd0 : start_luma_words >> 1;
-  assign start_split = cu_top == 2'd1 ? {3'b001, split_select[1]} : {3'b010, split_select[2]};
   assign start_best = start_crossing ? start_split : start_split ^ 4'd1;
-  assign start_parent = cu_top == 2'd1 ? {3'b000, split_select[0]} : {3'b001, split_select[1]};
+
+  always_comb begin
+    case (cu_top)
+      2'd0: begin
+        start_last_right = cu_x8[2];
+        start_right = 1'b0;
+        start_split = {3'b000, split_select[0]};
+        start_parent = 4'd8;
+      end
+      2'd1: begin
+        start_last_right = cu_x8[1];
+        start_right = cu_x8[2];
+        start_split = {3'b001, split_select[1]};
+        start_parent = {3'b000, split_select[0]};
+      end
+      default: begin
+        start_last_right = cu_x8[0];
+        start_right = cu_x8[1];
+        start_split = {3'b010, split_select[2]};
+        start_parent = {3'b001, split_select[1]};
+      end
+    endcase
+  end
 
   logic       first_pending_q;
   logic [1:0] first_wait_q;
   logic [3:0] first_best_q;
   logic [3:0] first_split_q;
   logic [5:0] first_word_q;
-  logic [5:0] first_address_q;
+  logic [8:0] first_address_q;
   logic       first_write;
   logic [3:0] first_source;
 
   assign first_write = first_pending_q && first_wait_q == 2'd0 && (decided || top_crossing);
-  assign first_source = (top_q == 2'd1 ? splits[1] : splits[2]) ? first_split_q : first_best_q;
+  assign first_source = (top_q == 2'd0 ? splits[0] : top_q == 2'd1 ? splits[1] : splits[2]) ? first_split_q : first_best_q;
+  assign first_word = first_word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,7 +342,11 @@ module merge_xbar (
       first_best_q <= start_best;
       first_split_q <= start_split;
       first_word_q <= start_word;
-      first_address_q <= start_word + (start_right ? start_luma_words : 6'd0);
+      if (cu_top == 2'd0) begin
+        first_address_q <= {1'b0, ctu_column, 3'b000} + 9'(start_word);
+      end else begin
+        first_address_q <= {3'b000, start_word + (start_right ? start_luma_words : 6'd0)};
+      end
     end
   end
 
@@ -323,6 +357,7 @@ module merge_xbar (
   localparam logic [1:0] SEQUENCE_IDLE   = 2'd0;
   localparam logic [1:0] SEQUENCE_WORDS  = 2'd1;
   localparam logic [1:0] SEQUENCE_CORNER = 2'd2;
+  localparam logic [1:0] SEQUENCE_STATE  = 2'd3;
 
   logic [1:0]  sequence_q;
   logic [5:0]  word_q;
@@ -474,6 +509,12 @@ module merge_xbar (
   logic [7:0] stage_byte_enable_q [3];
   logic [3:0] stage_corner_q [3];
 
+  // End state of the top, written from the start-state register
+  logic        state_write;
+  logic [3:0]  state_written_q;
+  logic [3:0]  state_words_q;            // start-state words read, coder state first
+  logic [5:0]  written_below_q;          // the destination is final below this word
+
   // Corner word of a first child
   logic [63:0] corner_q;
   logic [7:0]  corner_mask_q;
@@ -496,7 +537,7 @@ module merge_xbar (
     write_rotate = 3'd0;
     if (first_write) begin
       write_memory = dest_memory;
-      write_address = {3'b000, first_address_q};
+      write_address = first_address_q;
       write_byte_enable = 8'hFF;
     end else if (corner_close) begin
       write_memory = {1'b0, 2'd2, split_select[2]};
@@ -506,6 +547,10 @@ module merge_xbar (
       write_memory = dest_memory;
       write_address = 9'd49;
       write_byte_enable = corner_mask_q;
+    end else if (state_write) begin
+      write_memory = dest_memory;
+      write_address = state_written_q == 4'd0 ? 9'd48 : 9'd39 + 9'(state_written_q);
+      write_byte_enable = 8'hFF;
     end else begin
       write_valid = stage_valid_q[2];
       write_memory = stage_dest_q[2];
@@ -516,6 +561,8 @@ module merge_xbar (
     end
     if (corner_close || corner_write) begin
       write_data = corner_q;
+    end else if (state_write) begin
+      write_data = state_written_q == 4'd0 ? start_state[575:512] : start_state[64 * 3'(state_written_q - 4'd1) +: 64];
     end else begin
       write_data = rotate_bytes(read_word(read_q, write_source), write_rotate);
     end
@@ -593,9 +640,11 @@ module merge_xbar (
   // CANDIDATE WORDS
   // ===========================================================================
 
-  // An 8x8 CU that does not close its parent needs no merge: its words go
-  // straight to the parent's split copy at its quadrant. Words that an 8x8
-  // CU does not use are dropped there.
+  // An 8x8 CU that does not close its parent needs no merge: its border
+  // goes straight to the parent's split copy at its quadrant, and its
+  // contexts and coder state to the depth-3 copy that the walk names. Border
+  // words that an 8x8 CU does not use are dropped there.
+  logic        cand_context;
   logic        direct_used;
   logic [10:0] direct_place;
   logic        cand_write;
@@ -603,7 +652,6 @@ module merge_xbar (
   logic [63:0] cand_write_data;
   logic [7:0]  cand_write_byte_enable;
 
-  // Words 40 and up never reach a copy: the end state goes to its register.
   always_comb begin
     if (cand_address < 6'd16) begin
       direct_used = cand_address[2:0] == 3'd0;
@@ -612,10 +660,11 @@ module merge_xbar (
     end
   end
   assign direct_place = merge_place(2'd3, cand_quadrant, cand_address);
-  assign cand_write = cand_take && cand_address < 6'd40 && (!cand_direct || direct_used);
+  assign cand_context = cand_address >= 6'd40 && cand_address <= 6'd48;
+  assign cand_write = cand_take && (cand_context || (cand_address < 6'd40 && (!cand_direct || direct_used)));
 
   always_comb begin
-    if (cand_direct) begin
+    if (cand_direct && !cand_context) begin
       cand_write_address = direct_place[10:5];
       cand_write_data = rotate_bytes(cand_data, direct_place[4:2]);
       cand_write_byte_enable = direct_place[1:0] == LENGTH_FULL ? 8'hFF : 8'h0F << direct_place[4:2];
@@ -686,9 +735,19 @@ module merge_xbar (
   assign draining = stage_valid_q == 3'b100 && !held_q && !first_pending_q;
   assign corner_write = active_q && sequence_q == SEQUENCE_CORNER && stage_valid_q == 3'b000 && !held_q
                         && !first_pending_q;
-  assign merge_done = corner_write || (active_q && !writeback_q && sequence_q == SEQUENCE_IDLE && draining);
+
+  // The end state of the top goes last, word by word as the start-state
+  // register receives it, in cycles in which no fetch reads the copy. By
+  // then the mover holds only that copy's port.
+  logic state_moving;
+
+  assign state_moving = active_q && sequence_q == SEQUENCE_STATE && stage_valid_q == 3'b000 && !held_q
+                        && !first_pending_q;
+  assign state_write = state_moving && state_words_q > state_written_q
+                       && !(rd_valid && rd_memory == dest_memory && rd_address < {3'b000, written_below_q});
+  assign merge_done = state_write && state_written_q == 4'd8;
   assign writeback_done = active_q && writeback_q && last_issued_q && draining;
-  assign writeback_start = active_q && writeback_q && decided && !writeback_started_q;
+  assign writeback_start = active_q && writeback_q && !first_pending_q && !writeback_started_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,6 +758,7 @@ module merge_xbar (
       last_issued_q <= 1'b0;
       sequence_q <= SEQUENCE_IDLE;
       ports_q <= '0;
+      state_written_q <= 4'd0;
     end else if (merge_start) begin
       active_q <= 1'b1;
       writeback_q <= cu_top == 2'd0;
@@ -706,6 +766,7 @@ module merge_xbar (
       writeback_started_q <= 1'b0;
       last_issued_q <= 1'b0;
       sequence_q <= cu_top == 2'd0 ? SEQUENCE_IDLE : SEQUENCE_WORDS;
+      state_written_q <= 4'd0;
       if (cu_top == 2'd0) begin
         ports_q <= '1;
       end else begin
@@ -718,6 +779,9 @@ module merge_xbar (
       if (writeback_start) begin
         writeback_started_q <= 1'b1;
       end
+      if (state_write) begin
+        state_written_q <= state_written_q + 4'd1;
+      end
       if (move_ready && move_last) begin
         last_issued_q <= 1'b1;
       end
@@ -725,10 +789,15 @@ module merge_xbar (
         active_q <= 1'b0;
         ports_q <= '0;
       end
-      if (corner_write) begin
+      if (merge_done) begin
         sequence_q <= SEQUENCE_IDLE;
+      end else if (corner_write) begin
+        sequence_q <= SEQUENCE_STATE;
       end else if (descriptor_done && !writeback_q && following_word == 6'd49) begin
-        sequence_q <= corner_wanted ? SEQUENCE_CORNER : SEQUENCE_IDLE;
+        sequence_q <= corner_wanted ? SEQUENCE_CORNER : SEQUENCE_STATE;
+      end
+      if (state_moving && !merge_done) begin
+        ports_q <= 10'(1) << dest_memory;
       end
     end
   end
@@ -748,43 +817,30 @@ module merge_xbar (
   end
 
   // ===========================================================================
-  // END STATES
+  // START STATE
   // ===========================================================================
 
   // The start state of a set is the end state of the node closed last: an
-  // 8x8 CU closed straight into its parent, or the top of a merged chain,
-  // followed down through its last children while they are split. It is
-  // taken once the chain is decided, which is before the merge ends.
-  logic [3:0][8:0][63:0] end_state;     // packed, so that it reads as logic rather than a memory
-  logic [63:0] start_state_q [9];
+  // 8x8 CU closed straight into its parent, or the top of a chain, followed
+  // down through its last children while they are split. It is read from the
+  // copy that holds it once that node is known, coder state first, in the
+  // port's free cycles. The assembler sends the context beats from this
+  // register, so the reads overlap the neighbour reads of the set, which use
+  // other copies.
   logic        state_pending_q;
   logic [1:0]  state_depth;
-
-  // Each state word has its own clock gate, which saves the hold multiplexer
-  // of its 64 flops.
-  for (genvar depth = 0; depth < 4; depth++) begin : g_end_depth
-    for (genvar word = 0; word < 9; word++) begin : g_end_word
-      logic end_load;
-      logic end_clock;
-
-      assign end_load = cand_take && cand_depth == 2'(depth) && cand_address == 6'(40 + word);
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (end_load),
-        .test_enable (scan_en),
-        .gated_clk   (end_clock)
-      );
-
-      logic [63:0] state_q;
-
-      always_ff @(posedge end_clock) begin
-        state_q <= cand_data;
-      end
-
-      assign end_state[depth][word] = state_q;
-    end
-  end
+  logic        start_load;
+  logic        chain_load;
+  logic [3:0]  state_source;
+  logic [3:0]  state_memory;
+  logic [3:0]  state_memory_q;
+  logic [3:0]  state_issued;
+  logic [3:0]  state_issued_q;
+  logic        state_request;
+  logic        state_fire;
+  logic [8:0]  state_address;
+  logic [2:0]  state_stage_q;
+  logic [3:0]  state_index_q [3];
 
   always_comb begin
     state_depth = top_q;
@@ -805,40 +861,83 @@ module merge_xbar (
     end
   end
 
-  logic start_load;
-  logic start_clock;
-  logic [1:0] start_depth;
+  assign chain_load = state_pending_q && decided && !direct_close;
+  assign start_load = direct_close || chain_load;
+  assign state_source = direct_close ? {3'b011, leaf_select} : memory_of(state_depth, splits, select_q, leaf_q);
+  // After an 8x8 cost the coder state is read in the cycle of the load when the port is free.
+  // After a chain the reads start one cycle later, which keeps the compare out of the port's
+  // select.
+  assign state_memory = direct_close ? state_source : state_memory_q;
+  assign state_issued = direct_close ? 4'd0 : state_issued_q;
+  assign state_request = state_issued != 4'd9 && !chain_load;
+  assign state_address = state_issued == 4'd0 ? 9'd48 : 9'd39 + 9'(state_issued);
 
-  assign start_load = direct_close || (state_pending_q && decided);
-  assign start_depth = direct_close ? 2'd3 : state_depth;
-
-  clock_gate u_start_gate (
-    .clk         (clk),
-    .enable      (start_load),
-    .test_enable (scan_en),
-    .gated_clk   (start_clock)
-  );
-
-  always_ff @(posedge start_clock) begin
-    for (int word = 0; word < 9; word++) begin
-      start_state_q[word] <= end_state[start_depth][word];
+  // Nothing is pending after a reset: the first sets are at a picture start
+  // and carry zeros.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_issued_q <= 4'd9;
+      state_words_q <= 4'd9;
+      state_stage_q <= '0;
+    end else begin
+      state_issued_q <= chain_load ? 4'd0 : state_issued + 4'(state_fire);
+      if (start_load) begin
+        state_words_q <= 4'd0;
+      end else if (state_stage_q[2]) begin
+        state_words_q <= state_words_q + 4'd1;
+      end
+      state_stage_q <= {state_stage_q[1:0], state_fire};
     end
   end
 
-  // Once the chain is decided and the start state taken, the next set may be
-  // fetched. Its reads of the copy that the merge writes wait for the port.
-  assign merge_settled = active_q && !writeback_q && !state_pending_q;
-
-  for (genvar word = 0; word < 9; word++) begin : g_start_state
-    assign start_state[64 * word +: 64] = start_state_q[word];
+  always_ff @(posedge clk) begin
+    if (start_load) begin
+      state_memory_q <= state_source;
+    end
+    if (state_fire) begin
+      state_index_q[0] <= state_issued == 4'd0 ? 4'd8 : state_issued - 4'd1;
+    end
+    state_index_q[1] <= state_index_q[0];
+    state_index_q[2] <= state_index_q[1];
   end
+
+  // Each state word has its own clock gate, which saves the hold multiplexer
+  // of its 64 flops.
+  for (genvar word = 0; word < 9; word++) begin : g_start_word
+    logic        word_load;
+    logic        word_clock;
+    logic [63:0] state_word_q;
+
+    assign word_load = state_stage_q[2] && state_index_q[2] == 4'(word);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      state_word_q <= read_word(read_q, state_memory_q);
+    end
+
+    assign start_state[64 * word +: 64] = state_word_q;
+  end
+
+  assign state_words = state_words_q;
+  assign state_started = state_issued_q != 4'd0;
+
+  // Once the chain is decided, the next set may be fetched. Its reads of the
+  // copy that the merge writes wait for the port, and its start state comes
+  // as it is read.
+  assign merge_settled = active_q && !writeback_q && !state_pending_q;
 
   // ===========================================================================
   // PORT ARBITRATION
   // ===========================================================================
 
   // The mover has every port it may touch from the cost on, ahead of
-  // candidate words, which go ahead of fetch reads.
+  // candidate words and start-state reads, which go ahead of fetch reads.
   logic [9:0]  port_busy;
   logic [15:0] fetch_busy;
 
@@ -850,7 +949,6 @@ module merge_xbar (
   // cycle without a write of the mover. The bound is taken one cycle late,
   // which only holds a read back.
   logic [5:0] pending_address;
-  logic [5:0] written_below_q;
   logic       front_readable;
   logic [9:0] fetch_port_busy;
 
@@ -869,6 +967,8 @@ module merge_xbar (
       pending_address = word_place[10:5];
     end else if (sequence_q == SEQUENCE_CORNER) begin
       pending_address = 6'd49;
+    end else if (sequence_q == SEQUENCE_STATE) begin
+      pending_address = 6'd40;
     end else begin
       pending_address = 6'd63;
     end
@@ -885,13 +985,15 @@ module merge_xbar (
   assign front_readable = active_q && !writeback_q && rd_address < {3'b000, written_below_q}
                           && !(write_valid && write_memory == dest_memory);
   assign fetch_port_busy = port_busy & ~(front_readable ? 10'(1) << dest_memory : 10'd0);
-  assign fetch_busy = {6'b111111, fetch_port_busy} | (cand_take ? 16'(1) << cand_memory : 16'd0);
+  assign fetch_busy = {6'b111111, fetch_port_busy} | (cand_take ? 16'(1) << cand_memory : 16'd0)
+                      | (state_issued_q != 4'd9 ? 16'(1) << state_memory_q : 16'd0);
   assign rd_ready = !fetch_busy[rd_memory];
 
   logic [9:0] write_hit;
   logic [9:0] read_hit;
   logic [9:0] cand_hit;
   logic [9:0] fetch_hit;
+  logic [9:0] state_hit;
   logic [8:0] read_address;
 
   always_comb begin
@@ -901,8 +1003,14 @@ module merge_xbar (
                          || (start_merge && (start_best == 4'(memory) || start_split == 4'(memory)));
       cand_hit[memory] = cand_write && {1'b0, cand_memory} == 4'(memory);
       fetch_hit[memory] = rd_valid && rd_ready && rd_memory == 4'(memory);
+      state_hit[memory] = state_fire && state_memory == 4'(memory);
     end
   end
+
+  logic [15:0] port_taken;
+
+  assign port_taken = {6'd0, write_hit | read_hit | cand_hit | fetch_hit};
+  assign state_fire = state_request && !port_taken[state_memory];
 
   assign read_address = start_merge ? {3'b000, start_word} : issue_address;
 
@@ -924,7 +1032,7 @@ module merge_xbar (
       write_q <= '0;
       read_flag_q <= '0;
     end else begin
-      enable_q <= write_hit | read_hit | cand_hit | fetch_hit;
+      enable_q <= write_hit | read_hit | cand_hit | fetch_hit | state_hit;
       write_q <= write_hit | cand_hit;
       read_flag_q <= enable_q & ~write_q;
     end
@@ -942,6 +1050,8 @@ module merge_xbar (
         byte_enable_q[memory] <= cand_write_byte_enable;
       end else if (read_hit[memory]) begin
         address_q[memory] <= read_address;
+      end else if (state_hit[memory]) begin
+        address_q[memory] <= state_address;
       end else if (fetch_hit[memory]) begin
         address_q[memory] <= rd_address;
       end
@@ -1011,7 +1121,8 @@ module merge_xbar (
   // ===========================================================================
 
   // Edges from the last cost accepted at the pins up to the first write of a
-  // merge into the parent's split copy, the root's write-back aside
+  // merge into the parent's split copy, or of the root's write-back into the
+  // line buffer
   logic [3:0] latency_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -28,6 +28,7 @@ module qt_walk (
   input  logic        cand_skid_valid,
   input  logic        cand_skid_tag,
   input  logic        cand_skid_last,
+  input  logic [5:0]  cand_skid_word,
   output logic        cand_take,
   output logic [2:0]  cand_memory,        // copy that takes the head's words
   output logic        cand_direct,
@@ -435,9 +436,11 @@ module qt_walk (
   assign split_select = select_q;
   assign leaf_select = leaf_q;
 
-  // An 8x8 CU that does not close its parent writes straight into the
-  // parent's split copy. Only the last inside child, whose parent then
-  // closes, uses a depth-3 copy, from which the merge of the chain takes it.
+  // An 8x8 CU that does not close its parent writes its border straight
+  // into the parent's split copy, and its contexts and coder state into a
+  // depth-3 copy, where the next set finds its start state. The last inside
+  // child, whose parent then closes, writes all its words to a depth-3 copy,
+  // from which the merge of the chain takes them.
   assign cand_direct = head_depth_q == 2'd3 && head_top_q == 2'd3;
   assign cand_quadrant = {head_y8_q[0], head_x8_q[0]};
 
@@ -446,7 +449,7 @@ module qt_walk (
       2'd0: cand_memory = {2'd0, ~select_q[0]};
       2'd1: cand_memory = {2'd1, ~select_q[1]};
       2'd2: cand_memory = {2'd2, ~select_q[2]};
-      default: cand_memory = cand_direct ? {2'd2, select_q[2]} : {2'd3, leaf_q};
+      default: cand_memory = cand_direct && cand_skid_word < 6'd40 ? {2'd2, select_q[2]} : {2'd3, leaf_q};
     endcase
   end
 

@@ -18,6 +18,8 @@ module ref_assembler #(
     input  logic         fetch_picture_start,
     input  logic [2:0]   fetch_split_select,
     input  logic [575:0] start_state,
+    input  logic [3:0]   state_words,     // start-state words read so far, coder state first
+    input  logic         state_started,   // the coder state's read has been issued
     output logic         fetch_done,
 
     output logic         rd_valid,
@@ -531,6 +533,8 @@ module ref_assembler #(
     logic       flush_next;
     logic       state_end;
     logic       plane_finish;
+    logic       header_ready;
+    logic       set_end;
 
     always_comb begin
         item = '0;
@@ -548,8 +552,9 @@ module ref_assembler #(
 
         case (phase)
             PHASE_STATE: begin
-                // No item: the header and start-state beats are written beside the walker.
-                state_end = 1'b1;
+                // No item. The walker starts once the coder state's read is under
+                // way, which brings it back ahead of the first item.
+                state_end = picture_start | state_started;
             end
 
             PHASE_GROUP: begin
@@ -666,7 +671,7 @@ module ref_assembler #(
     assign walker_emit = (phase != PHASE_IDLE) & (phase != PHASE_STATE) & (phase != PHASE_DRAIN);
     assign issue_fire = issue_valid & (~issue_item.read | rd_ready);
     assign issue_accept = ~issue_valid | issue_fire;
-    assign walker_advance = (walker_emit | (phase == PHASE_STATE)) & issue_accept;
+    assign walker_advance = (walker_emit | ((phase == PHASE_STATE) & state_end)) & issue_accept;
 
     assign rd_valid = issue_valid & issue_item.read;
     assign rd_memory = issue_memory;
@@ -681,7 +686,7 @@ module ref_assembler #(
                 phase <= PHASE_STATE;
             else if (walker_advance)
                 phase <= phase_next;
-            else if ((phase == PHASE_DRAIN) & write_valid & write_item.last)
+            else if ((phase == PHASE_DRAIN) & set_end)
                 phase <= PHASE_IDLE;
             if (issue_accept)
                 issue_valid <= walker_emit;
@@ -746,42 +751,26 @@ module ref_assembler #(
     logic [31:0]  staging [4];
     logic [127:0] commit_data;
     logic         commit_now;
-    logic [127:0] state_data;
-    logic         state_write;
-    logic [2:0]   state_beat;
+    logic         header_pending;
+    logic         header_write;
 
-    // Header and start-state beats, in the five cycles before the first item arrives
+    // Header beat with the coder state, before the first item arrives
+    assign header_ready = picture_start | (state_words != 4'd0);
+    assign header_write = header_pending & header_ready;
+    assign set_end = write_valid & write_item.last;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            state_write <= 1'b0;
+            header_pending <= 1'b0;
         else if (accept)
-            state_write <= 1'b1;
-        else if (state_beat == 3'd4)
-            state_write <= 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-        if (accept)
-            state_beat <= 3'd0;
-        else if (state_write)
-            state_beat <= state_beat + 3'd1;
+            header_pending <= 1'b1;
+        else if (header_write)
+            header_pending <= 1'b0;
     end
 
     // verilator lint_off SYNCASYNCNET
-    state_beside_items: assert property (@(posedge clk) disable iff (!rst_n) !(state_write & write_valid));
+    header_before_items: assert property (@(posedge clk) disable iff (!rst_n) !(header_pending & write_valid));
     // verilator lint_on SYNCASYNCNET
-
-    // Coder state beside the header lane, then the contexts two words a beat. At the picture
-    // start the engines set up their own state, and the set carries zeros.
-    always_comb begin
-        case (state_beat)
-            3'd0: state_data = {start_state[575:512], 64'd0};
-            3'd1: state_data = start_state[127:0];
-            3'd2: state_data = start_state[255:128];
-            3'd3: state_data = start_state[383:256];
-            default: state_data = start_state[511:384];
-        endcase
-    end
 
     for (genvar index = 0; index < 8; index++) begin : g_lane
         assign lane[8 * index +: 8] = lane_byte(write_item.op, rd_data, 3'(index));
@@ -819,16 +808,15 @@ module ref_assembler #(
                 default:
                     data = 32'd0;
             endcase
-            if (state_write)
-                data = picture_start ? 32'd0 : state_data[32 * slot +: 32];
-            if (state_write & (state_beat == 3'd0) & (slot < 2))
-                data = header_lane[32 * (slot & 1) +: 32];
+            // At the picture start the engines set up their own state, and the set carries zeros.
+            if (header_write)
+                data = (slot < 2) ? header_lane[32 * (slot & 1) +: 32] : (picture_start ? 32'd0 : start_state[512 + 32 * (slot - 2) +: 32]);
         end
 
-        assign commit_data[32 * slot +: 32] = (state_write | write_item.slot_enable[slot]) ? data : staging[slot];
+        assign commit_data[32 * slot +: 32] = (header_write | write_item.slot_enable[slot]) ? data : staging[slot];
 
         always_ff @(posedge clk) begin
-            if ((write_valid & ~write_item.keep) | state_write)
+            if ((write_valid & ~write_item.keep) | header_write)
                 staging[slot] <= commit_data[32 * slot +: 32];
         end
     end
@@ -840,25 +828,36 @@ module ref_assembler #(
             fill_last <= lane[63:56];
     end
 
-    assign commit_now = (write_valid & write_item.commit) | state_write;
+    assign commit_now = (write_valid & write_item.commit) | header_write;
 
     // SET BUFFERS AND STREAM
 
+    // The buffers hold the header and the neighbour sections. The four context beats that follow
+    // the header are sent from the start state, which no load changes until the set has left,
+    // so they go out while the sections are still being read.
     logic [BUFFER_BITS-1:0] stream_buffer;
     logic [BUFFER_BITS-1:0] next_buffer;
     logic [5:0]             stream_beat;
     logic [5:0]             stream_queued;  // committed beats of the streaming set not yet sent
     logic [5:0]             stream_tap;     // buffer beat that holds the next beat to send
     logic [5:0]             buffer_count [REF_SETS];  // beats committed into each buffer
+    logic [REF_SETS-1:0]    buffer_zero;    // set at a picture start
     logic [5:0]             next_count;
     logic                   next_other;
     logic [127:0]           buffer_data [REF_SETS];
     logic [5:0]             final_beat;
+    logic [5:0]             set_last;
     logic                   head_written;
     logic                   commit_head;
     logic                   head_complete;
     logic                   tap_ok;
+    logic                   in_context;
+    logic [1:0]             context_beat;
+    logic                   context_ready;
+    logic [127:0]           context_data;
+    logic                   buffer_valid;
     logic                   stream_take;
+    logic                   buffer_take;
     logic                   stream_skip;
     logic                   stream_end;
 
@@ -877,46 +876,65 @@ module ref_assembler #(
         return beat;
     endfunction
 
-    // Every commit, and every beat that the stream takes or skips, shifts the buffer by one.
-    // A set streams from beat 0 while the stream keeps up with its commits, and otherwise from
-    // its last beat once complete, after skipping ahead if the stream had already started.
+    // Every commit shifts the buffer by one, and so does every beat that the stream takes at the
+    // last beat or skips. A set streams from the first eight beats of the buffer while the stream
+    // is at most that far behind its commits, and otherwise from its last beat once complete,
+    // after skipping ahead if needed.
+    logic read_final;
+    logic stream_shift;
+
+    assign read_final = stream_tap[5:3] != 3'd0;
+    assign stream_shift = (buffer_take & read_final) | stream_skip;
+
     for (genvar set = 0; set < REF_SETS; set++) begin : g_set
         logic shift;
 
-        assign shift = (commit_now & (set_buffer == BUFFER_BITS'(set))) | ((stream_take | stream_skip) & (stream_buffer == BUFFER_BITS'(set)));
+        assign shift = (commit_now & (set_buffer == BUFFER_BITS'(set))) | (stream_shift & (stream_buffer == BUFFER_BITS'(set)));
 
         set_buffer u_set (
             .clk        (clk),
             .scan_en    (scan_en),
             .shift      (shift),
             .depth      (buffer_depth[set]),
-            .read_first (stream_tap == 6'd0),
+            .read_final (read_final),
+            .read_tap   (stream_tap[2:0]),
             .write_data (commit_data),
             .read_data  (buffer_data[set])
         );
     end
 
     assign next_buffer = (stream_buffer == BUFFER_BITS'(REF_SETS - 1)) ? '0 : stream_buffer + 1'b1;
-    assign final_beat = last_beat_of(buffer_depth[stream_buffer]);
+    assign set_last = last_beat_of(buffer_depth[stream_buffer]);
+    assign final_beat = set_last - 6'd4;
     assign next_other = next_buffer != stream_buffer;
     assign next_count = (buffer_count[next_buffer] & {6{next_other}}) + {5'd0, commit_now & (set_buffer == next_buffer) & next_other};
     assign head_written = set_buffer == stream_buffer;
     assign commit_head = commit_now & head_written;
     assign head_complete = buffer_complete[stream_buffer];
-    assign tap_ok = (stream_tap == 6'd0) | (stream_tap == final_beat);
+    assign tap_ok = (stream_tap < 6'd8) | (stream_tap == final_beat);
     assign stream_skip = head_complete & (stream_queued != 6'd0) & ~tap_ok;
 
+    // Context beat k needs start-state words 40 + 2k and 41 + 2k, which arrive after the coder state.
+    assign in_context = (stream_beat != 6'd0) & (stream_beat < 6'd5);
+    assign context_beat = 2'(stream_beat - 6'd1);
+    assign context_ready = buffer_zero[stream_buffer] | (state_words >= {1'b0, context_beat, 1'b1} + 4'd2);
+    assign context_data = buffer_zero[stream_buffer] ? 128'd0 : start_state[128 * context_beat +: 128];
+
     // A beat of a set still being written is offered only together with ref_ready, because a
-    // commit in the next cycle would move it past beat 0.
-    assign ref_valid = (stream_queued != 6'd0) & tap_ok & (head_complete | ref_ready);
-    assign ref_data = buffer_data[stream_buffer];
-    assign ref_last = stream_beat == final_beat;
+    // commit in the next cycle could move it past the taps.
+    assign buffer_valid = (stream_queued != 6'd0) & tap_ok & (head_complete | ref_ready);
+    assign ref_valid = in_context ? context_ready : buffer_valid;
+    assign ref_data = in_context ? context_data : buffer_data[stream_buffer];
+    assign ref_last = stream_beat == set_last;
     assign stream_take = ref_valid & ref_ready;
+    assign buffer_take = stream_take & ~in_context;
     assign stream_end = stream_take & ref_last;
 
     always_ff @(posedge clk) begin
-        if (accept)
+        if (accept) begin
             buffer_depth[fill_buffer] <= fetch_depth;
+            buffer_zero[fill_buffer] <= fetch_picture_start;
+        end
     end
 
     for (genvar set = 0; set < REF_SETS; set++) begin : g_count
@@ -948,7 +966,7 @@ module ref_assembler #(
                 fill_buffer <= (fill_buffer == BUFFER_BITS'(REF_SETS - 1)) ? '0 : fill_buffer + 1'b1;
                 buffer_busy[fill_buffer] <= 1'b1;
             end
-            if (write_valid & write_item.last)
+            if (set_end)
                 buffer_complete[set_buffer] <= 1'b1;
 
             // The next set may be complete, partly written or not yet requested
@@ -961,14 +979,14 @@ module ref_assembler #(
                 stream_tap <= next_count - 6'd1;
             end else begin
                 stream_beat <= stream_beat + {5'd0, stream_take};
-                stream_queued <= stream_queued + {5'd0, commit_head} - {5'd0, stream_take};
+                stream_queued <= stream_queued + {5'd0, commit_head} - {5'd0, buffer_take};
                 if ((stream_queued == 6'd0) & commit_head)
                     stream_tap <= 6'd0;
-                else if ((commit_head & ~stream_take) | stream_skip)
-                    stream_tap <= stream_tap + 6'd1;
+                else
+                    stream_tap <= stream_tap + {5'd0, commit_head | stream_shift} - {5'd0, buffer_take};
             end
 
-            fetch_done <= write_valid & write_item.last;
+            fetch_done <= set_end;
             set_sent <= stream_end;
         end
     end

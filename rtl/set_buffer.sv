@@ -1,27 +1,29 @@
-// One reference-set buffer: a 49-beat shift register, clock-gated in groups by set size.
+// One reference-set buffer: a 45-beat shift register, clock-gated in groups by set size.
 module set_buffer (
     input  logic         clk,
     input  logic         scan_en,
     input  logic         shift,
     input  logic [1:0]   depth,
-    input  logic         read_first,
+    input  logic         read_final,
+    input  logic [2:0]   read_tap,
     input  logic [127:0] write_data,
     output logic [127:0] read_data
 );
 
-    // A set of L beats enters at beat 0 and is read at beat L - 1, or at beat 0 while it streams
-    // as it is written, so only the groups below L shift. Group boundaries are the set lengths
-    // 14, 19, 29 and 49.
+    // A set of L beats, less the four context beats that are sent from the start state, enters at
+    // beat 0. It is read at its last beat once complete, or at one of the first eight beats while
+    // it streams as it is written, so only the groups below its length shift. Group boundaries
+    // are the buffered lengths 10, 15, 25 and 45.
     localparam int GROUPS = 4;
-    localparam int GROUP_FIRST [GROUPS] = '{0, 14, 19, 29};
-    localparam int GROUP_LAST [GROUPS] = '{13, 18, 28, 48};
+    localparam int GROUP_FIRST [GROUPS] = '{0, 10, 15, 25};
+    localparam int GROUP_LAST [GROUPS] = '{9, 14, 24, 44};
 
-    logic [127:0] beat_data [49];
-    logic [127:0] beat_input [49];
+    logic [127:0] beat_data [45];
+    logic [127:0] beat_input [45];
     logic [GROUPS-1:0] group_enable;
 
     assign beat_input[0] = write_data;
-    for (genvar beat = 1; beat < 49; beat++) begin : g_chain
+    for (genvar beat = 1; beat < 45; beat++) begin : g_chain
         assign beat_input[beat] = beat_data[beat - 1];
     end
 
@@ -57,18 +59,18 @@ module set_buffer (
 
     // READ TAPS
     always_comb begin
-        if (read_first)
-            read_data = beat_data[0];
+        if (!read_final)
+            read_data = beat_data[read_tap];
         else
             case (depth)
                 2'd0:
-                    read_data = beat_data[48];
+                    read_data = beat_data[44];
                 2'd1:
-                    read_data = beat_data[28];
+                    read_data = beat_data[24];
                 2'd2:
-                    read_data = beat_data[18];
+                    read_data = beat_data[14];
                 default:
-                    read_data = beat_data[13];
+                    read_data = beat_data[9];
             endcase
     end
 
