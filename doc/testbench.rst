@@ -121,10 +121,10 @@ Each run is one line of plusargs. The sign-off configuration and ``tools/sim.mk`
      - A cost with a wrong depth tag and a CU without ``cand_last``. The engines hold before each malformed cost. Words and costs offered while the core is stopped.
      - The flag is clear before the cost and set after it, traffic continues and matches, ``COMMIT[1]`` alone leaves the flags, with ``COMMIT[0]`` it clears them. Stray words are not accepted.
      - Malformed input
-   * - ``+test=nested +case=nested``
-     - Nested splits, inner corners and CTU corners, with margins under 32.
-     - Beats and decisions.
-     - R1, R2, R3, S1
+   * - ``+test=nested +case=nested,merge_hold``
+     - Nested splits, inner corners and CTU corners, with margins under 32. Then, behind a core reset, ``merge_hold`` at 88x120: 16x16 nodes won by split (and one kept whole), each followed by a 16x16 node that crosses the picture edge, so the first 8x8 child's set and words follow the merge's cost with nothing between. Engines answer at once and send border words from the highest address down.
+     - Beats and decisions. The later sets show the merged borders and start states, which a candidate write into the copy under merge would change. With the RTL as it stands, the child's set ends as the merge ends, so its first word comes one cycle later and never waits for the port hold.
+     - R1, R2, R3, S1; candidate writes beside merges
    * - ``+test=enable +case=workload``
      - ``enable`` cleared with the engines holding CTU 1, cleared and set again within CTU 2, and cleared while decision 4 waits for ``dec_ready``.
      - ``STATUS`` running and idle, the CTU finishes and its decision is sent, no set of the next CTU leaves, and the core resumes at the next CTU.

@@ -62,6 +62,12 @@ def candidate_entries(rng, size, options, send_last):
     order = sorted(words)
     if rng.random() < options.get("shuffle", 0.0):
         rng.shuffle(order)
+
+    # Border words from the highest address down, then contexts and coder state. A merge moves a
+    # border in address order, so the words that it reads last are sent first.
+    if options.get("descending"):
+        order = sorted((address for address in words if address < 40), reverse=True)
+        order += sorted(address for address in words if address >= 40)
     sequence = [(address, words[address]) for address in order]
 
     # Early copies of a word with another value
@@ -221,6 +227,27 @@ def nested_trees(rng, step):
     return split_listed(NESTED_TREES[step.index])(rng, step)
 
 
+# 88x120, so that the CTUs of column 1 end at x = 24 and those of row 1 at y = 56. There a
+# 16x16 node is followed by one that crosses the edge and has no set, candidate or cost. The
+# first 8x8 child of the crossing node is then the next CU after the cost that starts the
+# merge, and its words go straight into the copy that the merge reads.
+MERGE_HOLD_TREES = [
+    # Inside: Q2 alone stays whole, every 16x16 node splits
+    ["", "0", "00", "01", "02", "03", "1", "10", "11", "12", "13", "20", "21", "22", "23",
+     "3", "30", "31", "32", "33"],
+    # Q00, Q02 and Q22 split before the crossing Q01, Q03 and Q23; Q20 stays whole before Q21
+    ["00", "02", "22"],
+    # Q21 and Q31 split before the crossing Q22 and Q32; Q22 is merged before the crossing Q23
+    ["0", "00", "01", "02", "03", "10", "11", "12", "13", "20", "21", "31"],
+    # Q00, Q02 and Q20 split before the crossing Q01, Q03 and Q21
+    ["00", "02", "20"],
+]
+
+
+def merge_hold_trees(rng, step):
+    return split_listed(MERGE_HOLD_TREES[step.index])(rng, step)
+
+
 def malformed_trees(rng, step):
     # Keep Q01 of the first CTU in the final tree
     some = split_some(rng, step)
@@ -247,6 +274,8 @@ CASES = [
          options=dict(rate_sensitive={(0, (0, 1))})),
     dict(name="commit", seed=808, schedule=[(0, 192, 64, 64), (3, 192, 64, 300)], ctus=6, trees=split_some,
          options=dict(close={0})),
+    dict(name="merge_hold", seed=1010, schedule=[(0, 88, 120, 64)], ctus=4, trees=merge_hold_trees,
+         options=dict(descending=True), check_trees=True),
     dict(name="model_bad", seed=909, schedule=[(0, 64, 64, 64)], ctus=1, trees=split_some, corrupt_beat=102),
 ]
 

@@ -437,14 +437,8 @@ module kosciuszko_tb;
     traffic.report_figures();
   endtask
 
-  task automatic test_nested();
-    power_up(200.0);
-    start_case("nested");
-    run_through(traffic.ctu_count - 1);
-  endtask
-
-  // Each case restarts from CTU (0, 0) behind a core reset.
-  task automatic test_edges();
+  // Each case of the list restarts from CTU (0, 0) behind a core reset.
+  task automatic test_cases();
     string name;
     power_up(200.0);
     forever begin
@@ -1008,9 +1002,9 @@ module kosciuszko_tb;
       "rst_apb":      test_rst_apb();
       "rst_min":      test_rst_min();
       "regs":         test_regs();
-      "edges":        test_edges();
+      "edges":        test_cases();
       "malformed":    test_malformed();
-      "nested":       test_nested();
+      "nested":       test_cases();
       "enable":       test_enable();
       default:        fail($sformatf("unknown test %s", test));
     endcase
