@@ -25,10 +25,16 @@ proc read_timing_views {} {
     foreach master $::macro_masters { read_liberty [macro_view lib $master _$::corner.lib] }
 }
 
+# The platform's Metal5 capacitance is replaced by the one that extraction gives on this layout.
+proc read_wire_rc {} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer Metal5 -capacitance $::metal5_capacitance
+}
+
 proc read_checkpoint {file} {
     read_timing_views
     read_db $file
-    source $::platform/setRC.tcl
+    read_wire_rc
 }
 
 # From the clock tree on, hold is repaired at the fast corner too.
@@ -39,7 +45,7 @@ proc read_corner_checkpoint {file} {
         foreach master $::macro_masters { read_liberty -corner $name [macro_view lib $master _$macros.lib] }
     }
     read_db $file
-    source $::platform/setRC.tcl
+    read_wire_rc
 }
 
 # Clocks are propagated from the tree on. Both modes are timed in one view with the mode pins left

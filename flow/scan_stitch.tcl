@@ -130,7 +130,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 puts [join $report \n]
 
 # SCAN ENABLE TREE
-# Loads are taken in chain order, which keeps each group close, eight to a buffer at every level.
+# At every level the loads are cut at the middle of the longer side of their bounding box until each
+# part holds eight at most, and each part gets a buffer at its centre. Repair may not touch the tree,
+# so its nets must be short as built. Groups of eight in chain order, and halves of equal count, both
+# gave nets that reached across the SRAM rows, with up to 0.86 ns of slew at the slow corner.
 # A net never takes its buffer's name, since a parasitics file could not tell their nodes apart.
 proc centroid {iterms} {
     set x 0
@@ -143,18 +146,39 @@ proc centroid {iterms} {
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-set ranked {}
-foreach chain $chains { foreach inst $chain { dict set ranked [$inst findITerm SCE] 1 } }
-foreach iterm [$scan_enable getITerms] { if {[$iterm isInputSignal]} { dict set ranked $iterm 1 } }
-set ranked [dict keys $ranked]
+proc bisect {iterms size} {
+    if {[llength $iterms] <= $size} { return [list $iterms] }
+    set points [lmap iterm $iterms { list $iterm {*}[centre [$iterm getInst]] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set values [expr {$axis == 1 ? $xs : $ys}]
+    set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set cut [llength [lmap point $sorted { if {[lindex $point $axis] <= $middle} { set point } else continue }]]
+    if {$cut == [llength $sorted]} { set cut [expr {$cut / 2}] }
+    set sorted [lmap point $sorted { lindex $point 0 }]
+    concat [bisect [lrange $sorted 0 $cut-1] $size] [bisect [lrange $sorted $cut end] $size]
+}
+
+proc span {net} {
+    set points [lmap iterm [$net getITerms] { centre [$iterm getInst] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set loads [lmap iterm [$scan_enable getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 set level 0
 set buffers 0
-while {[llength $ranked] > $scan_enable_fanout} {
+while {[llength $loads] > $scan_enable_fanout} {
     set master [[ord::get_db] findMaster [expr {$level ? $scan_trunk_buffer : $scan_leaf_buffer}]]
     set inputs {}
-    for {set start 0} {$start < [llength $ranked]} {incr start $scan_enable_fanout} {
-        set group [lrange $ranked $start [expr {$start + $scan_enable_fanout - 1}]]
-        set name scan_enable_${level}_[expr {$start / $scan_enable_fanout}]
+    set longest 0
+    foreach group [bisect $loads $scan_enable_fanout] {
+        set name scan_enable_${level}_[llength $inputs]
         set buffer [odb::dbInst_create [block] $master $name]
         set net [odb::dbNet_create [block] ${name}_net]
         foreach iterm $group { $iterm disconnect; $iterm connect $net }
@@ -163,10 +187,12 @@ while {[llength $ranked] > $scan_enable_fanout} {
         lassign [centroid $group] x y
         $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
         $buffer setPlacementStatus PLACED
+        set longest [tcl::mathfunc::max $longest [span $net]]
         lappend inputs [$buffer findITerm A]
-        incr buffers
     }
-    set ranked $inputs
+    puts [format "scan enable level %d: %4d %s, longest net %.0f um (half perimeter)" $level [llength $inputs] [$master getName] $longest]
+    incr buffers [llength $inputs]
+    set loads $inputs
     incr level
 }
 global_connect

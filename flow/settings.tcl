@@ -39,6 +39,9 @@ set track_x_pitch 0.48
 set track_y_pitch 0.42
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+# Extraction of the routed layout gives Metal5 wires 0.143 fF/um at nominal, against the platform's
+# 0.086, which made the estimates of long wires about half of what sign-off finds.
+set metal5_capacitance 1.45e-4          ;# pF/um
 
 # SCAN
 # Each flop and its scan twin share D, CLK, RESET_B and Q.
