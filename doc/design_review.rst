@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, in three passes: ordinary operation, limits and mode changes, and budgets. A second review of the plan added the cases S1 to S4. Each finding below was shown with a concrete failing case. The last column names the test or run that covers it (bench runs are ``+test=NAME`` of ``tb/kosciuszko_tb.sv``).
+The plan was reviewed against the requirements before design work, in three passes: ordinary operation, limits and mode changes, and budgets. A second review of the plan added the cases S1 to S4. A review of the change made after it (start- and end-state registers, top-of-chain merges) added A1-1 to A1-6, and the design that fixed them was reviewed again, given only the requirements and the plan (A2). Each finding below was shown with a concrete failing case. The last column names the test or run that covers it (bench runs are ``+test=NAME`` of ``tb/kosciuszko_tb.sv``).
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,83 @@ The plan was reviewed against the requirements before design work, in three pass
      - Medium
      - The cost word carries ``Rs``, the rate of ``split_cu_flag = 1``. The split sum starts at ``lambda * Rs``, and ``R`` includes the flag's 0 value.
      - ``workload``, model self-test
-   * - A1
-     - Later change, not yet reviewed by reviewers outside it: start and end states in registers instead of the copies. Case checked while it was designed: a first child's set is fetched during its parent's candidate words, which overwrite the parent depth's end-state register, so the start state needs a register of its own that only a decided chain loads.
+   * - A1-1
+     - The start- and end-state registers added after the first review kept words 40 to 48 out of the copies in 2,880 flops, so the copies held no context snapshot, against the requirements' Function section, and the size moved from about 32,000 cells after scan to about 38,600.
+     - High
+     - Contexts and coder state are candidate and merge words again, and the end-state registers are gone. Each set's start state is read from the copy that holds it into one start-state register, while the neighbours are read from other copies, and the context beats are sent from that register (plan, Start states). ``copy_fetch_cycles`` 2,066 against the 2,200 that the specification gives for one set in flight.
+     - All bench runs, ``workload`` figures (``runs/throughput.rst``)
+   * - A1-2
+     - A fully inside CTU whose last CU (path 3, 3, 3) closes Q33, Q3 and the root: no merge writes a parent copy, and the root's write-back wrote its first winner word at about edge 16, after the corner save. Neither the assertion in ``merge_xbar`` nor the latency check watched the write-back.
+     - High
+     - The root's first word (luma word 0 or 4) is read from both possible sources during the compare, as for a merge, and written to the row above ahead of the corner save, which it never covers, so the corner save needs no earlier start. The assertion and ``checks/decision_latency.sv`` count write-backs too, and the plan states the limit for a chain. Measured: 6 edges for merges, 7 for write-backs.
+     - ``make decision-latency`` (workload and nested), its bad input ``late_first_write.patch``
+   * - A1-3
+     - Q00 wins by split and is merged while Q010, which writes straight into a depth-2 split copy, sends its words. The plan's statements that no decided winner is written before the next CU at its depth is decided, and that a merge needs no interlock, were false.
+     - Low
+     - The rule is stated as it is built: ``merge_xbar`` holds every port at the chain top's depth and below, and the destination copy, from the cost to the end of the border moves (plan, Ordering on the single ports). The depth-3 alternation is restated for the copies that 8x8 CUs now use.
+     - ``nested`` run, case ``merge_hold``. It comes closest but does not reach the hold: the next CU's words arrive one cycle after the merge ends, because its set waits for the merged border. No run exercises the hold.
+   * - A1-4
+     - The plan's word counts per CU size no longer matched what the copies held.
+     - Low
+     - Counted again for candidates, merges and direct 8x8 writes (plan, Copy word map).
+     - None (document)
+   * - A1-5
+     - The plan still gave about 32,000 cells after scan while the design had grown, and did not say what more set buffers buy.
+     - Low
+     - The measured counts stand in the plan with their runs. ``REF_SETS`` = 2 and 3 gave the same workload figures as 1 (plan, Size).
+     - ``runs/sizing.rst``, ``runs/throughput.rst``
+   * - A1-6
+     - The plan cited a tool's message code.
+     - Low
+     - The plan says in plain words what the grid generator did, and the code stands in the tool notes.
+     - None (document)
+
+Review of the start states read from the copies (A2)
+-----------------------------------------------------
+
+A reviewer with no part in the change worked cases through the changed plan, given only the requirements and the plan. Cases worked with no fault: a direct 8x8 close and its sibling's set, the 7-cycle limit for chains of one to three nodes, the chain Q33, Q3, root, a depth-2 node won by split with the next CU's first 8x8 child writing during the merge, first-child prefetches after a chain, the sources of a set against the copy of its start state, the last CTU row of 56 lines, backpressure on ``ref_ready`` during the context beats, and the depth-3 copies against the start states they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A2-1
+     - The plan named no start state for the first set after a core reset or for the first CTU of a picture, so the header could wait forever or carry the previous picture's contexts.
+     - High
+     - The RTL already did this: the picture-start flag makes the set carry zeros, and a core reset leaves the register's word count at nine. The plan now says so (Start states).
+     - ``workload`` (two pictures), ``rst_core``, ``rst_min``, ``edges``
+   * - A2-2
+     - If the cost were acted on while its CU's last candidate word still waited behind the merge's port hold, the start-state load would read the previous content of the depth-3 copy.
      - Medium
-     - Separate start-state register, loaded once a chain is decided (plan, End states).
-     - ``nested``, ``workload``, ``rst_core``
+     - None needed in the RTL: a cost is taken only after its CU's last word has been taken, or, without ``cand_last``, when no word of the CU waits. The plan states the order. The bench offers one word or cost at a time, so a cost offered beside its CU's last word rests on that rule, not on a run.
+     - ``malformed`` (cost without ``cand_last``)
+   * - A2-3
+     - Words 40 to 48 of a split copy have no reader, and the end-state writes of a merge whose top stayed unsplit must wait for the start-state reads of the same copy.
+     - Low
+     - The words stay, because every copy holds a context snapshot. The plan says that no set reads them and that each end-state write waits for its word in the register, as the RTL does.
+     - ``nested``, ``workload``
+   * - A2-4
+     - The plan's merge lengths left out the words that move in two parts.
+     - Low
+     - Counts corrected (plan, Copy word map).
+     - None (document)
+   * - A2-5
+     - The running-front sentence gave the column left of child 3 after children 0 and 1.
+     - Low
+     - Reworded per child.
+     - None (document)
+   * - A2-6
+     - The latency argument needs costs in visit order, which the plan did not state.
+     - Low
+     - Stated, with the interface's order rules that it rests on.
+     - ``malformed`` (wrong depth tag)
+   * - A2-7
+     - Cell count after scan, the size table, the scan chain length and the floorplan area still came from the earlier RTL.
+     - Low
+     - Recomputed from the re-frozen RTL and its layout (plan, Size and RTL freeze).
+     - ``runs/sizing.rst``, ``runs/frozen.rst``

@@ -1,7 +1,7 @@
 Kosciuszko-MD design plan
 =========================
 
-Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines one reference set per CU, stores each CU's unsplit candidate, compares the four children's cost with their parent's, keeps the winner's border state and sends the final quadtree of the CTU to the entropy coder. The block is one flat level in IHP SG13G2 at 118 MHz (8.474 ns), with ten single-port SRAMs and about 32,000 cells after scan. What it does at its ports is specified in the interface document (``doc/interface.rst``). This plan gives the structure behind it.
+Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines one reference set per CU, stores each CU's unsplit candidate, compares the four children's cost with their parent's, keeps the winner's border state and sends the final quadtree of the CTU to the entropy coder. The block is one flat level in IHP SG13G2 at 118 MHz (8.474 ns), with ten single-port SRAMs and 34,756 cells after scan (Size). What it does at its ports is specified in the interface document (``doc/interface.rst``). This plan gives the structure behind it.
 
 Units
 -----
@@ -30,21 +30,24 @@ Units
 Copies and their roles
 ----------------------
 
-Each depth has two copies of coding state, ``a`` and ``b``, each a 64x64 SRAM (``u_copy_dD_a``, ``u_copy_dD_b``). At depths 0 to 2 one copy is the *best* copy and receives the candidate words of the CU being evaluated at that depth. The other is the *split* copy and collects the merges of the CU's children. The select of the depth says which is which.
+Each depth has two copies of coding state, ``a`` and ``b``, each a 64x64 SRAM (``u_copy_dD_a``, ``u_copy_dD_b``). Every copy holds a CU's bottom row and right column, the mode records along them, and the snapshot of the 64 CABAC contexts with the coder state that the CU ends with (words 40 to 48). At depths 0 to 2 one copy is the *best* copy and receives the candidate words of the CU being evaluated at that depth. The other is the *split* copy and collects the merges of the CU's children. The select of the depth says which is which.
 
-When a node closes, its winner is its best copy (unsplit won) or its split copy (split won or crossing). The loser becomes the best copy of the next CU at that depth, so the select flips exactly when unsplit wins. The winner becomes the next CU's split copy, which its children overwrite only after the winner's merge upward has ended. At depth 3 there is no split copy, and the two copies alternate with every CU.
+When a node closes, its winner is its best copy (unsplit won) or its split copy (split won or crossing). The loser becomes the best copy of the next CU at that depth, so the select flips exactly when unsplit wins. The winner becomes the next CU's split copy, which its children overwrite only after the winner's merge upward has ended.
+
+At depth 3 there is no split. An 8x8 CU that does not close its parent writes its border straight into the parent's split copy and its contexts and coder state into a depth-3 copy. The last inside child of a node writes all its words into a depth-3 copy, because they must wait for the compare of the node that it closes. The two depth-3 copies alternate with every 8x8 CU, so the one that the previous 8x8 CU wrote stays intact while the next one writes.
 
 A split copy holds a running front of its node, in the node's own word map:
 
 - a child's bottom row (luma, chroma and mode records) goes to the bottom-row words at the child's column offset, and its right column to the right-column words at its row offset;
-- the first child also writes its bottom-right luma, Cb and Cr samples (bytes 0, 1, 2) and its bottom-right mode record (bits 63:32) into word 49, because the fourth child needs them as its above-left corner after the second and third children have overwritten those borders.
+- the first child also writes its bottom-right luma, Cb and Cr samples (bytes 0, 1, 2) and its bottom-right mode record (bits 63:32) into word 49, because the fourth child needs them as its above-left corner after the second and third children have overwritten those borders;
+- each merge leaves the end state of the merged child in words 40 to 48, so the split copy holds the state that the split has reached, as every copy holds a context snapshot. No set reads these words: a start state is always read from the copy that first holds it (Start states), and the last child of a split node is never merged into it.
 
-After children 0 and 1 the front holds the row just above children 2 and 3, and the column just left of children 1 and 3. A set therefore always finds its neighbours in the split copies of the CU's ancestors or in the line buffer.
+After child 0 the front holds the column just left of child 1, after children 0 and 1 the row just above children 2 and 3, and after child 2 the column just left of child 3. A set therefore always finds its neighbours in the split copies of the CU's ancestors or in the line buffer.
 
 Copy word map
 -------------
 
-The word map is the candidate word map of the interface document (words 0 to 48) plus word 49. A CU of size 64, 32, 16 or 8 uses 49, 29, 19 or 17 words.
+The word map is the candidate word map of the interface document (words 0 to 48) plus word 49. A candidate of size 64, 32, 16 or 8 has 40, 20, 10 or 8 border words and the 9 words of its end state, 49, 29, 19 or 17 words in all. A merge moves the 20 or 10 border words of a 32x32 or 16x16 top and then its 9 end-state words, and a first child's merge adds word 49. A chroma or mode word that two 8x8 children share moves in two parts, so a 16x16 top whose last child is an 8x8 CU takes 16 border writes, and a 32x32 top up to 26. The root's write-back takes 36 writes into ``u_lb_pix`` and 16 into ``u_lb_mode``, besides the corner save. An 8x8 CU that closes nothing puts its 8 border words into its parent's split copy and its 9 end-state words into a depth-3 copy.
 
 Line buffer map
 ---------------
@@ -68,11 +71,11 @@ Line buffer map
    * - ``u_lb_mode`` 240-247
      - Mode records of the left CTU column
    * - ``u_lb_mode`` 248-265
-     - Not used (the end state of the previous CTU is kept in the start-state register)
+     - Not used (the next CTU reads its start state from the copy that holds the root's end state)
    * - ``u_lb_mode`` 266
      - Saved corner mode record
 
-When the root closes, the line buffer first saves the samples and the mode record above the CTU's last column (row-above words of column ``64c + 63``) into words 496 and 266, because the next CTU needs them as its above-left corner. Then the root's winner is written back: its bottom row to the row-above words of the CTU's columns, and its right column to the left-column words.
+When the root closes, its first winner word goes to the row above (below), then the line buffer saves the samples and the mode record above the CTU's last column (row-above words of column ``64c + 63``) into words 496 and 266, because the next CTU needs them as its above-left corner. Then the rest of the root's winner is written back: its bottom row to the row-above words of the CTU's columns, and its right column to the left-column words. The first word (luma word 0 or 4) never covers the saved corner, so it may go first.
 
 Sources of a set
 ----------------
@@ -83,6 +86,8 @@ For a CU ``X`` of depth ``d`` and quadrant path ``q1 ... qd`` let ``A(k)`` be it
 - ``kA``, the deepest ``k < d`` with ``q(k+1) >= 2``. The row above lies in the bottom-row front of ``A(kA)``'s split copy, or, without such ``k``, in the line buffer's row above.
 
 The corner sample comes from the right-column front of ``A(kL)`` when ``kL < kA``, from the bottom-row front of ``A(kA)`` when ``kA < kL``, and from word 49 of ``A(k)``'s split copy when ``kA = kL = k`` (then ``X`` is at the top-left of child 3). At the CTU's edges it comes from the line buffer (left column, row above, or word 496 at the CTU's own corner). Mode records follow their samples, the corner record included. Below-left and above-right units use the same front as the left column and the row above, and are read only when available.
+
+The start state comes from the copy that holds the end state of the node closed last (Start states below). That copy is never one of the copies that the set's neighbours come from, so the two are read at the same time.
 
 Decisions and merges
 --------------------
@@ -95,40 +100,43 @@ Decisions and merges
 
 Every further closing node takes one more edge. Costs are 44 bits wide, which holds a 64x64 split sum without overflow.
 
-An 8x8 CU has no split of its own, so its candidate is already its winner. Unless it is its parent's last child that is not outside, its candidate words go straight into the parent's split copy at its quadrant, with the byte enables of its running-front position, and no merge follows its cost. A first child's bottom-right samples and record are gathered in a register as they pass and written to word 49 once. Only the last 8x8 child of a node is written to a depth-3 copy, because its words must wait for the compare of the node it closes.
+An 8x8 CU has no split of its own, so its candidate is already its winner. Unless it is its parent's last child that is not outside, its border words go straight into the parent's split copy at its quadrant, with the byte enables of its running-front position, and no merge follows its cost. A first child's bottom-right samples and record are gathered in a register as they pass and written to word 49 once.
 
-A depth-3 cost closes a chain of nodes: its parent when it is the parent's last inside child, the grandparent when that parent is in turn the last inside child, and so on. Only the top of the chain, ``T``, is merged: into the split copy of ``T``'s parent at ``T``'s quadrant, or, when ``T`` is the root, into the line buffer. The merges of the lower closing nodes are not made. Each word of ``T``'s border is instead read from where it finally lies: ``T``'s best copy when unsplit won, else ``T``'s split copy, except for the part that ``T``'s last inside child writes, which is taken from that child's winner in the same way, down to the depth-3 copy. A word that two children share (chroma and mode words of 8x8 children) moves in two parts with complementary byte enables. Every source is a decided winner that nothing writes until the next CU at its depth is decided, so a merge needs no interlock with candidate writes of later CUs.
+A depth-3 cost closes a chain of nodes: its parent when it is the parent's last inside child, the grandparent when that parent is in turn the last inside child, and so on. Only the top of the chain, ``T``, is merged: into the split copy of ``T``'s parent at ``T``'s quadrant, or, when ``T`` is the root, into the line buffer. The merges of the lower closing nodes are not made. Each word of ``T``'s border is instead read from where it finally lies: ``T``'s best copy when unsplit won, else ``T``'s split copy, except for the part that ``T``'s last inside child writes, which is taken from that child's winner in the same way, down to the depth-3 copy. A word that two children share (chroma and mode words of 8x8 children) moves in two parts with complementary byte enables. ``T``'s end state is written last, from the start-state register (Start states): each word once the register has received it, in a cycle in which no fetch reads that copy. When ``T`` stayed unsplit, its best copy is both the source of its border and the copy that holds its end state, so the start-state reads wait for the border reads and the end-state writes wait for them in turn.
 
 Alignment is a byte rotation and a byte enable on the destination. A word of a 16x16 or larger child lands word-aligned at the child's offset. A chroma or mode word of an 8x8 child lands in byte half ``q & 1`` (bottom row) or ``q >> 1`` (right column) of the parent's word.
 
-Decision latency. The first word that a merge writes is the luma bottom-row word of ``T`` on the side that ``T``'s last inside child does not write, so its source depends on ``T``'s own decision alone. Both possible sources are read speculatively while ``J`` is computed, taking their ports at edge 1, and the compare only selects a registered word. The write reaches the SRAM at edge 5 for a chain of one node and edge 6 for a chain of two. The limit is 7 edges from the accepting edge of the cost to the first write of the merge into the parent's split copy, for every merge except the root's write-back, and an assertion in ``merge_xbar`` holds it.
+A cost is taken only after the last candidate word of its CU has been taken (or, for a CU without ``cand_last``, when no word of that CU waits), and costs come in visit order, as the interface requires. So every word of the closing CU is in its copy before the cost starts a merge, a start-state load or the port hold, and the hold only ever delays words of later CUs. The interface also lets no candidate word or cost of a CU in before its set has left in full, so no set is in flight when a depth-3 cost loads the start-state register.
 
-Ordering on the single ports. The walk runs one thing at a time on each copy:
+Decision latency. The limit of 7 cycles holds for the chain that a cost closes: the first winner word of the chain's top must reach its destination, the parent's split copy or, for the root, the line buffer, within 7 edges of the accepting edge of the last cost. The first word is the luma bottom-row word of ``T`` on the side that ``T``'s last inside child does not write, so its source depends on ``T``'s own decision alone. Both possible sources are read speculatively while ``J`` is computed, taking their ports at edge 1, and the compare only selects a registered word. The write reaches the SRAM at edge 5 for a chain of one node, edge 6 for two and edge 7 for three (a root closed by the CTU's last 8x8 CU). An assertion in ``merge_xbar`` holds the limit for merges and write-backs, and ``checks/decision_latency.sv`` measures it from the ports.
 
-- candidate words go to the best copy of the CU's depth, or, for an 8x8 CU that closes nothing, to its parent's split copy, which no merge uses at that time;
-- a merge reads winners and writes one split copy or the line buffer;
-- the fetch of a set whose contents depend on a cost starts once the chain that the cost closed is decided and the start state is loaded. While the merge still runs, the fetch reads the copy that the merge writes only below the lowest word that the merge has still to write, and never in a cycle in which the merge writes, so every word it reads is final (this closes the hazard of a fetch reading words that the last child has not yet written);
+Ordering on the single ports. Every port has one user in a cycle, and the rules that keep the data right are these:
+
+- from the cost to the end of its border moves, ``merge_xbar`` holds every port at the chain top's depth and below, and the destination copy; candidate words and fetch reads to those ports wait. This is what keeps a later CU from overwriting a winner that the merge still reads: the first 8x8 child of the next CU at the top's depth writes straight into a split copy at that depth, which may be the winner under merge. In practice its words come later, because its set reads the border that the merge writes and leaves only after it: in the bench case ``merge_hold``, built for the closest approach, they arrive one cycle after the merge ends, so the hold is never exercised by a run;
+- while ``T``'s end state is written, the mover holds only the destination copy, and gives way to fetch reads;
+- candidate words go to the best copy of the CU's depth, or, for an 8x8 CU that closes nothing, to its parent's split copy and a depth-3 copy;
+- the fetch of a set whose contents depend on a cost starts once the chain that the cost closed is decided. While the merge still runs, the fetch reads the copy that the merge writes only below the lowest word that the merge has still to write, and never in a cycle in which the merge writes, so every word it reads is final;
+- start-state reads take a port that neither the mover nor a candidate word uses in that cycle, and fetch reads of that copy wait for them;
 - the set of a first child depends on nothing that its parent's candidate or cost changes, so it is fetched while the parent's candidate words arrive, and may leave before the parent's cost.
 
-End states
-----------
+Start states
+------------
 
-Contexts and coder state never pass through the copies: candidate words 40 and above are not written to them. The start state of a set is always the end state of the node closed last, because a first child starts where its parent started and every other CU starts where its previous sibling ended. So ``merge_xbar`` keeps:
+The start state of a set is always the end state of the node closed last, because a first child starts where its parent started and every other CU starts where its previous sibling ended. That end state lies in one copy: the depth-3 copy of an 8x8 CU that closed nothing, or, for a chain, the winner that holds the end state of its top: ``T``'s best copy when ``T`` stayed unsplit, else that of its last inside child, down the chain to the first unsplit winner or the depth-3 copy. Nothing writes that copy until the next CU at its depth has been fetched, so every set up to then, first children included, finds it there.
 
-- one end-state register a depth (words 40 to 48 of the latest candidate at that depth, 576 bits), loaded as the candidate words arrive, each word behind its own clock gate;
-- one start-state register, loaded as soon as the chain is decided with the end state of ``T``: the end-state register of ``T``'s depth when ``T`` stayed unsplit or is a depth-3 CU, else that of its last child that is not outside, down the chain. The root's write-back loads it for the next CTU's first CU.
+``merge_xbar`` reads the nine words into a start-state register as soon as the node is known, at the 8x8 cost or when the chain is decided, coder state first, one word a cycle in the cycles in which the port is free. The assembler writes the header beat once the coder state has arrived, reads the neighbours from other copies meanwhile, and sends the four context beats straight from the register after the header, each once its two words are in. The register keeps its value until the set has left, because the next load needs the next depth-3 cost, which comes only after the set. The same register supplies the end-state words of ``T``'s merge. The root's end state is read the same way for the next CTU. The register is 576 flops, each word behind its own clock gate.
 
-A first child's set is fetched while its parent's candidate words arrive, which changes only the parent's end-state register and not the start state. Keeping the states in registers takes 2,880 flops and saves the nine start-state reads of every fetch and the nine end-state moves of every merge. The assembler writes the header and context beats from the register while its first reads are under way.
+At a picture start (the picture-start flag of the request, set for the CUs at the picture's top-left corner, one at each depth) the engines set up contexts and coder state themselves, and the set carries zeros in the header's lane 1 and the context beats, whatever the register holds. A core reset leaves the register's word count at nine, so nothing is awaited, and the first CTU after it is CTU (0, 0) of a picture, whose first sets are picture starts. The first CTU of every picture is covered by the workload (two pictures), and the first sets after a core reset by ``rst_core`` and ``rst_min``.
 
 Set assembly
 ------------
 
-``ref_assembler`` receives a fetch request with the CU's depth, position, CTU position, picture size, picture-start flag and the selects of depths 0 to 2. It computes the availability of the ``N/2 + 1`` units, reads only the words of available units through ``merge_xbar``, takes the start state from the start-state register, places each word into its lanes of a free set buffer, and fills unavailable units by the substitution rule. A set buffer holds the largest set, 49 beats of 128 bits (6,272 flops). ``REF_SETS`` buffers are kept, used in turn, and streamed in order. The chroma units of a front word are split by byte halves, and left-column units are reversed into scan order.
+``ref_assembler`` receives a fetch request with the CU's depth, position, CTU position, picture size, picture-start flag and the selects of depths 0 to 2. It computes the availability of the ``N/2 + 1`` units, reads only the words of available units through ``merge_xbar``, places each word into its lanes of a free set buffer, and fills unavailable units by the substitution rule. A set buffer holds the header and the neighbour sections of the largest set, 45 beats of 128 bits (5,760 flops), and the context beats are sent from the start-state register. The stream reads the buffer at one of its first eight beats while it is at most that far behind the commits, or at the set's last beat once the set is complete. ``REF_SETS`` buffers are kept, used in turn, and streamed in order. The chroma units of a front word are split by byte halves, and left-column units are reversed into scan order.
 
 Size
 ----
 
-``REF_SETS`` was set at the first synthesis of the whole RTL (slow library, cells without fill), by the count that comes nearest 32,000 cells after scan. Scan adds the enable tree, about 2,300 buffers, since the scan flops replace the plain ones one for one.
+``REF_SETS`` was set at the first synthesis of the whole RTL (slow library, cells without fill), by the count that comes nearest 32,000 cells after scan, and checked again at the re-frozen RTL below. Scan adds the enable tree, one buffer for about five flops (2,076 buffers for 10,097 flops in ``runs/frozen.rst``), since the scan flops replace the plain ones one for one.
 
 .. list-table::
    :header-rows: 1
@@ -137,21 +145,25 @@ Size
    * - ``REF_SETS``
      - Cells
      - Registers
-     - After scan (estimate)
+     - After scan
    * - 1
-     - 29,681
-     - 9,998
-     - about 32,000
+     - 32,680
+     - 10,097
+     - 34,756 measured (``runs/frozen.rst``)
    * - 2
-     - 36,850
-     - 16,274
-     - about 39,200
+     - 40,021
+     - 15,868
+     - about 43,200 (estimate)
    * - 3
-     - 43,484
-     - 22,553
-     - about 45,800
+     - 47,181
+     - 21,642
+     - about 51,500 (estimate)
 
-We chose ``REF_SETS = 1``. The workload gives the same figures with one set buffer as with two, because a set streams while it is written and a first child's set is fetched while its parent's candidate arrives, when the single buffer is already free. The end-state registers, added later for throughput, brought the synthesized count at ``REF_SETS = 1`` to 36,286 cells and 12,881 registers (``runs/sizing.rst``).
+We chose ``REF_SETS = 1``, which stays nearest 32,000 after scan (``runs/sizing.rst`` has the first synthesis, before the start-state change, at 29,681 cells).
+
+More set buffers buy nothing in this microarchitecture. Only the sets of first children are independent of the cost before them, the walk fetches at most one of them ahead, and that one already finds the single buffer free. The workload gives ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066 at ``REF_SETS`` = 1, 2 and 3 alike (``runs/throughput.rst``).
+
+Throughput. The specification gives two figures for the block's own copies and fetches in a CTU: at most 1,600 of the 3,850 cycles with two reference sets in flight, and about 2,200 with one. At the chosen size the limit is 2,200.
 
 Clocks, resets and test
 -----------------------
@@ -178,7 +190,7 @@ Each reset is asserted asynchronously and released by a ``reset_sync`` in its ow
 
 Minimum reset length. A ``reset_sync`` needs its input low over at least two of its clock's edges, and the slower clock has a 20 ns period, so each reset must stay low for four ``pclk`` periods (80 ns). That covers the ``clk`` side (17 ns for two edges) and leaves margin for a reset that starts just after an edge.
 
-All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 1,000 flops and one ``pclk`` chain. ``test_mode`` bypasses the reset synchronizers. No chain ends on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on each set buffer's beat groups.
+All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 620 flops and one ``pclk`` chain of 164. ``test_mode`` bypasses the reset synchronizers. No chain ends on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on each set buffer's beat groups.
 
 RTL freeze
 ----------
@@ -209,7 +221,7 @@ The ten SRAMs stand in one column against the east core edge, as five facing pai
 
 - The pin-row registers sit in the channels along the pins. During global placement the channels are held to 30% density and the band under the column to 35%, since the SRAMs block the vertical layers there and every wire into a channel must come through its west mouth. The limits are lifted before legalization.
 - West pins (``cand_*``, ``cost_*``) spread along the west edge, north pins (``ref_*``) over the logic region, east pins (``dec_*``) in the band south of the column, and the APB, clock, reset and scan pins in the middle of the south edge. Signal pins are on Metal3 (west and east edges) and Metal4 (north and south).
-- Grid: Metal1 rails and vertical TopMetal1 straps (2.2 um every 75.6 um), block supply pins on TopMetal1, TopMetal2 free for the chip. Metal5 straps (2 um, a VDD and a VSS strap every 36 um) cross the SRAMs' upright Metal4 supply pins in a macro grid for each orientation and join the TopMetal1 straps. Horizontal Metal5 straps over the logic were tried and dropped, because straps parallel to the rails kept the grid generator from joining the rails under them (PDN-0179). The measured static drop is far below the 3% limit (README).
+- Grid: Metal1 rails and vertical TopMetal1 straps (2.2 um every 75.6 um), block supply pins on TopMetal1, TopMetal2 free for the chip. Metal5 straps (2 um, a VDD and a VSS strap every 36 um) cross the SRAMs' upright Metal4 supply pins in a macro grid for each orientation and join the TopMetal1 straps. Horizontal Metal5 straps over the logic were tried and dropped, because the grid generator could not join the Metal1 rails under straps that run parallel to them. The measured static drop is far below the 3% limit (README).
 - Signals route on Metal2 to Metal5.
 
 Timing budgets

@@ -26,3 +26,18 @@ The end-state registers then added 2,880 flops. With one clock gate for each 64-
 instead of a hold multiplexer, synthesis at ``REF_SETS = 1`` gave 36,286 cells and 12,881
 registers, with ``merge_xbar`` at 14,315 cells, ``ref_assembler`` at 10,863 and ``rd_compare`` at
 5,137. Without the gates ``merge_xbar`` alone had 20,903 cells (at ``REF_SETS = 2``).
+
+The contexts then went back into the copies and the end-state registers were removed (plan, Start
+states). Synthesis of that RTL at ``REF_SETS = 1`` gave 32,680 cells and 10,097 registers, worst
+slack -1.39 ns by the same ideal estimate, with ``merge_xbar`` at 10,907 cells and
+``ref_assembler`` at 9,605; the set buffer is four beats shorter, because the stream sends the
+context beats from the start-state register. The bench at ``REF_SETS`` = 2 and 3 printed the same
+workload figures as at 1 (``ctu_cycles 3708``, ``copy_fetch_cycles 2066``).
+
+=========  ======  =========  ============  ==========================
+REF_SETS   Cells   Registers  Area (um2)    Worst slack, ideal (ns)
+=========  ======  =========  ============  ==========================
+1          32,680  10,097     1,334,497     -1.39
+2          40,021  15,868     1,633,962     -1.34
+3          47,181  21,642     1,931,753     -1.38
+=========  ======  =========  ============  ==========================

@@ -49,3 +49,45 @@ of a long path from ``cost_valid``. Neither closes the gap alone.
 
 The registers cost 2,880 flops. With a clock gate on each 64-bit state word instead of a hold
 multiplexer, synthesis gave 36,286 cells at ``REF_SETS = 1`` (``sizing.rst``).
+
+Start states read from the copies
+---------------------------------
+
+The end-state registers kept the contexts and coder state out of the copies, against the
+specification's Function section, and cost 2,880 flops (``design_review.rst``, A1-1). They were
+removed: every candidate writes its words 40 to 48 into its copy again (an 8x8 CU that closes
+nothing into a depth-3 copy), merges leave the top's end state in the parent's split copy, and
+each set's start state is read from the copy that holds it into a 576-bit start-state register.
+The workload run (``+test=workload``, neighbours answering at once) was repeated after each step
+on a private build of the bench; the trace of the same run gave the mean cycles from a cost to the
+next set's last beat.
+
+=================================================  =========  ===========  ======  =======  =======
+Step                                               ctu        copy_fetch   direct  top 2    top 1
+=================================================  =========  ===========  ======  =======  =======
+End-state registers (frozen RTL, ``c439479``)      3,600      1,958        22.5    43.6     71.3
+Contexts last in the set, header waits for reads   4,269      2,627        30.5    \-       \-
+Coder state read with the cost, walker not held    4,058      2,416        26.5    55.6     79.6
+Merge end state from the register, after fetches   3,962      2,320        26.5    49.4     73.3
+Context beats sent from the register, first        3,700      2,058        23.5    45.7     69.3
+Chain loads one cycle after the decision            3,708      2,066        23.5    46.0     69.6
+=================================================  =========  ===========  ======  =======  =======
+
+The first attempt put the four context beats at the end of the set, so that the nine state reads
+could overlap the neighbour reads, which use other copies. The set buffer is a shift register
+written in stream order, so the context beats still took four commit cycles after the last
+neighbour beat, and every merge moved nine more words through the copy that the next set reads.
+Writing the merge's end-state words from the start-state register, in cycles without a fetch read
+of that copy, recovered the merges. Reusing the saved corner word for the chroma and mode corners
+saved three reads on a quarter of the 8x8 sets but no cycle, because each corner still takes a
+slot of the walker, so it was dropped.
+
+The last step keeps the interface's beat order (contexts after the header) and takes the context
+beats out of the set buffer. The stream sends them from the start-state register, which no load
+changes until the set has left, while the neighbour beats queue in the buffer; the stream then
+reads the queued beats at one of the buffer's first eight beats. The idle commit cycles of the
+neighbour reads now hide the context beats. The last row starts the reads that follow a chain one
+cycle after its decision, which keeps the compare out of the SRAM port selects, for 8 cycles.
+Both figures meet their limits: ``ctu_cycles`` 3,708 of 3,850 and ``copy_fetch_cycles`` 2,066 of
+2,200, the specification's figure for one set in flight. The same run at ``REF_SETS`` = 2 and 3
+printed the same two figures.
