@@ -17,7 +17,7 @@ UNIT_CELLS := awk '$$1 ~ /^(sg13g2_|RM_IHPSG13)/ && NF >= 2 { name = $$2; sub(/^
     END { for (unit in cells) printf "%-16s %7d\n", unit, cells[unit] }'
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place route final power-sources handoff signoff ci-flow picture equiv early floorplan-check check-bad signoff-ci ci clean FORCE
+.PHONY: all synth floorplan place route final eco power-sources handoff signoff ci-flow picture equiv equiv-b early floorplan-check check-bad signoff-ci signoff-b-ci ci clean FORCE
 all: place
 
 # STAMPS
@@ -148,60 +148,160 @@ power-sources: $(BUILD)/final.odb
 route: $(BUILD)/final.odb
 final: $(BUILD)/final.gds $(BUILD)/final.png $(TIMING_VIEWS)
 
-# The project's own checks run after the sign-off command, whatever its verdict, and either failure fails.
-signoff: final
-	@status=0; signoff run $(SIGNOFF) --out build/signoff -j 8 || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+# STEPPING B
+# The timing ECO of stepping B works on a copy of stepping A's routed layout, never on a new build.
+# The copy takes the technology's cut resistance and is extracted again before repair, because
+# stepping A's database keeps the platform's estimate. Stepping A's synthesized netlist stands
+# beside the layout, since the ECO changes no function.
+ECO_BUILD := build/flow_b
+ECO_CONSTRAINTS := constraints/$(DESIGN)_b
+ECO_COMMON := flow/eco_common.tcl $(COMMON) $(ECO_CONSTRAINTS).func.sdc
+ECO_SIGNOFF := signoff/$(DESIGN)_b.toml
+
+# $(call eco_stage,SCRIPT,INPUT,OUTPUT,LOG) runs a stage as above, logging to the ECO's folder.
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "$(4): $$(date +%T)"
+	@FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(4).log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/$(4).log; echo "$(4) failed, see $(ECO_BUILD)/logs/$(4).log"; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(ECO_BUILD)/logs/$(4).log; then echo "$(4): a constraint or query matches nothing"; exit 1; fi
+endef
+
+$(ECO_BUILD)/sig/eco_start: $(BUILD)/final.odb FORCE
+	$(call sign,$< flow/eco_start.tcl flow/eco_common.tcl $(COMMON),$(PNR_VERSION))
+$(ECO_BUILD)/start.odb: $(ECO_BUILD)/sig/eco_start
+	$(call eco_stage,eco_start,$(BUILD)/final.odb,$@,eco_start)
+
+$(ECO_BUILD)/sig/extract_start: $(ECO_BUILD)/start.odb FORCE
+	$(call sign,$< flow/extract.tcl $(COMMON),$(PNR_VERSION))
+$(ECO_BUILD)/start.spef: $(ECO_BUILD)/sig/extract_start
+	$(call eco_stage,extract,$(ECO_BUILD)/start.odb,$@,extract_start)
+
+$(ECO_BUILD)/sig/eco_repair: $(ECO_BUILD)/start.spef FORCE
+	$(call sign,$(ECO_BUILD)/start.odb $(ECO_BUILD)/start_slow.spef $(ECO_BUILD)/start_fast.spef flow/eco_repair.tcl $(ECO_COMMON),$(PNR_VERSION))
+$(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/sig/eco_repair
+	$(call eco_stage,eco_repair,$(ECO_BUILD)/start.odb,$@,eco_repair)
+	@grep -E '^(ECO cells|  (slow|fast) corner)' $(ECO_BUILD)/logs/eco_repair.log
+
+$(ECO_BUILD)/sig/eco_route: $(ECO_BUILD)/eco_repair.odb FORCE
+	$(call sign,$< flow/eco_route.tcl $(ECO_COMMON),$(PNR_VERSION))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/sig/eco_route
+	$(call eco_stage,eco_route,$(ECO_BUILD)/eco_repair.odb,$@,eco_route)
+	@grep -E '^router violations' $(ECO_BUILD)/logs/eco_route.log
+
+$(ECO_BUILD)/sig/extract: $(ECO_BUILD)/final.odb FORCE
+	$(call sign,$< flow/extract.tcl $(COMMON),$(PNR_VERSION))
+$(ECO_BUILD)/final.spef: $(ECO_BUILD)/sig/extract
+	$(call eco_stage,extract,$(ECO_BUILD)/final.odb,$@,extract)
+
+$(ECO_BUILD)/sig/stream: $(ECO_BUILD)/final.odb FORCE
+	$(call sign,$(ECO_BUILD)/final.def flow/stream.py flow/settings.tcl,$(STREAM_VERSION))
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/sig/stream
+	@echo "stream: $$(date +%T)"
+	@FLOW_INPUT=$(ECO_BUILD)/final.def FLOW_OUTPUT=$@ $(STREAM) flow/stream.py > $(ECO_BUILD)/logs/stream.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/stream.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/stream.log
+
+$(ECO_BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/$(DESIGN).v
+	@mkdir -p $(dir $@)
+	@cp $< $@
+
+ECO_TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_BUILD)/reports/final/$(mode)_$(corner).rpt))
+$(ECO_BUILD)/reports/final/%.rpt: $(ECO_BUILD)/final.spef flow/report_final.tcl $(ECO_COMMON) $(ECO_CONSTRAINTS).shift.sdc constraints/$(DESIGN).shift.sdc
+	@mkdir -p $(dir $@)
+	@echo "report $*: $$(date +%T)"
+	@FLOW_INPUT=$(ECO_BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FLOW_CONSTRAINTS=$(ECO_CONSTRAINTS) $(PNR) flow/report_final.tcl > $(ECO_BUILD)/logs/report_$*.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/report_$*.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $@ | paste -sd ' ' | sed 's/^/  /'
+
+$(ECO_BUILD)/sig/final_picture: $(ECO_BUILD)/final.odb FORCE
+	$(call sign,$(ECO_BUILD)/final.def flow/picture.tcl flow/settings.tcl,)
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/sig/final_picture
+	@FLOW_INPUT=$(ECO_BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/picture.tcl > $(ECO_BUILD)/logs/final_picture.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/final_picture.log; exit 1; }
+	@echo "picture: $@"
+
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TIMING_VIEWS)
+
+# SIGN-OFF
+# Both steppings are judged, each in a folder of its own, and the project's own checks run after the
+# sign-off command whatever its verdict. Any failure fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
+SIGNOFF_FLAGS ?=
+signoff: final eco
+	@status=0; \
+	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 8 || status=1; \
+	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 8 || status=1; \
+	    $(MAKE) --no-print-directory checks checks-b || status=1; \
+	    exit $$status
 
 floorplan: $(BUILD)/power_grid.odb
 ci-flow: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/reports/placed/summary.rpt
 
 # HAND-OFF VIEWS
-# What the chip team integrates, taken from the routed layout. The timing views are written one
-# corner a session, from the functional SDC without its driving cells.
+# What the chip team integrates of each stepping, taken from its routed layout: stepping A in
+# build/handoff/a, stepping B in build/handoff/b. The timing views are written one corner a session,
+# from the functional SDC without its driving cells. The SDCs of both modes stand alone, with the
+# port delays written out as numbers for each corner.
 HANDOFF := build/handoff
 VIEW_CORNERS := slow typ fast
-VIEW_SDC := $(BUILD)/views/$(DESIGN).func.sdc
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .pins .func.sdc .shift.sdc) \
-    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+VIEW_MODES := func shift
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
-	@mkdir -p $(dir $@)
-	@cp $< $@
+# $(call handoff_views,STEPPING,BUILD,CONSTRAINTS)
+define handoff_views
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .lef .pins) \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef \
+        $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).$(mode).sdc))
 
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.odb
-	@mkdir -p $(dir $@)
-	@cp $(BUILD)/final.v $@
+$(HANDOFF)/$(1)/$(DESIGN).gds: $(2)/final.gds
+	@mkdir -p $$(dir $$@)
+	@cp $$< $$@
 
-$(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(dir $@)
-	@cp $< $@
+$(HANDOFF)/$(1)/$(DESIGN).v: $(2)/final.odb
+	@mkdir -p $$(dir $$@)
+	@cp $(2)/final.v $$@
 
-$(HANDOFF)/$(DESIGN).pins: $(BUILD)/final.odb flow/pin_order.tcl
-	@mkdir -p $(dir $@)
-	@tclsh flow/pin_order.tcl $(BUILD)/final.def $@
+$(HANDOFF)/$(1)/$(DESIGN).pins: $(2)/final.odb flow/pin_order.tcl
+	@mkdir -p $$(dir $$@)
+	@tclsh flow/pin_order.tcl $(2)/final.def $$@
 
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb flow/handoff.tcl flow/settings.tcl
-	@mkdir -p $(dir $@)
-	$(call stage,handoff,$(BUILD)/final.odb,$@)
-	@tail -1 $(BUILD)/logs/handoff.log
+$(HANDOFF)/$(1)/$(DESIGN).lef: $(2)/final.odb flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $$(dir $$@) $(2)/logs
+	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ $(PNR) flow/handoff.tcl > $(2)/logs/handoff.log 2>&1 \
+	    || { tail -20 $(2)/logs/handoff.log; exit 1; }
+	@tail -1 $(2)/logs/handoff.log
 
-$(VIEW_SDC): $(FUNC_SDC) flow/view_sdc.tcl
-	@mkdir -p $(dir $@)
-	@tclsh flow/view_sdc.tcl $< $@
+$(2)/views/$(DESIGN).func.sdc: $(3).func.sdc $(FUNC_SDC) flow/view_sdc.tcl
+	@mkdir -p $$(dir $$@)
+	@tclsh flow/view_sdc.tcl $(3).func.sdc $$@
 
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.spef $(VIEW_SDC) flow/timing_view.tcl $(COMMON)
-	@mkdir -p $(dir $@)
-	@echo "timing view $*: $$(date +%T)"
-	@FLOW_INPUT=$(BUILD)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(DESIGN)_$*.lib FLOW_CORNER=$* FLOW_SDC=$(VIEW_SDC) \
-	    $(PNR) flow/timing_view.tcl > $(BUILD)/logs/timing_view_$*.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/timing_view_$*.log; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/timing_view_$*.log; then \
-	    echo "timing view $*: a constraint matches nothing"; exit 1; fi
-	@grep -E '^worst slack' $(BUILD)/logs/timing_view_$*.log | paste -sd ' ' | sed 's/^/  /'
+$(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(2)/final.spef $(2)/views/$(DESIGN).func.sdc flow/timing_view.tcl $(COMMON)
+	@mkdir -p $$(dir $$@)
+	@echo "timing view $(1) $$*: $$$$(date +%T)"
+	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(1)/$(DESIGN)_$$*.lib FLOW_CORNER=$$* FLOW_SDC=$(2)/views/$(DESIGN).func.sdc \
+	    $(PNR) flow/timing_view.tcl > $(2)/logs/timing_view_$$*.log 2>&1 \
+	    || { tail -20 $(2)/logs/timing_view_$$*.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(2)/logs/timing_view_$$*.log; then \
+	    echo "timing view $(1) $$*: a constraint matches nothing"; exit 1; fi
+	@grep -E '^worst slack' $(2)/logs/timing_view_$$*.log | paste -sd ' ' | sed 's/^/  /'
+
+$(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(DESIGN)_%.$(mode).sdc): $(HANDOFF)/$(1)/$(DESIGN)_%.spef flow/standalone_sdc.tcl $(3).func.sdc $(3).shift.sdc $(FUNC_SDC) constraints/$(DESIGN).shift.sdc
+	@for mode in $(VIEW_MODES); do \
+	    FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(1)/$(DESIGN)_$$*.$$$$mode.sdc FLOW_CORNER=$$* FLOW_SDC=$(3).$$$$mode.sdc \
+	        FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$*.spef $(PNR) flow/standalone_sdc.tcl > $(2)/logs/standalone_sdc_$$*_$$$$mode.log 2>&1 \
+	        || { tail -20 $(2)/logs/standalone_sdc_$$*_$$$$mode.log; exit 1; }; \
+	    tail -1 $(2)/logs/standalone_sdc_$$*_$$$$mode.log | sed 's/^/  /'; \
+	done
+endef
+
+HANDOFF_FILES :=
+$(eval $(call handoff_views,a,$(BUILD),constraints/$(DESIGN)))
+$(eval $(call handoff_views,b,$(ECO_BUILD),$(ECO_CONSTRAINTS)))
 
 handoff: $(HANDOFF_FILES)
-	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_FILES)) | awk '{ printf "  %-24s %12d\n", $$NF, $$5 }'
+	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
 
 # PICTURE
 $(BUILD)/sig/picture: $(BUILD)/detail_place.odb FORCE
@@ -227,9 +327,21 @@ $(BUILD)/equiv/passed: $(BUILD)/sig/equiv
 
 equiv: $(BUILD)/equiv/passed
 
+# The ECO's routed netlist against the RTL, with stepping A's synthesis stages as guides. Like the
+# project's checks it starts no layout stage.
+equiv-b:
+	$(call need,$(ECO_BUILD)/final.v $(BUILD)/synth/$(DESIGN).v,equivalence of the ECO)
+	@echo "equiv-b: $$(date +%T)"
+	@$(EQUIV) $(ECO_BUILD)/final.v $(BUILD)/synth/stages $(CHECKS)/equiv_b $(RTL_FILES) > $(CHECKS)/equiv_b.log 2>&1 \
+	    || { tail -20 $(CHECKS)/equiv_b.log; echo "equivalence of the ECO not proved, see $(CHECKS)/equiv_b.log"; exit 1; }
+	@tail -1 $(CHECKS)/equiv_b.log
+
 # SIGN-OFF CHECKS
 signoff-ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 12
+
+signoff-b-ci:
+	signoff run $(ECO_SIGNOFF) --only lock,design --out build/signoff-b-ci -j 4
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/scan_stitch.def
@@ -253,6 +365,8 @@ check-bad: $(BUILD)/scan_stitch.odb
 # stage, and a missing input fails them. Each has a bad input in tests/cases, and its -bad target
 # passes only when the check fails on that input for the expected reason.
 CHECKS := build/checks
+# The layout that the scan shift and hold buffer checks read
+CHECKED = $(BUILD)
 .PHONY: checks checks-bad scan-shift x-after-reset hold-buffers decision-latency outline-check
 .PHONY: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad
 checks: scan-shift x-after-reset hold-buffers decision-latency outline-check
@@ -292,14 +406,14 @@ define scan_shift
 endef
 
 scan-shift:
-	$(call need,$(BUILD)/final.v,scan shift)
-	$(call scan_shift,$(BUILD)/final.v,scan_shift)
+	$(call need,$(CHECKED)/final.v,scan shift)
+	$(call scan_shift,$(CHECKED)/final.v,scan_shift)
 	$(call passed,$(CHECKS)/scan_shift.log,scan shift,^scan shift: )
 
 # One flop early in the netlist has its scan enable tied low, which cuts its chain in shift.
 scan-shift-bad:
-	$(call need,$(BUILD)/final.v,scan shift)
-	@sed -f tests/cases/scan_cut.sed $(BUILD)/final.v > $(CHECKS)/scan_cut.v
+	$(call need,$(CHECKED)/final.v,scan shift)
+	@sed -f tests/cases/scan_cut.sed $(CHECKED)/final.v > $(CHECKS)/scan_cut.v
 	$(call scan_shift,$(CHECKS)/scan_cut.v,scan_cut)
 	$(call caught,$(CHECKS)/scan_cut.log,scan shift,^FAIL chain)
 
@@ -321,17 +435,17 @@ x-after-reset-bad:
 
 # HOLD BUFFERS
 define hold_buffers
-	@FLOW_INPUT=$(BUILD)/final.odb $(1) $(PNR) checks/hold_buffers.tcl > $(CHECKS)/$(2).log 2>&1; echo $$? > $(CHECKS)/$(2).log.rc
+	@FLOW_INPUT=$(CHECKED)/final.odb $(1) $(PNR) checks/hold_buffers.tcl > $(CHECKS)/$(2).log 2>&1; echo $$? > $(CHECKS)/$(2).log.rc
 endef
 
 hold-buffers:
-	$(call need,$(BUILD)/final.odb,hold buffers)
+	$(call need,$(CHECKED)/final.odb,hold buffers)
 	$(call hold_buffers,,hold_buffers)
 	$(call passed,$(CHECKS)/hold_buffers.log,hold buffers,^PASS hold buffers: )
 
 # Every buffer of the layout renamed in the way hold repair names its own
 hold-buffers-bad:
-	$(call need,$(BUILD)/final.odb,hold buffers)
+	$(call need,$(CHECKED)/final.odb,hold buffers)
 	$(call hold_buffers,FLOW_CASE=tests/cases/hold_renamed.tcl,hold_renamed)
 	$(call caught,$(CHECKS)/hold_renamed.log,hold buffers,^FAIL hold buffers: )
 
@@ -394,10 +508,54 @@ outline-check-bad:
 	$(call outline,FLOW_CASE=tests/cases/outline_bad.tcl,outline_bad)
 	$(call caught,$(CHECKS)/outline_bad.log,outline,^FAIL)
 
+# STEPPING B
+# The ECO's own limits, counted from stepping A's routed database and the ECO's: at most 4% of the
+# instances added, resized or moved, and the SRAMs, registers, clock tree and grid as they were.
+# Each database is written out as a table, and the tables are compared. The bad inputs are tables
+# written by hand, so that they need no layout. Hold buffer area and the scan shift run on the
+# ECO's layout as on stepping A's.
+.PHONY: checks-b checks-b-bad eco-tables eco-changes eco-fixed eco-changes-bad eco-fixed-bad
+checks-b: eco-changes eco-fixed equiv-b
+	@$(MAKE) --no-print-directory scan-shift hold-buffers CHECKED=$(ECO_BUILD) CHECKS=$(CHECKS)/b
+checks-b-bad: eco-changes-bad eco-fixed-bad
+	@$(MAKE) --no-print-directory hold-buffers-bad CHECKED=$(ECO_BUILD) CHECKS=$(CHECKS)/b
+
+eco-tables:
+	$(call need,$(BUILD)/final.odb $(ECO_BUILD)/final.odb,ECO tables)
+	@for stepping in a b; do \
+	    database=$$([ $$stepping = a ] && echo $(BUILD) || echo $(ECO_BUILD))/final.odb; \
+	    FLOW_INPUT=$$database FLOW_OUTPUT=$(CHECKS)/layout_$$stepping.tsv $(PNR) checks/layout_table.tcl \
+	        > $(CHECKS)/layout_$$stepping.log 2>&1 || { tail -20 $(CHECKS)/layout_$$stepping.log; exit 1; }; \
+	done
+
+define eco_compare
+	@tclsh checks/eco_compare.tcl $(1) $(2) $(3) > $(CHECKS)/$(4).log 2>&1; echo $$? > $(CHECKS)/$(4).log.rc
+endef
+
+eco-changes: eco-tables
+	$(call eco_compare,changes,$(CHECKS)/layout_a.tsv,$(CHECKS)/layout_b.tsv,eco_changes)
+	$(call passed,$(CHECKS)/eco_changes.log,ECO changes,^PASS instances changed)
+
+eco-fixed: eco-tables
+	$(call eco_compare,fixed,$(CHECKS)/layout_a.tsv,$(CHECKS)/layout_b.tsv,eco_fixed)
+	$(call passed,$(CHECKS)/eco_fixed.log,ECO fixed cells,^PASS)
+
+# A hold buffer added and a cell resized, 2 of 24 instances
+eco-changes-bad:
+	@mkdir -p $(CHECKS)
+	$(call eco_compare,changes,tests/cases/eco_start.tsv,tests/cases/eco_changed.tsv,eco_changes_bad)
+	$(call caught,$(CHECKS)/eco_changes_bad.log,ECO changes,^FAIL instances changed)
+
+# A register moved by one site and a via of the grid taken out
+eco-fixed-bad:
+	@mkdir -p $(CHECKS)
+	$(call eco_compare,fixed,tests/cases/eco_start.tsv,tests/cases/eco_unfixed.tsv,eco_fixed_bad)
+	$(call caught,$(CHECKS)/eco_fixed_bad.log,ECO fixed cells,^FAIL (registers|power grid))
+
 # CI
-ci: signoff-ci ci-flow equiv early floorplan-check check-bad
+ci: signoff-ci signoff-b-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 FORCE:

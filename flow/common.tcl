@@ -31,6 +31,27 @@ proc read_wire_rc {} {
     set_layer_rc -layer Metal5 -capacitance $::metal5_capacitance
 }
 
+# The layout stages keep the platform's estimate of cut resistance (2 ohm on Via1 to Via4) in the
+# database. Extraction and the ECO restore the technology LEF's values, as sign-off does, because
+# with the estimate long nets read far less slew than sign-off finds.
+proc restore_cut_resistance {} {
+    set file [open $::platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set type ""
+    set restored {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^LAYER (\S+)} $line -> layer]} { set type "" }
+        regexp {^\s+TYPE\s+(\S+)\s*;} $line -> type
+        if {$type eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            lappend restored "$layer $ohms"
+        }
+    }
+    close $file
+    if {![llength $restored]} { error "no cut resistance in the technology LEF" }
+    puts "cut resistance (ohm): [join $restored {, }]"
+}
+
 proc read_checkpoint {file} {
     read_timing_views
     read_db $file

@@ -3,6 +3,7 @@ set routed $::env(FLOW_INPUT)
 set out $::env(FLOW_OUTPUT)
 
 read_db $routed
+restore_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out.nominal

@@ -12,8 +12,13 @@ read_liberty -corner $scene $platform/lib/sg13g2_stdcell_$cells.lib
 foreach master $macro_masters { read_liberty -corner $scene [macro_view lib $master _$macros.lib] }
 read_db $routed
 read_spef [file rootname $routed]_$scene.spef
+
+# Another stepping's constraints are named by the start that its files share (FLOW_CONSTRAINTS).
+set constraints constraints/$design
+if {[info exists ::env(FLOW_CONSTRAINTS)]} { set constraints $::env(FLOW_CONSTRAINTS) }
+set func_sdc $constraints.func.sdc
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+read_sdc $constraints.$mode.sdc
 set_propagated_clock [all_clocks]
 
 proc report {script} {

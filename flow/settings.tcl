@@ -113,3 +113,11 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 # The kit's extraction rules are nominal. Sign-off takes the slow corner's capacitance 12% above
 # them and the fast corner's 12% below, and so do the final reports.
 set capacitance_scale {slow 1.12 fast 0.88}
+
+# ECO
+# Stepping B's timing ECO on stepping A's routed layout
+set eco_func_sdc constraints/kosciuszko_b.func.sdc
+set eco_slew_margin 5                   ;# percent of the 0.75 ns limit, over extracted wires
+set eco_cap_margin 5                    ;# percent of the capacitance limits
+set eco_hold_margin 0.02                ;# ns on top of stepping B's 60 ps
+set eco_fill_prefix ECO_FILL_
