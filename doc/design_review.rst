@@ -156,4 +156,4 @@ A reviewer with no part in the change worked cases through the changed plan, giv
      - Cell count after scan, the size table, the scan chain length and the floorplan area still came from the earlier RTL.
      - Low
      - Recomputed from the re-frozen RTL and its layout (plan, Size and RTL freeze).
-     - ``runs/sizing.rst``, ``runs/frozen.rst``
+     - ``runs/sizing.rst``, ``runs/closure.rst``

@@ -3,7 +3,9 @@ Kosciuszko-MD integration notes
 
 Kosciuszko-MD is one flat hard block in IHP SG13G2. It holds ten single-port SRAMs in a column against its east edge and the logic to the west of them. It runs on two asynchronous clocks, ``clk`` at 118 MHz and ``pclk`` at 50 MHz, and is supplied from a single rail pair, VDD and VSS. What the block does at its ports is specified in the interface document, and the floorplan is derived in the design plan (Floorplan).
 
-The figures below come from the routed layout of commit ``769fa33``, built with ``make final`` and ``make handoff``. They change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
+Two revisions ship. Revision A is the signed-off layout. Revision B is a timing ECO on a copy of it, for 60 ps of hold uncertainty and a 0.75 ns transition limit, and keeps its outline, pins, clock tree, registers, SRAMs and power grid (Revisions below). Both are handed off in the same form, revision A in ``build/handoff/a/`` and revision B in ``build/handoff/b/``.
+
+The figures below come from the clean build of commit ``e06ede4`` (``make signoff`` and ``make handoff`` in a fresh clone). They change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
 
 Outline
 -------
@@ -19,12 +21,12 @@ The block is a rectangle with its origin at the lower left corner of the die. Th
      - Upper right (um)
    * - Die
      - 0, 0
-     - 1666.56, 1825.74
+     - 1487.52, 1825.74
    * - Core
      - 10.08, 11.34
-     - 1656.48, 1814.40
+     - 1477.44, 1814.40
 
-The core is 1646.40 x 1803.06 um (aspect 1.095). The floorplan was sized at 56% utilization from the cell area after scan (1,028,297 um2) and the SRAM area (633,735 um2), and the routed block fills 61% of the core.
+The core is 1467.36 x 1803.06 um (aspect 1.229), and the die 2.716 mm2. The floorplan was sized at 56% utilization from the cell area after scan (847,526 um2) and the SRAM area (633,735 um2), and the routed block fills 61% of the core.
 
 Layers
 ------
@@ -37,7 +39,7 @@ Layers
 Pins
 ----
 
-``build/handoff/kosciuszko.pins`` lists every signal pin with its side, layer and centre (x, y in um), in order along each side. West and east pins run from south to north, north and south pins from west to east. It is written from the routed DEF at every ``make handoff``. Buses run in bit order, lowest bit first.
+``kosciuszko.pins`` in each stepping's folder lists every signal pin with its side, layer and centre (x, y in um), in order along each side. West and east pins run from south to north, north and south pins from west to east. It is written from the routed DEF at every ``make handoff``. Buses run in bit order, lowest bit first.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +58,7 @@ Pins
    * - North
      - Metal4
      - 131
-     - x = 13.44 to 863.52
+     - x = 12.48 to 685.44
      - ``ref_valid``, ``ref_ready``, ``ref_data[127:0]``, ``ref_last``
    * - East
      - Metal3
@@ -66,7 +68,7 @@ Pins
    * - South
      - Metal4
      - 121
-     - x = 593.28 to 1073.28
+     - x = 504.00 to 984.00
      - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
 
 The north pins stop west of the SRAM column and the east pins stay below it, since the column takes the north-east part of the block. The south pins sit in a group of about 480 um around the middle of the south edge.
@@ -107,18 +109,18 @@ The clock tree inside the block is built to the registers. We measured these arr
      - ``clk`` SRAMs
      - ``pclk`` registers
    * - Slow corner
-     - 1.766 to 2.024 (mean 1.881)
-     - 0.715 to 0.739
-     - 0.466 to 0.536
+     - 1.854 to 2.116 (mean 1.969)
+     - 0.733 to 0.765
+     - 0.480 to 0.550
    * - Fast corner
-     - 0.740 to 0.840 (mean 0.786)
-     - 0.292 to 0.309
-     - 0.193 to 0.218
+     - 0.795 to 0.939 (mean 0.846)
+     - 0.320 to 0.342
+     - 0.202 to 0.233
 
 Port budgets
 ------------
 
-Every port delay in the SDC counts from the clock edge at the block's own registers, not from its clock pin. The SDC takes as reference the register nearest to the mean arrival of the tree (the ``at_mean_arrival`` procedure of the sign-off command, which both SDCs source from ``/opt/signoff/sdc.tcl``, so the chip team needs that file or the same procedure to read them). The minimum delay of every budget is 0 ns, so hold is met at the block for data that changes no earlier than that edge.
+Every port delay in the SDC counts from the clock edge at the block's own registers, not from its clock pin. The block's own constraints take as reference the register nearest to the mean arrival of the tree, which a procedure of the sign-off command finds on the layout. The SDCs that are handed off need no such procedure: they are written for each corner, with that register's arrival added to every input delay and taken from every output delay as a plain number. A comment above each group of delays names the register and gives its early and late arrival. The minimum delay of every budget is 0 ns, so hold is met at the block for data that changes no earlier than that edge.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +193,16 @@ Every port delay in the SDC counts from the clock edge at the block's own regist
      - 4.2
      - 20
 
-An input budget is the time that the chip may take after the edge, from its launching register to the pin. An output budget is the time that the chip keeps for the path from the pin to its capturing register. Clock uncertainty is 0.25 ns for setup and 0.04 ns for hold. The block is constrained with an ``sg13g2_buf_4`` driving every input and a transition limit of 1.0 ns. In scan shift every port has 10 ns of the 40 ns period, in and out.
+An input budget is the time that the chip may take after the edge, from its launching register to the pin. An output budget is the time that the chip keeps for the path from the pin to its capturing register. Clock uncertainty is 0.25 ns for setup and 0.04 ns for hold (0.06 ns in stepping B). The block is constrained with an ``sg13g2_buf_4`` driving every input and a transition limit of 1.0 ns (0.75 ns in stepping B). In scan shift every port has 10 ns of the 40 ns period, in and out.
 
 Unread inputs have no arcs in the views: ``cost_data[63:62]`` (reserved), ``paddr[1:0]`` (byte address) and ``pwdata[31:27]`` (no register field).
 
 SRAM clock branch
 -----------------
 
-The SRAMs are driven by a branch of their own from the ``clk`` pin and are clocked ahead of the registers. That keeps hold at their data and mask inputs and gives their read data more of the cycle. At the slow corner the SRAM clock pins lead the register mean by 1.142 ns, and by 0.477 ns at the fast corner. The timing views show this as a minimum clock tree path well below the maximum (0.620 against 1.929 ns at the slow corner, at a sharp input edge).
+The SRAMs are driven by a branch of their own from the ``clk`` pin and are clocked ahead of the registers. That keeps hold at their data and mask inputs and gives their read data more of the cycle. At the slow corner the SRAM clock pins lead the register mean by 1.204 ns, and by 0.504 ns at the fast corner. The timing views show this as a minimum clock tree path well below the maximum (0.668 against 2.049 ns at the slow corner, at a sharp input edge).
 
-The port budgets hold only while the chip's registers on these interfaces are clocked at the same time as the block's registers. The chip's tree must therefore balance the ``clk`` pin to the block's register latency (the maximum clock tree path of the views, or the mean above), never to the SRAM branch. Any skew between the chip's registers and the block's registers is taken from the budgets. A chip clock that arrives early reduces hold at the block's inputs, whose budget has no margin beyond the 0 ns minimum delay (the block's own worst hold slack is 0.046 ns at the fast corner). One that arrives late reduces setup.
+The port budgets hold only while the chip's registers on these interfaces are clocked at the same time as the block's registers. The chip's tree must therefore balance the ``clk`` pin to the block's register latency (the maximum clock tree path of the views, or the mean above), never to the SRAM branch. Any skew between the chip's registers and the block's registers is taken from the budgets. A chip clock that arrives early reduces hold at the block's inputs, whose budget has no margin beyond the 0 ns minimum delay (the block's own worst hold slack is 0.092 ns at the fast corner in revision A). One that arrives late reduces setup.
 
 Power grid
 ----------
@@ -214,7 +216,7 @@ The block is one power domain on VDD and VSS (1.2 V nominal). The SRAM array sup
    * - Layer
      - Grid
    * - TopMetal1
-     - 22 vertical straps a net, 2.2 um wide, 75.6 um apart within a net, VSS and VDD alternating every 37.8 um. The first VSS strap is centred at x = 23.68 um, the first VDD strap at 61.48 um. They run the height of the core (y = 11 to 1815 um) and are the block's pins VDD and VSS.
+     - Vertical straps 2.2 um wide, 75.6 um apart within a net, VSS and VDD alternating every 37.8 um: 20 VSS straps from x = 23.68 um and 19 VDD straps from x = 61.48 um, centres. They run the height of the core (y = 11 to 1815 um) and are the block's pins VDD and VSS.
    * - Metal5
      - Straps 2.0 um wide over the SRAMs only, a VDD and a VSS strap every 36 um, joined to the SRAMs' Metal4 supply pins and to TopMetal1
    * - Metal1
@@ -224,14 +226,14 @@ The chip feeds the block from TopMetal2 by vias onto the TopMetal1 straps. Stati
 
 - The chip's TopMetal2 straps run horizontally over the block.
 - A VDD strap lies at every 200 um from y = 100 um above the die's lower edge (y = 100, 300, and so on to 1700 um), and a VSS strap 100 um above each of them (y = 200 to 1800 um).
-- The block is fed at every point where a TopMetal2 strap crosses a TopMetal1 strap of the same net, taken as a point at the centre of the TopMetal1 strap. That gives 9 rows of 22 points, 198 points a net.
+- The block is fed at every point where a TopMetal2 strap crosses a TopMetal1 strap of the same net, taken as a point at the centre of the TopMetal1 strap. That gives 9 rows of 19 points for VDD (171) and 9 rows of 20 for VSS (180).
 
 ``flow/power_sources.tcl`` writes these points from the routed layout (``make power-sources``), and the sign-off configuration (``[power]``) lists them. A different chip pitch or direction changes the feed points and the drop. The specification allows 3% static drop a rail, and the chip's own drop down to these points adds to the block's.
 
 Scan
 ----
 
-The block has 17 scan chains with one clock domain each. Chains 0 to 15 are clocked by ``clk`` and hold 794 to 796 flops each. Chain 16 is clocked by ``pclk`` and holds 164 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+The block has 17 scan chains with one clock domain each. Chains 0 to 15 are clocked by ``clk`` and hold 620 to 622 flops each. Chain 16 is clocked by ``pclk`` and holds 164 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 .. list-table::
    :header-rows: 1
@@ -250,12 +252,12 @@ The block has 17 scan chains with one clock domain each. Chains 0 to 15 are cloc
      - 1
      - ``clk`` and ``pclk`` at 40 ns (25 MHz)
 
-``test_mode`` takes both resets past their synchronizers straight to the clear pins, so the resets must be held high during shift. Clock gates are forced open by ``scan_en``. Inside the block ``scan_en`` drives a buffer tree of 1,843 buffers.
+``test_mode`` takes both resets past their synchronizers straight to the clear pins, so the resets must be held high during shift. Clock gates are forced open by ``scan_en``. Inside the block ``scan_en`` drives a buffer tree of 2,076 buffers, cut by location so that no net of it exceeds 0.75 ns of transition.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed layout in ``build/flow/`` into ``build/handoff/``, and runs the flow first if the layout is out of date. Once the layout exists it takes well under a minute.
+``make handoff`` builds the views of both steppings from their routed layouts, stepping A's from ``build/flow/`` into ``build/handoff/a/`` and stepping B's from ``build/flow_b/`` into ``build/handoff/b/``, and runs the flow and the ECO first if a layout is out of date. Once the layouts exist it takes about a minute. Each folder holds the same files.
 
 .. list-table::
    :header-rows: 1
@@ -273,18 +275,68 @@ Hand-off views
      - Parasitics, extracted with the kit's nominal rules and the capacitance scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast)
    * - ``kosciuszko.v``
      - The routed netlist
-   * - ``kosciuszko.func.sdc``, ``kosciuszko.shift.sdc``
-     - The block's constraints in each mode, as used for its sign-off
+   * - ``kosciuszko_slow.func.sdc``, ``kosciuszko_slow.shift.sdc`` and the same for ``typ`` and ``fast``
+     - The stepping's constraints in each mode, as used for its sign-off, with the port delays written out for that corner. They source no other file.
    * - ``kosciuszko.pins``
      - Pin order, side, layer and position
 
 Each timing view is written in a session of its own with one corner loaded, because with several corners the fast view takes the slow clock-to-output times. The views are written from a copy of the functional SDC without its ``set_driving_cell`` line, which make generates from the committed SDC, so that the chip's own drivers are not counted twice. The functional SDC holds ``scan_en`` and ``test_mode`` at 0, and the views have no arcs on those two pins.
 
+The port delays of the hand-off SDCs come from the same layout and parasitics as the timing view of their corner. Timed with them, the block's port paths show the slacks of its own constraints, less the credit for the clock path that the reference register shares with the port's register. That credit (up to 35 ps on the APB outputs at the slow corner) cannot be written as a number, so the hand-off SDCs are slightly pessimistic.
+
+Revisions
+---------
+
+Both revisions come from the clean build of commit ``e06ede4``, in which sign-off passed for each. Revision B is revision A's routed layout after a timing ECO for the tighter hold uncertainty (60 ps) and transition limit (0.75 ns) of the long-life grade. The ECO may add and resize cells but keeps every cell of A in its place, and the outline, pins, pin order, clock tree, registers, SRAMs and power grid. On this layout it found nothing to repair, since A's flow already leaves those margins, so the two layouts are the same and only the limits they are signed off against differ. The chip can take either revision into the same slot. The ECO and its figures are in the run records (``runs/eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Revision A
+     - Revision B
+   * - Hold uncertainty, transition limit
+     - 40 ps, 1.0 ns
+     - 60 ps, 0.75 ns
+   * - Setup slack, functional: slow, typical, fast (ns)
+     - +0.883, +2.209, +2.714
+     - +0.883, +2.209, +2.714
+   * - Setup slack, scan shift at 40 ns: slow (ns)
+     - +6.647
+     - +6.647
+   * - Hold slack, both modes: slow, typical, fast (ns)
+     - +0.282, +0.165, +0.092
+     - +0.262, +0.145, +0.072
+   * - Worst transition on core nets, slow corner
+     - 0.660 ns
+     - 0.660 ns
+   * - Static drop per rail, power (typical, workload)
+     - 0.065%, 32.1 mW
+     - 0.065%, 32.1 mW
+   * - Outline, cell area
+     - 1487.52 x 1825.74 um, 0.980 mm2 of cells
+     - the same
+   * - Instances changed by the ECO
+     - 
+     - 0 of 45,648 (limit 4%)
+   * - DRC, LVS, antennas
+     - 0, clean, 0
+     - 0, clean, 0
+
+For both, the pin order is ``kosciuszko.pins`` (Pins above), and the supply pins are the TopMetal1 straps, fed from TopMetal2 at the 171 VDD and 180 VSS points that an assumed 200 um strap pitch gives (Power grid above).
+
+The chip team must still check:
+
+- the density rules of the kit's DRC deck on the merged layout, which sign-off did not run;
+- the feed points against the chip's real TopMetal2 straps, and the static drop again if they differ;
+- hold at the block's inputs against the chip's clock arrival at the ``clk`` pin, which must match the block's register latency (SRAM clock branch above).
+
 Not run
 -------
 
 - No chip has read these views yet. The abstract, the timing views and the pin file have not been placed, routed or timed in a top, and no flat timing across the boundary has been run.
-- Sign-off times the slow and fast corners only. The typical view and its parasitics are estimates.
-- There is no timing view for scan shift. The chip times shift from ``kosciuszko.shift.sdc`` and the netlist and parasitics, or not at all.
+- Sign-off times the slow, typical and fast corners, and the kit's extraction rules are nominal, so the slow and fast parasitics are the nominal capacitance scaled by 1.12 and 0.88.
+- There is no timing view for scan shift. The chip times shift from the shift-mode SDC and the netlist and parasitics of its corner, or not at all.
 - Static IR drop rests on the assumed chip grid above. The chip's own drop and the real feed points are not known.
 - The timing views leave out the SDC's bounds between ``clk`` and ``pclk``, because no port path crosses between the clocks.

@@ -136,7 +136,7 @@ Set assembly
 Size
 ----
 
-``REF_SETS`` was set at the first synthesis of the whole RTL (slow library, cells without fill), by the count that comes nearest 32,000 cells after scan, and checked again at the re-frozen RTL below. Scan adds the enable tree, one buffer for about five flops (2,076 buffers for 10,097 flops in ``runs/frozen.rst``), since the scan flops replace the plain ones one for one.
+``REF_SETS`` was set at the first synthesis of the whole RTL (slow library, cells without fill), by the count that comes nearest 32,000 cells after scan, and checked again at the re-frozen RTL below. Scan adds the enable tree, one buffer for about five flops (2,076 buffers for 10,097 flops in ``runs/closure.rst``), since the scan flops replace the plain ones one for one.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Size
    * - 1
      - 32,680
      - 10,097
-     - 34,756 measured (``runs/frozen.rst``)
+     - 34,756 measured (``runs/closure.rst``)
    * - 2
      - 40,021
      - 15,868
@@ -195,7 +195,7 @@ All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 620
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c439479``. Its outline at 56% utilization is a core of 1646.40 x 1803.06 um inside a die of 1666.56 x 1825.74 um. A later change to the RTL needs a reason from a report, a review or a failing test, and gets the same review as the plan where it changes the architecture.
+The RTL was first frozen at commit ``c439479`` (core 1646.40 x 1803.06 um, die 1666.56 x 1825.74 um). The review of the start- and end-state registers reopened it for findings A1-1 and A1-2, and it is frozen again at commit ``e46b99c``, with 34,756 cells after scan (32,680 synthesized and 2,076 scan-enable buffers). Its outline at 56% utilization is a core of 1467.36 x 1803.06 um inside a die of 1487.52 x 1825.74 um (2,715,825 um2). A later change to the RTL needs a reason from a report, a review or a failing test, and gets the same review as the plan where it changes the architecture.
 
 Floorplan
 ---------
@@ -206,18 +206,18 @@ The outline follows from the cell area after scan and the SRAM area at 56% utili
    :header-rows: 1
    :widths: 40 60
 
-   * - Figure (frozen RTL, ``runs/README.rst``)
+   * - Figure (RTL of ``e46b99c``, ``runs/closure.rst``)
      - Value
    * - Standard cells after scan
-     - 1,028,654 um2
+     - 847,526 um2
    * - SRAMs (8 x 50,489, 150,102, 79,720)
      - 633,735 um2
    * - Core at 56%
-     - 1646.4 x 1803.1 um, aspect 1.095
+     - 1467.4 x 1803.1 um, aspect 1.229, its height set by the SRAM column and the band under it
    * - Die (10 um core margin, snapped to rows and sites)
-     - 1666.56 x 1825.74 um
+     - 1487.52 x 1825.74 um
 
-The ten SRAMs stand in one column against the east core edge, as five facing pairs from south to north: d3, d2, d1, d0 and the line buffer (``u_lb_pix`` with ``u_lb_mode``). In each pair the lower macro is mirrored (MX) and the upper one is upright (R0), so both pin rows face a shared channel of 100 um. The backs of neighbouring pairs are at least 10 um apart for the grid. The column is 4 x (2 x 64.36 + 100) + (2 x 191.34 + 100) + 4 x 11.24 = 1,442.5 um tall and 784.5 um wide.
+The ten SRAMs stand in one column against the east core edge, as five facing pairs from south to north: d3, d2, d1, d0 and the line buffer (``u_lb_pix`` with ``u_lb_mode``). In each pair the lower macro is mirrored (MX) and the upper one is upright (R0), so both pin rows face a shared channel of 100 um. The backs of neighbouring pairs are at least 10 um apart for the grid. The column is 4 x (2 x 64.36 + 100) + (2 x 191.34 + 100) + 4 x 11.24 = 1,442.5 um tall and 784.5 um wide. With the re-frozen RTL the column and the 350 um band under it set the core's height, and the logic region west of the column is about 680 um wide.
 
 - The pin-row registers sit in the channels along the pins. During global placement the channels are held to 30% density and the band under the column to 35%, since the SRAMs block the vertical layers there and every wire into a channel must come through its west mouth. The limits are lifted before legalization.
 - West pins (``cand_*``, ``cost_*``) spread along the west edge, north pins (``ref_*``) over the logic region, east pins (``dec_*``) in the band south of the column, and the APB, clock, reset and scan pins in the middle of the south edge. Signal pins are on Metal3 (west and east edges) and Metal4 (north and south).
@@ -227,8 +227,8 @@ The ten SRAMs stand in one column against the east core edge, as five facing pai
 Timing budgets
 --------------
 
-The SRAMs set the clock plan. Their read data arrives 5.15 ns (64x64) and 6.42 ns (512x64) after the clock at the slow corner, and their data and mask inputs need up to 1.11 ns of hold (0.41 ns at the fast corner). Every SRAM therefore has its address, control, write-data and read-data registers beside its pins, and its clock comes from an early branch: a hub on the column's west side with one leaf at each channel mouth, built before the register tree and checked for data and mask hold with stepping B's 60 ps at both corners. On the frozen layout the SRAM clocks arrive 1.15 ns ahead of the register mean at the slow corner, which gives the read path that much more time and leaves the SRAM inputs about 5 ns of setup.
+The SRAMs set the clock plan. Their read data arrives 5.15 ns (64x64) and 6.42 ns (512x64) after the clock at the slow corner, and their data and mask inputs need up to 1.11 ns of hold (0.41 ns at the fast corner). Every SRAM therefore has its address, control, write-data and read-data registers beside its pins, and its clock comes from an early branch: a hub on the column's west side with one leaf at each channel mouth, built before the register tree and checked for data and mask hold with stepping B's 60 ps at both corners. On the re-frozen layout the SRAM clocks arrive 1.20 ns ahead of the register mean at the slow corner, which gives the read path that much more time and leaves the SRAM inputs about 5 ns of setup.
 
 Port budgets count from the mean clock arrival of the registers. Every port has a register straight behind it, so an input with a 3.8 ns budget leaves 8.474 - 3.8 - 0.25 (uncertainty) = 4.4 ns less the derate for the wire and the input buffer, and the same holds for outputs. The crossings between ``clk`` and ``pclk`` and the two resets are bounded at 8 ns with ``set_max_delay -ignore_clock_latency``, and their hold checks are removed because the synchronizers take care of them.
 
-The flow repairs hold with a 0.1 ns margin over the 40 ps uncertainty, which covered stepping B's 60 ps in a trial of its limits on the routed database (``runs/first_route.rst``).
+The flow leaves stepping B's margins in revision A (``runs/margins.rst``). It repairs hold with a 0.1 ns margin over the 40 ps uncertainty, which leaves more than stepping B's 60 ps, and slew to 0.75 ns. The scan-enable tree, which repair may not touch, is cut by location so that its nets stay short, and the wire estimates take Metal5 at its extracted capacitance.

@@ -3,7 +3,8 @@ Runs
 
 One row for each layout run that decided something. Setup is the worst slack at the slow corner
 and hold at the fast corner, both in functional mode. Overflow is that of global routing, DRC the
-router's markers after fill, and area the standard cells without fill.
+router's markers after fill, and area the standard cells without fill. Stepping B's rows and the
+margins row give hold with 60 ps of uncertainty.
 
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
 Run                    Stage reached   Setup (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (mm2)    Record
@@ -14,4 +15,8 @@ Limits at placement    sign-off        +1.01        0           +0.03      0    
 SRAM leaves at mouths  sign-off        +1.19        0           +0.04      0         0      1.38          ``first_route.rst``
 Scan leaves buf_4      sign-off        +1.29        0           +0.09      0         0      1.40          ``first_route.rst``
 Frozen RTL             sign-off        +0.98        0           +0.05      0         0      1.18          ``frozen.rst``
+Stepping B ECO trial   timing, frozen  +0.97        0           +0.03      \-        0      1.18          ``eco.rst``
+Margins for stepping B timing          +1.44        0           +0.08      0         0      1.19          ``margins.rst``
+Re-frozen RTL          sign-off        +0.88        0           +0.09      0         0      0.98          ``closure.rst``
+Stepping B re-frozen   sign-off        +0.88        0           +0.07      \-        0      0.98          ``eco.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================

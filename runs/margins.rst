@@ -46,4 +46,4 @@ Hold buffers, share of cell area       711                        571, 0.36%
 The hold margin of 0.1 ns over the 40 ps of revision A was kept, since it already leaves more
 than 60 ps. The worst slews at the typical and fast corners come from a session on sign-off's
 Liberty and parasitics, because the sign-off items give only the worst pin by slack. DRC, LVS and
-IR drop were not run on these two layouts; the re-frozen RTL's run in ``frozen.rst`` has them.
+IR drop were not run on these two layouts; the re-frozen RTL's run in ``closure.rst`` has them.

@@ -1,16 +1,31 @@
 name,figure,value
-kosciuszko,bench_copy_fetch_cycles,1958
-kosciuszko,bench_ctu_cycles,3600
-kosciuszko,cell_area_um2,1.18019e+06
-kosciuszko,core_area_um2,2.96856e+06
-kosciuszko,die_area_um2,3.04271e+06
-kosciuszko,excepted_endpoints,2500
+kosciuszko,bench_copy_fetch_cycles,2066
+kosciuszko,bench_ctu_cycles,3708
+kosciuszko,cell_area_um2,980297
+kosciuszko,core_area_um2,2.64574e+06
+kosciuszko,die_area_um2,2.71582e+06
+kosciuszko,excepted_endpoints,2530
 kosciuszko,exceptions,16
-kosciuszko,hold_slack_ns,0.047152
+kosciuszko,hold_slack_ns,0.091502
 kosciuszko,max_delays_ns,8
 kosciuszko,period_ns,8.474
-kosciuszko,power_mw,37.9745
-kosciuszko,setup_slack_ns,0.976102
-kosciuszko,synth_cells,36270
-kosciuszko,timed_endpoints,56827
-kosciuszko,wire_length_um,3.70175e+06
+kosciuszko,power_mw,32.0741
+kosciuszko,setup_slack_ns,0.883199
+kosciuszko,synth_cells,32670
+kosciuszko,timed_endpoints,45665
+kosciuszko,wire_length_um,3.31621e+06
+kosciuszko_b,bench_copy_fetch_cycles,2066
+kosciuszko_b,bench_ctu_cycles,3708
+kosciuszko_b,cell_area_um2,980297
+kosciuszko_b,core_area_um2,2.64574e+06
+kosciuszko_b,die_area_um2,2.71582e+06
+kosciuszko_b,excepted_endpoints,2530
+kosciuszko_b,exceptions,16
+kosciuszko_b,hold_slack_ns,0.071503
+kosciuszko_b,max_delays_ns,8
+kosciuszko_b,period_ns,8.474
+kosciuszko_b,power_mw,32.0741
+kosciuszko_b,setup_slack_ns,0.883199
+kosciuszko_b,synth_cells,32670
+kosciuszko_b,timed_endpoints,45665
+kosciuszko_b,wire_length_um,3.31621e+06
