@@ -28,13 +28,21 @@ applied stepping B's ECO, and ran both configurations and the project's checks o
    PASS floorplan: cells 847526 um2, SRAMs 633735 um2, utilization 0.560, target 0.56 +/- 0.01
    PASS aspect 1.229, at most 1.3
 
+``signoff run --release`` on both configurations in the same build then passed as well, with the
+record check comparing the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS kosciuszko: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kosciuszko_b: 31 passed; not applicable: rebuilt, levels, faults
+
 Both layouts are the same (stepping B's ECO changed nothing, ``eco.rst``), and the figures below
 are revision A's unless stated.
 
 ==========================================  ================================================
 Figure                                      Re-frozen RTL (``e06ede4``)
 ==========================================  ================================================
-Synthesized cells, registers                32,670, 10,097 (sign-off size: 30,489 without buffers and ties)
+Synthesized cells, registers                32,680, 10,097 (sign-off's count: 32,670, or 30,489 without buffers and ties)
 Cells after scan                            34,756 (2,076 scan-enable buffers)
 Placed cells, cell area, utilization        45,638, 0.980 mm2, 61.0% with the SRAMs
 Core, die                                   1467.36 x 1803.06 um, 1487.52 x 1825.74 um

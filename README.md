@@ -1,47 +1,52 @@
 # Kosciuszko-MD
 
-Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines a reference set for each CU, keeps each CU's unsplit candidate in ping-pong SRAM copies, compares the children's summed cost with their parent's, keeps the winner's border state and sends one decision word with the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 at 118 MHz, with ten single-port SRAMs and about 36,000 cells after synthesis.
+Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines a reference set for each CU, keeps each CU's unsplit candidate and its context snapshot in ping-pong SRAM copies, compares the children's summed cost with their parent's, keeps the winner's border state and sends one decision word with the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 at 118 MHz, with ten single-port SRAMs and 34,756 cells after scan. Two revisions ship: A, and B, a timing ECO on A's routed layout for a long-life grade (60 ps of hold uncertainty, 0.75 ns of transition).
 
 ![Routed layout: the SRAM column of five facing pairs against the east edge, the logic region to its west](doc/layout.png)
 
 ## Targets and results
 
-The figures come from the whole sign-off run (`signoff run signoff/kosciuszko.toml --record`) on commit `c439479`, whose RTL, constraints and flow are those of the frozen design. Later commits changed only tests, documents and the checks. `runs/signoff.csv` holds that run's figures, and `runs/README.rst` the run table.
+All figures come from one clean build of commit `e06ede4`: a fresh clone next to the locked limits, an empty build folder, and `make signoff SIGNOFF_FLAGS=--record`, which rebuilt revision A to GDS, applied the ECO, ran the whole sign-off on `kosciuszko` and `kosciuszko_b` and the project's checks on both. Later commits changed only documents and records. `runs/signoff.csv` holds the run's figures, `runs/closure.rst` and `runs/eco.rst` its records.
 
-| Target (specification) | Limit | Result | Source |
-|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV, 250 ps) | 8.474 ns | setup slack +0.976 ns (func), +1.761 ns (shift) | sign-off slack |
-| Hold, fast corner, 40 ps uncertainty | >= 0 | +0.047 ns in both modes | sign-off slack |
-| Max transition on core nets | 1.0 ns | 0.856 ns worst (a scan-enable buffer input) | sign-off electrical |
-| Port budgets (west 3.8, north 4.2, east 4.6, APB 8 of 20 ns) | met | met; port-register skew 0.081 ns | sign-off slack, clocks |
-| Static IR drop per rail | 3% | 0.066% at 38.0 mW (feed points assume the chip's TopMetal2 pitch, `doc/integration.rst`) | sign-off ir |
-| Hold buffers | < 8% of cell area | 0.46% | `make hold-buffers` |
-| Decision latency, last child's cost to the winner's first word one depth up | 7 cycles | 6 at most (workload and nested cases) | `make decision-latency`, RTL assertion |
-| Longest CTU period at 1080p60 (`ctu_cycles`) | 3,850 cycles | 3,600 | workload run |
-| The block's own copy and fetch cycles (`copy_fetch_cycles`) | 1,600 cycles | **1,958, not met** | workload run |
-| Cells after scan | about 32,000 (ceiling 64,000) | 36,270 synthesized; 51,725 placed cells with the clock tree, repair buffers and ties | sign-off size, placement |
-| Utilization at the floorplan, aspect | 56%, at most 1.3 | 56.0%, 1.095 (core 1646.40 x 1803.06 um, die 1666.56 x 1825.74 um); 61.1% routed | `make outline-check`, sign-off placement |
-| DRC (with the extra rules), LVS, antennas, router markers | none | 0, clean, 0, 0 | sign-off drc, lvs, antenna, routing |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 99.1%; 93% and 100% | sign-off coverage, mutants |
+| Target (specification) | Limit | Revision A | Revision B | Source |
+|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV, 250 ps) | 8.474 ns | setup +0.883 ns (func), +6.647 ns (shift, 40 ns) | same layout and slack | sign-off slack |
+| Hold, fast corner | >= 0 with 40 ps (A), 60 ps (B) | +0.092 ns | +0.072 ns | sign-off slack |
+| Max transition on core nets | 1.0 ns (A), 0.75 ns (B) | 0.660 ns worst (`rebuffer14473/A`, slow corner) | 0.660 ns, no pin over 0.75 ns | sign-off electrical |
+| Port budgets (west 3.8, north 4.2, east 4.6, APB 8 of 20 ns) | met | met; port-register skew 0.120 ns | met; 0.120 ns | sign-off slack, clocks |
+| Static IR drop per rail | 3% | 0.065% at 32.1 mW (feed points assume the chip's TopMetal2 pitch, `doc/integration.rst`) | same | sign-off ir, power |
+| Hold buffers | < 8% of cell area | 0.06% (85 cells) | 0.06% (85 cells) | `make hold-buffers`, `make checks-b` |
+| ECO: instances added, resized or moved | at most 4% | | 0 of 45,648 (the layout already met B's limits); 16 of 51,735 on the development layout | `make eco-changes` |
+| Decision latency, last cost to the chain top's first word at its destination | 7 cycles | 6 for merges, 7 for the root's write-back | same RTL | `make decision-latency`, RTL assertion |
+| Longest CTU period at 1080p60 (`ctu_cycles`) | 3,850 cycles | 3,708 | same RTL | workload run |
+| The block's own copy and fetch cycles (`copy_fetch_cycles`), one set in flight | about 2,200 (1,600 with two sets) | 2,066 | same RTL | workload run |
+| Cells after scan | about 32,000 (ceiling 64,000) | 34,756 (32,680 synthesized, 2,076 scan-enable buffers); 45,638 placed with the clock tree, repair buffers and ties | same | sign-off size, placement |
+| Utilization at the floorplan, aspect, outline | 56%, at most 1.3 | 56.0%, 1.229; die 1487.52 x 1825.74 um (2.716 mm2); 61.0% routed | same outline | `make outline-check`, sign-off placement, goals |
+| DRC (with the extra rules), LVS, antennas, router markers | none | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off drc, lvs, antenna, routing |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.3%; 100% and 100% | same RTL | sign-off coverage, mutants |
+
+The throughput limit is the specification's figure for the chosen size: it gives at most 1,600 cycles with two reference sets in flight and about 2,200 with one, and the design has one (`REF_SETS = 1`, `doc/plan.rst`, Size). More set buffers would not lower the figure in this microarchitecture.
 
 ## Status
 
-**Not signed off.** The whole run on `c439479` ended SIGNOFF FAIL with 27 checks passed and one failed item, `goals:bench_copy_fetch_cycles` (1,958 against 1,600). That item is now listed in `signoff/pending` with its cause (`runs/throughput.rst`), which makes the same run's verdict OPEN. The lock check was not applicable in that run because it ran from a second work tree without the locked files beside it; the normal checkout passes it in `make ci`.
+**Signed off.** The clean run ended `SIGNOFF PASS kosciuszko: 29 passed` and `SIGNOFF PASS kosciuszko_b: 30 passed` (not applicable: rebuilt, levels, faults, record, and frozen for A), and every project check passed on both: scan shift through all 17 chains, no unknown control output after reset, hold buffers, decision latency, outline, and for B the instance count, the unchanged SRAMs, registers, clock tree and grid, and the equivalence of its netlist with the RTL. `signoff/pending` is empty. `signoff run --release` then passed on both configurations in the same build (`SIGNOFF PASS kosciuszko: 30 passed`, `SIGNOFF PASS kosciuszko_b: 31 passed`, the record check now comparing with `runs/signoff.csv`).
 
-- The RTL is frozen at commit `c439479` (see `doc/plan.rst`, Size and Floorplan, for the outline that 56% gives). A later RTL change needs a reason from a report, a review or a failing test; the copy and fetch figure above is such a reason.
-- `REF_SETS` is 1, the value that comes nearest 32,000 cells after scan at the first synthesis (`runs/sizing.rst`).
-- Stepping B (the timing ECO with 60 ps hold uncertainty and 0.75 ns transition) has not started. A trial of its limits on an earlier layout found no hold miss and four scan-enable pins over 0.75 ns (`runs/first_route.rst`); the trial was not repeated on the frozen layout.
-- The start- and end-state registers (design review A1) changed the architecture after the review and have not yet been reviewed by reviewers outside the change.
-- The bench runs in the two-state simulator as sign-off builds it and in four states in the project simulator (`tools/sim.mk`); all twelve runs pass in both.
+**Release 1.0** is the design of commit `e06ede4`, together with the documents and records of the commits after it, which change no design, constraint, flow or configuration file.
+
+- The RTL is frozen at commit `e46b99c`, after the review of the start- and end-state registers (design review A1-1 to A1-6) reopened it; the change was reviewed again by a reviewer outside it (A2-1 to A2-7). Its outline at 56% is in `doc/plan.rst` (RTL freeze, Floorplan).
+- Revision A's flow leaves stepping B's margins (`runs/margins.rst`), so the ECO on the re-frozen layout changed no instance. The ECO's repair was exercised on an earlier layout that missed stepping B's limits (21 pins over 0.75 ns, cleared with 16 changed instances, `runs/eco.rst`).
+- Not checked, and left to the chip team: the density rules of the DRC deck (sign-off ran every other rule, the extra ones included), and the feed points of the grid against the chip's real TopMetal2 straps (the static drop rests on an assumed 200 um pitch). The views have not been read by a chip.
+- Known gaps in the verification, listed in `doc/design_review.rst`: no run reaches the merge's port hold, because the next CU's words always arrive after the merge (A1-3), and the bench never offers a cost beside its CU's last candidate word, which the RTL's ordering rule covers (A2-2). The hand-off SDCs are pessimistic by up to 35 ps on some output paths (`doc/integration.rst`).
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, mutant and coverage checks; the flow through global placement and scan stitching; equivalence of that netlist with the RTL; sign-off's early check on the placed design; the floorplan and scan check and its bad-input case |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, mutant and coverage checks; the flow through global placement and scan stitching; equivalence of that netlist with the RTL; sign-off's early check on the placed design; the floorplan and scan check and its bad-input case; stepping B's lock and design checks and the bad inputs of its ECO checks |
 | `make final` | Synthesis to routed layout, GDS, picture and final timing reports in `build/flow/` |
-| `make signoff` | `make final`, the whole sign-off run, then the project's own checks |
-| `make handoff` | The views for chip integration in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pin order) |
+| `make eco` | Stepping B's ECO on a copy of the routed layout, with its GDS and final timing reports in `build/flow_b/` |
+| `make signoff` | `make final` and `make eco`, the whole sign-off run of each revision, then the project's own checks on both (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | The views for chip integration of each revision in `build/handoff/a/` and `build/handoff/b/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode for each corner, pin order) |
 | `make -f model/model.mk cases model-check` | Regenerates the bench's case data from the reference model and runs the model's self-test |
 
 The repository needs the machine's `signoff` command, which is the project's sign-off, and the design tools listed in `tools/README.rst` together with the IHP SG13G2 PDK and OpenROAD flow scripts at `$PDK_ROOT` and `$FLOW_HOME`. Everything that names a particular tool lives in `tools/`. `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
@@ -52,8 +57,8 @@ The repository needs the machine's `signoff` command, which is the project's sig
 | `rtl/` | The RTL, one module per file |
 | `tb/`, `tests/cases/` | The self-checking testbench and its case data, generated by `model/gen_cases.py` |
 | `model/` | The reference model |
-| `constraints/` | One SDC per mode (`func`, `shift`) |
-| `flow/` | One script per stage, with `settings.tcl` |
+| `constraints/` | One SDC per mode (`func`, `shift`) for each revision; revision B's read revision A's and tighten them |
+| `flow/` | One script per stage, with `settings.tcl`; the `eco_` scripts are revision B's |
 | `checks/` | The project's own checks of what sign-off does not measure |
-| `signoff/` | The sign-off configuration, its locked limits and the pending list |
+| `signoff/` | The sign-off configuration of each revision, their locked limits and the pending list |
 | `runs/` | The run table and the records of the runs that decided something |
