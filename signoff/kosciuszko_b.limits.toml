@@ -95,5 +95,5 @@ max = 2200                          # the specification's figure for one referen
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"            # the outline at 56% utilization of the frozen RTL, 1666.56 x 1825.74 um
-max = 3050000
+figure = "die_area_um2"            # the outline at 56% utilization of the re-frozen RTL, 1487.52 x 1825.74 um
+max = 2716000
