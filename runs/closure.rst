@@ -46,7 +46,7 @@ Synthesized cells, registers                32,680, 10,097 (sign-off's count: 32
 Cells after scan                            34,756 (2,076 scan-enable buffers)
 Placed cells, cell area, utilization        45,638, 0.980 mm2, 61.0% with the SRAMs
 Core, die                                   1467.36 x 1803.06 um, 1487.52 x 1825.74 um
-Setup, slow corner (ns)                     +0.883 func, +6.647 shift
+Setup, slow corner (ns)                     +0.883 func, +1.893 shift (the 8 ns bound from ``rst_n``)
 Hold, fast corner (ns)                      +0.092 (40 ps), +0.072 (60 ps, stepping B)
 Worst slew on core nets, slow corner        0.660 ns (``rebuffer14473/A``)
 Static drop, power                          0.065%, 32.1 mW

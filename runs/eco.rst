@@ -134,7 +134,7 @@ SIGNOFF_FLAGS=--record``) then ran both sign-off configurations and every check 
 ======================================  ==========================
 Stepping B, re-frozen design            Sign-off figure
 ======================================  ==========================
-Setup slack, slow corner (ns)           +0.883 (shift +6.647)
+Setup slack, slow corner (ns)           +0.883 (shift +1.893)
 Setup slack, typical, fast (ns)         +2.209, +2.714
 Hold slack, slow, typical, fast (ns)    +0.262, +0.145, +0.072
 Worst slew, slow corner (ns)            0.660 (``rebuffer14473/A``)

@@ -10,7 +10,7 @@ All figures come from one clean build of commit `e06ede4`: a fresh clone next to
 
 | Target (specification) | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C, 5% OCV, 250 ps) | 8.474 ns | setup +0.883 ns (func), +6.647 ns (shift, 40 ns) | same layout and slack | sign-off slack |
+| Core clock, slow corner (1.08 V, 125 C, 5% OCV, 250 ps) | 8.474 ns | setup +0.883 ns (func), +1.893 ns (shift, 40 ns, the 8 ns bound from `rst_n`) | same layout and slack | sign-off slack |
 | Hold, fast corner | >= 0 with 40 ps (A), 60 ps (B) | +0.092 ns | +0.072 ns | sign-off slack |
 | Max transition on core nets | 1.0 ns (A), 0.75 ns (B) | 0.660 ns worst (`rebuffer14473/A`, slow corner) | 0.660 ns, no pin over 0.75 ns | sign-off electrical |
 | Port budgets (west 3.8, north 4.2, east 4.6, APB 8 of 20 ns) | met | met; port-register skew 0.120 ns | met; 0.120 ns | sign-off slack, clocks |
