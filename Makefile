@@ -552,6 +552,30 @@ eco-fixed-bad:
 	$(call eco_compare,fixed,tests/cases/eco_start.tsv,tests/cases/eco_unfixed.tsv,eco_fixed_bad)
 	$(call caught,$(CHECKS)/eco_fixed_bad.log,ECO fixed cells,^FAIL (registers|power grid))
 
+# SAME DESIGN
+# A release that changes no design compares its synthesized and routed netlists and its layouts
+# with the digests of the release that it follows.
+RELEASE_DIGESTS := runs/release_1.0.sha256
+.PHONY: same-design same-design-bad
+
+define same_design
+	@python3 checks/same_design.py $(RELEASE_DIGESTS) $(1) > $(CHECKS)/$(2).log 2>&1; echo $$? > $(CHECKS)/$(2).log.rc
+endef
+
+same-design:
+	@mkdir -p $(CHECKS)
+	$(call same_design,build,same_design)
+	$(call passed,$(CHECKS)/same_design.log,same design,^(same|PASS) )
+
+# The same build with one scan flop of revision A's layout mirrored
+same-design-bad:
+	@rm -rf $(CHECKS)/same_bad && mkdir -p $(CHECKS)/same_bad
+	@for name in $$(awk '!/^#/ { print $$2 }' $(RELEASE_DIGESTS)); do \
+	    mkdir -p $(CHECKS)/same_bad/$$(dirname $$name); ln -s $(CURDIR)/build/$$name $(CHECKS)/same_bad/$$name; done
+	@rm $(CHECKS)/same_bad/flow/final.def && sed -f tests/cases/def_mirrored.sed build/flow/final.def > $(CHECKS)/same_bad/flow/final.def
+	$(call same_design,$(CHECKS)/same_bad,same_design_bad)
+	$(call caught,$(CHECKS)/same_design_bad.log,same design,^FAIL flow/final.def)
+
 # CI
 ci: signoff-ci signoff-b-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad
 
