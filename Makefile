@@ -243,8 +243,9 @@ place: $(BUILD)/reports/placed/summary.rpt
 # HAND-OFF VIEWS
 # What the chip team integrates of each stepping, taken from its routed layout: stepping A in
 # build/handoff/a, stepping B in build/handoff/b. The timing views are written one corner a session,
-# from the functional SDC without its driving cells. The SDCs of both modes stand alone, with the
-# port delays written out as numbers for each corner.
+# from the SDC of their mode without its driving cells: the functional view of each corner writes
+# the corner's parasitics, and the scan shift view reads them. The SDCs of both modes stand alone,
+# with the port delays written out as numbers for each corner.
 HANDOFF := build/handoff
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
@@ -252,7 +253,8 @@ VIEW_MODES := func shift
 # $(call handoff_views,STEPPING,BUILD,CONSTRAINTS)
 define handoff_views
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .lef .pins) \
-    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(1)/$(DESIGN)_$(corner).shift.lib \
+        $(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef \
         $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).$(mode).sdc))
 
 $(HANDOFF)/$(1)/$(DESIGN).gds: $(2)/final.gds
@@ -273,9 +275,9 @@ $(HANDOFF)/$(1)/$(DESIGN).lef: $(2)/final.odb flow/handoff.tcl flow/settings.tcl
 	    || { tail -20 $(2)/logs/handoff.log; exit 1; }
 	@tail -1 $(2)/logs/handoff.log
 
-$(2)/views/$(DESIGN).func.sdc: $(3).func.sdc $(FUNC_SDC) flow/view_sdc.tcl
+$(2)/views/$(DESIGN).%.sdc: $(3).%.sdc constraints/$(DESIGN).%.sdc flow/view_sdc.tcl
 	@mkdir -p $$(dir $$@)
-	@tclsh flow/view_sdc.tcl $(3).func.sdc $$@
+	@tclsh flow/view_sdc.tcl $(3).$$*.sdc $$@
 
 $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(2)/final.spef $(2)/views/$(DESIGN).func.sdc flow/timing_view.tcl $(COMMON)
 	@mkdir -p $$(dir $$@)
@@ -287,6 +289,15 @@ $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(2)/final.spe
 	    echo "timing view $(1) $$*: a constraint matches nothing"; exit 1; fi
 	@grep -E '^worst slack' $(2)/logs/timing_view_$$*.log | paste -sd ' ' | sed 's/^/  /'
 
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).shift.lib): $(HANDOFF)/$(1)/$(DESIGN)_%.shift.lib: $(HANDOFF)/$(1)/$(DESIGN)_%.spef $(2)/views/$(DESIGN).shift.sdc flow/timing_view.tcl $(COMMON)
+	@echo "timing view $(1) $$* shift: $$$$(date +%T)"
+	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_MODE=shift FLOW_SDC=$(2)/views/$(DESIGN).shift.sdc \
+	    FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$*.spef $(PNR) flow/timing_view.tcl > $(2)/logs/timing_view_$$*_shift.log 2>&1 \
+	    || { tail -20 $(2)/logs/timing_view_$$*_shift.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(2)/logs/timing_view_$$*_shift.log; then \
+	    echo "timing view $(1) $$* shift: a constraint matches nothing"; exit 1; fi
+	@grep -E '^worst slack' $(2)/logs/timing_view_$$*_shift.log | paste -sd ' ' | sed 's/^/  /'
+
 $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(DESIGN)_%.$(mode).sdc): $(HANDOFF)/$(1)/$(DESIGN)_%.spef flow/standalone_sdc.tcl $(3).func.sdc $(3).shift.sdc $(FUNC_SDC) constraints/$(DESIGN).shift.sdc
 	@for mode in $(VIEW_MODES); do \
 	    FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(1)/$(DESIGN)_$$*.$$$$mode.sdc FLOW_CORNER=$$* FLOW_SDC=$(3).$$$$mode.sdc \
@@ -294,14 +305,96 @@ $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(DESIGN)_%.$(mode).sdc): $(HANDOFF
 	        || { tail -20 $(2)/logs/standalone_sdc_$$*_$$$$mode.log; exit 1; }; \
 	    tail -1 $(2)/logs/standalone_sdc_$$*_$$$$mode.log | sed 's/^/  /'; \
 	done
+
+# Arrivals of scan_en and test_mode at their loads, from the pins
+$(2)/views/$(DESIGN)_%.mode_pins.txt: $(HANDOFF)/$(1)/$(DESIGN)_%.spef flow/mode_pin_arrivals.tcl $(3).func.sdc $(FUNC_SDC)
+	@mkdir -p $$(dir $$@)
+	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$(3).func.sdc FLOW_SPEF=$$< \
+	    $(PNR) flow/mode_pin_arrivals.tcl > $(2)/logs/mode_pin_arrivals_$$*.log 2>&1 \
+	    || { tail -20 $(2)/logs/mode_pin_arrivals_$$*.log; exit 1; }
+
+VIEW_PORTS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(2)/views/$(DESIGN)_$(corner).$(mode).ports.tsv))
+STANDALONE_PORTS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(2)/views/$(DESIGN)_$(corner).$(mode).standalone.tsv))
+MODE_PIN_ARRIVALS += $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(DESIGN)_$(corner).mode_pins.txt)
+endef
+
+# $(call port_times,STEPPING,BUILD,CONSTRAINTS,MODE): the block's own timing at its ports in one
+# mode, on the layout and parasitics of each corner's view
+define port_times
+$(2)/views/$(DESIGN)_%.$(4).ports.tsv: $(HANDOFF)/$(1)/$(DESIGN)_%.spef flow/port_timing.tcl $(3).$(4).sdc constraints/$(DESIGN).$(4).sdc
+	@mkdir -p $$(dir $$@)
+	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$(3).$(4).sdc FLOW_SPEF=$$< \
+	    $(PNR) flow/port_timing.tcl > $(2)/logs/port_timing_$$*_$(4).log 2>&1 \
+	    || { tail -20 $(2)/logs/port_timing_$$*_$(4).log; exit 1; }
+	@tail -1 $(2)/logs/port_timing_$$*_$(4).log | sed 's/^/  /'
+
+$(2)/views/$(DESIGN)_%.$(4).standalone.tsv: $(HANDOFF)/$(1)/$(DESIGN)_%.$(4).sdc flow/port_timing.tcl
+	@mkdir -p $$(dir $$@)
+	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$$< FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$*.spef \
+	    $(PNR) flow/port_timing.tcl > $(2)/logs/port_timing_$$*_$(4)_standalone.log 2>&1 \
+	    || { tail -20 $(2)/logs/port_timing_$$*_$(4)_standalone.log; exit 1; }
 endef
 
 HANDOFF_FILES :=
+VIEW_PORTS :=
+STANDALONE_PORTS :=
+MODE_PIN_ARRIVALS :=
 $(eval $(call handoff_views,a,$(BUILD),constraints/$(DESIGN)))
 $(eval $(call handoff_views,b,$(ECO_BUILD),$(ECO_CONSTRAINTS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_times,a,$(BUILD),constraints/$(DESIGN),$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_times,b,$(ECO_BUILD),$(ECO_CONSTRAINTS),$(mode))))
 
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
+
+# VIEWS AGAINST THE BLOCK
+# Each timing view is held to the block's own timing at its ports, for every stepping, corner and
+# mode. A difference over the tolerance, a port or arc that only one of them has, or a comparison
+# that cannot run fails. The bad input is stepping A's slow functional view with one setup arc
+# moved by 50 ps and one hold arc taken out, and the check must fail on it for both.
+VIEW_TOLERANCE := 0.010
+.PHONY: view-compare view-compare-bad sdc-pessimism mode-pin-arrivals
+
+view-compare: $(VIEW_PORTS) $(filter %.lib,$(HANDOFF_FILES))
+	@status=0; for stepping in a b; do \
+	    build=$$([ $$stepping = a ] && echo $(BUILD) || echo $(ECO_BUILD)); \
+	    constraints=$$([ $$stepping = a ] && echo constraints/$(DESIGN) || echo $(ECO_CONSTRAINTS)); \
+	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	        view=$(HANDOFF)/$$stepping/$(DESIGN)_$$corner$$([ $$mode = func ] || echo .$$mode).lib; \
+	        log=$$build/views/compare_$$corner.$$mode.log; \
+	        tclsh checks/view_compare.tcl $$view $$build/views/$(DESIGN)_$$corner.$$mode.ports.tsv "$$stepping $$corner $$mode" \
+	            $(VIEW_TOLERANCE) $$constraints.$$mode.sdc > $$log 2>&1 || { status=1; grep -v -E '^(PASS|FAIL) ' $$log | tail -3; }; \
+	        grep -E '^(PASS|FAIL) ' $$log | tail -1; \
+	    done; done; \
+	done; exit $$status
+
+view-compare-bad: $(BUILD)/views/$(DESIGN)_slow.func.ports.tsv $(HANDOFF)/a/$(DESIGN)_slow.lib
+	@mkdir -p build/views-work
+	@awk -f tests/cases/view_altered.awk $(HANDOFF)/a/$(DESIGN)_slow.lib > build/views-work/view_altered.lib
+	@tclsh checks/view_compare.tcl build/views-work/view_altered.lib $(BUILD)/views/$(DESIGN)_slow.func.ports.tsv "altered view" \
+	    $(VIEW_TOLERANCE) constraints/$(DESIGN).func.sdc > build/views-work/view_altered.log 2>&1; \
+	    echo $$? > build/views-work/view_altered.log.rc
+	@if [ $$(cat build/views-work/view_altered.log.rc) -eq 0 ]; then echo "view compare passed a bad view"; exit 1; fi
+	@grep -E '^  candidate +setup/hold .* over$$|^FAIL no arc in the view: dec_ready hold' build/views-work/view_altered.log | sed 's/^/  /'
+	@grep -q -E '^  candidate +setup/hold .* over$$' build/views-work/view_altered.log \
+	    || { echo "view compare missed the moved arc, see build/views-work/view_altered.log"; exit 1; }
+	@grep -q -E '^FAIL no arc in the view: dec_ready hold' build/views-work/view_altered.log \
+	    || { echo "view compare missed the lost arc, see build/views-work/view_altered.log"; exit 1; }
+	@echo "view compare: bad view caught"
+
+# The hand-off SDCs against the block's own: the slack that each port loses with its delays
+# written as numbers, for every stepping, corner and mode.
+sdc-pessimism: $(VIEW_PORTS) $(STANDALONE_PORTS)
+	@for stepping in a b; do \
+	    build=$$([ $$stepping = a ] && echo $(BUILD) || echo $(ECO_BUILD)); \
+	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	        tclsh checks/sdc_pessimism.tcl $$build/views/$(DESIGN)_$$corner.$$mode.ports.tsv \
+	            $$build/views/$(DESIGN)_$$corner.$$mode.standalone.tsv "$$stepping $$corner $$mode" || exit 1; \
+	    done; done; \
+	done
+
+mode-pin-arrivals: $(MODE_PIN_ARRIVALS)
+	@for file in $^; do echo "$$file"; grep -E ' all ' $$file | sed 's/^/  /'; done
 
 # PICTURE
 $(BUILD)/sig/picture: $(BUILD)/detail_place.odb FORCE

@@ -5,7 +5,7 @@ Kosciuszko-MD is one flat hard block in IHP SG13G2. It holds ten single-port SRA
 
 Two revisions ship. Revision A is the signed-off layout. Revision B is a timing ECO on a copy of it, for 60 ps of hold uncertainty and a 0.75 ns transition limit, and keeps its outline, pins, clock tree, registers, SRAMs and power grid (Revisions below). Both are handed off in the same form, revision A in ``build/handoff/a/`` and revision B in ``build/handoff/b/``.
 
-The figures below come from the clean build of commit ``e06ede4`` (``make signoff`` and ``make handoff`` in a fresh clone). They change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
+The figures below come from the clean build of commit ``e06ede4`` (``make signoff`` and ``make handoff`` in a fresh clone). The scan shift views, the arrivals of ``scan_en`` and ``test_mode`` and the comparison of the views with the block's own timing were added after it. Their figures come from the hand-off run of commit ``28ed2e4``, whose design, constraints and flow are those of ``e06ede4``, on layouts that make rebuilt from it (run record Hand-off views against the block). The figures change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
 
 Outline
 -------
@@ -254,10 +254,39 @@ The block has 17 scan chains with one clock domain each. Chains 0 to 15 are cloc
 
 ``test_mode`` takes both resets past their synchronizers straight to the clear pins, so the resets must be held high during shift. Clock gates are forced open by ``scan_en``. Inside the block ``scan_en`` drives a buffer tree of 2,076 buffers, cut by location so that no net of it exceeds 0.75 ns of transition.
 
+Both modes hold ``scan_en`` and ``test_mode`` constant, so no timing view has arcs on them. For the change between shift and capture the chip needs their arrivals at their loads, which we measured from the pin on the routed layout with each corner's parasitics. ``scan_en`` reaches the scan enable of all 10,097 flops and the test enable of the 14 clock gates, and ``test_mode`` reaches the select of the 3 reset muxes. The pins were driven as the SDCs drive them (an ``sg13g2_buf_4``), and the arrivals include the 5% on-chip variation. Both revisions give the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner (A and B)
+     - ``scan_en`` at flops, earliest to latest (ns)
+     - ``scan_en`` at clock gates (ns)
+     - ``test_mode`` at reset muxes (ns)
+     - Transition at the pins, ``scan_en``, ``test_mode`` (ns)
+   * - Slow
+     - 0.990 to 2.574
+     - 1.109 to 2.708
+     - 0.108 to 0.269
+     - 0.177, 0.053
+   * - Typical
+     - 0.619 to 1.697
+     - 0.699 to 1.655
+     - 0.068 to 0.166
+     - 0.105, 0.033
+   * - Fast
+     - 0.411 to 1.184
+     - 0.472 to 1.060
+     - 0.046 to 0.111
+     - 0.067, 0.021
+
+The transitions are those of a rising pin (falling: 0.147 and 0.044 ns at the slow corner). A change of ``scan_en`` at the pin thus reaches its last load up to 2.708 ns later, and that load still needs its setup before the ``clk`` edge arrives there (Clocks and resets above gives the clock's arrival). The earliest arrival, 0.411 ns at the fast corner, is the one that hold at the preceding edge depends on. ``make mode-pin-arrivals`` writes the figures for each corner into ``build/flow/views/`` and ``build/flow_b/views/``, with the pin of the earliest and latest arrival for each kind of load.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both steppings from their routed layouts, stepping A's from ``build/flow/`` into ``build/handoff/a/`` and stepping B's from ``build/flow_b/`` into ``build/handoff/b/``, and runs the flow and the ECO first if a layout is out of date. Once the layouts exist it takes about a minute. Each folder holds the same files.
+``make handoff`` builds the views of both steppings from their routed layouts, stepping A's from ``build/flow/`` into ``build/handoff/a/`` and stepping B's from ``build/flow_b/`` into ``build/handoff/b/``, and runs the flow and the ECO first if a layout is out of date. Once the layouts exist it takes about 20 seconds (18.6 s with three jobs). Each folder holds the same files.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +300,8 @@ Hand-off views
      - Abstract: signal pins with their antenna data, supply pins on TopMetal1, obstructions on Metal1 to Metal5
    * - ``kosciuszko_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing views in functional mode at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (SRAMs at -55 C, their fast characterization)
+   * - ``kosciuszko_slow.shift.lib``, ``_typ.shift.lib``, ``_fast.shift.lib``
+     - Timing views in scan shift at the same corners, library ``kosciuszko_shift_<corner>``
    * - ``kosciuszko_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Parasitics, extracted with the kit's nominal rules and the capacitance scaled by 1.12 (slow), 1.00 (typical) and 0.88 (fast)
    * - ``kosciuszko.v``
@@ -280,9 +311,111 @@ Hand-off views
    * - ``kosciuszko.pins``
      - Pin order, side, layer and position
 
-Each timing view is written in a session of its own with one corner loaded, because with several corners the fast view takes the slow clock-to-output times. The views are written from a copy of the functional SDC without its ``set_driving_cell`` line, which make generates from the committed SDC, so that the chip's own drivers are not counted twice. The functional SDC holds ``scan_en`` and ``test_mode`` at 0, and the views have no arcs on those two pins.
+Each mode has its own views and SDCs, and the chip uses them in pairs:
 
-The port delays of the hand-off SDCs come from the same layout and parasitics as the timing view of their corner. Timed with them, the block's port paths show the slacks of its own constraints, less the credit for the clock path that the reference register shares with the port's register. That credit (up to 35 ps on the APB outputs at the slow corner) cannot be written as a number, so the hand-off SDCs are slightly pessimistic.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chip mode
+     - Timing view
+     - SDC
+   * - Functional (``scan_en`` and ``test_mode`` at 0)
+     - ``kosciuszko_<corner>.lib``
+     - ``kosciuszko_<corner>.func.sdc``
+   * - Scan shift (both at 1)
+     - ``kosciuszko_<corner>.shift.lib``
+     - ``kosciuszko_<corner>.shift.sdc``
+
+The functional views serve functional mode, and the shift views serve scan shift. Both have ``scan_in`` and ``scan_out`` arcs, which agree within 0.2 ps, since the scan data input is timed whatever ``scan_en`` holds, and the other data arcs agree as closely. What differs is the resets. In shift ``test_mode`` takes ``rst_n`` and ``presetn`` to every clear pin, so their recovery arcs in the shift views are those of the registers (at the slow corner +4.351 ns against ``clk`` for ``rst_n``, against -1.254 ns at the synchronizer in functional mode).
+
+Each timing view is written in a session of its own with one corner loaded, because with several corners the fast view takes the slow clock-to-output times. The views are written from a copy of their mode's SDC without its ``set_driving_cell`` line, which make generates from the committed SDC, so that the chip's own drivers are not counted twice. Both modes hold ``scan_en`` and ``test_mode`` constant, and no view has arcs on those two pins (Scan above gives their arrivals).
+
+The clock-to-output arcs of the views are nominal delays, and the chip's timer must derate them as it derates its own cells (5% early and late, as in the block's SDCs). The setup, hold and recovery arcs already hold the block's derated paths, and a timer does not derate them again. With those derates every view agrees with the block's own timing at its ports within 4 ps. ``make view-compare`` holds each view to the block's own timing of the same layout, parasitics and mode at every port, with the transition and load that the block's report used, and fails on a difference over 10 ps or on an arc that only one of them has. Largest difference for each interface, in ps, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Revision, corner
+     - Candidate
+     - Cost
+     - Reference set
+     - Decision
+     - APB
+     - Resets
+     - Scan
+   * - A slow
+     - 1.4
+     - 1.6
+     - 1.7
+     - 3.3
+     - 3.3
+     - 1.7
+     - 3.1
+   * - A typical
+     - 1.0
+     - 0.9
+     - 1.2
+     - 2.3
+     - 3.8
+     - 1.1
+     - 2.0
+   * - A fast
+     - 0.8
+     - 1.0
+     - 1.1
+     - 1.5
+     - 3.5
+     - 0.6
+     - 1.4
+   * - B slow
+     - 1.4
+     - 1.6
+     - 1.7
+     - 3.4
+     - 3.6
+     - 1.7
+     - 3.5
+   * - B typical
+     - 1.0
+     - 1.0
+     - 1.3
+     - 2.4
+     - 2.5
+     - 1.5
+     - 2.3
+   * - B fast
+     - 0.9
+     - 1.1
+     - 1.2
+     - 1.6
+     - 2.2
+     - 1.0
+     - 1.7
+
+The port delays of the hand-off SDCs come from the same layout and parasitics as the timing view of their corner. Timed with them, the block's input paths show exactly the slacks of its own constraints. Its output paths lose the credit for the clock path that the reference register shares with the port's register, which the block's own timing gives and a delay written as a number for the whole interface does not. We kept that pessimism, since the chip's registers share none of the block's tree. ``make sdc-pessimism`` measures it for every port, the same in both revisions and both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 24 24
+
+   * - Corner
+     - ``clk`` outputs but ``ref_*`` (ps)
+     - ``ref_valid``, ``ref_data``, ``ref_last`` (ps)
+     - APB outputs (ps)
+   * - Slow
+     - up to 59.4
+     - up to 102.7
+     - up to 51.7
+   * - Typical
+     - up to 37.8
+     - up to 49.2
+     - up to 13.6
+   * - Fast
+     - up to 25.5
+     - up to 33.2
+     - up to 8.7
 
 Revisions
 ---------
@@ -302,12 +435,15 @@ Both revisions come from the clean build of commit ``e06ede4``, in which sign-of
    * - Setup slack, functional: slow, typical, fast (ns)
      - +0.883, +2.209, +2.714
      - +0.883, +2.209, +2.714
-   * - Setup slack, scan shift at 40 ns: slow (ns)
-     - +6.647
-     - +6.647
-   * - Hold slack, both modes: slow, typical, fast (ns)
+   * - Setup slack, scan shift at 40 ns: slow, typical, fast (ns)
+     - +1.893 (the 8 ns bound from ``rst_n``), +4.244, +5.580
+     - +1.893, +4.244, +5.580
+   * - Hold slack, functional: slow, typical, fast (ns)
      - +0.282, +0.165, +0.092
      - +0.262, +0.145, +0.072
+   * - Hold slack, scan shift: fast (ns)
+     - +0.092
+     - +0.072
    * - Worst transition on core nets, slow corner
      - 0.660 ns
      - 0.660 ns
@@ -337,6 +473,7 @@ Not run
 
 - No chip has read these views yet. The abstract, the timing views and the pin file have not been placed, routed or timed in a top, and no flat timing across the boundary has been run.
 - Sign-off times the slow, typical and fast corners, and the kit's extraction rules are nominal, so the slow and fast parasitics are the nominal capacitance scaled by 1.12 and 0.88.
-- There is no timing view for scan shift. The chip times shift from the shift-mode SDC and the netlist and parasitics of its corner, or not at all.
+- The views were compared with the block's own timing in the timer that wrote them, so the comparison covers what the writer keeps and leaves out, not the timer. Their clock tree path, pulse width and minimum period arcs and their output transitions were not compared.
+- No simulation of a change of ``scan_en`` between shift and capture was run. Its arrivals above are the timer's.
 - Static IR drop rests on the assumed chip grid above. The chip's own drop and the real feed points are not known.
 - The timing views leave out the SDC's bounds between ``clk`` and ``pclk``, because no port path crosses between the clocks.

@@ -19,10 +19,13 @@ read_db $routed
 
 # PARASITICS
 # Extraction scales the nominal capacitance for the slow and fast corners. The typical view takes
-# the nominal values, which is the slow file with its capacitance unit set back to 1 pF.
+# the nominal values, which is the slow file with its capacitance unit set back to 1 pF. A view of
+# another mode reads the parasitics that the functional view of its corner wrote (FLOW_SPEF).
 set spef [file rootname $out].spef
 set routed_base [file rootname $routed]
-if {[dict exists $capacitance_scale $view]} {
+if {[info exists ::env(FLOW_SPEF)]} {
+    set spef $::env(FLOW_SPEF)
+} elseif {[dict exists $capacitance_scale $view]} {
     file copy -force ${routed_base}_$view.spef $spef
     file mtime $spef [clock seconds]
 } else {
@@ -43,7 +46,10 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # VIEW
-write_timing_model -library_name ${design}_$cells -cell_name $design $out
+# The scan shift view has a library name of its own, so that the chip can load both modes.
+set library ${design}_$cells
+if {[info exists ::env(FLOW_MODE)] && $::env(FLOW_MODE) ne "func"} { set library ${design}_$::env(FLOW_MODE)_$cells }
+write_timing_model -library_name $library -cell_name $design $out
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-puts "$view view: $cells cells, $macros SRAMs, [file tail $spef]"
+puts "$view view: $cells cells, $macros SRAMs, [file tail $spef], [file tail $view_sdc]"

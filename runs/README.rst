@@ -16,7 +16,8 @@ SRAM leaves at mouths  sign-off        +1.19        0           +0.04      0    
 Scan leaves buf_4      sign-off        +1.29        0           +0.09      0         0      1.40          ``first_route.rst``
 Frozen RTL             sign-off        +0.98        0           +0.05      0         0      1.18          ``frozen.rst``
 Stepping B ECO trial   timing, frozen  +0.97        0           +0.03      \-        0      1.18          ``eco.rst``
-Margins for stepping B timing          +1.44        0           +0.08      0         0      1.19          ``margins.rst``
+Stepping B margins     timing          +1.44        0           +0.08      0         0      1.19          ``margins.rst``
 Re-frozen RTL          sign-off        +0.88        0           +0.09      0         0      0.98          ``closure.rst``
 Stepping B re-frozen   sign-off        +0.88        0           +0.07      \-        0      0.98          ``eco.rst``
+Hand-off views         hand-off        \-           \-          \-         \-        \-     \-            ``views.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================

@@ -62,15 +62,15 @@ Setup at the slow corner, functional mode, the five worst ``clk`` paths of sign-
 (``timing/func/slow_1p08V_125C/setup.rpt`` of the run of ``e06ede4``). All five end in the SRAM pin rows or a set buffer, and
 what limits them is the select logic in front of those registers:
 
-=====  ==============================  ==============================  ==========  ==============================================
-Slack  Start point                     End point                       Path        Limited by
-=====  ==============================  ==============================  ==========  ==============================================
-0.883  ``u_cand_skid.out_data_q[71]``  ``u_xbar.data_q[6][16]``        clk         candidate write: tag compare, take, pin-row data select
-0.913  ``u_xbar.top_q[0]``             ``u_xbar.data_q[8][35]``        clk         crossbar: merge write select into ``u_lb_pix``
-0.951  ``u_xbar.state_written_q[0]``   ``u_xbar.data_q[8][59]``        clk         crossbar: end-state word select and pin-row data
-0.956  ``u_xbar.fetch_memory_q[2][1]`` ``u_ref...data_q[0][9]``        clk         SRAM read data: read-word select, lane bytes, set buffer
-0.991  ``u_xbar.top_q[0]``             ``u_xbar.data_q[5][63]``        clk         crossbar: merge write select into ``u_copy_d2_b``
-=====  ==============================  ==============================  ==========  ==============================================
+=====  ================================  ==============================  ==========  ==============================================
+Slack  Start point                       End point                       Path        Limited by
+=====  ================================  ==============================  ==========  ==============================================
+0.883  ``u_cand_skid.out_data_q[71]``    ``u_xbar.data_q[6][16]``        clk         candidate write: tag compare, take, pin-row data select
+0.913  ``u_xbar.top_q[0]``               ``u_xbar.data_q[8][35]``        clk         crossbar: merge write select into ``u_lb_pix``
+0.951  ``u_xbar.state_written_q[0]``     ``u_xbar.data_q[8][59]``        clk         crossbar: end-state word select and pin-row data
+0.956  ``u_xbar.fetch_memory_q[2][1]``   ``u_ref...data_q[0][9]``        clk         SRAM read data: read-word select, lane bytes, set buffer
+0.991  ``u_xbar.top_q[0]``               ``u_xbar.data_q[5][63]``        clk         crossbar: merge write select into ``u_copy_d2_b``
+=====  ================================  ==============================  ==========  ==============================================
 
 The other groups of the same report: recovery of the core reset's synchronized release +2.004 ns
 (``u_rst_core.sync_q`` to ``u_ref_skid``), the 8 ns bounds of the crossings +6.647 ns
