@@ -66,7 +66,7 @@
       "+test=regs +case=commit",
       "+test=edges +case=edges_a,edges_b",
       "+test=malformed +case=malformed",
-      "+test=nested +case=nested,merge_hold",
+      "+test=nested +case=nested,merge_hold,cost_beside_last",
       "+test=enable +case=workload"
     ]
   },

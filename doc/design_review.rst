@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before design work, in three pass
      - Q00 wins by split and is merged while Q010, which writes straight into a depth-2 split copy, sends its words. The plan's statements that no decided winner is written before the next CU at its depth is decided, and that a merge needs no interlock, were false.
      - Low
      - The rule is stated as it is built: ``merge_xbar`` holds every port at the chain top's depth and below, and the destination copy, from the cost to the end of the border moves (plan, Ordering on the single ports). The depth-3 alternation is restated for the copies that 8x8 CUs now use.
-     - ``nested`` run, case ``merge_hold``. It comes closest but does not reach the hold: the next CU's words arrive one cycle after the merge ends, because its set waits for the merged border. No run exercises the hold.
+     - None. A monitor bound into the block for a trace, outside the bench, counted no cycle in which a word of the CU in progress waited on a port held by a merge, and no cost that waited for a running merge, in any of the twelve runs on release 1.0 and again in full on a copy with the port fix of A2-2 (three runs stop early on release 1.0). This held with every cost beside its last word and with 60% ``ref_ready`` and 80% ``dec_ready`` stalls too. Every CU whose words could meet the hold has its set fetched after the merge has settled, and that set reads the border the merge writes. ``nested`` with ``merge_hold`` and ``cost_beside_last`` comes closest.
    * - A1-4
      - The plan's word counts per CU size no longer matched what the copies held.
      - Low
@@ -130,8 +130,8 @@ A reviewer with no part in the change worked cases through the changed plan, giv
    * - A2-2
      - If the cost were acted on while its CU's last candidate word still waited behind the merge's port hold, the start-state load would read the previous content of the depth-3 copy.
      - Medium
-     - None needed in the RTL: a cost is taken only after its CU's last word has been taken, or, without ``cand_last``, when no word of the CU waits. The plan states the order. The bench offers one word or cost at a time, so a cost offered beside its CU's last word rests on that rule, not on a run.
-     - ``malformed`` (cost without ``cand_last``)
+     - None was made in the RTL, on the rule that a cost is taken only after its CU's last word has been taken, or, without ``cand_last``, when no word of the CU waits. The plan states the order. The bench now offers costs ahead of their last word and shows that the rule holds inside the walk but not at the port: ``cost_ready`` stays high while the last word waits, so the cost is accepted first and the next set carries a stale start state. A cost accepted on the same edge as its last word has its chain's first word written 8 edges after it, against the limit of 7. Open, with a proposed fix (Testbench, Misses on release 1.0).
+     - ``backpressure`` runs (costs before or beside their last word) and ``nested`` with case ``cost_beside_last`` (every cost beside its last word), both failing on release 1.0. No run reaches a last word held by ``cand_ready`` (A1-3). ``malformed`` (cost without ``cand_last``)
    * - A2-3
      - Words 40 to 48 of a split copy have no reader, and the end-state writes of a merge whose top stayed unsplit must wait for the start-state reads of the same copy.
      - Low

@@ -345,7 +345,7 @@ module kosciuszko_tb;
       write_register(CTRL_ADDR, 32'h0);
     end else if (!disabled_early) begin
       if (traffic.hold_entry != final_hold(last)) begin
-        if (traffic.entry > final_hold(last) || (traffic.entry == final_hold(last) && (traffic.cand_valid || traffic.cost_valid)))
+        if (traffic.engines_beyond(final_hold(last)))
           fail("bench: the engines passed the first CU of the last CTU before it was held");
         traffic.hold_entry = final_hold(last);
       end
@@ -464,8 +464,10 @@ module kosciuszko_tb;
     traffic.gap_percent = 40;
     traffic.gap_longest = 6;
     traffic.eager = 1'b1;
+    traffic.overlap_percent = 50;
+    traffic.words_ahead = 1'b1;
     traffic.ready_after_valid = seed % 2 == 0;
-    note($sformatf("ready %s, early candidate words", pick(traffic.ready_after_valid, "only after valid", "independent of valid")));
+    note($sformatf("ready %s, early candidate words, costs ahead of their last word", pick(traffic.ready_after_valid, "only after valid", "independent of valid")));
     power_up(200.0);
     traffic.hold_decisions = 1'b1;
     start_case("backpressure");
@@ -991,6 +993,8 @@ module kosciuszko_tb;
     random_state = 32'h9E37_79B9 ^ 32'(seed * 32'h0101_0101);
     traffic.random_state = 32'h2545_F491 ^ 32'(seed * 32'h0003_0301);
     traffic.ready_state = 32'h6C07_8965 ^ 32'(seed * 32'h0500_0005);
+    traffic.overlap_state = 32'h1B87_3593 ^ 32'(seed * 32'h0070_0007);
+
     note($sformatf("test %s, cases %s, seed %0d, clk %0.3f ns", test, case_list, seed, clk_period_ns));
     next_case_name(case_list, name);
     traffic.load(cases_folder, name);
@@ -1010,6 +1014,7 @@ module kosciuszko_tb;
     endcase
 
     wait_clk(10);
+    traffic.report_overlap();
     if (!failed) $display("BENCH PASS");
     $finish;
   end

@@ -65,16 +65,35 @@ module neighbours
   int dec_stall_percent = 0;
   int gap_percent = 0;              // chance of a pause before a valid
   int gap_longest = 0;
+  int overlap_percent = 0;          // chance that a cost is offered ahead of its CU's last word
+  int overlap_only = OFFER_AFTER;   // one way of offering ahead for every CU, when not OFFER_AFTER
+  bit words_ahead = 1'b0;           // next CU's words while the cost waits
+  bit meeting_wanted = 1'b0;        // the run must offer a closing CU's cost beside its last word
   logic [31:0] random_state = 32'h1;     // pauses of the engines
   logic [31:0] ready_state = 32'h2;      // ready policies of the sinks
+  logic [31:0] overlap_state = 32'h3;    // how each cost is offered
 
   // PROGRESS
   int beats_done = 0;
   int sets_done = 0;
   int costs_done = 0;
   int decisions_done = 0;
-  int entry = 0;                    // next engine entry to offer
-  int gap = 0;
+  int entry = 0;                    // first engine entry not yet transferred
+  int word_entry = 0;               // next candidate word, or the one offered
+  int word_cu = 0;
+  int last_word_cu = -1;            // CU of the last cand_last transferred
+  int word_gap = 0;
+  int cost_gap = 0;
+  int cost_mode = OFFER_AFTER;      // for the cost of CU costs_done
+  bit cost_ahead = 1'b0;            // that cost is offered ahead of its last word
+  int offered_ahead [4];
+  int both_valid_cycles = 0;
+  int meeting_cycles = 0;
+  int meeting_cus = 0;
+  int meeting_closing_cus = 0;
+  int last_meeting_cu = -1;
+  int beside_closing_cus = 0;
+  int last_beside_cu = -1;
   int transfers = 0;
   bit stray_on = 1'b0;
   int ref_burst = 0;
@@ -177,6 +196,13 @@ module neighbours
     if (expected_errors != config_words[11][2:1])
       fail($sformatf("case %s: the engine entries give error flags %02b, cfg.hex says %02b", name, expected_errors, config_words[11][2:1]));
 
+    // A case flagged for it has every cost offered beside its CU's last word, for the rest of the run.
+    if (config_words[11][3]) begin
+      overlap_percent = 100;
+      overlap_only = OFFER_BESIDE;
+      meeting_wanted = 1'b1;
+    end
+
     // CTU sequence, with the second configuration from its CTU on
     column = 0;
     row = 0;
@@ -253,6 +279,21 @@ module neighbours
     return 1 + draw(random_state, gap_longest);
   endfunction
 
+  function automatic int draw_mode(int cu);
+    if (overlap_percent == 0 || cu >= set_count || cu_no_last[cu]) return OFFER_AFTER;
+    if (draw(overlap_state, 100) >= overlap_percent) return OFFER_AFTER;
+    if (overlap_only != OFFER_AFTER) return overlap_only;
+    return 1 + draw(overlap_state, 3);
+  endfunction
+
+  // Nodes that the cost of a CU closes above it: a depth-3 CU followed by a shallower one
+  function automatic int closed_above(int cu);
+    int depth = beats[set_first_beat[cu]][1:0];
+    if (depth != 3) return 0;
+    if (cu + 1 >= set_count) return 3;
+    return 3 - int'(beats[set_first_beat[cu+1]][1:0]);
+  endfunction
+
   // Ready with random stalls, some of them long
   function automatic bit draw_ready(int percent, ref int burst);
     if (burst > 0) begin
@@ -267,22 +308,27 @@ module neighbours
     return draw(ready_state, 100) >= percent;
   endfunction
 
-  task automatic offer(int index);
-    logic [75:0] item = entries[index];
-    if (item[75:72] == KIND_COST) begin
-      cost_valid <= 1'b1;
-      cost_data <= item[63:0];
-    end else begin
-      cand_valid <= 1'b1;
-      cand_word <= item[69:64];
-      cand_data <= item[63:0];
-      cand_last <= item[75:72] == KIND_LAST;
-    end
+  task automatic offer_word(int index);
+    cand_valid <= 1'b1;
+    cand_word <= entries[index][69:64];
+    cand_data <= entries[index][63:0];
+    cand_last <= entries[index][75:72] == KIND_LAST;
+  endtask
+
+  task automatic offer_cost(int index);
+    cost_valid <= 1'b1;
+    cost_data <= entries[index][63:0];
   endtask
 
   // The engines wait at the hold, and the held CU's set has arrived, so its CTU has started.
   function automatic bit waiting_at_hold();
     return entry == hold_entry && !cand_valid && !cost_valid && sets_done > costs_done;
+  endfunction
+
+  // An entry from the given one on is transferred or offered.
+  function automatic bit engines_beyond(int index);
+    return entry > index || (cand_valid && word_entry >= index) || (cost_valid && costs_done < set_count
+                                                                     && cu_cost_entry[costs_done] >= index);
   endfunction
 
   // OUTPUTS DURING CORE RESET
@@ -304,7 +350,15 @@ module neighbours
       costs_done <= 0;
       decisions_done <= 0;
       entry <= 0;
-      gap <= 0;
+      word_entry <= 0;
+      word_cu <= 0;
+      last_word_cu <= -1;
+      word_gap <= 0;
+      cost_gap <= 0;
+      cost_mode <= draw_mode(0);
+      cost_ahead <= 1'b0;
+      last_meeting_cu <= -1;
+      last_beside_cu <= -1;
       stray_on <= 1'b0;
       ref_pending <= 1'b0;
       dec_pending <= 1'b0;
@@ -315,16 +369,25 @@ module neighbours
       cost_valid <= 1'b0;
       cand_valid <= 1'b0;
       if (armed && engines_on && eager && entry_count > 0 && entries[0][75:72] != KIND_COST && hold_entry != 0)
-        offer(0);
+        offer_word(0);
     end else if (armed) begin : step
       bit ref_fire;
       bit dec_fire;
       bit cand_fire;
       bit cost_fire;
-      bit offering;
-      int next_entry;
+      bit cand_waits;
+      bit cost_waits;
+      bit word_offered;
+      bit word_fresh;
+      bit word_is_last;
+      bit steady;
+      bit ahead;
+      int mode;
+      int next_word;
+      int next_word_cu;
       int next_costs;
       int next_sets;
+      int cost_entry;
       int this_cycle;
       int this_waits;
 
@@ -394,15 +457,54 @@ module neighbours
       // ENGINES
       if ((cand_fire || cost_fire) && stray_on)
         fail($sformatf("a %s was accepted although no CU expects one", pick(cand_fire, "candidate word", "cost")));
-      if ((cand_fire || cost_fire) && sets_done <= costs_done)
-        fail($sformatf("a %s for %s was accepted before its set had arrived in full",
-                       pick(cand_fire, "candidate word", "cost"), cu_text(costs_done)));
-      next_entry = entry + (cand_fire ? 1 : 0) + (cost_fire ? 1 : 0);
+      if (cand_fire && !stray_on && sets_done <= word_cu)
+        fail($sformatf("a candidate word for %s was accepted before its set had arrived in full", cu_text(word_cu)));
+      if (cost_fire && !stray_on && sets_done <= costs_done)
+        fail($sformatf("a cost for %s was accepted before its set had arrived in full", cu_text(costs_done)));
+
+      // Words of a CU follow the cost of the CU before, and a cost follows its CU's last word.
+      // Transfers on the same edge are in order.
+      if (cand_fire && !stray_on && word_cu > costs_done + (cost_fire ? 1 : 0))
+        fail($sformatf("candidate word %0d of %s was accepted before the cost of CU %0d", cand_word, cu_text(word_cu), costs_done));
+      if (cost_fire && !stray_on && !cu_no_last[costs_done] && last_word_cu < costs_done
+          && !(cand_fire && cand_last && word_cu == costs_done))
+        fail($sformatf("the cost of %s was accepted while its last candidate word had not been transferred", cu_text(costs_done)));
+
+      // Both channels valid, a cost beside its CU's last word, and such a cost while cand_ready is low
+      if (!stray_on && cand_valid && cost_valid) both_valid_cycles <= both_valid_cycles + 1;
+      if (!stray_on && cand_valid && cand_last && cost_valid && word_cu == costs_done && last_beside_cu != costs_done) begin
+        last_beside_cu <= costs_done;
+        if (closed_above(costs_done) > 0) beside_closing_cus <= beside_closing_cus + 1;
+      end
+      if (!stray_on && cand_valid && cand_last && cost_valid && !cand_ready && word_cu == costs_done) begin
+        meeting_cycles <= meeting_cycles + 1;
+        if (last_meeting_cu != costs_done) begin
+          last_meeting_cu <= costs_done;
+          meeting_cus <= meeting_cus + 1;
+          if (closed_above(costs_done) > 0) meeting_closing_cus <= meeting_closing_cus + 1;
+          note($sformatf("cost of %s offered beside its last candidate word (address %0d) while cand_ready is low; the cost closes %0d node(s) above it",
+                         cu_text(costs_done), cand_word, closed_above(costs_done)));
+        end
+      end
+
       next_costs = costs_done + (cost_fire ? 1 : 0);
       next_sets = sets_done + (ref_fire && ref_last ? 1 : 0);
-      entry <= next_entry;
       costs_done <= next_costs;
-      offering = (cand_valid && !cand_fire) || (cost_valid && !cost_fire);
+      next_word = word_entry + (cand_fire && !stray_on ? 1 : 0);
+      next_word_cu = word_cu;
+      if (next_word < entry_count && entries[next_word][75:72] == KIND_COST) begin
+        next_word++;
+        next_word_cu++;
+      end
+      if (cand_fire && !stray_on && cand_last) last_word_cu <= word_cu;
+      cost_entry = next_costs < set_count ? cu_cost_entry[next_costs] : entry_count;
+      entry <= next_word < cost_entry ? next_word : cost_entry;
+      mode = cost_fire ? draw_mode(next_costs) : cost_mode;
+      ahead = cost_fire ? 1'b0 : cost_ahead;
+      cost_mode <= mode;
+      cost_ahead <= ahead;
+      cand_waits = cand_valid && !cand_fire;
+      cost_waits = cost_valid && !cost_fire;
 
       if (stray) begin
         stray_on <= 1'b1;
@@ -416,16 +518,56 @@ module neighbours
         stray_on <= 1'b0;
         cand_valid <= 1'b0;
         cost_valid <= 1'b0;
-      end else if (!offering) begin
-        cand_valid <= 1'b0;
-        cost_valid <= 1'b0;
-        if (engines_on && next_entry < entry_count && next_entry != hold_entry
-            && (next_sets > next_costs || (eager && entries[next_entry][75:72] != KIND_COST))) begin
-          if (gap > 0) begin
-            gap <= gap - 1;
-          end else begin
-            offer(next_entry);
-            gap <= draw_gap();
+      end else begin
+        // CANDIDATE CHANNEL
+        // A CU's words wait for the cost of the CU before. With words_ahead they may go on after
+        // a last word, because the block can tell the CUs apart from cand_last.
+        word_offered = cand_waits;
+        word_fresh = 1'b0;
+        word_is_last = cand_waits && cand_last;
+        if (!cand_waits) begin
+          cand_valid <= 1'b0;
+          if (engines_on && next_word < entry_count && (hold_entry < 0 || next_word < hold_entry)
+              && (next_word_cu == next_costs || (words_ahead && next_word_cu == next_costs + 1 && !cu_no_last[next_costs]))
+              && (next_sets > next_word_cu || (eager && next_word == cu_first_entry[next_word_cu]))) begin
+            if (word_gap > 0 && !(ahead && next_word_cu == next_costs)) begin
+              word_gap <= word_gap - 1;
+            end else begin
+              offer_word(next_word);
+              word_gap <= draw_gap();
+              word_offered = 1'b1;
+              word_fresh = 1'b1;
+              word_is_last = entries[next_word][75:72] == KIND_LAST;
+            end
+          end
+        end
+        word_entry <= next_word;
+        word_cu <= next_word_cu;
+
+        // COST CHANNEL
+        // Ahead of its last word a cost is offered only while words of its CU stand on the port
+        // without a break, from the cycle before it rises until the last one is transferred.
+        // A block with registered readies can then tell the CU from one without cand_last.
+        steady = cand_valid && word_cu == next_costs && word_offered && next_word_cu == next_costs;
+        if (!cost_waits) begin
+          cost_valid <= 1'b0;
+          if (engines_on && next_costs < set_count && (hold_entry < 0 || cost_entry < hold_entry)) begin
+            if (next_word > cost_entry) begin
+              if (next_sets > next_costs) begin
+                if (cost_gap > 0) begin
+                  cost_gap <= cost_gap - 1;
+                end else begin
+                  offer_cost(cost_entry);
+                  cost_gap <= draw_gap();
+                end
+              end
+            end else if (!ahead && steady && ((mode == OFFER_BEFORE && !word_is_last)
+                                              || (mode == OFFER_BESIDE && word_fresh && word_is_last)
+                                              || (mode == OFFER_WAITING && !word_fresh && word_is_last))) begin
+              offer_cost(cost_entry);
+              cost_ahead <= 1'b1;
+              offered_ahead[mode] <= offered_ahead[mode] + 1;
+            end
           end
         end
       end
@@ -439,6 +581,19 @@ module neighbours
       dec_ready <= (!ready_after_valid || dec_valid) && !hold_decisions && draw_ready(dec_stall_percent, dec_burst);
     end
   end
+
+  // OVERLAP OF THE WEST CHANNELS
+  task automatic report_overlap();
+    note($sformatf("costs offered ahead of their last word: %0d before it, %0d beside it, %0d while it waited; both channels valid in %0d cycles",
+                   offered_ahead[OFFER_BEFORE], offered_ahead[OFFER_BESIDE], offered_ahead[OFFER_WAITING], both_valid_cycles));
+    note($sformatf("closing CUs whose cost was offered beside their last word: %0d", beside_closing_cus));
+    note($sformatf("cost beside its last word with cand_ready low: %0d cycles, %0d CUs, %0d of them closing nodes above",
+                   meeting_cycles, meeting_cus, meeting_closing_cus));
+    if (meeting_wanted && beside_closing_cus == 0)
+      fail("no closing CU had its cost offered beside its last candidate word");
+    if (meeting_wanted && meeting_closing_cus == 0)
+      note("not reached: cand_ready low while a closing CU's cost waited beside its last word");
+  endtask
 
   // FIGURES
   task automatic report_figures();
