@@ -26,7 +26,7 @@ RUN_rst_min := +test=rst_min +case=defaults +seed=3 +verilator+rand+reset+2 +ver
 RUN_regs := +test=regs +case=commit
 RUN_edges := +test=edges +case=edges_a,edges_b
 RUN_malformed := +test=malformed +case=malformed
-RUN_nested := +test=nested +case=nested,merge_hold
+RUN_nested := +test=nested +case=nested,merge_hold,cost_beside_last
 RUN_enable := +test=enable +case=workload
 
 # The random start that Verilator takes from its plusargs needs an option of the simulator.
