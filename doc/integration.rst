@@ -5,7 +5,7 @@ Kosciuszko-MD is one flat hard block in IHP SG13G2. It holds ten single-port SRA
 
 Two revisions ship. Revision A is the signed-off layout. Revision B is a timing ECO on a copy of it, for 60 ps of hold uncertainty and a 0.75 ns transition limit, and keeps its outline, pins, clock tree, registers, SRAMs and power grid (Revisions below). Both are handed off in the same form, revision A in ``build/handoff/a/`` and revision B in ``build/handoff/b/``.
 
-The figures below come from the clean build of commit ``e06ede4`` (``make signoff`` and ``make handoff`` in a fresh clone). The scan shift views, the arrivals of ``scan_en`` and ``test_mode`` and the comparison of the views with the block's own timing were added after it. Their figures come from the hand-off run of commit ``28ed2e4``, whose design, constraints and flow are those of ``e06ede4``, on layouts that make rebuilt from it (run record Hand-off views against the block). The figures change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
+The figures below come from the clean build of commit ``e06ede4`` (``make signoff`` and ``make handoff`` in a fresh clone). The scan shift views, the arrivals of ``scan_en`` and ``test_mode`` and the comparison of the views with the block's own timing were added after it. Their figures come from the hand-off run of commit ``28ed2e4``, whose design, constraints and flow are those of ``e06ede4``, on layouts that make rebuilt from it (run record Hand-off views against the block). The clean build of release 1.1 (commit ``55f2105``), whose layouts are those of release 1.0, gave the same largest differences between views and block for every revision, corner and mode, and the same mode pin arrivals and largest SDC pessimism at every corner. The figures change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
 
 Outline
 -------

@@ -167,7 +167,7 @@ Both come from the port readies in ``qt_walk``. ``cost_ready`` is registered fro
 
 The fix we propose keeps ``cost_ready`` low after a cycle in which a word stood on the port, until that CU's ``cand_last`` has been transferred:
 ``cost_ready_q <= sets_ahead_next != 2'd0 && cost_room && (port_done_next || !cand_valid);``
-A CU without ``cand_last`` still has its cost accepted once no word is offered. On a copy of this release with that line, sign-off's design, bench, coverage, mutant and fault checks all passed (``signoff run --only design,bench,coverage,mutants,faults``): all twelve runs pass with unchanged workload figures, 30 of 30 and 20 of 20 mutants are caught, 99.364% of lines and 99.296% of branches are covered, and the planted fault fails the bench. A cost that rises beside its last word after a pause would still transfer on the same edge as the word and take 8 edges, so the walk must then also take a cost in the cycle that it takes that CU's last word. The bench does not draw that case, as said above.
+A CU without ``cand_last`` still has its cost accepted once no word is offered. On a copy of this release with that line, sign-off's design, bench, coverage, mutant and fault checks all passed (``signoff run --only design,bench,coverage,mutants,faults``): all twelve runs pass with unchanged workload figures, 30 of 30 and 20 of 20 mutants are caught, 99.364% of lines and 99.296% of branches are covered, and the planted fault fails the bench. A cost that rises beside its last word after a pause would still transfer on the same edge as the word and take 8 edges, so the walk must then also take a cost in the cycle that it takes that CU's last word. The bench does not draw that case, as said above. That needs more than the ready. In ``merge_xbar`` the start cycle of a merge marks every port busy (``copy_busy``), and ``qt_walk`` takes a word only through a free port, so a cost taken in the cycle of its last word would run from the merge's start back to the word's own take in the same cycle. The fix must therefore let the last word's write through in a merge's first cycle, or let the merge start one edge earlier, from the cost buffer's input. With either, the interface's malformed-input row, which says that ``cost_ready`` is high during the candidate phase, must also say that it is low after a cycle in which a word of the CU stood on the port. This was read from the RTL, not tried.
 
 No run offers a closing CU's cost beside its last word while ``cand_ready`` is low, on either RTL: ``cost_beside_last`` prints 0 such cycles. Once a CU's set has arrived, ``cand_ready`` falls only where a merge holds the copy that takes the word, and every CU whose words could meet such a hold has its set fetched after that merge has settled (A1-3). Costs beside their last words, with 60% ``ref_ready`` and 80% ``dec_ready`` stalls, met ``cand_ready`` low at a last word in no run.
 

@@ -175,6 +175,18 @@ flop scan enables and 14 clock gate test enables behind ``scan_en``, and 3 reset
    test_mode  sg13g2_mux2_1/S                 2    0.114    0.269
    scan_en    pin (rise, driving cell)             0.109    0.121  transition 0.177 ns
 
+Corners kept apart
+------------------
+
+Each view is written in a timer session that loads only its own corner's libraries and parasitics
+(``flow/timing_view.tcl``), because with several corners loaded a fast view takes the slow corner's
+clock-to-output times and hides hold misses at the chip. In the clean build of release 1.1 (commit
+``55f2105``, ``make handoff`` after ``make signoff``) the clock-to-output table of ``dec_valid``
+(maximum, rising, at its first index point) starts at 2.737 ns in the slow view, 1.714 ns in the
+typical view and 1.142 ns in the fast view of revision A, so each view holds its own corner's
+delays. ``make view-compare`` in that build passed all twelve views (887 arcs each within 10 ps)
+with the largest differences of the table above, and its bad input failed as required.
+
 Not checked
 -----------
 
