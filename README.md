@@ -6,7 +6,7 @@ Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1
 
 ## Release 1.1
 
-Release 1.1 is commit `55f2105`. It changes no design, constraint or layout script: one clean build of it (a fresh clone next to the locked limits, an empty build folder, `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and the hand-off checks) rebuilt netlists, routed DEFs and GDS equal to release 1.0's (`make same-design`: 7 of 7 files equal to `runs/release_1.0.sha256`), and every layout figure below stands.
+Release 1.1 is commit `55f2105`; the commits after it on main change only documents. It changes no design, constraint or layout script: one clean build of it (a fresh clone next to the locked limits, an empty build folder, `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` and the hand-off checks) rebuilt netlists, routed DEFs and GDS equal to release 1.0's (`make same-design`: 7 of 7 files equal to `runs/release_1.0.sha256`), and every layout figure below stands.
 
 - The bench drives the candidate and cost channels as independent sources, and a new case (`cost_beside_last`) offers every cost beside its CU's last word. A planted fault (`tests/cases/cost_before_last.patch`) is listed in the sign-off configuration.
 - `make handoff` also writes a scan-shift timing view at each corner for both revisions. `make view-compare` holds all 12 views to the block's own port timing: every one agrees within 4 ps. The integration notes give the arrivals of `scan_en` and `test_mode` at their loads, and the measured pessimism of the hand-off SDCs (up to 103 ps on the reference-set outputs at the slow corner, not the 35 ps stated before).
