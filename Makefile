@@ -17,7 +17,7 @@ UNIT_CELLS := awk '$$1 ~ /^(sg13g2_|RM_IHPSG13)/ && NF >= 2 { name = $$2; sub(/^
     END { for (unit in cells) printf "%-16s %7d\n", unit, cells[unit] }'
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place route final eco power-sources handoff signoff ci-flow picture equiv equiv-b early floorplan-check check-bad signoff-ci signoff-b-ci ci clean FORCE
+.PHONY: rtl-c eco-c all synth floorplan place route final eco power-sources handoff signoff ci-flow picture equiv equiv-b early floorplan-check check-bad signoff-ci signoff-b-ci signoff-c-ci ci clean FORCE
 all: place
 
 # STAMPS
@@ -224,16 +224,112 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/sig/final_picture
 
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_TIMING_VIEWS)
 
+# STEPPING C
+# Stepping C fixes the west port by a functional ECO. Its RTL is the frozen RTL with the patch in
+# eco/ applied to a copy, which is made again whenever the RTL or the patch changes.
+C_RTL := build/rtl_c
+C_PATCH := eco/cost_ready.patch
+C_RTL_FILES := $(addprefix $(C_RTL)/,$(RTL_FILES))
+
+$(C_RTL)/sig: FORCE
+	$(call sign,$(RTL_FILES) $(C_PATCH),)
+$(C_RTL)/applied: $(C_RTL)/sig
+	@rm -rf $(C_RTL)/rtl && mkdir -p $(C_RTL) && cp -r rtl $(C_RTL)/
+	@patch -s -d $(C_RTL) -p1 < $(C_PATCH) || { echo "the patch $(C_PATCH) does not apply"; exit 1; }
+	@find $(C_RTL)/rtl -name '*.orig' -delete
+	@echo "rtl-c: $(C_PATCH) applied to a copy in $(C_RTL)"
+	@touch $@
+
+rtl-c: $(C_RTL)/applied
+
+# The ECO of stepping C works on a copy of stepping B's routed layout. Its stages patch the
+# netlist, place the new cells, route them, and extract and report as stepping B does.
+C_BUILD := build/flow_c
+C_SIGNOFF := signoff/$(DESIGN)_c.toml
+
+# $(call c_stage,SCRIPT,INPUT,OUTPUT,LOG) runs a stage as above, logging to stepping C's folder.
+define c_stage
+	@mkdir -p $(C_BUILD)/logs
+	@echo "$(4): $$(date +%T)"
+	@FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(PNR) flow/$(1).tcl > $(C_BUILD)/logs/$(4).log 2>&1 \
+	    || { tail -30 $(C_BUILD)/logs/$(4).log; echo "$(4) failed, see $(C_BUILD)/logs/$(4).log"; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(C_BUILD)/logs/$(4).log; then echo "$(4): a constraint or query matches nothing"; exit 1; fi
+endef
+
+# The patched RTL, synthesized as stepping A's was: the reference of the ECO's equivalence
+$(C_BUILD)/sig/synth: $(C_RTL)/applied FORCE
+	$(call sign,$(C_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(SYNTH_VERSION))
+$(C_BUILD)/synth/$(DESIGN).v: $(C_BUILD)/sig/synth
+	@mkdir -p $(C_BUILD)/synth $(C_BUILD)/logs
+	@echo "synth c: $$(date +%T)"
+	@rm -rf $(C_BUILD)/synth/stages
+	@$(SYNTH) $(SYNTH_SCRIPT) $(C_BUILD)/synth $(FUNC_SDC) $(C_RTL_FILES) > $(C_BUILD)/logs/synth.log 2>&1 \
+	    || { tail -30 $(C_BUILD)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(C_BUILD)/logs/synth.log
+
+$(C_BUILD)/sig/eco_c_patch: $(ECO_BUILD)/final.odb FORCE
+	$(call sign,$< flow/eco_c_patch.tcl flow/eco_common.tcl $(COMMON),$(PNR_VERSION))
+$(C_BUILD)/patch.odb: $(C_BUILD)/sig/eco_c_patch
+	$(call c_stage,eco_c_patch,$(ECO_BUILD)/final.odb,$@,eco_c_patch)
+	@grep -E '^ECO netlist' $(C_BUILD)/logs/eco_c_patch.log
+
+$(C_BUILD)/sig/eco_c_place: $(C_BUILD)/patch.odb FORCE
+	$(call sign,$< flow/eco_c_place.tcl $(ECO_COMMON),$(PNR_VERSION))
+$(C_BUILD)/place.odb: $(C_BUILD)/sig/eco_c_place
+	$(call c_stage,eco_c_place,$(C_BUILD)/patch.odb,$@,eco_c_place)
+	@grep -E '^(placed|nets to route|(slow|fast) corner)' $(C_BUILD)/logs/eco_c_place.log
+
+# Detailed routing is stepping B's own routing stage, which keeps every sound wire.
+$(C_BUILD)/sig/eco_route: $(C_BUILD)/place.odb FORCE
+	$(call sign,$< flow/eco_route.tcl $(ECO_COMMON),$(PNR_VERSION))
+$(C_BUILD)/final.odb: $(C_BUILD)/sig/eco_route
+	$(call c_stage,eco_route,$(C_BUILD)/place.odb,$@,eco_route)
+	@grep -E '^router violations' $(C_BUILD)/logs/eco_route.log
+
+$(C_BUILD)/sig/extract: $(C_BUILD)/final.odb FORCE
+	$(call sign,$< flow/extract.tcl $(COMMON),$(PNR_VERSION))
+$(C_BUILD)/final.spef: $(C_BUILD)/sig/extract
+	$(call c_stage,extract,$(C_BUILD)/final.odb,$@,extract)
+
+$(C_BUILD)/sig/stream: $(C_BUILD)/final.odb FORCE
+	$(call sign,$(C_BUILD)/final.def flow/stream.py flow/settings.tcl,$(STREAM_VERSION))
+$(C_BUILD)/final.gds: $(C_BUILD)/sig/stream
+	@echo "stream c: $$(date +%T)"
+	@FLOW_INPUT=$(C_BUILD)/final.def FLOW_OUTPUT=$@ $(STREAM) flow/stream.py > $(C_BUILD)/logs/stream.log 2>&1 \
+	    || { tail -20 $(C_BUILD)/logs/stream.log; exit 1; }
+	@tail -1 $(C_BUILD)/logs/stream.log
+
+C_TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(C_BUILD)/reports/final/$(mode)_$(corner).rpt))
+$(C_BUILD)/reports/final/%.rpt: $(C_BUILD)/final.spef flow/report_final.tcl $(ECO_COMMON) $(ECO_CONSTRAINTS).shift.sdc constraints/$(DESIGN).shift.sdc
+	@mkdir -p $(dir $@)
+	@echo "report c $*: $$(date +%T)"
+	@FLOW_INPUT=$(C_BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FLOW_CONSTRAINTS=$(ECO_CONSTRAINTS) $(PNR) flow/report_final.tcl > $(C_BUILD)/logs/report_$*.log 2>&1 \
+	    || { tail -20 $(C_BUILD)/logs/report_$*.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $@ | paste -sd ' ' | sed 's/^/  /'
+
+# The routed layout with the ECO's cells framed, and a detail round them
+$(C_BUILD)/sig/final_picture: $(C_BUILD)/final.odb FORCE
+	$(call sign,$(C_BUILD)/final.def flow/eco_c_picture.tcl flow/settings.tcl,)
+$(C_BUILD)/final.png: $(C_BUILD)/sig/final_picture
+	@FLOW_INPUT=$(C_BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/eco_c_picture.tcl > $(C_BUILD)/logs/final_picture.log 2>&1 \
+	    || { tail -20 $(C_BUILD)/logs/final_picture.log; exit 1; }
+	@grep -E '^ECO cell' $(C_BUILD)/logs/final_picture.log
+	@echo "picture: $@ and $(C_BUILD)/final_detail.png"
+
+eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(C_TIMING_VIEWS)
+
 # SIGN-OFF
 # Both steppings are judged, each in a folder of its own, and the project's own checks run after the
 # sign-off command whatever its verdict. Any failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
-signoff: final eco
+signoff: final eco eco-c
 	@status=0; \
 	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 8 || status=1; \
 	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 8 || status=1; \
-	    $(MAKE) --no-print-directory checks checks-b || status=1; \
+	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 8 || status=1; \
+	    $(MAKE) --no-print-directory checks checks-b checks-c || status=1; \
 	    exit $$status
 
 floorplan: $(BUILD)/power_grid.odb
@@ -242,7 +338,7 @@ place: $(BUILD)/reports/placed/summary.rpt
 
 # HAND-OFF VIEWS
 # What the chip team integrates of each stepping, taken from its routed layout: stepping A in
-# build/handoff/a, stepping B in build/handoff/b. The timing views are written one corner a session,
+# build/handoff/a, stepping B in build/handoff/b, stepping C in build/handoff/c. The timing views are written one corner a session,
 # from the SDC of their mode without its driving cells: the functional view of each corner writes
 # the corner's parasitics, and the scan shift view reads them. The SDCs of both modes stand alone,
 # with the port delays written out as numbers for each corner.
@@ -343,9 +439,39 @@ $(eval $(call handoff_views,a,$(BUILD),constraints/$(DESIGN)))
 $(eval $(call handoff_views,b,$(ECO_BUILD),$(ECO_CONSTRAINTS)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call port_times,a,$(BUILD),constraints/$(DESIGN),$(mode))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call port_times,b,$(ECO_BUILD),$(ECO_CONSTRAINTS),$(mode))))
+$(eval $(call handoff_views,c,$(C_BUILD),$(ECO_CONSTRAINTS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_times,c,$(C_BUILD),$(ECO_CONSTRAINTS),$(mode))))
 
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
+
+# Stepping C must fit where stepping B stands: its abstract and pin order equal stepping B's.
+.PHONY: handoff-c-same
+handoff-c-same: $(addprefix $(HANDOFF)/b/$(DESIGN),.lef .pins) $(addprefix $(HANDOFF)/c/$(DESIGN),.lef .pins)
+	@status=0; for kind in lef pins; do \
+	    if cmp -s $(HANDOFF)/b/$(DESIGN).$$kind $(HANDOFF)/c/$(DESIGN).$$kind; then echo "  same $$kind as stepping B"; \
+	    else echo "  FAIL $$kind differs from stepping B's"; status=1; fi; \
+	done; exit $$status
+
+# The arcs of stepping C's views that differ from stepping B's, with the largest difference of each.
+# Every pin and arc must stand in both. The bad input is stepping B's slow view altered as for the
+# view comparison, against itself.
+.PHONY: view-diff-c view-diff-c-bad
+view-diff-c: $(filter $(HANDOFF)/b/%.lib $(HANDOFF)/c/%.lib,$(HANDOFF_FILES))
+	@mkdir -p $(CHECKS)/views
+	@status=0; for corner in $(VIEW_CORNERS); do for view in $$corner $$corner.shift; do \
+	    python3 checks/view_diff.py $(HANDOFF)/b/$(DESIGN)_$$view.lib $(HANDOFF)/c/$(DESIGN)_$$view.lib "b to c $$view" \
+	        > $(CHECKS)/views/diff_$$view.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(CHECKS)/views/diff_$$view.log || { tail -3 $(CHECKS)/views/diff_$$view.log; status=1; }; \
+	    head -6 $(CHECKS)/views/diff_$$view.log | grep -v -E '^(PASS|FAIL)'; \
+	done; done; exit $$status
+
+view-diff-c-bad: $(HANDOFF)/b/$(DESIGN)_slow.lib
+	@mkdir -p $(CHECKS)/views
+	@awk -f tests/cases/view_altered.awk $< > $(CHECKS)/views/view_altered.lib
+	@python3 checks/view_diff.py $< $(CHECKS)/views/view_altered.lib "altered view" > $(CHECKS)/views/diff_altered.log 2>&1; \
+	    echo $$? > $(CHECKS)/views/diff_altered.log.rc
+	$(call caught,$(CHECKS)/views/diff_altered.log,view difference,^FAIL altered view: arc dec_ready from clk .hold_rising)
 
 # VIEWS AGAINST THE BLOCK
 # Each timing view is held to the block's own timing at its ports, for every stepping, corner and
@@ -356,8 +482,8 @@ VIEW_TOLERANCE := 0.010
 .PHONY: view-compare view-compare-bad sdc-pessimism mode-pin-arrivals
 
 view-compare: $(VIEW_PORTS) $(filter %.lib,$(HANDOFF_FILES))
-	@status=0; for stepping in a b; do \
-	    build=$$([ $$stepping = a ] && echo $(BUILD) || echo $(ECO_BUILD)); \
+	@status=0; for stepping in a b c; do \
+	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; esac); \
 	    constraints=$$([ $$stepping = a ] && echo constraints/$(DESIGN) || echo $(ECO_CONSTRAINTS)); \
 	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	        view=$(HANDOFF)/$$stepping/$(DESIGN)_$$corner$$([ $$mode = func ] || echo .$$mode).lib; \
@@ -385,8 +511,8 @@ view-compare-bad: $(BUILD)/views/$(DESIGN)_slow.func.ports.tsv $(HANDOFF)/a/$(DE
 # The hand-off SDCs against the block's own: the slack that each port loses with its delays
 # written as numbers, for every stepping, corner and mode.
 sdc-pessimism: $(VIEW_PORTS) $(STANDALONE_PORTS)
-	@for stepping in a b; do \
-	    build=$$([ $$stepping = a ] && echo $(BUILD) || echo $(ECO_BUILD)); \
+	@for stepping in a b c; do \
+	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; esac); \
 	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	        tclsh checks/sdc_pessimism.tcl $$build/views/$(DESIGN)_$$corner.$$mode.ports.tsv \
 	            $$build/views/$(DESIGN)_$$corner.$$mode.standalone.tsv "$$stepping $$corner $$mode" || exit 1; \
@@ -435,6 +561,9 @@ signoff-ci:
 
 signoff-b-ci:
 	signoff run $(ECO_SIGNOFF) --only lock,design --out build/signoff-b-ci -j 4
+
+signoff-c-ci: rtl-c
+	signoff run $(C_SIGNOFF) --only lock,design --out build/signoff-c-ci -j 4
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/scan_stitch.def
@@ -645,6 +774,51 @@ eco-fixed-bad:
 	$(call eco_compare,fixed,tests/cases/eco_start.tsv,tests/cases/eco_unfixed.tsv,eco_fixed_bad)
 	$(call caught,$(CHECKS)/eco_fixed_bad.log,ECO fixed cells,^FAIL (registers|power grid))
 
+# STEPPING C
+# The ECO's own targets on stepping C, counted against stepping B's routed database: at most 1% of
+# the instances added, resized or moved, and the SRAMs, registers, clock tree and grid as they
+# were. Scan shift and hold buffers run on stepping C's layout, and the reset and decision latency
+# checks on its patched RTL. The bad inputs are stepping B's tables written by hand, with a limit of
+# 1%.
+C_CHANGED_SHARE := 0.01
+.PHONY: checks-c checks-c-bad eco-c-tables eco-c-changes eco-c-fixed eco-c-changes-bad equiv-c
+
+checks-c: eco-c-changes eco-c-fixed equiv-c
+	@$(MAKE) --no-print-directory scan-shift hold-buffers CHECKED=$(C_BUILD) CHECKS=$(CHECKS)/c
+	@$(MAKE) --no-print-directory x-after-reset decision-latency RTL_FILES="$(C_RTL_FILES)" CHECKS=$(CHECKS)/c
+checks-c-bad: eco-c-changes-bad
+	@$(MAKE) --no-print-directory hold-buffers-bad CHECKED=$(C_BUILD) CHECKS=$(CHECKS)/c
+
+eco-c-tables:
+	$(call need,$(ECO_BUILD)/final.odb $(C_BUILD)/final.odb,ECO tables)
+	@for stepping in b c; do \
+	    database=$$([ $$stepping = b ] && echo $(ECO_BUILD) || echo $(C_BUILD))/final.odb; \
+	    FLOW_INPUT=$$database FLOW_OUTPUT=$(CHECKS)/layout_$$stepping.tsv $(PNR) checks/layout_table.tcl \
+	        > $(CHECKS)/layout_$$stepping.log 2>&1 || { tail -20 $(CHECKS)/layout_$$stepping.log; exit 1; }; \
+	done
+
+eco-c-changes: eco-c-tables
+	$(call eco_compare,changes,$(CHECKS)/layout_b.tsv,$(CHECKS)/layout_c.tsv $(C_CHANGED_SHARE),eco_c_changes)
+	$(call passed,$(CHECKS)/eco_c_changes.log,ECO changes of stepping C,^PASS instances changed)
+
+eco-c-fixed: eco-c-tables
+	$(call eco_compare,fixed,$(CHECKS)/layout_b.tsv,$(CHECKS)/layout_c.tsv,eco_c_fixed)
+	$(call passed,$(CHECKS)/eco_c_fixed.log,ECO fixed cells of stepping C,^PASS)
+
+# A hold buffer added and a cell resized, 2 of 24 instances, against 1%
+eco-c-changes-bad:
+	@mkdir -p $(CHECKS)
+	$(call eco_compare,changes,tests/cases/eco_start.tsv,tests/cases/eco_changed.tsv $(C_CHANGED_SHARE),eco_c_changes_bad)
+	$(call caught,$(CHECKS)/eco_c_changes_bad.log,ECO changes of stepping C,^FAIL instances changed)
+
+# The ECO's routed netlist against the patched RTL, with the patched RTL's synthesis stages as guides
+equiv-c:
+	$(call need,$(C_BUILD)/final.v $(C_BUILD)/synth/$(DESIGN).v,equivalence of stepping C)
+	@echo "equiv-c: $$(date +%T)"
+	@$(EQUIV) $(C_BUILD)/final.v $(C_BUILD)/synth/stages $(CHECKS)/equiv_c $(C_RTL_FILES) > $(CHECKS)/equiv_c.log 2>&1 \
+	    || { tail -20 $(CHECKS)/equiv_c.log; echo "equivalence of stepping C not proved, see $(CHECKS)/equiv_c.log"; exit 1; }
+	@tail -1 $(CHECKS)/equiv_c.log
+
 # SAME DESIGN
 # A release that changes no design compares its synthesized and routed netlists and its layouts
 # with the digests of the release that it follows.
@@ -670,9 +844,9 @@ same-design-bad:
 	$(call caught,$(CHECKS)/same_design_bad.log,same design,^FAIL flow/final.def)
 
 # CI
-ci: signoff-ci signoff-b-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad
+ci: signoff-ci signoff-b-ci signoff-c-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL)
 
 FORCE:

@@ -1,7 +1,8 @@
-lassign $argv kind start_table final_table
+lassign $argv kind start_table final_table changed_share_limit
 
 # TARGET
-set changed_share_limit 0.04
+# Stepping B's limit unless another is given
+if {$changed_share_limit eq ""} { set changed_share_limit 0.04 }
 
 proc read_table {path} {
     set file [open $path]
