@@ -130,7 +130,7 @@ A reviewer with no part in the change worked cases through the changed plan, giv
    * - A2-2
      - If the cost were acted on while its CU's last candidate word still waited behind the merge's port hold, the start-state load would read the previous content of the depth-3 copy.
      - Medium
-     - None was made in the RTL, on the rule that a cost is taken only after its CU's last word has been taken, or, without ``cand_last``, when no word of the CU waits. The plan states the order. The bench now offers costs ahead of their last word and shows that the rule holds inside the walk but not at the port: ``cost_ready`` stays high while the last word waits, so the cost is accepted first and the next set carries a stale start state. A cost accepted on the same edge as its last word has its chain's first word written 8 edges after it, against the limit of 7. Open, with a proposed fix (Testbench, Misses on release 1.0).
+     - None was made in the RTL, on the rule that a cost is taken only after its CU's last word has been taken, or, without ``cand_last``, when no word of the CU waits. The plan states the order. The bench now offers costs ahead of their last word and shows that the rule holds inside the walk but not at the port: ``cost_ready`` stays high while the last word waits, so the cost is accepted first and the next set carries a stale start state. A cost accepted on the same edge as its last word has its chain's first word written 8 edges after it, against the limit of 7. This is an erratum of steppings A and B, fixed in stepping C by the sticky rule (C1, C2).
      - ``backpressure`` runs (costs before or beside their last word) and ``nested`` with case ``cost_beside_last`` (every cost beside its last word), both failing on release 1.0. No run reaches a last word held by ``cand_ready`` (A1-3). ``malformed`` (cost without ``cand_last``)
    * - A2-3
      - Words 40 to 48 of a split copy have no reader, and the end-state writes of a merge whose top stayed unsplit must wait for the start-state reads of the same copy.
@@ -157,3 +157,48 @@ A reviewer with no part in the change worked cases through the changed plan, giv
      - Low
      - Recomputed from the re-frozen RTL and its layout (plan, Size and RTL freeze).
      - ``runs/sizing.rst``, ``runs/closure.rst``
+
+Review of the stepping C port fix (C, D)
+----------------------------------------
+
+Release 1.1's bench found that steppings A and B accept a cost while its CU's last word waits, and that a cost transferred on the edge of its last word closes its chain in 8 edges. A review of the fix then proposed in the testbench notes gave C1 to C3, and the plan took the sticky rule of the Stepping C section instead. Before the patch was committed, a reviewer with no part in it read it against the interface and the plan and worked cases through it, with its own bench runs: ordinary streaming, costs before, beside and after the last word, gaps inside a CU, the next CU's words while a cost waits, first-child sets ahead, ``cand_ready`` low on the last word, a full cost buffer, ``ref_ready`` and ``dec_ready`` stalls, ``rst_n`` and ``presetn`` mid-CU, ``enable`` cleared mid-CU and mid-CTU, the last CTU row and the last CTU of the picture, and the latency of chains of one to three nodes. It found no fault in the RTL change, and D1 to D3 in what the documents and checks said about it. Planted faults are the ``[[fault]]`` entries of stepping C's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The ready first proposed, ``(port_done_next || !cand_valid)``, looks only at the previous cycle. An 8x8 CU whose engine idles after its set and then raises word 0 and the cost together has the cost accepted beside word 0, closes with one word and sets ``err_last``. A one-cycle gap inside a CU while its cost waits fails the same way.
+     - High
+     - The sticky rule: ``cost_ready`` stays low until the CU's ``cand_last`` has been transferred (plan, Stepping C).
+     - ``nested`` with case ``cost_first_word``, the ``backpressure`` runs (gaps while a cost waits), fault ``c_ready_one_cycle``
+   * - C2
+     - With that line, a cost raised beside its last word after a pause still transfers on the word's edge. At a CTU's last CU, which closes the root, the write-back comes at edge 8. Starting the merge from the cost buffer's input moves nothing, because the first write waits for the compare's decision.
+     - High
+     - The sticky rule makes a same-edge transfer impossible, so the root stays at edge 7 with ``merge_xbar`` unchanged.
+     - ``nested`` with cases ``paused_last`` and ``cost_beside_last``, ``checks/decision_latency.sv``, fault ``c_late_take``
+   * - C3
+     - Taking a cost in the cycle of its last word sets ``err_last`` on well-formed costs, loops through ``copy_busy`` at direct closes or drops a first child's word 0, 16, 24 or 32 and leaves word 49 stale, and adds about 0.9 ns in front of the worst path.
+     - Medium
+     - Not taken. The sticky rule replaces it.
+     - None (not built)
+   * - D1
+     - A CU without ``cand_last`` (case ``malformed``, CU 138, 17 words with no flag) now holds the port: ``cost_ready`` stays low, no set, merge or decision follows, and neither ``enable`` nor ``presetn`` frees it. The interface still gave the outcome of steppings A and B, and the run ran into its watchdog.
+     - Medium
+     - The interface gives the outcome for each stepping (Malformed input, Enable, Resets), and the bench expects stepping C's: the cost held, then ``rst_n`` and a normal CTU. On steppings A and B the run fails, as part of their listed erratum.
+     - ``malformed``
+   * - D2
+     - ``err_last`` can no longer be set: a waiting cost finds its CU's last word either taken or at the head of the candidate buffer, so ``cost_take && !cand_done_q`` never holds.
+     - Low
+     - The logic stays, to keep the ECO to one gate. The interface says that ``err_last`` reads 0 in stepping C, and the coverage exclusion for the unreachable set names this reason.
+     - None (unreachable), every run on stepping C
+   * - D3
+     - The rule couples the two west channels. An engine that raises its last word only while ``cost_ready`` is high works on steppings A and B and deadlocks on C.
+     - Low
+     - The interface requires that no ``cand_valid`` depends on ``cost_ready``, and the integration notes give it as stepping C's port difference.
+     - None (document)

@@ -127,6 +127,11 @@ A depth-3 node is never crossing, because the picture sizes are multiples of 8. 
 
 For every evaluated CU the block sends exactly one reference set, and the engines return candidate words and then one cost word, in visit order. The block never accepts candidate words or a cost for a CU before it has sent that CU's set in full.
 
+Every CU sends at least one candidate word, and its last word carries ``cand_last``. The two west channels are independent handshakes, so the engines may offer the cost before, with or after the last word. The block orders them as follows.
+
+- Stepping C accepts a cost only from the edge after the transfer of its CU's ``cand_last`` word. ``cost_ready`` is low until then, and it is never high in the same cycle as ``cand_ready``. An early cost only waits. No ``cand_valid`` may depend on ``cost_ready``.
+- Steppings A and B hold ``cost_ready`` high during the candidate phase. A cost offered while its CU's last word waits is then accepted first (Malformed input), and a cost transferred on the same edge as its CU's last word closes its chain one edge late, 8 edges after the cost against the limit of 7. Both are errata of these steppings. Engines for them must offer the cost only after the last word has been transferred.
+
 A set may leave before the previous CU's cost has arrived only when its CU is the first child (quadrant 0) of the previous CU, because its contents cannot depend on that cost. Engines must therefore keep ``ref_ready`` independent of their own progress or accept at least one set ahead.
 
 Decision rule
@@ -309,8 +314,10 @@ Malformed input
      - Outcome
    * - Cost with a depth tag other than the CU's depth
      - The cost is used as if the tag were right, and the status flag ``err_depth`` is set.
-   * - Cost accepted while the CU's candidate has had no ``cand_last``
-     - ``cost_ready`` is high during the candidate phase, so the cost is accepted. The candidate phase ends, the words already received stand, and ``err_last`` is set. Words of the CU that were never received leave its state undefined for later sets.
+   * - CU without ``cand_last``, stepping C
+     - The cost is never accepted. ``cost_ready`` stays low and later candidate words count as the same CU's, so no set, merge or decision follows. Clearing ``enable`` or asserting ``presetn`` does not end this. Only ``rst_n`` recovers the core. ``err_last`` is not set.
+   * - Cost offered before the CU's ``cand_last``, steppings A and B
+     - ``cost_ready`` is high during the candidate phase, so the cost is accepted. The candidate phase ends, the words already received stand, and ``err_last`` is set. Words of the CU that were never received leave its state undefined for later sets. This is the erratum of these steppings, and a CU without ``cand_last`` ends the same way.
    * - Candidate word or cost when no CU expects one
      - Not accepted: ``cand_ready`` and ``cost_ready`` stay low.
 
@@ -346,7 +353,7 @@ The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]
    * - 0x010
      - ``STATUS``
      - RO
-     - Snapshot of the core: [0] ``running`` (enabled and not stopped), [1] ``idle`` (stopped at a CTU boundary), [4] ``err_depth``, [5] ``err_last``, [15:8] ``generation``, the number of sets taken, modulo 256, [20:16] CTU column, [25:21] CTU row of the CTU in progress or next. All fields are 0 while the core is in reset.
+     - Snapshot of the core: [0] ``running`` (enabled and not stopped), [1] ``idle`` (stopped at a CTU boundary), [4] ``err_depth``, [5] ``err_last`` (always 0 in stepping C), [15:8] ``generation``, the number of sets taken, modulo 256, [20:16] CTU column, [25:21] CTU row of the CTU in progress or next. All fields are 0 while the core is in reset.
    * - 0x014
      - ``ACTIVE_SIZE``
      - RO
@@ -366,7 +373,7 @@ Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pend
 
 A set taken before CTU (0, 0) applies to the whole picture. A set taken before another CTU applies from that CTU on. If that CTU lies outside the new picture size, it is replaced by CTU (0, 0) of a new picture. Software must change the picture size only with a set taken at CTU (0, 0), because a new size taken elsewhere can make units available that the current picture has not coded, and their values are then undefined.
 
-Enable. While ``enable`` is 0, the core finishes the CTU in progress, sends its decision word and stops at the CTU boundary. Set to 1 again, it resumes at the next CTU.
+Enable. While ``enable`` is 0, the core finishes the CTU in progress, sends its decision word and stops at the CTU boundary. Set to 1 again, it resumes at the next CTU. In stepping C a CU without ``cand_last`` keeps its CTU from finishing (Malformed input).
 
 Requests that meet
 ------------------
@@ -386,7 +393,7 @@ Requests that meet
    * - Candidate words, merges of decided CUs and fetches for a set on one memory
      - Invisible at the ports. Sets carry the values defined above whatever the order inside.
    * - ``ref_ready`` low during a set, ``dec_ready`` low at a CTU close, ``cost_valid`` early
-     - Only delay; no value changes.
+     - Only delay; no value changes. An early ``cost_valid`` is only delay in stepping C. In steppings A and B it is the erratum above.
 
 Resets
 ------
@@ -402,7 +409,7 @@ Both resets are asserted asynchronously and released through a synchronizer in t
    * - ``rst_n`` alone
      - The core stops at once. ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low while it is asserted and until the core restarts. Sets and decision words in progress are lost. The core restarts at CTU (0, 0) with the default configuration (1920 by 1080, lambda 64) once enabled. APB stays usable: ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0 while the core is in reset, a pending commit is cancelled (``COMMIT[0]`` reads 0), and the pending registers keep their values.
    * - ``presetn`` alone
-     - The registers return to their reset values, so ``enable`` becomes 0. ``pready`` is low while it is asserted. The core drops a commit that it has not taken, finishes its CTU and then waits for ``enable``. Its active configuration and position are kept.
+     - The registers return to their reset values, so ``enable`` becomes 0. ``pready`` is low while it is asserted. The core drops a commit that it has not taken, finishes its CTU and then waits for ``enable``. In stepping C a CU without ``cand_last`` keeps the CTU from finishing. Its active configuration and position are kept.
    * - Both
      - Both effects.
 

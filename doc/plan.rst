@@ -106,7 +106,7 @@ A depth-3 cost closes a chain of nodes: its parent when it is the parent's last 
 
 Alignment is a byte rotation and a byte enable on the destination. A word of a 16x16 or larger child lands word-aligned at the child's offset. A chroma or mode word of an 8x8 child lands in byte half ``q & 1`` (bottom row) or ``q >> 1`` (right column) of the parent's word.
 
-A cost is taken only after the last candidate word of its CU has been taken (or, for a CU without ``cand_last``, when no word of that CU waits), and costs come in visit order, as the interface requires. So every word of the closing CU is in its copy before the cost starts a merge, a start-state load or the port hold, and the hold only ever delays words of later CUs. The interface also lets no candidate word or cost of a CU in before its set has left in full, so no set is in flight when a depth-3 cost loads the start-state register.
+A cost is taken only after the last candidate word of its CU has been taken, and costs come in visit order, as the interface requires. So every word of the closing CU is in its copy before the cost starts a merge, a start-state load or the port hold, and the hold only ever delays words of later CUs. The interface also lets no candidate word or cost of a CU in before its set has left in full, so no set is in flight when a depth-3 cost loads the start-state register.
 
 Decision latency. The limit of 7 cycles holds for the chain that a cost closes: the first winner word of the chain's top must reach its destination, the parent's split copy or, for the root, the line buffer, within 7 edges of the accepting edge of the last cost. The first word is the luma bottom-row word of ``T`` on the side that ``T``'s last inside child does not write, so its source depends on ``T``'s own decision alone. Both possible sources are read speculatively while ``J`` is computed, taking their ports at edge 1, and the compare only selects a registered word. The write reaches the SRAM at edge 5 for a chain of one node, edge 6 for two and edge 7 for three (a root closed by the CTU's last 8x8 CU). An assertion in ``merge_xbar`` holds the limit for merges and write-backs, and ``checks/decision_latency.sv`` measures it from the ports.
 
@@ -196,6 +196,17 @@ RTL freeze
 ----------
 
 The RTL was first frozen at commit ``c439479`` (core 1646.40 x 1803.06 um, die 1666.56 x 1825.74 um). The review of the start- and end-state registers reopened it for findings A1-1 and A1-2, and it is frozen again at commit ``e46b99c``, with 34,756 cells after scan (32,680 synthesized and 2,076 scan-enable buffers). Its outline at 56% utilization is a core of 1467.36 x 1803.06 um inside a die of 1487.52 x 1825.74 um (2,715,825 um2). A later change to the RTL needs a reason from a report, a review or a failing test, and gets the same review as the plan where it changes the architecture.
+
+Stepping C
+----------
+
+Steppings A and B hold ``cost_ready`` high through the candidate phase. A cost offered while its CU's last word waits is then accepted first, and a cost transferred on the same edge as the last word reaches the walk one edge after that word, so its chain's first write comes at edge 8. Stepping C fixes the west port and nothing else.
+
+The rule is sticky: ``cost_ready`` is low until the CU's ``cand_last`` word has been transferred. ``qt_walk`` registers it from the sets ahead, the cost buffer's room and ``port_done_next``, the flag that is set by the transfer of ``cand_last`` and cleared by the transfer of the cost. The cost therefore never shares an edge with its last word, the walk takes it on the edge after its transfer, and every chain's first write, the root's write-back included, stays within 7 edges of the cost. ``merge_xbar`` is unchanged. ``cand_ready`` is registered from the inverse of the same flag, so the two readies are never high together.
+
+A CU that sends no ``cand_last`` holds the port until ``rst_n``. We chose that over a release counter, because a counter would need a limit for the engines and a new register, and the interface already requires ``cand_last`` on every CU. ``err_last`` can no longer be set, because a waiting cost finds its CU's last word either taken or at the head of the candidate buffer. Its logic stays, to keep the change to one gate.
+
+The change is the patch ``eco/cost_ready.patch`` to a copy of the frozen RTL, and its layout is a functional ECO on stepping B's routed database (``runs/feco.rst``). In stepping B's netlist the flag is the data input of ``port_done_q`` and the old next state the data input of ``cost_ready_q``, so the ECO is one AND gate between them. Throughput is unchanged, because a cost after its last word is accepted on the same edge as before, and one beside its last word is now accepted one edge later, on the edge on which the walk took it before.
 
 Floorplan
 ---------
