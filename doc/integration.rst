@@ -3,7 +3,7 @@ Kosciuszko-MD integration notes
 
 Kosciuszko-MD is one flat hard block in IHP SG13G2. It holds ten single-port SRAMs in a column against its east edge and the logic to the west of them. It runs on two asynchronous clocks, ``clk`` at 118 MHz and ``pclk`` at 50 MHz, and is supplied from a single rail pair, VDD and VSS. What the block does at its ports is specified in the interface document, and the floorplan is derived in the design plan (Floorplan).
 
-Two revisions ship. Revision A is the signed-off layout. Revision B is a timing ECO on a copy of it, for 60 ps of hold uncertainty and a 0.75 ns transition limit, and keeps its outline, pins, clock tree, registers, SRAMs and power grid (Revisions below). Both are handed off in the same form, revision A in ``build/handoff/a/`` and revision B in ``build/handoff/b/``.
+Three revisions are handed off. Revision A is the signed-off layout. Revision B is a timing ECO on a copy of it, for 60 ps of hold uncertainty and a 0.75 ns transition limit, and keeps its outline, pins, clock tree, registers, SRAMs and power grid (Revisions below). Revision C is a functional ECO on revision B that fixes an erratum of the west port of A and B, and changes nothing else that the chip sees but that port's order and a few of its arcs (Stepping C below). All are handed off in the same form, in ``build/handoff/a/``, ``build/handoff/b/`` and ``build/handoff/c/``.
 
 The figures below come from the clean build of commit ``e06ede4`` (``make signoff`` and ``make handoff`` in a fresh clone). The scan shift views, the arrivals of ``scan_en`` and ``test_mode`` and the comparison of the views with the block's own timing were added after it. Their figures come from the hand-off run of commit ``28ed2e4``, whose design, constraints and flow are those of ``e06ede4``, on layouts that make rebuilt from it (run record Hand-off views against the block). The clean build of release 1.1 (commit ``55f2105``), whose layouts are those of release 1.0, gave the same largest differences between views and block for every revision, corner and mode, and the same mode pin arrivals and largest SDC pessimism at every corner. The figures change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
 
@@ -461,6 +461,43 @@ Both revisions come from the clean build of commit ``e06ede4``, in which sign-of
      - 0, clean, 0
 
 For both, the pin order is ``kosciuszko.pins`` (Pins above), and the supply pins are the TopMetal1 straps, fed from TopMetal2 at the 171 VDD and 180 VSS points that an assumed 200 um strap pitch gives (Power grid above).
+
+Stepping C
+----------
+
+Revision C is revision B's routed layout with one AND gate added ahead of the ``cost_ready`` register, placed in a free site beside its inputs, and its three nets routed again. It fixes the erratum of revisions A and B at the west port (interface, Coding units and visit order). The ECO and its figures are in ``runs/feco.rst``.
+
+What changes for the chip:
+
+- ``cost_ready`` rises only on the edge after the transfer of the CU's ``cand_last`` word, and is never high in the same cycle as ``cand_ready``. Engines may offer the cost at any time, and it waits. No ``cand_valid`` may depend on ``cost_ready``, or the port deadlocks.
+- A CU that sends no ``cand_last`` stops the core until ``rst_n``. ``STATUS.err_last`` always reads 0.
+- Engines built for revisions A and B, which must offer the cost only after the last word, work unchanged on C with the same throughput.
+- The timing views differ from revision B's in 52 or 53 of 2,779 arc tables. Three arcs move by more than 1 ps, all on paths that the new gate joins. Every other arc moves by 0.9 ps or less, the most on ``cost_data[60]``, whose cause we did not trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc, C less B (ps)
+     - Slow
+     - Typical
+     - Fast
+   * - ``cand_last`` setup (rise, fall)
+     - +73.7, +39.2
+     - +44.7, +23.7
+     - +29.2, +14.2
+   * - ``cand_valid`` hold (rise, fall)
+     - -71.3, -30.7
+     - -40.9, -17.0
+     - -23.6, -10.2
+   * - ``cost_valid`` hold (rise, fall)
+     - -44.8, -9.6
+     - -23.3, -16.9
+     - -13.7, -9.8
+
+The setup requirement of ``cand_last`` grows by the gate's delay, to 0.332 ns at the slow corner against an input budget of 3.8 ns, and the hold requirements of ``cand_valid`` and ``cost_valid`` shrink. ``make view-diff-c`` lists every arc that differs, for each corner and mode, and both modes give the same figures. These come from the hand-off views of the build at commit ``1b54b16``.
+
+What stays as in revision B: the outline, pins and pin order (``make handoff-c-same`` finds the LEF and ``kosciuszko.pins`` equal to revision B's), the clock tree, registers, SRAMs, power grid and scan chains, the SDCs, which are revision B's, and the limits, which are stepping B's. The chip can take revision C into the slot of A or B.
 
 The chip team must still check:
 
