@@ -64,9 +64,9 @@
       "+test=rst_apb +case=workload",
       "+test=rst_min +case=defaults +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=regs +case=commit",
-      "+test=edges +case=edges_a,edges_b",
+      "+test=edges +case=edges_a,edges_b,size_restart",
       "+test=malformed +case=malformed",
-      "+test=nested +case=nested,merge_hold,cost_beside_last",
+      "+test=nested +case=nested,merge_hold,cost_beside_last,paused_last,cost_first_word",
       "+test=enable +case=workload"
     ]
   },

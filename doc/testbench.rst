@@ -32,7 +32,7 @@ A case is written by the model's case generator and holds four ``$readmemh`` fil
    * - File
      - Contents
    * - ``cfg.hex``
-     - 32-bit words: width, height, lambda, number of CTUs, the CTU index (counted from the first CTU of the run) from which a second configuration applies or ``ffffffff``, its width, height and lambda, then the numbers of sets, beats and engine entries, and flags (bit 0 malformed input, bit 1 ``err_depth`` expected, bit 2 ``err_last`` expected)
+     - 32-bit words: width, height, lambda, number of CTUs, the CTU index (counted from the first CTU of the run) from which a second configuration applies or ``ffffffff``, its width, height and lambda, then the numbers of sets, beats and engine entries, and flags (bit 0 malformed input, bit 1 a wrong depth tag, bit 2 a CU without ``cand_last``, bits 3 to 5 the engine behaviour below)
    * - ``engine.hex``
      - 76-bit engine entries in visit order: [75:72] kind (1 candidate word, 2 candidate word with ``cand_last``, 3 cost), [71:64] word address, [63:0] data
    * - ``ref.hex``
@@ -50,7 +50,7 @@ Most costs are drawn so that the decisions come out as the case's target tree wa
 
    * - Case
      - Nodes with a margin under 32
-   * - ``nested``
+   * - ``nested``, ``paused_last``
      - Every node of depth 0 to 2
    * - ``backpressure``
      - The 64x64 and 16x16 nodes
@@ -59,12 +59,28 @@ Most costs are drawn so that the decisions come out as the case's target tree wa
 
 The engines answer set ``k`` with the entries of CU ``k``: its candidate words on ``cand_valid`` and its cost on ``cost_valid``. The two channels are separate sources, each in visit order. By default a CU's words wait for the cost of the CU before, and its cost waits for its last word, so only one channel is valid at a time. Each channel offers its next entry in the cycle after its previous transfer, unless a test asks for pauses or holds the engines before a given entry. A core reset restarts the expected streams from the first set, because the core restarts at CTU (0, 0).
 
-Two options let the channels overlap:
+Three options let the channels overlap:
 
 - With ``words_ahead`` the candidate channel goes on to the next CU's words once the last word has been transferred, while the cost still waits. A CU without ``cand_last`` never lets the next CU's words ahead, because the block could not tell where it ends.
-- With ``overlap_percent`` each CU draws how its cost is offered against its last word: after it (the default), before it (while an earlier word of the CU waits), beside it (in the cycle that the last word is first offered) or while it waits. The draw comes from its own seeded sequence, so the pauses and ready stalls of a seed stay as they were.
+- With ``overlap_percent`` each CU draws how its cost is offered against its words. After its last word is the default. The other four ways are drawn in equal shares: with the first word, which the engine raises after one to four idle cycles; with a drawn word between the first and the last; beside the last word, in the cycle that it is first offered; or while the last word waits.
+- With ``pause_percent`` a last word that rises beside its cost is first held back by one to four cycles.
 
-A cost is offered ahead of its last word only while words of its CU stand on the port without a break, from the cycle before the cost rises until the last word is transferred, and the pause before a word is dropped for that time. A block whose readies are registered can then tell such a CU from one without ``cand_last``, whose cost it takes once no word of the CU waits (plan, Decisions and merges). A CU without ``cand_last`` offers its cost only after all its words.
+A cost offered ahead of its last word stays on the port through every pause of the words that follow it, so the block sees a waiting cost beside gaps of one or more cycles inside its CU. These draws come from a seeded sequence of their own, so the other pauses and the ready stalls of a seed do not move with them. A CU without ``cand_last`` offers its cost only after all its words.
+
+Flags in ``cfg.hex`` fix the way for every CU of one case, and hold until the next case is loaded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Engines
+   * - 3
+     - Every cost beside its CU's last word
+   * - 4
+     - With bit 3, that last word held back by a pause of one to four cycles first
+   * - 5
+     - Every cost raised with its CU's first word after one to four idle cycles, and a pause of one to three cycles after half of the words
 
 Checks in every run
 -------------------
@@ -72,7 +88,7 @@ Checks in every run
 - Every reference beat and every decision word equals the case data. A mismatch prints the beat or word index, the set, its section and CU, and the expected and received values. Unknown bits count as a mismatch.
 - A valid holds its data until the transfer (``ref_valid``, ``dec_valid``).
 - No candidate word or cost is accepted for a CU before its set has arrived in full.
-- No cost is accepted before the last word of its CU (one with ``cand_last``), and no word before the cost of the CU before. Transfers on the same edge count as in order.
+- No cost is accepted before the edge after its CU's last word, so a cost and its last word on the same edge are an error. No cost is accepted for a CU that sent no ``cand_last``, because the port holds such a CU until ``rst_n``. No word is accepted before the cost of the CU before, and a word on the same edge as that cost is in order.
 - A set is offered before the previous CU's cost only when its CU is that CU's first child.
 - A decision word is offered only after the last cost of its CTU, and no beat or word is offered beyond the case.
 - While ``rst_n`` is low, ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low. While ``presetn`` is low, and at the first two ``pclk`` edges after its release, ``pready`` is low. In test mode only the first condition holds.
@@ -80,7 +96,7 @@ Checks in every run
 - After the last CTU the core stops, ``STATUS`` shows it idle at the next CTU with the expected generation and error flags, and no further set leaves.
 - A watchdog fails the run after 30,000 ``clk`` cycles without any transfer on any port, or after 6 ms of simulated time.
 
-At its end every run prints how many costs were offered before, beside and while their last word waited, the cycles with both west channels valid, and the cycles in which a cost stood beside its CU's waiting last word with ``cand_ready`` low, with each such CU and the number of nodes that its cost closes.
+At its end every run prints how many costs were offered in each way, the cycles with both west channels valid, and the cycles in which a cost waited through a pause of its CU's words. It also counts the 8x8 costs raised with their first word after an idle cycle, the last words raised beside their cost after a pause (and of those, the ones that close a CTU's root), and the cycles in which a cost stood beside its CU's waiting last word with ``cand_ready`` low, with each such CU and the number of nodes that its cost closes. A case with bit 4 fails the run if no root-closing CU had its last word paused, and a case with bit 5 if no 8x8 CU had its cost raised with its first word after an idle cycle, or no cost waited through a pause.
 
 From a random start a synchronized reset can already be low and so make no edge, and the registers behind it clear only at the first clock edge. The port checks therefore start two edges of each clock into the first reset. Every later reset is checked from its first edge.
 
@@ -89,7 +105,7 @@ To end a run the engines hold the first CU of the last CTU until ``STATUS`` show
 Runs
 ----
 
-Each run is one line of plusargs. The sign-off configuration and ``tools/sim.mk`` list the same twelve. ``+period_ns`` sets the ``clk`` period (8.474 ns), ``pclk`` runs at 20 ns with a phase that follows ``+seed``.
+Each run is one line of plusargs. The design descriptions of both steppings and ``tools/sim.mk`` list the same twelve. ``+period_ns`` sets the ``clk`` period (8.474 ns), ``pclk`` runs at 20 ns with a phase that follows ``+seed``.
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +120,9 @@ Each run is one line of plusargs. The sign-off configuration and ``tools/sim.mk`
      - Prints ``FIGURE ctu_cycles`` and ``FIGURE copy_fetch_cycles``, and gives the activity for power.
      - Throughput figures; R1 to R4, R7, S1 to S3
    * - ``+test=backpressure +case=backpressure +seed=1`` and ``+seed=2``, ``+test=backpressure +case=workload +seed=3``
-     - Random pauses before every ``cand_valid`` and ``cost_valid``, random stalls of ``ref_ready`` and ``dec_ready`` (some long), first candidate word offered before its set. Even seeds raise a ready only after its valid. ``dec_ready`` is held low from the start until CTU 1 has closed. Half of the CUs offer their cost ahead of their last word (before, beside or while it waits, in equal shares), and the next CU's words go ahead of a waiting cost.
-     - Decision 0 stays offered, and no set of CTU 2 leaves while it waits. No cost is taken before its last word.
-     - Handshake rules; Requests that meet (ready low, early valid, ``cost_valid`` early); one decision word waiting; A2-2
+     - Random pauses before every ``cand_valid`` and ``cost_valid``, random stalls of ``ref_ready`` and ``dec_ready`` (some long), first candidate word offered before its set. Even seeds raise a ready only after its valid. ``dec_ready`` is held low from the start until CTU 1 has closed. Half of the CUs offer their cost ahead of their last word (with the first word after idle cycles, with a drawn earlier word, beside the last or while it waits, in equal shares), half of the last words beside their cost come after a pause, and the next CU's words go ahead of a waiting cost.
+     - Decision 0 stays offered, and no set of CTU 2 leaves while it waits. No cost is taken before the edge after its last word.
+     - Handshake rules; Requests that meet (ready low, early valid, ``cost_valid`` early); one decision word waiting; A2-2, C1, C2
    * - ``+test=rst_core +case=defaults``
      - ``rst_n`` alone during a set of CTU 1 with decision 0 held back, then during the candidate words of a CU with a commit pending. A candidate word is offered from the first cycle after release.
      - ``STATUS`` and ``ACTIVE_*`` read 0 in reset, a commit pending or written in reset is cancelled, the pending registers keep their values, the core restarts at CTU (0, 0) with the defaults, and the whole case passes from its start.
@@ -123,32 +139,63 @@ Each run is one line of plusargs. The sign-off configuration and ``tools/sim.mk`
      - Every register, aliases of ``paddr[1:0]``, unlisted addresses, writes to read-only registers, sizes out of range, ``COMMIT[1]`` alone, 257 commits. Then the case, with the second configuration committed while the engines hold CTU 2.
      - Reset values, ``pslverr`` with read data 0 and no change, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary.
      - Registers; Configuration commit; R8
-   * - ``+test=edges +case=edges_a,edges_b``
-     - Two cases behind a core reset, each with a second picture size committed before its CTU (0, 0), including 8x8 pictures.
-     - Beats and decisions at picture edges and with unavailable neighbours.
-     - Coding units and visit order; Availability; R4, S2, S3
+   * - ``+test=edges +case=edges_a,edges_b,size_restart``
+     - Three cases behind a core reset. In ``edges_a`` and ``edges_b`` a second picture size is committed before their CTU (0, 0), including 8x8 pictures. ``size_restart`` runs 192x128 and commits 128x64 before CTU (1, 1), which lies outside the new size.
+     - Beats and decisions at picture edges and with unavailable neighbours. After ``size_restart``'s commit the core starts CTU (0, 0) of a new picture, not CTU (1, 1).
+     - Coding units and visit order; Availability; Configuration commit; R4, S2, S3
    * - ``+test=malformed +case=malformed``
-     - A cost with a wrong depth tag and a CU without ``cand_last``. The engines hold before each malformed cost. Words and costs offered while the core is stopped.
-     - The flag is clear before the cost and set after it, traffic continues and matches, ``COMMIT[1]`` alone leaves the flags, with ``COMMIT[0]`` it clears them. Stray words are not accepted.
+     - A cost with a wrong depth tag in CTU 0, then a CU without ``cand_last`` in CTU 1, whose cost is offered after its words and held. The engines hold before each malformed cost. Then ``enable`` cleared, ``rst_n`` alone for 80 ns, and CTU 0 of the case again. Words and costs offered before the case and while the core is stopped.
+     - ``err_depth`` is clear before its cost and set after it, and traffic continues and matches. For the CU without ``cand_last``: for 4,000 cycles, longer than a CTU and well within the watchdog, ``cost_ready`` stays low, no cost is taken and no decision is offered, and ``STATUS`` shows the core running in CTU 1 with ``err_last`` clear. After ``rst_n`` the core is idle at CTU (0, 0) with the defaults and no flags, and CTU 0 runs again and matches. ``COMMIT[1]`` alone leaves the flags, with ``COMMIT[0]`` it clears them. Stray words are not accepted.
      - Malformed input
-   * - ``+test=nested +case=nested,merge_hold,cost_beside_last``
-     - Nested splits, inner corners and CTU corners, with margins under 32. Then, behind a core reset, ``merge_hold`` at 88x120: 16x16 nodes won by split (and one kept whole), each followed by a 16x16 node that crosses the picture edge, so the first 8x8 child's set and words follow the merge's cost with nothing between. In CTU (1, 1) the 8x8 CU at (16, 48) is the only inside child of its 16x16 node and closes three nodes. Engines answer at once and send border words from the highest address down. Then, behind another core reset, ``cost_beside_last``: the same CTUs and costs, with a flag in its ``cfg.hex`` (bit 3) that has every cost offered in the cycle that its CU's last word is first offered.
-     - Beats and decisions. The later sets show the merged borders and start states, which a candidate write into the copy under merge would change. The run fails unless a CU that closes nodes has its cost offered beside its last word. It prints the cycles in which such a cost stood beside a last word with ``cand_ready`` low, and says so when there were none.
-     - R1, R2, R3, S1; candidate writes beside merges; A1-3, A2-2
+   * - ``+test=nested +case=nested,merge_hold,cost_beside_last,paused_last,cost_first_word``
+     - Nested splits, inner corners and CTU corners, with margins under 32. Then, behind a core reset, ``merge_hold`` at 88x120: 16x16 nodes won by split (and one kept whole), each followed by a 16x16 node that crosses the picture edge, so the first 8x8 child's set and words follow the merge's cost with nothing between. In CTU (1, 1) the 8x8 CU at (16, 48) is the only inside child of its 16x16 node and closes three nodes. Engines answer at once and send border words from the highest address down. Then, behind another core reset each, ``cost_beside_last``: the same CTUs and costs, with every cost offered in the cycle that its CU's last word is first offered (bit 3). ``paused_last``: the CTUs of ``nested``, with every last word held back by a pause and then offered together with its cost (bits 3 and 4), so the CTU's last CU (Q333) closes the root that way. ``cost_first_word``: 128x64, two CTUs, with every cost raised together with its CU's first word after idle cycles and pauses between the words (bit 5).
+     - Beats and decisions. The later sets show the merged borders and start states, which a candidate write into the copy under merge would change. The run fails unless a CU that closes nodes has its cost offered beside its last word, a root-closing CU beside a paused last word, and an 8x8 CU with its first word after an idle cycle. It prints the cycles in which a cost stood beside a last word with ``cand_ready`` low, and says so when there were none.
+     - R1, R2, R3, S1; candidate writes beside merges; A1-3, A2-2, C1, C2
    * - ``+test=enable +case=workload``
      - ``enable`` cleared with the engines holding CTU 1, cleared and set again within CTU 2, and cleared while decision 4 waits for ``dec_ready``.
      - ``STATUS`` running and idle, the CTU finishes and its decision is sent, no set of the next CTU leaves, and the core resumes at the next CTU.
      - Enable
 
-Planted fault
--------------
+Stepping C's port rule
+----------------------
 
-The sign-off configuration plants ``tests/cases/cost_before_last.patch`` in a copy of the project and requires the bench to fail. The patch raises ``cost_ready`` whenever a set has left and the cost buffer is empty, whatever the candidate words do, so a cost offered ahead of its last word is accepted before that word. Release 1.0's RTL already accepts such a cost, so its bench fails without the patch and the fault cannot turn a passing run into a failing one there. On a copy with the port fix below, where all twelve runs pass, sign-off's fault check passes: the patch makes the four runs listed below fail again.
+Stepping C keeps ``cost_ready`` low until its CU's ``cand_last`` has been transferred. The ready is registered, so the earliest cost transfer is the edge after the last word's, and the walk holds every word of the CU when it takes the cost. A CU that sends no ``cand_last`` holds the port until ``rst_n``. The bench checks the rule on the transfers: a cost on the same edge as its CU's last word or before it fails the run, and so does any cost of a CU without ``cand_last``.
 
-Misses on release 1.0
----------------------
+Release 1.1 first proposed a one-cycle rule that kept ``cost_ready`` low only after a cycle in which a word stood on the port:
+``cost_ready_q <= sets_ahead_next != 2'd0 && cost_room && (port_done_next || !cand_valid);``
+It looks back one cycle alone. A cost raised together with a CU's first word after an idle cycle is accepted beside that word, and so is a cost that waits through a pause of its CU's words. A cost raised beside a last word that follows a pause is transferred on the same edge as that word, and when that CU is a CTU's last (Q333) the root's write-back comes 8 edges after the cost. Release 1.1's bench drew none of these, because it offered a cost ahead of its last word only while the words stood on the port without a break. The draws and the cases ``cost_first_word`` and ``paused_last`` now cover them, and the line stands as a planted fault.
 
-Four runs fail on release 1.0's RTL and stand as listed misses. The RTL is not changed in this release.
+Planted faults
+--------------
+
+A planted fault is a patch that is applied to a copy of the project, after which the bench must fail. The first one targets ``rtl/`` and the others stepping C's copy of the RTL (``build/rtl_c/rtl``, made by ``make rtl-c``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Patch in ``tests/cases``
+     - Fault
+     - Runs that fail
+   * - ``cost_before_last.patch``
+     - ``cost_ready`` rises whenever a set has left and the cost buffer is empty
+     - On steppings A and B the same runs as without it, because their RTL already accepts such a cost (below)
+   * - ``c_cost_before_last.patch``
+     - ``cost_ready`` high through the candidate phase again, as in steppings A and B
+     - ``backpressure`` seeds 1, 2 and 3, ``malformed`` and ``nested``, with the same messages as on steppings A and B
+   * - ``c_ready_one_cycle.patch``
+     - The one-cycle rule above
+     - ``backpressure`` seeds 1 and 2 (the cost of CU 0 accepted before its last word) and seed 3 (CU 4), ``malformed`` (the cost of CU 138 accepted without ``cand_last``), and ``nested``, where ``paused_last`` has the cost of CU 0 accepted on the same edge as its last word. ``cost_first_word`` run alone fails on the cost of CU 0, accepted before its last word.
+   * - ``c_late_take.patch``
+     - The walk takes a cost one edge after it reaches the head of the cost buffer
+     - All twelve, on the assertion in ``merge_xbar`` at the first root write-back of the run: "merge wrote its first word 8 edges after the cost, more than 7"
+
+We applied each stepping C patch to a copy of ``build/rtl_c/rtl`` and ran the twelve runs on it. Sign-off's fault check on stepping C (``signoff run signoff/kosciuszko_c.toml --only faults``) passed all three. ``c_late_take`` is caught only by the RTL's own latency assertion, which the simulator keeps in a bench run. The bench sees the ports alone, and a cost taken one edge late changes nothing there.
+
+Misses of steppings A and B
+---------------------------
+
+Steppings A and B keep the port fault, and five runs fail on their RTL (``rtl/``). They stand as listed misses of those steppings, whose RTL is frozen.
 
 .. list-table::
    :header-rows: 1
@@ -156,20 +203,110 @@ Four runs fail on release 1.0's RTL and stand as listed misses. The RTL is not c
 
    * - Run
      - Failure
+   * - ``backpressure`` seeds 1 and 2
+     - The cost of CU 0 (CTU (0, 0), the 64x64 node) was accepted while its last candidate word had not been transferred.
+   * - ``backpressure`` seed 3
+     - The same for CU 4 (CTU (0, 0), depth 3 at (8, 0)).
+   * - ``malformed``
+     - The cost of CU 138 (CTU (1, 0), depth 3 at (24, 40)), which sent no ``cand_last``, was accepted.
+   * - ``nested``
+     - In case ``cost_beside_last``, the cost of CU 0 was accepted on the same edge as its last candidate word. Run alone on this RTL, ``paused_last`` fails the same way, and ``cost_first_word`` with the cost of CU 0 accepted before its last word.
+
+Release 1.1's bench failed the backpressure runs on later CUs, and ``nested`` on the latency assertion in ``merge_xbar`` at a CU that closes nodes. The draws now offer a cost with a CU's first word, and the same edge now fails at the port, so each run stops at its first CU that meets the fault. ``malformed`` is new, because a CU without ``cand_last`` must now hold the port.
+
+All five come from the port readies in ``qt_walk``. ``cost_ready`` is registered from the sets in flight and the room in the cost buffer alone, so it stays high through the candidate phase. A cost offered while its last word waits is accepted first, the port's CU parity flips, and the words still to come are taken as words of the next CU, so the CU ends without them and ``err_last`` is set. In a trace of release 1.0 with the order check turned into a note, the backpressure runs then sent a set whose coder state predates the CU's last words (the failing case of A2-2), or stopped on the watchdog. A cost accepted on the same edge as its last word sits in the cost buffer while the walk takes the word, so the walk takes the cost one edge later than the port did, and a chain closed by it writes its first word 8 edges after the cost.
+
+Results on stepping C
+---------------------
+
+All twelve runs pass on stepping C's RTL (the bench built with Verilator against ``build/rtl_c/rtl`` as sign-off builds it). The workload run (``+test=workload +case=workload``) prints ``FIGURE ctu_cycles 3708`` against the specification's 3,850 and ``FIGURE copy_fetch_cycles 2066`` against its 2,200 for one set in flight, the same as on steppings A and B. Its engines raise each cost at the edge that transfers the last word, and stepping C raises ``cost_ready`` at that same edge, so the cost still transfers at the next edge, as on steppings A and B, and the rule costs the workload nothing. The twelve runs took 1.7 s of CPU together, against the bench's 40 s.
+
+The overlaps that the runs drew on stepping C:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Run
+     - Cost with the first word
+     - Cost with an earlier word
+     - Cost beside the last word
+     - Last word paused, beside its cost (root)
+     - 8x8 first words after an idle cycle
+     - Cycles of a cost waiting through a pause
    * - ``backpressure`` seed 1
-     - The cost of CU 12 (CTU (0, 0), depth 2 at (0, 16)) was accepted while its last candidate word had not been transferred.
-   * - ``backpressure`` seeds 2 and 3
-     - The same for CU 15 (CTU (0, 0), depth 3 at (0, 24)).
-   * - ``nested`` (case ``cost_beside_last``)
-     - The assertion in ``merge_xbar``: a merge wrote its first word 8 edges after the cost, against the limit of 7, for a cost accepted on the same edge as its CU's last word.
+     - 14
+     - 46
+     - 44
+     - 31 (1)
+     - 10
+     - 1,132
+   * - ``backpressure`` seed 2
+     - 21
+     - 48
+     - 39
+     - 25 (0)
+     - 12
+     - 1,275
+   * - ``backpressure`` seed 3 (case ``workload``)
+     - 43
+     - 123
+     - 118
+     - 81 (1)
+     - 33
+     - 2,442
+   * - ``nested``
+     - 170
+     - 0
+     - 547
+     - 340 (4)
+     - 128
+     - 2,897
 
-Both come from the port readies in ``qt_walk``. ``cost_ready`` is registered from the sets in flight and the room in the cost buffer alone, so it stays high through the candidate phase. A cost offered while its last word waits is accepted first, the port's CU parity flips, and the words still to come are taken as words of the next CU, so the CU ends without them and ``err_last`` is set. In a trace of release 1.0 with this check turned into a note, seeds 2 and 3 then sent set 16 with a header whose coder state (lane 1) predates CU 15's last words, which is the failing case of A2-2, and seed 1 stopped on the watchdog. In all three the cost had been offered before the last word. A cost accepted on the same edge as its last word sits in the cost buffer while the walk takes the word, so the walk takes the cost one edge later than the port did.
+The other runs offer every cost after its last word. In ``nested`` the costs with the first word are those of ``cost_first_word`` (all 170 CUs, all 128 of its 8x8 CUs after an idle cycle), and the paused last words those of ``paused_last`` (all 340 CUs, and the root-closing Q333 of each of its four CTUs).
 
-The fix we propose keeps ``cost_ready`` low after a cycle in which a word stood on the port, until that CU's ``cand_last`` has been transferred:
-``cost_ready_q <= sets_ahead_next != 2'd0 && cost_room && (port_done_next || !cand_valid);``
-A CU without ``cand_last`` still has its cost accepted once no word is offered. On a copy of this release with that line, sign-off's design, bench, coverage, mutant and fault checks all passed (``signoff run --only design,bench,coverage,mutants,faults``): all twelve runs pass with unchanged workload figures, 30 of 30 and 20 of 20 mutants are caught, 99.364% of lines and 99.296% of branches are covered, and the planted fault fails the bench. A cost that rises beside its last word after a pause would still transfer on the same edge as the word and take 8 edges, so the walk must then also take a cost in the cycle that it takes that CU's last word. The bench does not draw that case, as said above. That needs more than the ready. In ``merge_xbar`` the start cycle of a merge marks every port busy (``copy_busy``), and ``qt_walk`` takes a word only through a free port, so a cost taken in the cycle of its last word would run from the merge's start back to the word's own take in the same cycle. The fix must therefore let the last word's write through in a merge's first cycle, or let the merge start one edge earlier, from the cost buffer's input. With either, the interface's malformed-input row, which says that ``cost_ready`` is high during the candidate phase, must also say that it is low after a cycle in which a word of the CU stood on the port. This was read from the RTL, not tried.
+Sign-off's design, bench, coverage and mutant checks were run on stepping C (``signoff run signoff/kosciuszko_c.toml --only design,bench,coverage,mutants``). All twelve runs pass there, with the same workload figures. Stepping C's configuration leaves out the ``err_last`` branch below, with its reason, and the first column gives the figures with it left out and, in parentheses, before.
 
-No run offers a closing CU's cost beside its last word while ``cand_ready`` is low, on either RTL: ``cost_beside_last`` prints 0 such cycles. Once a CU's set has arrived, ``cand_ready`` falls only where a merge holds the copy that takes the word, and every CU whose words could meet such a hold has its set fetched after that merge has settled (A1-3). Costs beside their last words, with 60% ``ref_ready`` and 80% ``dec_ready`` stalls, met ``cand_ready`` low at a last word in no run.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Measure
+     - Stepping C
+     - Release 1.0
+   * - Lines covered
+     - 99.576%, 1,408 of 1,414 (99.435%, 1,408 of 1,416)
+     - 99.4%
+   * - Branches covered
+     - 99.436%, 705 of 709 (99.296%, 705 of 710)
+     - 99.3%
+   * - Mutants caught, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 20 of 20
+
+Five branches are not reached. The first is left out of stepping C's coverage (design review D2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Place (stepping C's copy)
+     - Why
+   * - ``qt_walk.sv`` line 487, ``if (cost_take && !cand_done_q)``, which sets ``err_last``
+     - The port takes no cost before its CU's ``cand_last``, so the walk never takes a cost ahead of the last word. The rule makes this branch unreachable.
+   * - ``ref_assembler.sv`` line 966, the else arm of the set buffer count
+     - ``REF_SETS`` is 1, so the count always wraps.
+   * - ``merge_xbar.sv`` line 115 (``child_word``, ``word < 16``), line 966 (``SEQUENCE_WORDS`` in the pending address), ``ref_assembler.sv`` line 631 (``plane_trail`` after a flush)
+     - Not reached by any run. The change of stepping C does not touch them.
+
+Case ``size_restart`` was added to cover the branch of ``qt_walk`` that starts a new picture when a size is taken before a CTU outside it. No run reached it before, and it accounts for the three lines and one branch by which stepping C keeps release 1.0's figures after losing the ``err_last`` branch.
+
+The surviving mutant holds ``sets_ahead_next != 2'd0 && cost_room`` at 1 in stepping C's new ready term (``qt_walk.sv`` line 543), so ``cost_ready`` follows ``port_done_next`` alone. It differs from the RTL only when a CU's last word has been transferred while the cost buffer holds two costs that the walk has not taken, since a CU whose last word has been transferred always has its set counted ahead. A probe of the walk's signals, which is not part of the bench, found no cycle of the twelve runs in which a cost waited in the cost buffer at all: the walk takes every cost in the cycle that it reaches the head of the buffer. A cost waits only behind a merge or behind its CU's words held by a merge, and every set that could lead to that is fetched after the merge has settled (A1-3). We found no input at the ports that reaches the mutant's difference, so it stays a survivor.
+
+No run offers a cost while its last word waits with ``cand_ready`` low, on any stepping: every run prints 0 such cycles, and the draw for that way never takes effect. Once a CU's set has arrived, ``cand_ready`` falls only where a merge holds the copy that takes the word, and every CU whose words could meet such a hold has its set fetched after that merge has settled (A1-3).
 
 Readings of the specification
 -----------------------------
@@ -181,10 +318,11 @@ Some checks rest on a reading that the specification implies rather than states:
 - ``pready`` is checked low at the first two ``pclk`` edges after ``presetn`` rises. The block may raise it from the third.
 - A set is offered when ``ref_valid`` rises for its first beat, and the ordering rule for sets is judged there.
 - With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, except that both resets bypass their synchronizers. The register logic therefore leaves reset as ``presetn`` rises, and an access that starts in that cycle has no wait state.
-- A cost offered while its CU's last word has not been transferred must wait for that word, because the specification lists an early ``cost_valid`` as delay only and the plan takes a cost only after its CU's last word. The specification's malformed-input table says that ``cost_ready`` is high during the candidate phase. We read that row as applying to a CU that sends no ``cand_last``, since a cost taken ahead of a waiting last word would end the candidate phase without it and set ``err_last``, which is not delay only.
-- A cost and its CU's last word transferred on the same edge are in order, and so are a cost and the next CU's first word.
+- Stepping C's port rule is judged on the transfers. A ``cost_ready`` that is high while no cost is offered changes nothing at the port, so it is not judged.
+- A cost and the next CU's first word transferred on the same edge are in order.
+- While a CU without ``cand_last`` holds the port, ``STATUS`` shows the core running in that CTU with ``err_last`` clear. Stepping C never sets ``err_last``, because no cost of such a CU is taken.
 
 Running
 -------
 
-``make bench`` builds the bench with Verilator as sign-off does and runs the twelve lines. It fails when a run fails or when the runs take more than 40 s of CPU time together. ``make bench-4state`` runs the same lines in the four-state simulator with the kit's cell models. Both are defined in ``tools/sim.mk``, which also names the simulator. A single run is ``make bench-NAME`` or ``make bench-4state-NAME``, with the run names of that file. ``+cases=DIR`` points the bench at another folder of cases.
+``make bench`` builds the bench with Verilator as sign-off does and runs the twelve lines on ``rtl/``, or on the files that ``BENCH_RTL`` names, such as stepping C's copy from ``make rtl-c``. It fails when a run fails or when the runs take more than 40 s of CPU time together. ``make bench-4state`` runs the same lines in the four-state simulator with the kit's cell models. Both are defined in ``tools/sim.mk``, which also names the simulator. A single run is ``make bench-NAME`` or ``make bench-4state-NAME``, with the run names of that file. ``+cases=DIR`` points the bench at another folder of cases.

@@ -86,9 +86,10 @@ package bench_pkg;
 
   // Ways of offering a cost against its CU's last candidate word
   localparam int OFFER_AFTER = 0;   // once the last word has been transferred
-  localparam int OFFER_BEFORE = 1;  // while an earlier word of the CU waits
+  localparam int OFFER_BEFORE = 1;  // with or while a drawn earlier word of the CU waits
   localparam int OFFER_BESIDE = 2;  // in the cycle that the last word is first offered
   localparam int OFFER_WAITING = 3; // while the last word waits
+  localparam int OFFER_FIRST = 4;   // with the first word, raised after an idle cycle
 
   // A failure ends the run at the end of the current time step. Other checks may still
   // report in that step, so the verdict looks at failed rather than at the last message.

@@ -465,6 +465,7 @@ module kosciuszko_tb;
     traffic.gap_longest = 6;
     traffic.eager = 1'b1;
     traffic.overlap_percent = 50;
+    traffic.pause_percent = 50;
     traffic.words_ahead = 1'b1;
     traffic.ready_after_valid = seed % 2 == 0;
     note($sformatf("ready %s, early candidate words, costs ahead of their last word", pick(traffic.ready_after_valid, "only after valid", "independent of valid")));
@@ -928,10 +929,15 @@ module kosciuszko_tb;
       fail($sformatf("STATUS reads 0x%08h, err_last %b err_depth %b expected (%s)", status, errors[1], errors[0], when));
   endtask
 
+  // The port holds a CU without cand_last for good, so the run waits this long on its cost,
+  // longer than the 3,850 cycles of a CTU at 1080p60, before it resets the core.
+  localparam int HELD_CYCLES = 4000;
+
   task automatic test_malformed();
     bit [1:0] errors = '0;
     int malformed [$];
-    if (traffic.expected_errors == 2'b00) fail("the malformed case holds no malformed CU");
+    int held;
+    if (traffic.expected_errors != 2'b11) fail("the malformed case must hold a wrong depth tag and a CU without cand_last");
     power_up(200.0);
 
     // Words that no CU expects are not accepted.
@@ -942,37 +948,74 @@ module kosciuszko_tb;
 
     start_case("malformed");
 
-    // Hold each malformed CU before its cost. The next hold is set before the current one is
-    // released, so that the engines cannot run past it while the flags are read.
-    for (int cu = 0; cu < traffic.set_count && malformed.size() < 6; cu++)
+    // Each wrong depth tag in turn, up to the first CU without cand_last. The next hold is set
+    // before the current one is released, so that the engines cannot run past it while the
+    // flags are read.
+    for (int cu = 0; cu < traffic.set_count; cu++) begin
       if (traffic.cu_bad_depth[cu] || traffic.cu_no_last[cu]) malformed.push_back(cu);
+      if (traffic.cu_no_last[cu]) break;
+    end
+    if (!traffic.cu_no_last[malformed[$]]) fail("the malformed case has no CU without cand_last");
     traffic.hold_entry = traffic.cu_cost_entry[malformed[0]];
     foreach (malformed[index]) begin
       int cu = malformed[index];
       wait_at_hold();
       check_error_flags(errors, $sformatf("before the cost of %s", traffic.cu_text(cu)));
-      if (index + 1 < malformed.size()) traffic.hold_entry = traffic.cu_cost_entry[malformed[index + 1]];
-      else release_hold();
+      if (traffic.cu_no_last[cu]) break;
+      traffic.hold_entry = traffic.cu_cost_entry[malformed[index + 1]];
       while (traffic.costs_done <= cu) @(posedge clk);
-      errors |= {traffic.cu_no_last[cu], traffic.cu_bad_depth[cu]};
+      errors[0] = 1'b1;
       check_error_flags(errors, $sformatf("after the cost of %s", traffic.cu_text(cu)));
-      note({traffic.cu_text(cu), pick(traffic.cu_bad_depth[cu], ", wrong depth tag", ""), pick(traffic.cu_no_last[cu], ", no cand_last", "")});
+      note({traffic.cu_text(cu), ", wrong depth tag"});
     end
-    run_through(traffic.ctu_count - 1, traffic.expected_errors);
+
+    // No cand_last: the cost is offered and held, and the port never takes it.
+    begin
+      int cu = malformed[$];
+      int decisions;
+      int ctu = 0;
+      while (traffic.ctu_end_set[ctu] <= cu) ctu++;
+      wait_decisions(ctu);
+      decisions = traffic.decisions_done;
+      traffic.hold_entry = traffic.cu_cost_entry[cu] + 1;
+      while (!cost_valid) @(posedge clk);
+      for (held = 0; held < HELD_CYCLES; held++) begin
+        @(posedge clk);
+        if (cost_ready || !cost_valid || traffic.costs_done != cu || dec_valid || traffic.decisions_done != decisions)
+          fail($sformatf("%0d cycles after the cost of %s, which sent no cand_last, was offered: cost_valid %b, cost_ready %b, %0d costs, dec_valid %b, %0d decisions, expected the cost held and no decision",
+                         held, traffic.cu_text(cu), cost_valid, cost_ready, traffic.costs_done, dec_valid, traffic.decisions_done));
+      end
+      check_snapshot(STATUS_ADDR, status_word(1'b1, 1'b0, errors[0], 1'b0, generation, traffic.ctu_column[ctu], traffic.ctu_row[ctu]),
+                     "cost of a CU without cand_last held");
+      note($sformatf("%s, no cand_last: cost held for %0d cycles, no decision", traffic.cu_text(cu), held));
+    end
+
+    // Recovery: enable cleared, so that the core does not restart with the defaults, then rst_n
+    // alone, and CTU (0, 0) of the case again from its start.
+    write_register(CTRL_ADDR, 32'h0);
+    traffic.engines_on = 1'b0;
+    traffic.hold_entry = -1;
+    #(draw_ns(clk_period_ns));
+    core_reset(MIN_RESET_NS);
+    check_snapshot(STATUS_ADDR, status_word(1'b0, 1'b1, 1'b0, 1'b0, 0, 0, 0), "after rst_n, recovered from a CU without cand_last");
+    check_active(1920, 1080, 64, "after rst_n, recovered from a CU without cand_last");
+    start_case("after rst_n");
+    run_through(0, errors);
+    note("CTU 0 of the case ran again after rst_n");
 
     // COMMIT[1] alone leaves the flags, with COMMIT[0] it clears them.
     write_register(COMMIT_ADDR, 32'h2);
-    check_snapshot(STATUS_ADDR, stopped_status(traffic.ctu_count, traffic.expected_errors), "COMMIT[1] alone");
+    check_snapshot(STATUS_ADDR, stopped_status(1, errors), "COMMIT[1] alone");
     write_register(COMMIT_ADDR, 32'h3);
     poll_register(COMMIT_ADDR, 32'h1, 32'h0, 40, "commit that clears the error flags");
     generation = (generation + 1) % 256;
-    check_snapshot(STATUS_ADDR, stopped_status(traffic.ctu_count), "error flags cleared by COMMIT[1]");
+    check_snapshot(STATUS_ADDR, stopped_status(1), "error flags cleared by COMMIT[1]");
 
     traffic.stray = 1'b1;
     wait_clk(64);
     traffic.stray = 1'b0;
     wait_clk(2);
-    check_snapshot(STATUS_ADDR, stopped_status(traffic.ctu_count), "words offered to a stopped core");
+    check_snapshot(STATUS_ADDR, stopped_status(1), "words offered to a stopped core");
   endtask
 
 

@@ -66,12 +66,19 @@ module neighbours
   int gap_percent = 0;              // chance of a pause before a valid
   int gap_longest = 0;
   int overlap_percent = 0;          // chance that a cost is offered ahead of its CU's last word
-  int overlap_only = OFFER_AFTER;   // one way of offering ahead for every CU, when not OFFER_AFTER
+  int pause_percent = 0;            // chance of a pause before a last word that rises beside its cost
   bit words_ahead = 1'b0;           // next CU's words while the cost waits
   bit meeting_wanted = 1'b0;        // the run must offer a closing CU's cost beside its last word
+  bit paused_root_wanted = 1'b0;    // and a root-closing CU's cost beside its paused last word
+  bit first_word_wanted = 1'b0;     // and an 8x8 CU's cost with its first word after an idle cycle
   logic [31:0] random_state = 32'h1;     // pauses of the engines
   logic [31:0] ready_state = 32'h2;      // ready policies of the sinks
   logic [31:0] overlap_state = 32'h3;    // how each cost is offered
+
+  // ENGINE BEHAVIOUR OF THE CASE IN HAND
+  int case_mode = OFFER_AFTER;      // one way of offering every cost, when not OFFER_AFTER
+  bit case_pause = 1'b0;            // a pause before every last word that rises beside its cost
+  bit case_gaps = 1'b0;             // pauses between the words of every CU
 
   // PROGRESS
   int beats_done = 0;
@@ -85,9 +92,13 @@ module neighbours
   int word_gap = 0;
   int cost_gap = 0;
   int cost_mode = OFFER_AFTER;      // for the cost of CU costs_done
-  bit cost_ahead = 1'b0;            // that cost is offered ahead of its last word
-  int offered_ahead [4];
+  int cost_from = 0;                // first word entry that an OFFER_BEFORE cost may rise with
+  int offered_ahead [5];
   int both_valid_cycles = 0;
+  int broken_cycles = 0;
+  int first_word_cus = 0;
+  int paused_beside_cus = 0;
+  int paused_root_cus = 0;
   int meeting_cycles = 0;
   int meeting_cus = 0;
   int meeting_closing_cus = 0;
@@ -196,11 +207,25 @@ module neighbours
     if (expected_errors != config_words[11][2:1])
       fail($sformatf("case %s: the engine entries give error flags %02b, cfg.hex says %02b", name, expected_errors, config_words[11][2:1]));
 
-    // A case flagged for it has every cost offered beside its CU's last word, for the rest of the run.
+    // Flags of the case: every cost beside its CU's last word (bit 3), and that word after a
+    // pause (bit 4), or every cost with its CU's first word after an idle cycle and pauses
+    // between the words (bit 5). They hold for this case only.
+    case_mode = OFFER_AFTER;
+    case_pause = 1'b0;
+    case_gaps = 1'b0;
     if (config_words[11][3]) begin
-      overlap_percent = 100;
-      overlap_only = OFFER_BESIDE;
+      case_mode = OFFER_BESIDE;
       meeting_wanted = 1'b1;
+    end
+    if (config_words[11][4]) begin
+      case_mode = OFFER_BESIDE;
+      case_pause = 1'b1;
+      paused_root_wanted = 1'b1;
+    end
+    if (config_words[11][5]) begin
+      case_mode = OFFER_FIRST;
+      case_gaps = 1'b1;
+      first_word_wanted = 1'b1;
     end
 
     // CTU sequence, with the second configuration from its CTU on
@@ -275,15 +300,40 @@ module neighbours
   endfunction
 
   function automatic int draw_gap();
+    if (case_gaps) return draw(random_state, 2) == 0 ? 0 : 1 + draw(random_state, 3);
     if (gap_percent == 0 || draw(random_state, 100) >= gap_percent) return 0;
     return 1 + draw(random_state, gap_longest);
   endfunction
 
+  // A CU without cand_last offers its cost only after all its words.
   function automatic int draw_mode(int cu);
-    if (overlap_percent == 0 || cu >= set_count || cu_no_last[cu]) return OFFER_AFTER;
-    if (draw(overlap_state, 100) >= overlap_percent) return OFFER_AFTER;
-    if (overlap_only != OFFER_AFTER) return overlap_only;
-    return 1 + draw(overlap_state, 3);
+    if (cu >= set_count || cu_no_last[cu]) return OFFER_AFTER;
+    if (case_mode != OFFER_AFTER) return case_mode;
+    if (overlap_percent == 0 || draw(overlap_state, 100) >= overlap_percent) return OFFER_AFTER;
+    return 1 + draw(overlap_state, 4);
+  endfunction
+
+  // An OFFER_BEFORE cost rises with a drawn word between the first and the last.
+  function automatic int draw_from(int cu, int mode);
+    int words;
+    if (cu >= set_count) return 0;
+    words = cu_cost_entry[cu] - cu_first_entry[cu];
+    if (mode != OFFER_BEFORE || words < 3) return cu_first_entry[cu];
+    return cu_first_entry[cu] + 1 + draw(overlap_state, words - 2);
+  endfunction
+
+  // The engine idles before a first word that rises with its cost.
+  function automatic int idle_gap(int mode);
+    return mode == OFFER_FIRST ? 1 + draw(overlap_state, 4) : 0;
+  endfunction
+
+  // Pause after the word at index. A last word that rises beside its cost may be held back first.
+  function automatic int draw_pause(int index, int mode);
+    int pause = draw_gap();
+    if (mode == OFFER_BESIDE && index + 1 < entry_count && entries[index + 1][75:72] == KIND_LAST
+        && (case_pause || (pause_percent > 0 && draw(overlap_state, 100) < pause_percent)))
+      pause = 1 + draw(overlap_state, 4);
+    return pause;
   endfunction
 
   // Nodes that the cost of a CU closes above it: a depth-3 CU followed by a shallower one
@@ -343,8 +393,10 @@ module neighbours
 
   // ENGINES AND SINKS
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n) begin : restart
+      int first_mode;
       // Everything in flight is lost, and the core starts again from the first CTU of the case.
+      first_mode = draw_mode(0);
       beats_done <= 0;
       sets_done <= 0;
       costs_done <= 0;
@@ -353,10 +405,10 @@ module neighbours
       word_entry <= 0;
       word_cu <= 0;
       last_word_cu <= -1;
-      word_gap <= 0;
+      word_gap <= idle_gap(first_mode);
       cost_gap <= 0;
-      cost_mode <= draw_mode(0);
-      cost_ahead <= 1'b0;
+      cost_mode <= first_mode;
+      cost_from <= draw_from(0, first_mode);
       last_meeting_cu <= -1;
       last_beside_cu <= -1;
       stray_on <= 1'b0;
@@ -380,9 +432,10 @@ module neighbours
       bit word_offered;
       bit word_fresh;
       bit word_is_last;
-      bit steady;
-      bit ahead;
+      bit own_word;
       int mode;
+      int from;
+      int gap;
       int next_word;
       int next_word_cu;
       int next_costs;
@@ -462,16 +515,22 @@ module neighbours
       if (cost_fire && !stray_on && sets_done <= costs_done)
         fail($sformatf("a cost for %s was accepted before its set had arrived in full", cu_text(costs_done)));
 
-      // Words of a CU follow the cost of the CU before, and a cost follows its CU's last word.
-      // Transfers on the same edge are in order.
+      // Words of a CU follow the cost of the CU before, on the same edge or later. A cost follows
+      // its CU's last word on a later edge, and a CU without cand_last holds its cost until rst_n.
       if (cand_fire && !stray_on && word_cu > costs_done + (cost_fire ? 1 : 0))
         fail($sformatf("candidate word %0d of %s was accepted before the cost of CU %0d", cand_word, cu_text(word_cu), costs_done));
-      if (cost_fire && !stray_on && !cu_no_last[costs_done] && last_word_cu < costs_done
-          && !(cand_fire && cand_last && word_cu == costs_done))
+      if (cost_fire && !stray_on && cu_no_last[costs_done])
+        fail($sformatf("the cost of %s was accepted, but the CU sent no cand_last, so cost_ready must stay low until rst_n",
+                       cu_text(costs_done)));
+      else if (cost_fire && !stray_on && last_word_cu < costs_done && cand_fire && cand_last && word_cu == costs_done)
+        fail($sformatf("the cost of %s was accepted on the same edge as its last candidate word", cu_text(costs_done)));
+      else if (cost_fire && !stray_on && last_word_cu < costs_done)
         fail($sformatf("the cost of %s was accepted while its last candidate word had not been transferred", cu_text(costs_done)));
 
       // Both channels valid, a cost beside its CU's last word, and such a cost while cand_ready is low
       if (!stray_on && cand_valid && cost_valid) both_valid_cycles <= both_valid_cycles + 1;
+      if (!stray_on && cost_valid && !cand_valid && costs_done < set_count && !cu_no_last[costs_done] && last_word_cu < costs_done)
+        broken_cycles <= broken_cycles + 1;
       if (!stray_on && cand_valid && cand_last && cost_valid && word_cu == costs_done && last_beside_cu != costs_done) begin
         last_beside_cu <= costs_done;
         if (closed_above(costs_done) > 0) beside_closing_cus <= beside_closing_cus + 1;
@@ -500,9 +559,10 @@ module neighbours
       cost_entry = next_costs < set_count ? cu_cost_entry[next_costs] : entry_count;
       entry <= next_word < cost_entry ? next_word : cost_entry;
       mode = cost_fire ? draw_mode(next_costs) : cost_mode;
-      ahead = cost_fire ? 1'b0 : cost_ahead;
+      from = cost_fire ? draw_from(next_costs, mode) : cost_from;
+      gap = cost_fire && mode == OFFER_FIRST ? idle_gap(mode) : word_gap;
       cost_mode <= mode;
-      cost_ahead <= ahead;
+      cost_from <= from;
       cand_waits = cand_valid && !cand_fire;
       cost_waits = cost_valid && !cost_fire;
 
@@ -525,16 +585,17 @@ module neighbours
         word_offered = cand_waits;
         word_fresh = 1'b0;
         word_is_last = cand_waits && cand_last;
+        word_gap <= gap;
         if (!cand_waits) begin
           cand_valid <= 1'b0;
           if (engines_on && next_word < entry_count && (hold_entry < 0 || next_word < hold_entry)
               && (next_word_cu == next_costs || (words_ahead && next_word_cu == next_costs + 1 && !cu_no_last[next_costs]))
               && (next_sets > next_word_cu || (eager && next_word == cu_first_entry[next_word_cu]))) begin
-            if (word_gap > 0 && !(ahead && next_word_cu == next_costs)) begin
-              word_gap <= word_gap - 1;
+            if (gap > 0) begin
+              word_gap <= gap - 1;
             end else begin
               offer_word(next_word);
-              word_gap <= draw_gap();
+              word_gap <= draw_pause(next_word, next_word_cu == next_costs ? mode : OFFER_AFTER);
               word_offered = 1'b1;
               word_fresh = 1'b1;
               word_is_last = entries[next_word][75:72] == KIND_LAST;
@@ -545,10 +606,9 @@ module neighbours
         word_cu <= next_word_cu;
 
         // COST CHANNEL
-        // Ahead of its last word a cost is offered only while words of its CU stand on the port
-        // without a break, from the cycle before it rises until the last one is transferred.
-        // A block with registered readies can then tell the CU from one without cand_last.
-        steady = cand_valid && word_cu == next_costs && word_offered && next_word_cu == next_costs;
+        // A cost offered ahead of its last word rises with a word of its CU, fresh or waiting,
+        // and stays through any pause of the words that follow.
+        own_word = word_offered && next_word_cu == next_costs;
         if (!cost_waits) begin
           cost_valid <= 1'b0;
           if (engines_on && next_costs < set_count && (hold_entry < 0 || cost_entry < hold_entry)) begin
@@ -561,12 +621,20 @@ module neighbours
                   cost_gap <= draw_gap();
                 end
               end
-            end else if (!ahead && steady && ((mode == OFFER_BEFORE && !word_is_last)
-                                              || (mode == OFFER_BESIDE && word_fresh && word_is_last)
-                                              || (mode == OFFER_WAITING && !word_fresh && word_is_last))) begin
+            end else if (own_word && ((mode == OFFER_FIRST && word_fresh && next_word == cu_first_entry[next_costs])
+                                      || (mode == OFFER_BEFORE && !word_is_last && next_word >= from)
+                                      || (mode == OFFER_BESIDE && word_fresh && word_is_last)
+                                      || (mode == OFFER_WAITING && !word_fresh && word_is_last))) begin
               offer_cost(cost_entry);
-              cost_ahead <= 1'b1;
               offered_ahead[mode] <= offered_ahead[mode] + 1;
+
+              // An idle cycle on the port ahead of the word that rises with the cost
+              if (word_fresh && !cand_valid && mode == OFFER_FIRST && beats[set_first_beat[next_costs]][1:0] == 2'd3)
+                first_word_cus <= first_word_cus + 1;
+              if (word_fresh && !cand_valid && mode == OFFER_BESIDE) begin
+                paused_beside_cus <= paused_beside_cus + 1;
+                if (closed_above(next_costs) == 3) paused_root_cus <= paused_root_cus + 1;
+              end
             end
           end
         end
@@ -584,9 +652,16 @@ module neighbours
 
   // OVERLAP OF THE WEST CHANNELS
   task automatic report_overlap();
-    note($sformatf("costs offered ahead of their last word: %0d before it, %0d beside it, %0d while it waited; both channels valid in %0d cycles",
-                   offered_ahead[OFFER_BEFORE], offered_ahead[OFFER_BESIDE], offered_ahead[OFFER_WAITING], both_valid_cycles));
+    note($sformatf("costs offered ahead of their last word: %0d with the first word, %0d before the last, %0d beside it, %0d while it waited; both channels valid in %0d cycles",
+                   offered_ahead[OFFER_FIRST], offered_ahead[OFFER_BEFORE], offered_ahead[OFFER_BESIDE], offered_ahead[OFFER_WAITING],
+                   both_valid_cycles));
+    note($sformatf("after an idle cycle: %0d 8x8 costs rose with their first word, %0d last words rose beside their cost (%0d of them closing the root); a cost waited through a pause of its CU's words in %0d cycles",
+                   first_word_cus, paused_beside_cus, paused_root_cus, broken_cycles));
     note($sformatf("closing CUs whose cost was offered beside their last word: %0d", beside_closing_cus));
+    if (first_word_wanted && (first_word_cus == 0 || broken_cycles == 0))
+      fail("no 8x8 CU had its cost raised with its first word after an idle cycle and then waiting through a pause");
+    if (paused_root_wanted && paused_root_cus == 0)
+      fail("no CU that closes the root had its cost offered beside its last word after a pause");
     note($sformatf("cost beside its last word with cand_ready low: %0d cycles, %0d CUs, %0d of them closing nodes above",
                    meeting_cycles, meeting_cus, meeting_closing_cus));
     if (meeting_wanted && beside_closing_cus == 0)
