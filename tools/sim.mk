@@ -24,9 +24,9 @@ RUN_rst_core := +test=rst_core +case=defaults
 RUN_rst_apb := +test=rst_apb +case=workload
 RUN_rst_min := +test=rst_min +case=defaults +seed=3 +verilator+rand+reset+2 +verilator+seed+3
 RUN_regs := +test=regs +case=commit
-RUN_edges := +test=edges +case=edges_a,edges_b
+RUN_edges := +test=edges +case=edges_a,edges_b,size_restart
 RUN_malformed := +test=malformed +case=malformed
-RUN_nested := +test=nested +case=nested,merge_hold,cost_beside_last
+RUN_nested := +test=nested +case=nested,merge_hold,cost_beside_last,paused_last,cost_first_word
 RUN_enable := +test=enable +case=workload
 
 # The random start that Verilator takes from its plusargs needs an option of the simulator.
