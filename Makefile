@@ -563,7 +563,7 @@ signoff-b-ci:
 	signoff run $(ECO_SIGNOFF) --only lock,design --out build/signoff-b-ci -j 4
 
 signoff-c-ci: rtl-c
-	signoff run $(C_SIGNOFF) --only lock,design --out build/signoff-c-ci -j 4
+	signoff run $(C_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-c-ci -j 12
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/scan_stitch.def
@@ -675,6 +675,9 @@ hold-buffers-bad:
 # The harness wraps the top-level testbench and runs its workload and nested cases.
 LATENCY_SOURCES = $(RTL_FILES) $(CHECK_SRAM_MODELS) tb/bench_pkg.sv tb/apb_host.sv tb/neighbours.sv tb/kosciuszko_tb.sv checks/decision_latency.sv
 LATENCY_RUNS := workload nested
+# The nested run takes its own case on steppings A and B. Stepping C's check adds the bench's cases
+# with costs beside, before and after their last words, which A and B fail (their erratum).
+LATENCY_NESTED_CASES ?= nested
 
 $(CHECKS)/latency/decision_latency: $(LATENCY_SOURCES) tb/sg13g2_slgcp_1.sv
 	@mkdir -p $(dir $@)
@@ -684,7 +687,8 @@ $(CHECKS)/latency/decision_latency: $(LATENCY_SOURCES) tb/sg13g2_slgcp_1.sv
 # Both runs must pass the bench with no error, the harness's limit included.
 define decision_latency
 	@status=0; for run in $(LATENCY_RUNS); do \
-	    $(call verilated_run,$(1),+test=$$run +case=$$run) > $(CHECKS)/$(2)_$$run.log 2>&1 || status=1; \
+	    cases=$$([ $$run = nested ] && echo $(LATENCY_NESTED_CASES) || echo $$run); \
+	    $(call verilated_run,$(1),+test=$$run +case=$$cases) > $(CHECKS)/$(2)_$$run.log 2>&1 || status=1; \
 	    grep -q '^BENCH PASS' $(CHECKS)/$(2)_$$run.log || status=1; \
 	done; \
 	cat $(addprefix $(CHECKS)/$(2)_,$(addsuffix .log,$(LATENCY_RUNS))) > $(CHECKS)/$(2).log; \
@@ -785,7 +789,8 @@ C_CHANGED_SHARE := 0.01
 
 checks-c: eco-c-changes eco-c-fixed equiv-c
 	@$(MAKE) --no-print-directory scan-shift hold-buffers CHECKED=$(C_BUILD) CHECKS=$(CHECKS)/c
-	@$(MAKE) --no-print-directory x-after-reset decision-latency RTL_FILES="$(C_RTL_FILES)" CHECKS=$(CHECKS)/c
+	@$(MAKE) --no-print-directory x-after-reset decision-latency RTL_FILES="$(C_RTL_FILES)" CHECKS=$(CHECKS)/c \
+	    LATENCY_NESTED_CASES=nested,merge_hold,cost_beside_last,paused_last,cost_first_word
 checks-c-bad: eco-c-changes-bad
 	@$(MAKE) --no-print-directory hold-buffers-bad CHECKED=$(C_BUILD) CHECKS=$(CHECKS)/c
 
