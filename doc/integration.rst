@@ -495,7 +495,7 @@ What changes for the chip:
      - -23.3, -16.9
      - -13.7, -9.8
 
-The setup requirement of ``cand_last`` grows by the gate's delay, to 0.332 ns at the slow corner against an input budget of 3.8 ns, and the hold requirements of ``cand_valid`` and ``cost_valid`` shrink. ``make view-diff-c`` lists every arc that differs, for each corner and mode, and both modes give the same figures. These come from the hand-off views of the build at commit ``1b54b16``.
+The setup requirement of ``cand_last`` grows by the gate's delay, to 0.332 ns at the slow corner against an input budget of 3.8 ns, and the hold requirements of ``cand_valid`` and ``cost_valid`` shrink. ``make view-diff-c`` lists every arc that differs, for each corner and mode, and both modes give the same figures. These come from the hand-off views of the clean build of release 1.2 (commit ``dc96500``), and a trial build at commit ``1b54b16`` gave the same.
 
 What stays as in revision B: the outline, pins and pin order (``make handoff-c-same`` finds the LEF and ``kosciuszko.pins`` equal to revision B's), the clock tree, registers, SRAMs, power grid and scan chains, the SDCs, which are revision B's, and the limits, which are stepping B's. The chip can take revision C into the slot of A or B.
 

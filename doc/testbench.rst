@@ -321,6 +321,7 @@ Some checks rest on a reading that the specification implies rather than states:
 - Stepping C's port rule is judged on the transfers. A ``cost_ready`` that is high while no cost is offered changes nothing at the port, so it is not judged.
 - A cost and the next CU's first word transferred on the same edge are in order.
 - While a CU without ``cand_last`` holds the port, ``STATUS`` shows the core running in that CTU with ``err_last`` clear. Stepping C never sets ``err_last``, because no cost of such a CU is taken.
+- The reference model still gives the outcome of steppings A and B for a CU without ``cand_last`` (its cost taken and ``err_last`` set), and the ``malformed`` case data past that CU come from it. The bench on stepping C stops that CU's traffic, resets the core and runs CTU 0 again, so it reads none of those data. The model was not given stepping C's outcome.
 
 Running
 -------

@@ -20,4 +20,5 @@ Stepping B margins     timing          +1.44        0           +0.08      0    
 Re-frozen RTL          sign-off        +0.88        0           +0.09      0         0      0.98          ``closure.rst``
 Stepping B re-frozen   sign-off        +0.88        0           +0.07      \-        0      0.98          ``eco.rst``
 Hand-off views         hand-off        \-           \-          \-         \-        \-     \-            ``views.rst``
+Stepping C ECO         sign-off        +0.88        0           +0.07      \-        0      0.98          ``feco.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================

@@ -29,3 +29,18 @@ kosciuszko_b,setup_slack_ns,0.883199
 kosciuszko_b,synth_cells,32670
 kosciuszko_b,timed_endpoints,45665
 kosciuszko_b,wire_length_um,3.31621e+06
+kosciuszko_c,bench_copy_fetch_cycles,2066
+kosciuszko_c,bench_ctu_cycles,3708
+kosciuszko_c,cell_area_um2,980306
+kosciuszko_c,core_area_um2,2.64574e+06
+kosciuszko_c,die_area_um2,2.71582e+06
+kosciuszko_c,excepted_endpoints,2530
+kosciuszko_c,exceptions,16
+kosciuszko_c,hold_slack_ns,0.071503
+kosciuszko_c,max_delays_ns,8
+kosciuszko_c,period_ns,8.474
+kosciuszko_c,power_mw,32.0753
+kosciuszko_c,setup_slack_ns,0.883199
+kosciuszko_c,synth_cells,32784
+kosciuszko_c,timed_endpoints,45665
+kosciuszko_c,wire_length_um,3.31623e+06
