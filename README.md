@@ -1,8 +1,49 @@
 # Kosciuszko-MD
 
-Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines a reference set for each CU, keeps each CU's unsplit candidate and its context snapshot in ping-pong SRAM copies, compares the children's summed cost with their parent's, keeps the winner's border state and sends one decision word with the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 at 118 MHz, with ten single-port SRAMs and 34,756 cells after scan. Two revisions ship: A, and B, a timing ECO on A's routed layout for a long-life grade (60 ps of hold uncertainty, 0.75 ns of transition).
+Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines a reference set for each CU, keeps each CU's unsplit candidate and its context snapshot in ping-pong SRAM copies, compares the children's summed cost with their parent's, keeps the winner's border state and sends one decision word with the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 at 118 MHz, with ten single-port SRAMs and 34,756 cells after scan. Three revisions are handed off: A; B, a timing ECO on A's routed layout for a long-life grade (60 ps of hold uncertainty, 0.75 ns of transition); and C, a functional ECO on B's routed layout that fixes an erratum of the west port of A and B.
 
 ![Routed layout: the SRAM column of five facing pairs against the east edge, the logic region to its west](doc/layout.png)
+
+## Release 1.2
+
+Release 1.2 is commit `dc96500`; the commits after it on main change only documents and the sign-off record, into which they copy that build's figures for stepping C. All figures in this section come from one clean build of it: a fresh clone next to the locked limits, an empty build folder, `make signoff SIGNOFF_FLAGS=--record`, which rebuilt revision A to GDS, applied both ECOs and ran the whole sign-off on `kosciuszko`, `kosciuszko_b` and `kosciuszko_c` and the project's checks on all three, then `make handoff` and the hand-off checks.
+
+- **Stepping C is signed off.** The run ended `SIGNOFF PASS kosciuszko_c: 31 passed; not applicable: rebuilt, levels, record`, and every project check passed on it. `signoff run --release` then passed on it: `SIGNOFF PASS kosciuszko_c: 32 passed; not applicable: rebuilt, levels`, the record check comparing with the figures that the same build had written into `runs/signoff.csv`, now committed.
+- **Steppings A and B are not signed off.** `SIGNOFF OPEN kosciuszko: 25 passed; open: bench, coverage, mutants, gatesim, faults` and `SIGNOFF OPEN kosciuszko_b: 26 passed; open: bench, coverage, mutants, gatesim`. What is open is their west-port erratum (below), listed in `signoff/pending`, and fixed in C. Every project check passed on both.
+- A and B did not change: `make same-design` found their synthesized and routed netlists, routed DEFs and GDS (time stamps cleared) equal to release 1.0's, 7 of 7 files equal to `runs/release_1.0.sha256`, and every layout figure of A and B below stands.
+- After `make handoff`, `make view-compare` held all 18 timing views (three revisions, three corners, two modes) to the block's own port timing within 10 ps, `make sdc-pessimism`, `view-diff-c` and `handoff-c-same` passed, and every bad input of the project's checks was caught (`checks-bad`, `checks-c-bad`, `view-compare-bad`, `view-diff-c-bad`, `same-design-bad`, `eco-changes-bad`, `eco-fixed-bad`).
+
+Stepping C changes one term of `qt_walk` (`eco/cost_ready.patch`, applied by make to a copy of the frozen RTL): `cost_ready` stays low until its CU's `cand_last` has been transferred (`doc/plan.rst`, Stepping C). The ECO adds one AND gate ahead of the `cost_ready` register in a free site beside its inputs and routes its three nets again (`runs/feco.rst`). A reviewer outside the change read it before it was committed, and its findings are design review rows C1 to C3 and D1 to D3. The bench now draws costs with a CU's first word after idle cycles, costs waiting through pauses of their CU's words, and paused last words beside their costs, up to the CU that closes a CTU's root, and the `malformed` run checks that a CU without `cand_last` holds the port until `rst_n`.
+
+![Stepping C: the ECO's gate, framed near the west edge](doc/layout_c.png)
+
+| Stepping C target | Limit | Result | Source |
+|---|---|---|---|
+| Instances added, removed, resized or moved | at most 1% of B's 45,648 | 1 (0.002%): 1 added, 0 removed, 0 resized, 0 moved; 3 nets rerouted | sign-off frozen |
+| Setup, hold (B's limits: 250 ps and 60 ps of uncertainty) | not negative | setup +0.883 ns (slow, func), hold +0.072 ns (fast), the same as B | sign-off slack |
+| DRC (with the extra rules), LVS, antennas, router markers | none | 0, clean, 0, 0 | sign-off drc, lvs, antenna, routing |
+| Scan shift, unknowns after reset, hold buffers | pass | 17 chains, each pattern out after exactly its length; 0 unknown of 11,977 samples; 0.06% of cell area | `make checks-c` |
+| Ports, pins, pin order, outline, SRAMs, registers, clock tree, grid | unchanged from B | unchanged; LEF and pin file equal to B's | sign-off frozen, `make checks-c handoff-c-same` |
+| Equivalence | ECO netlist = patched RTL | proved against its resynthesis and matched to the RTL copy; own proof against the RTL copy | sign-off equiv, rtl; `make equiv-c` |
+| Decision latency | 7 edges | 7 (merges 6, root write-backs 7), 238 merges and 18 write-backs with every cost overlap of the bench | `make checks-c` |
+| `ctu_cycles`, `copy_fetch_cycles` | 3,850; about 2,200 | 3,708; 2,066 (unchanged) | workload run |
+| Mutants | 100% and 100% | 30 of 30; **19 of 20 (missed, pending)** | sign-off mutants |
+| Coverage | at least release 1.0's 99.4% and 99.3% | 99.576% of lines, 99.436% of branches, with the unreachable `err_last` branch left out (99.435% and 99.296% with it) | sign-off coverage |
+| Hand-off views against the block's own timing | within 10 ps | all six within 10 ps; 52 or 53 of 2,779 arc tables differ from B's, by 73.7 ps at most (`cand_last` setup, slow) | `make view-compare view-diff-c` |
+
+Errata of steppings A and B (interface, Coding units and visit order):
+
+- `cost_ready` is high through the candidate phase, so a cost offered while its CU's last candidate word waits is accepted first; the CU ends without that word, `err_last` is set and the next set can carry a stale start state (design review A2-2). The `backpressure` runs fail on it, on the RTL and on both netlists.
+- A cost transferred on the same edge as its CU's last word closes its chain one edge late, 8 edges after the cost against the limit of 7 (`nested`, cases `cost_beside_last` and `paused_last`).
+- A CU without `cand_last` has its cost accepted, where stepping C holds the port (`malformed`).
+- Engines for A and B must offer each cost only after its CU's last word has been transferred. Coverage, mutants and A's planted fault cannot be judged on their RTL while runs fail.
+
+Still open:
+
+- Stepping C's one surviving control mutant (`stepping_c_control_mutants` in `signoff/pending`): it holds the old part of the new ready term at 1, which differs only when a cost buffer with two untaken costs meets a third CU's last word. The walk fetches no third set while two costs wait, so we read it as unreachable; this was not proved, and no test kills it.
+- No run reaches the merge's port hold or a last word with `cand_ready` low (A1-3), on any stepping.
+- The reference model still gives A and B's outcome for a CU without `cand_last`; the bench checks C's outcome itself.
+- Not run: the DRC deck's density rules (left to the chip's fill), the grid's feed points against the chip's real TopMetal2 pitch; no chip has read the views.
 
 ## Release 1.1
 
@@ -17,11 +58,11 @@ Release 1.1 is commit `55f2105`; the commits after it on main change only docume
 - The block accepts a cost while its CU's last candidate word still waits, because `cost_ready` stays high through the candidate phase (three `backpressure` runs fail, on the RTL and on both netlists). This is the case of design review A2-2.
 - A cost transferred on the same edge as its CU's last word has the chain's first word written 8 edges later, against the limit of 7 (the `nested` run, case `cost_beside_last`, stops on the RTL assertion).
 
-While runs fail, sign-off cannot judge coverage, mutants or the planted fault. On a copy with the proposed one-line port fix (`doc/testbench.rst`, Misses on release 1.0) all twelve runs pass, coverage is 99.364% of lines and 99.296% of branches, 30 of 30 and 20 of 20 mutants are caught, and the planted fault fails the bench. No run reaches the merge's port hold (A1-3). The figures below are release 1.0's, which the rebuild reproduced.
+While runs fail, sign-off cannot judge coverage, mutants or the planted fault. On a copy with the proposed one-line port fix (testbench notes of release 1.1) all twelve runs pass, coverage is 99.364% of lines and 99.296% of branches, 30 of 30 and 20 of 20 mutants are caught, and the planted fault fails the bench. No run reaches the merge's port hold (A1-3). The figures below are release 1.0's, which the rebuild reproduced.
 
 ## Targets and results
 
-All figures come from one clean build of commit `e06ede4`: a fresh clone next to the locked limits, an empty build folder, and `make signoff SIGNOFF_FLAGS=--record`, which rebuilt revision A to GDS, applied the ECO, ran the whole sign-off on `kosciuszko` and `kosciuszko_b` and the project's checks on both. Later commits changed only documents and records. `runs/signoff.csv` holds the run's figures, `runs/closure.rst` and `runs/eco.rst` its records.
+These are release 1.0's figures for revisions A and B, which the clean build of release 1.2 reproduced (stepping C's are above). They come from one clean build of commit `e06ede4`: a fresh clone next to the locked limits, an empty build folder, and `make signoff SIGNOFF_FLAGS=--record`, which rebuilt revision A to GDS, applied the ECO, ran the whole sign-off on `kosciuszko` and `kosciuszko_b` and the project's checks on both. Later commits changed only documents and records. `runs/signoff.csv` holds the run's figures, `runs/closure.rst` and `runs/eco.rst` its records.
 
 | Target (specification) | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
@@ -51,17 +92,18 @@ The throughput limit is the specification's figure for the chosen size: it gives
 - The RTL is frozen at commit `e46b99c`, after the review of the start- and end-state registers (design review A1-1 to A1-6) reopened it; the change was reviewed again by a reviewer outside it (A2-1 to A2-7). Its outline at 56% is in `doc/plan.rst` (RTL freeze, Floorplan).
 - Revision A's flow leaves stepping B's margins (`runs/margins.rst`), so the ECO on the re-frozen layout changed no instance. The ECO's repair was exercised on an earlier layout that missed stepping B's limits (21 pins over 0.75 ns, cleared with 16 changed instances, `runs/eco.rst`).
 - Not checked, and left to the chip team: the density rules of the DRC deck (sign-off ran every other rule, the extra ones included), and the feed points of the grid against the chip's real TopMetal2 straps (the static drop rests on an assumed 200 um pitch). The views have not been read by a chip.
-- Known gaps in the verification (release 1.1): no run reaches the merge's port hold (A1-3), and the A2-2 case is now reached and fails, as stated under Release 1.1.
+- Known gaps in the verification (release 1.1): no run reaches the merge's port hold (A1-3), and the A2-2 case is now reached and fails, as stated under Release 1.1. Release 1.2 fixes it in stepping C.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, mutant and coverage checks; the flow through global placement and scan stitching; equivalence of that netlist with the RTL; sign-off's early check on the placed design; the floorplan and scan check and its bad-input case; stepping B's lock and design checks and the bad inputs of its ECO checks |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, mutant and coverage checks; the flow through global placement and scan stitching; equivalence of that netlist with the RTL; sign-off's early check on the placed design; the floorplan and scan check and its bad-input case; stepping B's lock and design checks and the bad inputs of its ECO checks; stepping C's patch applied, its lock, design, bench, mutant and coverage checks, and the bad input of its ECO count |
 | `make final` | Synthesis to routed layout, GDS, picture and final timing reports in `build/flow/` |
 | `make eco` | Stepping B's ECO on a copy of the routed layout, with its GDS and final timing reports in `build/flow_b/` |
-| `make signoff` | `make final` and `make eco`, the whole sign-off run of each revision, then the project's own checks on both (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | The views for chip integration of each revision in `build/handoff/a/` and `build/handoff/b/` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order); `make view-compare sdc-pessimism mode-pin-arrivals` check and measure them |
+| `make rtl-c`, `make eco-c` | Stepping C's RTL (the frozen RTL with `eco/cost_ready.patch`, in `build/rtl_c/`), and its ECO on a copy of stepping B's routed layout, with its GDS, picture and final timing reports in `build/flow_c/` |
+| `make signoff` | `make final`, `make eco` and `make eco-c`, the whole sign-off run of each revision, then the project's own checks on all three (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | The views for chip integration of each revision in `build/handoff/a/`, `b/` and `c/` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order); `make view-compare sdc-pessimism mode-pin-arrivals` check and measure them, `make view-diff-c handoff-c-same` compare C's with B's |
 | `make -f model/model.mk cases model-check` | Regenerates the bench's case data from the reference model and runs the model's self-test |
 
 The repository needs the machine's `signoff` command, which is the project's sign-off, and the design tools listed in `tools/README.rst` together with the IHP SG13G2 PDK and OpenROAD flow scripts at `$PDK_ROOT` and `$FLOW_HOME`. Everything that names a particular tool lives in `tools/`. `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
@@ -69,11 +111,12 @@ The repository needs the machine's `signoff` command, which is the project's sig
 | Folder | Contents |
 |---|---|
 | `doc/` | `plan.rst` (the specification: units, memories, floorplan, clocking and budgets), `interface.rst` (ports and registers, enough to verify from), `design_review.rst`, `testbench.rst`, `integration.rst` |
-| `rtl/` | The RTL, one module per file |
+| `rtl/` | The RTL, one module per file, frozen for steppings A and B |
+| `eco/` | Stepping C's patch to the RTL and its design description |
 | `tb/`, `tests/cases/` | The self-checking testbench and its case data, generated by `model/gen_cases.py` |
 | `model/` | The reference model |
 | `constraints/` | One SDC per mode (`func`, `shift`) for each revision; revision B's read revision A's and tighten them |
-| `flow/` | One script per stage, with `settings.tcl`; the `eco_` scripts are revision B's |
+| `flow/` | One script per stage, with `settings.tcl`; the `eco_` scripts are revision B's, and the `eco_c_` scripts revision C's |
 | `checks/` | The project's own checks of what sign-off does not measure |
 | `signoff/` | The sign-off configuration of each revision, their locked limits and the pending list |
 | `runs/` | The run table and the records of the runs that decided something |
