@@ -206,7 +206,7 @@ The rule is sticky: ``cost_ready`` is low until the CU's ``cand_last`` word has 
 
 A CU that sends no ``cand_last`` holds the port until ``rst_n``. We chose that over a release counter, because a counter would need a limit for the engines and a new register, and the interface already requires ``cand_last`` on every CU. ``err_last`` can no longer be set, because a waiting cost finds its CU's last word either taken or at the head of the candidate buffer. Its logic stays, to keep the change to one gate.
 
-The change is the patch ``eco/cost_ready.patch`` to a copy of the frozen RTL, and its layout is a functional ECO on stepping B's routed database (``runs/feco.rst``). In stepping B's netlist the flag is the data input of ``port_done_q`` and the old next state the data input of ``cost_ready_q``, so the ECO is one AND gate between them. Throughput is unchanged, because a cost after its last word is accepted on the same edge as before, and one beside its last word is now accepted one edge later, on the edge on which the walk took it before.
+The change is the patch ``eco/cost_ready.patch`` to a copy of the frozen RTL, and its layout is a functional ECO on stepping B's routed database (``runs/feco.rst``). In stepping B's netlist the flag is the data input of ``port_done_q`` and the old next state the data input of ``cost_ready_q``, so the ECO is one AND gate between them. Throughput is unchanged, because a cost after its last word is accepted on the same edge as before, and one beside its last word is now accepted one edge later, on the edge on which the walk took it before. The workload run gives ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066 on stepping C, as on A and B (clean build of release 1.2), well inside the review's estimate of at most 85 extra cycles a CTU.
 
 Floorplan
 ---------
