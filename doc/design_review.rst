@@ -202,3 +202,83 @@ Release 1.1's bench found that steppings A and B accept a cost while its CU's la
      - Low
      - The interface requires that no ``cand_valid`` depends on ``cost_ready``, and the integration notes give it as stepping C's port difference.
      - None (document)
+
+Review of the low-cost derivative (L, Q)
+----------------------------------------
+
+The plan of the low-cost derivative was reviewed before it was written down here, which gave L1 to L5. The head queue and SRAM port of the section Low-cost derivative of the plan were then read by a reviewer with no part in them, before the RTL was written. The reviewer worked cases cycle by cycle and drove a model of the queue from a trace of stepping C's bench runs, which found no fault in the order of beats or of the port, and gave Q1 to Q8. Planted faults are the ``[[fault]]`` entries of the derivative's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A write-through bypass into the stream register reorders or loses beats: with three stored words in flight and the next word committed, a read word and the bypassed word are due in the one register at the same edge, and under north backpressure the bypassed word overwrites a held one.
+     - High
+     - Reads reserve an ordered slot when granted, and a commit goes into the queue only while no beat of its set waits in the SRAMs (plan, Head queue).
+     - ``backpressure`` runs (seeds 1 to 8, and 3, 5, 6 on the workload case), fault ``lc_beat_passes``
+   * - L2
+     - A single port cannot hide the context beats: beats queued behind them are read back in cycles without a commit, about 240 cycles a CTU, for ``ctu_cycles`` of about 3,950.
+     - High
+     - The first eight beats stay in flops as the head queue, and only overflow goes to the SRAMs.
+     - ``workload`` (no spill, ``ctu_cycles`` 3,708, ``copy_fetch_cycles`` 2,066)
+   * - L3
+     - A two-port fallback of four RM_IHPSG13_2P_64x32_c2 gives a die of about 2,449,000 um2 even as a square, over the 10% cut.
+     - High
+     - Dropped. The die target is at most 2,444,000 um2.
+     - The sign-off goal ``die_area_um2``
+   * - L4
+     - Three of four floorplan options cannot reach an aspect of 1.3, and keeping stepping C's column rules gives a die larger than stepping C's.
+     - Medium
+     - Two arrangements are tried at placement and global route (plan, Size and outline).
+     - The two floorplan trials in ``runs/``
+   * - L5
+     - Spare cells in the RTL are dead code whose mutants cannot be killed and whose lines cannot be covered, and spare flops added in layout reach the equivalence check unmatched.
+     - Medium
+     - Spare cells are added by a layout stage only, off the scan chains, and how each check reads them is recorded.
+     - The spare-cell stage and its run record
+   * - Q1
+     - The commit data drives nine registers a bit (eight slots and the write-data register) through a two-way select, against one load with no select in stepping C, whose path there has +0.956 ns. An estimated 0.3 to 0.5 ns more at the slow corner.
+     - Medium
+     - The slot select comes from the registered read return. The path's slack is read after synthesis and at placement, with copies of the commit data for slot groups if it falls under about 0.3 ns.
+     - Synthesis and placement timing reports, sign-off ``timing``
+   * - Q2
+     - The fault of a read before its commit is reached only a few times by the backpressure runs of stepping C's description (in the model, seed 2 never reaches its read-ahead form).
+     - Medium
+     - The derivative's description adds ``backpressure`` with seeds 4 to 8 on its case and 5 and 6 on the workload case. Each of the three planted faults fails all ten backpressure runs.
+     - Faults ``lc_beat_passes``, ``lc_read_before_commit``, ``lc_lost_commit``
+   * - Q3
+     - If whether a beat waits in the SRAMs were taken from the same cycle's grant, the spill rule and the grant would form a loop, or two slots would be assigned in one cycle. Counting a context beat as room would overwrite the first unsent beat.
+     - Low
+     - Waiting is read from registers, and room counts only a take from a slot.
+     - ``backpressure`` runs
+   * - Q4
+     - With the queue full and the stream taking the head, a new beat's flag and the take's clear fall on one slot. If the clear wins, the beat is lost and the stream stops.
+     - Low
+     - The set wins.
+     - ``backpressure`` runs, which fill all 8 slots
+   * - Q5
+     - A last flag stored in a slot would be unknown after reset, because the skid buffer loads the head slot while ``ref_valid`` is low.
+     - Low
+     - ``ref_last`` stays derived from the stream counter and the set's depth.
+     - ``x-after-reset``, ``rst_core``, ``rst_min``
+   * - Q6
+     - The read-return stages were not in the reset list and cleared only because a reset lasts more than two ``clk`` edges.
+     - Low
+     - Both stages are reset. Their slot index needs none.
+     - ``rst_core``, ``rst_min``
+   * - Q7
+     - At ``REF_SETS`` = 2 two sets would share the queue and the SRAM addresses.
+     - Low
+     - ``ref_assembler`` stops at elaboration unless ``REF_SETS`` is 1.
+     - None (elaboration)
+   * - Q8
+     - The workload's margin is one slot (7 of 8 unsent beats at the peak), and the plan gave no figure.
+     - Low
+     - The plan quotes it, with the spill counts of the runs.
+     - ``workload``

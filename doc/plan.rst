@@ -243,3 +243,56 @@ The SRAMs set the clock plan. Their read data arrives 5.15 ns (64x64) and 6.42 n
 Port budgets count from the mean clock arrival of the registers. Every port has a register straight behind it, so an input with a 3.8 ns budget leaves 8.474 - 3.8 - 0.25 (uncertainty) = 4.4 ns less the derate for the wire and the input buffer, and the same holds for outputs. The crossings between ``clk`` and ``pclk`` and the two resets are bounded at 8 ns with ``set_max_delay -ignore_clock_latency``, and their hold checks are removed because the synchronizers take care of them.
 
 The flow leaves stepping B's margins in revision A (``runs/margins.rst``). It repairs hold with a 0.1 ns margin over the 40 ps uncertainty, which leaves more than stepping B's 60 ps, and slew to 0.75 ns. The scan-enable tree, which repair may not touch, is cut by location so that its nets stay short, and the wire estimates take Metal5 at its extracted capacitance.
+
+Low-cost derivative
+-------------------
+
+The derivative ``kosciuszko_lc`` is stepping C with most of the reference-set buffer in SRAM, on a smaller outline of its own. In stepping C that buffer is 45 beats of 128 bits in 5,760 scan flops, about 0.38 mm2 of the 0.85 mm2 of cells after scan. The top module, its ports, order rules, budgets, clocks, modes, resets and register map are stepping C's, ``REF_SETS`` stays 1, and the bench of release 1.2 judges it unchanged. Its RTL is in ``rtl_lc/``, which holds only the files that differ from ``rtl/``: the top with the two new SRAMs, ``ref_assembler`` with the new stream, the new ``head_queue``, and stepping C's ``qt_walk`` (the frozen file with ``eco/cost_ready.patch`` applied). ``set_buffer`` is not used.
+
+Head queue
+^^^^^^^^^^
+
+The stream sends only from a queue of eight 128-bit slots in flops, in order, as stepping C sends from the first eight beats of its buffer. A slot is assigned at the queue's tail in the order of the set's beats, either to a commit or to a read of the SRAMs, and the stream takes the slot at the head once it is full.
+
+- A commit goes into the queue while the queue has room and no beat of the set waits in the SRAMs. Room counts the slots that are full or reserved, and a slot that the stream takes in the same cycle.
+- Otherwise the commit spills: it is written into ``u_setbuf_lo`` (bits 63:0) and ``u_setbuf_hi`` (bits 127:64), two RM_IHPSG13_1P_64x64_c2_bm_bist, at its beat number in the set (0 to 44). Once one beat has spilled, every later commit spills too, until every spilled beat has been read, so no beat can pass an earlier one (finding L1).
+- A read of the next spilled beat is granted in a cycle in which no commit spills, while the queue has room. The grant reserves the slot at the tail, and the returning data is written into that slot and no other. Reads also fill the gaps between commits before the set is complete, and once it is complete every cycle is free for them, which is when stepping C switches to its last beat.
+- The four context beats still go out from the start-state register after the header, as in stepping C. While they wait, up to eight beats collect in the queue. The workload run peaks at 7 of the 8 slots and never spills, and the backpressure runs spill 137 to 498 beats each (probe on the bench, RTL of this section).
+
+Whether a beat waits in the SRAMs is read from registers at the start of the cycle (the read pointer against the end of the spilled beats), so a commit into the queue and a granted read never share a cycle, and at most one slot is assigned in a cycle. Room counts a take from a slot, never a context beat. When the queue is full and the stream takes the head, the tail is the head's own slot, and the new beat's flag is set over the take's clear.
+
+Each slot is loaded through its own clock gate (test enable from ``scan_en``), with a two-way select between the commit data and the SRAMs' read data, whose select comes from the registered read return. The stream's data is an eight-way select of the head slot into the north skid buffer, as before. ``ref_last`` still comes from the reset stream counter and the set's depth, and ``ref_data`` may be unknown while ``ref_valid`` is low, as in stepping C.
+
+The queue serves one set. The next fetch is accepted only after the set's last beat has left, and ``ref_assembler`` stops at elaboration if ``REF_SETS`` is not 1.
+
+SRAM port
+^^^^^^^^^
+
+As at every other SRAM, the address, control and write data of the new pair come from registers beside their pins, and the read data is used straight from the macros' outputs (5.15 ns after their clock at the slow corner), whose clock is the early branch. The port registers are loaded in each cycle with a spilled commit, with a granted read, or with nothing, in that order, so a commit always wins the port. A read granted in cycle ``t`` is sampled by the SRAMs at the end of ``t + 1`` and its data is written into its slot at the end of ``t + 2``. A spilled beat can be read in the cycle after its spill, because both pass through the same port registers in order. Eight slots cover the three cycles from grant to slot, so a stream that reads from the SRAMs still sends a beat every cycle once its first read has returned.
+
+Write data is registered because the commit data comes from the read data of the copies through the lane logic, and the new SRAMs' early clock would take 1.2 ns off a path that has under 1 ns of slack in stepping C (``runs/closure.rst``). That path still ends at the queue: the commit data now drives eight slots and the write-data register instead of one set-buffer beat, through a two-way select, which costs an estimated 0.3 to 0.5 ns. Its slack is read after synthesis and at placement, and the commit data is duplicated for groups of slots if it falls under about 0.3 ns.
+
+
+Reset clears the slot flags, the pointers, the counts, the port's enable register and the two read-return stages. The slots, the write-data register and the SRAM contents have no reset. A read is only granted for a beat of the current set that was written before it, so nothing that reset leaves unknown can reach the stream. Every new register is on the ``clk`` scan chains. The SRAMs' enables are not blocked in shift mode, as at the other eight, because their contents are not kept across a test.
+
+Size and outline
+^^^^^^^^^^^^^^^^
+
+We expect about 28,000 cells after scan: stepping C's 32,680 synthesized cells, less about 6,000 for the flops that leave the set buffer, plus the queue's select logic and the port registers, and about 1,100 scan-enable buffers. The ceiling is 56,000. About 0.555 mm2 of cells and 0.735 mm2 of SRAMs give a core of about 2.30 mm2 at 56%, and a die of about 2.37 mm2 against stepping C's 2.716 mm2. The die may be at most 2,444,000 um2. ``flow/floorplan.tcl`` computes the outline from the scan-swapped netlist as for stepping A, with the derivative's settings, and fails above an aspect of 1.3, which allows a core at most about 1,731 um tall.
+
+Stepping C's column rules do not fit. Six pairs with 26-row channels stand 1,693.5 um tall, so with the 350 um south band the core would be about 2,040 um tall. We try two arrangements at placement and global route, and judge them by the overflow at each channel mouth, by timing and by the picture, before any detailed route:
+
+- A: the east column of six pairs, with the set-buffer pair at the top beside the north pins that it feeds, channels of 24 rows (90.7 um, the least that a copy pair's 288 nets need at the mouth) and a south band of about 80 um for the east pins and their output registers.
+- B: ``u_lb_mode`` (416.64 um wide) off the column, in the logic region beside its channel mouth, which leaves a south band of about 230 um.
+
+The edges stay as in stepping C: west for candidate write-in and costs, north for reference samples, east for decisions, and south for the APB, clocks, reset and scan. The two new SRAMs join the early clock branch, and the grid's feed points are generated for the new outline.
+
+Spare cells
+^^^^^^^^^^^
+
+A layout stage after detailed placement adds spare cells, so that the next functional fix can be metal-only. They are never in the RTL, because there they would be dead code. Clusters of about ten cells (two inverters, two NAND2, two NOR2, an AND2, a MUX2, a buffer and a flop with reset) stand on a regular grid over the logic region and in the channels, about 1% of the standard-cell instances. Their inputs are tied to the tie cells' outputs, their outputs are left open, they are placed FIXED, marked don't-touch so that no repair uses them, and the spare flops are kept off the scan chains. How the equivalence, timing and scan checks read them is recorded with the first full pass, and a spare-cell list with locations is a hand-off file.
+
+Timing and power
+^^^^^^^^^^^^^^^^
+
+The SDCs and margins are stepping C's, at stepping B's limits (60 ps of hold uncertainty and 0.75 ns of slew). The grid scheme is the same. The run records the power figure against stepping C's, from the same workload activity.
