@@ -221,7 +221,7 @@ The plan of the low-cost derivative was reviewed before it was written down here
      - A write-through bypass into the stream register reorders or loses beats: with three stored words in flight and the next word committed, a read word and the bypassed word are due in the one register at the same edge, and under north backpressure the bypassed word overwrites a held one.
      - High
      - Reads reserve an ordered slot when granted, and a commit goes into the queue only while no beat of its set waits in the SRAMs (plan, Head queue).
-     - ``backpressure`` runs (seeds 1 to 8, and 3, 5, 6 on the workload case), fault ``lc_beat_passes``
+     - ``backpressure`` runs, fault ``lc_beat_passes``
    * - L2
      - A single port cannot hide the context beats: beats queued behind them are read back in cycles without a commit, about 240 cycles a CTU, for ``ctu_cycles`` of about 3,950.
      - High
@@ -250,7 +250,7 @@ The plan of the low-cost derivative was reviewed before it was written down here
    * - Q2
      - The fault of a read before its commit is reached only a few times by the backpressure runs of stepping C's description (in the model, seed 2 never reaches its read-ahead form).
      - Medium
-     - The derivative's description adds ``backpressure`` with seeds 4 to 8 on its case and 5 and 6 on the workload case. Each of the three planted faults fails all ten backpressure runs.
+     - Each of the three planted faults fails all three backpressure runs of the description, and the seven extra runs asked for (seeds 4 to 8 on the backpressure case, 5 and 6 on the workload case), run once on the RTL of this review's section, pass on the RTL and fail under each fault. They stay out of the description, because sign-off allows at most 12 runs.
      - Faults ``lc_beat_passes``, ``lc_read_before_commit``, ``lc_lost_commit``
    * - Q3
      - If whether a beat waits in the SRAMs were taken from the same cycle's grant, the spill rule and the grant would form a loop, or two slots would be assigned in one cycle. Counting a context beat as room would overwrite the first unsent beat.
