@@ -5,6 +5,8 @@ Kosciuszko-MD decides the coding-unit (CU) quadtree of each 64x64 coding tree un
 
 All sizes are in luma samples unless stated. Samples are 8 bits, chroma is 4:2:0.
 
+The low-cost derivative (``kosciuszko_lc``) is stepping C at its ports and registers: the same ports and port order, the same rules, the same register map and the same throughput figures. Wherever this document names stepping C, it holds for the derivative too. Only its outline, pin positions and port timing differ, which the integration notes give. Under north backpressure the cycles in which the beats of a set are offered may differ from stepping C's, but never their order or contents.
+
 Ports
 -----
 
