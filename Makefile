@@ -4,9 +4,16 @@ include tools/checks.mk
 
 DESIGN := kosciuszko
 BUILD := build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON := design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC := constraints/$(DESIGN).func.sdc
-COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
+CONSTRAINTS := constraints/$(DESIGN)
+# Settings files sourced after flow/settings.tcl, in order, by every stage (another design's layout)
+FLOW_SETTINGS :=
+SETTINGS_FILES := $(strip flow/settings.tcl $(FLOW_SETTINGS))
+COMMON := flow/common.tcl $(SETTINGS_FILES) $(FUNC_SDC)
+# The stage that detailed placement starts from
+DETAIL_PLACE_FROM := scan_stitch
 SIGNOFF := signoff/$(DESIGN).toml
 STREAM := klayout -b -r
 STREAM_VERSION := $(shell klayout -v 2>/dev/null)
@@ -30,10 +37,11 @@ define sign
 endef
 
 # The router runs a stage script with FLOW_INPUT and FLOW_OUTPUT set, logging to build/flow/logs.
+FLOW_ENV = $(if $(FLOW_SETTINGS),FLOW_SETTINGS="$(FLOW_SETTINGS)" )
 define stage
 	@mkdir -p $(BUILD)/logs
 	@echo "$(1): $$(date +%T)"
-	@FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(PNR) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	@$(FLOW_ENV)FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(PNR) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -30 $(BUILD)/logs/$(1).log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/logs/$(1).log; then echo "$(1): a constraint or query matches nothing"; exit 1; fi
 endef
@@ -79,10 +87,16 @@ $(BUILD)/sig/scan_stitch: $(BUILD)/global_place.odb FORCE
 $(BUILD)/scan_stitch.odb: $(BUILD)/sig/scan_stitch
 	$(call stage,scan_stitch,$(BUILD)/global_place.odb,$@)
 
-$(BUILD)/sig/detail_place: $(BUILD)/scan_stitch.odb FORCE
+$(BUILD)/sig/spare_cells: $(BUILD)/scan_stitch.odb FORCE
+	$(call sign,$< flow/spare_cells.tcl $(COMMON),$(PNR_VERSION))
+$(BUILD)/spare_cells.odb: $(BUILD)/sig/spare_cells
+	$(call stage,spare_cells,$(BUILD)/scan_stitch.odb,$@)
+	@grep -E '^spare cells' $(BUILD)/logs/spare_cells.log
+
+$(BUILD)/sig/detail_place: $(BUILD)/$(DETAIL_PLACE_FROM).odb FORCE
 	$(call sign,$< flow/detail_place.tcl $(COMMON),$(PNR_VERSION))
 $(BUILD)/detail_place.odb: $(BUILD)/sig/detail_place
-	$(call stage,detail_place,$(BUILD)/scan_stitch.odb,$@)
+	$(call stage,detail_place,$(BUILD)/$(DETAIL_PLACE_FROM).odb,$@)
 
 $(BUILD)/sig/report_placed: $(BUILD)/detail_place.odb FORCE
 	$(call sign,$< flow/report_placed.tcl $(COMMON),$(PNR_VERSION))
@@ -116,32 +130,33 @@ $(BUILD)/final.spef: $(BUILD)/sig/extract
 	$(call stage,extract,$(BUILD)/final.odb,$@)
 
 $(BUILD)/sig/stream: $(BUILD)/final.odb FORCE
-	$(call sign,$(BUILD)/final.def flow/stream.py flow/settings.tcl,$(STREAM_VERSION))
+	$(call sign,$(BUILD)/final.def flow/stream.py $(SETTINGS_FILES),$(STREAM_VERSION))
 $(BUILD)/final.gds: $(BUILD)/sig/stream
 	@echo "stream: $$(date +%T)"
-	@FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ $(STREAM) flow/stream.py > $(BUILD)/logs/stream.log 2>&1 \
+	@$(FLOW_ENV)FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ $(STREAM) flow/stream.py > $(BUILD)/logs/stream.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
 	@tail -1 $(BUILD)/logs/stream.log
 
 # Timing at each corner and in each mode, one session each, on the extracted parasitics.
 TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/final/$(mode)_$(corner).rpt))
-$(BUILD)/reports/final/%.rpt: $(BUILD)/final.spef flow/report_final.tcl $(COMMON) constraints/$(DESIGN).shift.sdc
+$(BUILD)/reports/final/%.rpt: $(BUILD)/final.spef flow/report_final.tcl $(COMMON) $(CONSTRAINTS).shift.sdc
 	@mkdir -p $(dir $@)
 	@echo "report $*: $$(date +%T)"
-	@FLOW_INPUT=$(BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	@$(FLOW_ENV)$(if $(filter-out constraints/$(DESIGN),$(CONSTRAINTS)),FLOW_CONSTRAINTS=$(CONSTRAINTS) )FLOW_INPUT=$(BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(PNR) flow/report_final.tcl > $(BUILD)/logs/report_$*.log 2>&1 || { tail -20 $(BUILD)/logs/report_$*.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $@ | paste -sd ' ' | sed 's/^/  /'
 
 $(BUILD)/sig/final_picture: $(BUILD)/final.odb FORCE
-	$(call sign,$(BUILD)/final.def flow/picture.tcl flow/settings.tcl,)
+	$(call sign,$(BUILD)/final.def flow/picture.tcl $(SETTINGS_FILES),)
 $(BUILD)/final.png: $(BUILD)/sig/final_picture
-	@FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
+	@$(FLOW_ENV)FLOW_INPUT=$(BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
 	@echo "picture: $@"
 
 # Feed points of the grid for the sign-off configuration, pasted under [power] there.
-power-sources: $(BUILD)/final.odb
-	@FLOW_INPUT=$(BUILD)/final.odb FLOW_OUTPUT=$(BUILD)/power_sources.toml $(PNR) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 \
+POWER_SOURCES_FROM := final
+power-sources: $(BUILD)/$(POWER_SOURCES_FROM).odb
+	@$(FLOW_ENV)FLOW_INPUT=$< FLOW_OUTPUT=$(BUILD)/power_sources.toml $(PNR) flow/power_sources.tcl > $(BUILD)/logs/power_sources.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/power_sources.log; exit 1; }
 	@cat $(BUILD)/power_sources.toml
 
@@ -524,9 +539,9 @@ mode-pin-arrivals: $(MODE_PIN_ARRIVALS)
 
 # PICTURE
 $(BUILD)/sig/picture: $(BUILD)/detail_place.odb FORCE
-	$(call sign,$(BUILD)/detail_place.def flow/picture.tcl flow/settings.tcl,)
+	$(call sign,$(BUILD)/detail_place.def flow/picture.tcl $(SETTINGS_FILES),)
 $(BUILD)/$(DESIGN).png: $(BUILD)/sig/picture
-	@FLOW_INPUT=$(BUILD)/detail_place.def FLOW_OUTPUT=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	@$(FLOW_ENV)FLOW_INPUT=$(BUILD)/detail_place.def FLOW_OUTPUT=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	@echo "picture: $@"
 
@@ -570,13 +585,13 @@ early: $(BUILD)/scan_stitch.odb
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(BUILD)/scan_stitch.odb
-	@FLOW_INPUT=$(BUILD)/scan_stitch.odb $(PNR) checks/floorplan_check.tcl > $(BUILD)/logs/floorplan_check.log 2>&1 \
+	@$(FLOW_ENV)FLOW_INPUT=$(BUILD)/scan_stitch.odb $(PNR) checks/floorplan_check.tcl > $(BUILD)/logs/floorplan_check.log 2>&1 \
 	    || { cat $(BUILD)/logs/floorplan_check.log | grep -v '^read '; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(BUILD)/logs/floorplan_check.log
 
 # The check must fail on a layout with a mirrored SRAM turned the wrong way.
 check-bad: $(BUILD)/scan_stitch.odb
-	@FLOW_INPUT=$(BUILD)/scan_stitch.odb FLOW_CASE=tests/cases/floorplan_bad.tcl $(PNR) checks/floorplan_check.tcl \
+	@$(FLOW_ENV)FLOW_INPUT=$(BUILD)/scan_stitch.odb FLOW_CASE=tests/cases/floorplan_bad.tcl $(PNR) checks/floorplan_check.tcl \
 	    > $(BUILD)/logs/floorplan_check_bad.log 2>&1; \
 	    if [ $$? -eq 0 ]; then echo "floorplan check passed a bad layout"; exit 1; fi
 	@grep -E '^FAIL' $(BUILD)/logs/floorplan_check_bad.log
@@ -847,6 +862,52 @@ same-design-bad:
 	@rm $(CHECKS)/same_bad/flow/final.def && sed -f tests/cases/def_mirrored.sed build/flow/final.def > $(CHECKS)/same_bad/flow/final.def
 	$(call same_design,$(CHECKS)/same_bad,same_design_bad)
 	$(call caught,$(CHECKS)/same_design_bad.log,same design,^FAIL flow/final.def)
+
+# LOW-COST DERIVATIVE
+# A new layout of the derivative's RTL from the same flow, in a build folder of its own. The stages
+# are stepping A's, run with the derivative's design description, stepping B's constraints and a
+# settings file sourced after flow/settings.tcl. A spare-cell stage runs between scan stitching and
+# detailed placement. Two SRAM arrangements can be built side by side (LC_ARRANGEMENT=a or b):
+# the six pairs in one column, or u_lb_mode taken out of the column.
+LC_ARRANGEMENT ?= a
+LC_DESIGN_JSON ?= design_lc.json
+LC_BUILD = build/flow_lc_$(LC_ARRANGEMENT)
+LC_SIGNOFF := signoff/$(DESIGN)_lc.toml
+ifeq ($(LC_ARRANGEMENT),a)
+LC_SETTINGS := flow/settings_lc.tcl
+else ifeq ($(LC_ARRANGEMENT),b)
+LC_SETTINGS := flow/settings_lc.tcl flow/settings_lc_b.tcl
+else
+$(error LC_ARRANGEMENT must be a or b)
+endif
+LC_MAKE = $(MAKE) --no-print-directory BUILD=$(LC_BUILD) DESIGN_JSON=$(LC_DESIGN_JSON) FUNC_SDC=$(ECO_CONSTRAINTS).func.sdc \
+    CONSTRAINTS=$(ECO_CONSTRAINTS) FLOW_SETTINGS="$(LC_SETTINGS)" DETAIL_PLACE_FROM=spare_cells
+
+.PHONY: lc-synth lc-floorplan lc-place lc-global-route lc-final lc-power-sources lc-early lc-floorplan-check lc-check-bad
+lc-synth:
+	@$(LC_MAKE) synth
+lc-floorplan:
+	@$(LC_MAKE) floorplan
+lc-place:
+	@$(LC_MAKE) place picture
+lc-global-route:
+	@$(LC_MAKE) $(LC_BUILD)/global_route.odb
+lc-final:
+	@$(LC_MAKE) final picture
+
+# The grid is complete from its own stage on, so the feed points need no routed layout.
+lc-power-sources:
+	@$(LC_MAKE) power-sources POWER_SOURCES_FROM=power_grid
+
+lc-floorplan-check:
+	@$(LC_MAKE) floorplan-check
+lc-check-bad:
+	@$(LC_MAKE) check-bad
+
+# Constraints, spare cells and taps on the placed layout
+lc-early:
+	@$(LC_MAKE) $(LC_BUILD)/detail_place.odb
+	signoff run $(LC_SIGNOFF) -D flow_lc=$(LC_BUILD) --early $(LC_BUILD)/detail_place.def --out $(LC_BUILD)/signoff/early
 
 # CI
 ci: signoff-ci signoff-b-ci signoff-c-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad

@@ -55,17 +55,23 @@ verdict [expr {$aspect <= $target_aspect}] [format "outline: %.1f x %.1f um, asp
 # SRAM COLUMN
 # Pairs from south to north, each lower macro mirrored and each upper one upright, against the
 # east edge, with a channel between the pin rows of a pair and a narrow gap between pairs.
+# An SRAM without a partner faces the back of the next pair across its channel.
 set previous_top ""
+set column [concat {*}$sram_pairs]
 foreach pair $sram_pairs {
     lassign $pair lower upper
     set boxes {}
-    foreach name $pair orientation {MX R0} {
+    foreach name $pair orientation [lrange {MX R0} 0 [llength $pair]-1] {
         set inst [sram $name]
         set box [$inst getBBox]
         verdict [expr {[$inst getOrient] eq $orientation}] "sram: $name is [$inst getOrient]"
         verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] "sram: $name is fixed"
         verdict [expr {$core_right - [microns [$box xMax]] < 1.0}] "sram: $name against the east edge"
         lappend boxes [microns [$box yMin]] [microns [$box yMax]]
+    }
+    if {$upper eq ""} {
+        set next [lindex $column [expr {[lsearch -exact $column $lower] + 1}]]
+        lappend boxes [expr {$next eq "" ? $core_top : [microns [[[sram $next] getBBox] yMin]]}] ""
     }
     lassign $boxes lower_bottom lower_top upper_bottom upper_top
     set gap [expr {$upper_bottom - $lower_top}]
@@ -84,6 +90,35 @@ foreach pair $sram_pairs {
         set column_left [expr {min($column_left, [microns [$box xMin]])}]
         set column_bottom [expr {min($column_bottom, [microns [$box yMin]])}]
     }
+}
+
+# SRAMS BESIDE THE COLUMN
+# Each stands west of the column with its pin edge level with that of the column SRAM that it is
+# named beside, and no other SRAM lies within a channel's width beyond its pin edge.
+foreach aside $sram_aside {
+    lassign $aside name beside orientation
+    set inst [sram $name]
+    set box [$inst getBBox]
+    verdict [expr {[$inst getOrient] eq $orientation}] "sram: $name is [$inst getOrient]"
+    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] "sram: $name is fixed"
+    verdict [expr {[microns [$box xMax]] <= $column_left - [lindex $target_back_gap 0]}] [format "sram: %s west of the column, %.2f um from it" $name [expr {$column_left - [microns [$box xMax]]}]]
+    set pin_edges [lmap item [list $inst [sram $beside]] {
+        microns [expr {[$item getOrient] eq "MX" ? [[$item getBBox] yMax] : [[$item getBBox] yMin]}]
+    }]
+    set step [expr {abs([lindex $pin_edges 0] - [lindex $pin_edges 1])}]
+    verdict [expr {$step < [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]}] [format "sram: pin edge of %s %.2f um from that of %s" $name $step $beside]
+    set facing [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+    set edge [lindex $pin_edges 0]
+    set far [expr {$edge + $facing * [lindex $target_channel 0]}]
+    set blocked {}
+    foreach other [[block] getInsts] {
+        if {![[$other getMaster] isBlock] || $other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] && \
+            [microns [$other_box yMin]] < max($edge, $far) && min($edge, $far) < [microns [$other_box yMax]]} { lappend blocked [$other getName] }
+    }
+    if {$far > $core_top || $far < $core_bottom} { lappend blocked "the core edge" }
+    verdict [expr {![llength $blocked]}] "sram: pins of $name face logic [lrange $blocked 0 2]"
 }
 
 # KEEP-OUTS

@@ -14,7 +14,8 @@ proc centre_of {iterm} { lmap value [lrange [$iterm getAvgXY] 1 2] { microns $va
 # Placement repair buffers a tie whose fanout is too large, such as the one that holds the clears
 # of the registers without reset. The timer gives a constant net no slew, so repair never sizes
 # such a tree, while sign-off finds its edges far too slow. Each group of up to eight neighbouring
-# loads gets a tie cell of its own instead, and repair is told to keep them apart.
+# loads gets a tie cell of its own instead, and repair is told to keep them apart. Ties held by
+# don't-touch, such as those of the spare cells, are left as they are.
 proc tie_loads {net value} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -35,7 +36,7 @@ set tie_tree {}
 set groups {}
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+    if {$master ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} continue
     set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] { $iterm isOutputSignal }] 1]] getNet]
     set before [llength $tie_tree]
     set loads [tie_loads $net [expr {$master eq "sg13g2_tiehi"}]]
@@ -123,6 +124,18 @@ foreach leaf $leaves {
     lassign $leaf pins y
     set net [branch_buffer clock_sram_leaf_$index $sram_leaf_buffer $hub $hub_x $y]
     foreach iterm $pins { $iterm connect $net }
+    incr index
+}
+
+# An SRAM beside the column gets a leaf of its own just off its pin edge, at its clock pin.
+foreach aside $sram_aside {
+    set inst [sram [lindex $aside 0]]
+    set iterm [$inst findITerm A_CLK]
+    $iterm disconnect
+    lassign [centre_of $iterm] x y
+    set outward [expr {[$inst getOrient] eq "MX" ? 1.0 : -1.0}]
+    set net [branch_buffer clock_sram_leaf_$index $sram_leaf_buffer $hub $x [expr {$y + $outward * ($macro_halo + 5.0)}]]
+    $iterm connect $net
     incr index
 }
 global_connect

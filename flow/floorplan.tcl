@@ -47,16 +47,21 @@ set rows 0
 foreach pair $sram_pairs {
     lassign $pair lower upper
     set lower_master [[sram $lower] getMaster]
-    set upper_master [[sram $upper] getMaster]
     set lower_height [microns [$lower_master getHeight]]
     dict set offsets $lower $rows
     set rows [expr {$rows + [rows_above $lower_height] + $channel_rows}]
+    set column_width [expr {max($column_width, [microns [$lower_master getWidth]])}]
+
+    # An SRAM without a partner faces the back of the next pair across its channel.
+    if {$upper eq ""} {
+        set upper_top [expr {$rows * $row_height}]
+        continue
+    }
+    set upper_master [[sram $upper] getMaster]
     dict set offsets $upper $rows
     set upper_top [expr {$rows * $row_height + [microns [$upper_master getHeight]]}]
     set rows [rows_above [expr {$upper_top + $pair_gap}]]
-    foreach master [list $lower_master $upper_master] {
-        set column_width [expr {max($column_width, [microns [$master getWidth]])}]
-    }
+    set column_width [expr {max($column_width, [microns [$upper_master getWidth]])}]
 }
 set column_height $upper_top
 
@@ -94,7 +99,7 @@ set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 set column_bottom [expr {$core_bottom + ([rows_above [expr {$height - $column_height}]] - 1) * $row_height}]
 foreach pair $sram_pairs {
-    foreach name $pair orientation {MX R0} {
+    foreach name $pair orientation [lrange {MX R0} 0 [llength $pair]-1] {
         set inst [sram $name]
         set width_here [microns [[$inst getMaster] getWidth]]
         set x [expr {$core_left + floor(($core_right - $core_left - $width_here) / $site_width) * $site_width}]
@@ -102,6 +107,25 @@ foreach pair $sram_pairs {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
     }
+}
+
+# SRAMS BESIDE THE COLUMN
+# Each stands west of a column SRAM, the grid's gap apart, with its pin edge level with that SRAM's
+# pin edge, so that its pins face the logic at the mouth of that SRAM's channel.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    microns [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+}
+foreach aside $sram_aside {
+    lassign $aside name beside orientation
+    set inst [sram $name]
+    set master [$inst getMaster]
+    set x [expr {[microns [[[sram $beside] getBBox] xMin]] - $pair_gap - [microns [$master getWidth]]}]
+    set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
+    set y [expr {[pin_edge [sram $beside]] - ($orientation eq "MX" ? [microns [$master getHeight]] : 0.0)}]
+    set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-9) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
 }
 
 # KEEP-OUTS
@@ -121,19 +145,34 @@ foreach pair $sram_pairs {
     if {$previous_top ne ""} {
         keep_out [expr {$core_right - $column_width - $macro_halo}] $previous_top $core_right [microns [$lower_box yMin]]
     }
-    set previous_top [microns [[[sram $upper] getBBox] yMax]]
+    set previous_top [expr {$upper eq "" ? "" : [microns [[[sram $upper] getBBox] yMax]]}]
 }
 set column_left [expr {$core_right - $column_width}]
+
+# An SRAM beside the column keeps its halo and the strip between it and the column free.
+foreach aside $sram_aside {
+    lassign $aside name beside
+    set box [[sram $name] getBBox]
+    keep_out [expr {max($core_left, [microns [$box xMin]] - $macro_halo)}] [expr {max($core_bottom, [microns [$box yMin]] - $macro_halo)}] \
+        [microns [[[sram $beside] getBBox] xMin]] [expr {min($core_top, [microns [$box yMax]] + $macro_halo)}]
+}
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The channel of each pair is held to a low placement density, which leaves its rows to the
 # registers at the SRAM pins. Filled with logic, it needs more wires across its mouth than the
 # horizontal layers there can carry.
+set column [concat {*}$sram_pairs]
 foreach pair $sram_pairs {
     lassign $pair lower upper
+    if {$upper eq ""} {
+        set next [lindex $column [expr {[lsearch -exact $column $lower] + 1}]]
+        set channel_top [expr {$next eq "" ? [dbu $core_top] : [[[sram $next] getBBox] yMin]}]
+    } else {
+        set channel_top [[[sram $upper] getBBox] yMin]
+    }
     set channel_box [odb::dbBlockage_create [block] [[[sram $lower] getBBox] xMin] [[[sram $lower] getBBox] yMax] \
-        [dbu $core_right] [[[sram $upper] getBBox] yMin]]
+        [dbu $core_right] $channel_top]
     $channel_box setMaxDensity $channel_density
 }
 

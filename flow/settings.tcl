@@ -26,6 +26,8 @@ set sram_pairs {
     {u_copy_d0_a u_copy_d0_b}
     {u_lb_pix u_lb_mode}
 }
+# SRAMs off the column, each as {name, column SRAM beside whose pin edge it stands, orientation}
+set sram_aside {}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set west_pins {cand_valid cand_ready cand_data cand_word cand_last cost_valid cost_ready cost_data}
@@ -121,3 +123,9 @@ set eco_slew_margin 5                   ;# percent of the 0.75 ns limit, over ex
 set eco_cap_margin 5                    ;# percent of the capacitance limits
 set eco_hold_margin 0.02                ;# ns on top of stepping B's 60 ps
 set eco_fill_prefix ECO_FILL_
+
+# OVERLAYS
+# Another layout from the same flow names its own settings files, which are sourced after these.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) { source $file }
+}
