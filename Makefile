@@ -335,21 +335,42 @@ $(C_BUILD)/final.png: $(C_BUILD)/sig/final_picture
 eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(C_TIMING_VIEWS)
 
 # SIGN-OFF
-# Both steppings are judged, each in a folder of its own, and the project's own checks run after the
-# sign-off command whatever its verdict. Any failure fails.
+# Every stepping and the derivative are judged side by side, each in a folder and log of its own, and
+# the project's own checks run after the sign-off command whatever its verdicts. Any failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
-signoff: final eco eco-c
+signoff: final eco eco-c lc-final
+	@mkdir -p build/signoff-logs
 	@status=0; \
-	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 8 || status=1; \
-	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 8 || status=1; \
-	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 8 || status=1; \
-	    $(MAKE) --no-print-directory checks checks-b checks-c || status=1; \
+	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 4 > build/signoff-logs/a.log 2>&1 & a=$$!; \
+	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 4 \
+	        > build/signoff-logs/b.log 2>&1 & b=$$!; \
+	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
+	        > build/signoff-logs/c.log 2>&1 & c=$$!; \
+	    signoff run $(LC_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) --out build/signoff-lc -j 4 \
+	        > build/signoff-logs/lc.log 2>&1 & lc=$$!; \
+	    for job in $$a $$b $$c $$lc; do wait $$job || status=1; done; \
+	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log; \
+	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc || status=1; \
 	    exit $$status
 
 floorplan: $(BUILD)/power_grid.odb
 ci-flow: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/reports/placed/summary.rpt
+
+# The derivative's layout, whose stages the section LOW-COST DERIVATIVE below runs
+LC_ARRANGEMENT ?= a
+LC_DESIGN_JSON ?= design_lc.json
+LC_BUILD = build/flow_lc_$(LC_ARRANGEMENT)
+LC_SIGNOFF := signoff/$(DESIGN)_lc.toml
+ifeq ($(LC_ARRANGEMENT),a)
+LC_SETTINGS := flow/settings_lc.tcl
+else ifeq ($(LC_ARRANGEMENT),b)
+LC_SETTINGS := flow/settings_lc.tcl flow/settings_lc_b.tcl
+else
+$(error LC_ARRANGEMENT must be a or b)
+endif
+LC_SPARE_PREFIX := spare_
 
 # HAND-OFF VIEWS
 # What the chip team integrates of each stepping, taken from its routed layout: stepping A in
@@ -361,7 +382,7 @@ HANDOFF := build/handoff
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
-# $(call handoff_views,STEPPING,BUILD,CONSTRAINTS)
+# $(call handoff_views,STEPPING,BUILD,CONSTRAINTS[,SETTINGS]): SETTINGS are the layout's settings files after flow/settings.tcl
 define handoff_views
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .lef .pins) \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(1)/$(DESIGN)_$(corner).shift.lib \
@@ -382,7 +403,7 @@ $(HANDOFF)/$(1)/$(DESIGN).pins: $(2)/final.odb flow/pin_order.tcl
 
 $(HANDOFF)/$(1)/$(DESIGN).lef: $(2)/final.odb flow/handoff.tcl flow/settings.tcl
 	@mkdir -p $$(dir $$@) $(2)/logs
-	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ $(PNR) flow/handoff.tcl > $(2)/logs/handoff.log 2>&1 \
+	@$(if $(4),FLOW_SETTINGS="$(4)" )FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ $(PNR) flow/handoff.tcl > $(2)/logs/handoff.log 2>&1 \
 	    || { tail -20 $(2)/logs/handoff.log; exit 1; }
 	@tail -1 $(2)/logs/handoff.log
 
@@ -393,7 +414,7 @@ $(2)/views/$(DESIGN).%.sdc: $(3).%.sdc constraints/$(DESIGN).%.sdc flow/view_sdc
 $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(2)/final.spef $(2)/views/$(DESIGN).func.sdc flow/timing_view.tcl $(COMMON)
 	@mkdir -p $$(dir $$@)
 	@echo "timing view $(1) $$*: $$$$(date +%T)"
-	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(1)/$(DESIGN)_$$*.lib FLOW_CORNER=$$* FLOW_SDC=$(2)/views/$(DESIGN).func.sdc \
+	@$(if $(4),FLOW_SETTINGS="$(4)" )FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(1)/$(DESIGN)_$$*.lib FLOW_CORNER=$$* FLOW_SDC=$(2)/views/$(DESIGN).func.sdc \
 	    $(PNR) flow/timing_view.tcl > $(2)/logs/timing_view_$$*.log 2>&1 \
 	    || { tail -20 $(2)/logs/timing_view_$$*.log; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(2)/logs/timing_view_$$*.log; then \
@@ -402,7 +423,7 @@ $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(2)/final.spe
 
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).shift.lib): $(HANDOFF)/$(1)/$(DESIGN)_%.shift.lib: $(HANDOFF)/$(1)/$(DESIGN)_%.spef $(2)/views/$(DESIGN).shift.sdc flow/timing_view.tcl $(COMMON)
 	@echo "timing view $(1) $$* shift: $$$$(date +%T)"
-	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_MODE=shift FLOW_SDC=$(2)/views/$(DESIGN).shift.sdc \
+	@$(if $(4),FLOW_SETTINGS="$(4)" )FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_MODE=shift FLOW_SDC=$(2)/views/$(DESIGN).shift.sdc \
 	    FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$*.spef $(PNR) flow/timing_view.tcl > $(2)/logs/timing_view_$$*_shift.log 2>&1 \
 	    || { tail -20 $(2)/logs/timing_view_$$*_shift.log; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(2)/logs/timing_view_$$*_shift.log; then \
@@ -411,7 +432,7 @@ $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).shift.lib):
 
 $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(DESIGN)_%.$(mode).sdc): $(HANDOFF)/$(1)/$(DESIGN)_%.spef flow/standalone_sdc.tcl $(3).func.sdc $(3).shift.sdc $(FUNC_SDC) constraints/$(DESIGN).shift.sdc
 	@for mode in $(VIEW_MODES); do \
-	    FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(1)/$(DESIGN)_$$*.$$$$mode.sdc FLOW_CORNER=$$* FLOW_SDC=$(3).$$$$mode.sdc \
+	    $(if $(4),FLOW_SETTINGS="$(4)" )FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$(HANDOFF)/$(1)/$(DESIGN)_$$*.$$$$mode.sdc FLOW_CORNER=$$* FLOW_SDC=$(3).$$$$mode.sdc \
 	        FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$*.spef $(PNR) flow/standalone_sdc.tcl > $(2)/logs/standalone_sdc_$$*_$$$$mode.log 2>&1 \
 	        || { tail -20 $(2)/logs/standalone_sdc_$$*_$$$$mode.log; exit 1; }; \
 	    tail -1 $(2)/logs/standalone_sdc_$$*_$$$$mode.log | sed 's/^/  /'; \
@@ -420,7 +441,7 @@ $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(1)/$(DESIGN)_%.$(mode).sdc): $(HANDOFF
 # Arrivals of scan_en and test_mode at their loads, from the pins
 $(2)/views/$(DESIGN)_%.mode_pins.txt: $(HANDOFF)/$(1)/$(DESIGN)_%.spef flow/mode_pin_arrivals.tcl $(3).func.sdc $(FUNC_SDC)
 	@mkdir -p $$(dir $$@)
-	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$(3).func.sdc FLOW_SPEF=$$< \
+	@$(if $(4),FLOW_SETTINGS="$(4)" )FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$(3).func.sdc FLOW_SPEF=$$< \
 	    $(PNR) flow/mode_pin_arrivals.tcl > $(2)/logs/mode_pin_arrivals_$$*.log 2>&1 \
 	    || { tail -20 $(2)/logs/mode_pin_arrivals_$$*.log; exit 1; }
 
@@ -429,19 +450,19 @@ STANDALONE_PORTS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES
 MODE_PIN_ARRIVALS += $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(DESIGN)_$(corner).mode_pins.txt)
 endef
 
-# $(call port_times,STEPPING,BUILD,CONSTRAINTS,MODE): the block's own timing at its ports in one
-# mode, on the layout and parasitics of each corner's view
+# $(call port_times,STEPPING,BUILD,CONSTRAINTS,MODE[,SETTINGS]): the block's own timing at its ports in
+# one mode, on the layout and parasitics of each corner's view
 define port_times
 $(2)/views/$(DESIGN)_%.$(4).ports.tsv: $(HANDOFF)/$(1)/$(DESIGN)_%.spef flow/port_timing.tcl $(3).$(4).sdc constraints/$(DESIGN).$(4).sdc
 	@mkdir -p $$(dir $$@)
-	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$(3).$(4).sdc FLOW_SPEF=$$< \
+	@$(if $(5),FLOW_SETTINGS="$(5)" )FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$(3).$(4).sdc FLOW_SPEF=$$< \
 	    $(PNR) flow/port_timing.tcl > $(2)/logs/port_timing_$$*_$(4).log 2>&1 \
 	    || { tail -20 $(2)/logs/port_timing_$$*_$(4).log; exit 1; }
 	@tail -1 $(2)/logs/port_timing_$$*_$(4).log | sed 's/^/  /'
 
 $(2)/views/$(DESIGN)_%.$(4).standalone.tsv: $(HANDOFF)/$(1)/$(DESIGN)_%.$(4).sdc flow/port_timing.tcl
 	@mkdir -p $$(dir $$@)
-	@FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$$< FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$*.spef \
+	@$(if $(5),FLOW_SETTINGS="$(5)" )FLOW_INPUT=$(2)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$$* FLOW_SDC=$$< FLOW_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$$*.spef \
 	    $(PNR) flow/port_timing.tcl > $(2)/logs/port_timing_$$*_$(4)_standalone.log 2>&1 \
 	    || { tail -20 $(2)/logs/port_timing_$$*_$(4)_standalone.log; exit 1; }
 endef
@@ -456,6 +477,20 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call port_times,a,$(BUILD),constraints/$(D
 $(foreach mode,$(VIEW_MODES),$(eval $(call port_times,b,$(ECO_BUILD),$(ECO_CONSTRAINTS),$(mode))))
 $(eval $(call handoff_views,c,$(C_BUILD),$(ECO_CONSTRAINTS)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call port_times,c,$(C_BUILD),$(ECO_CONSTRAINTS),$(mode))))
+$(eval $(call handoff_views,lc,$(LC_BUILD),$(ECO_CONSTRAINTS),$(LC_SETTINGS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_times,lc,$(LC_BUILD),$(ECO_CONSTRAINTS),$(mode),$(LC_SETTINGS))))
+
+# The derivative's spare cells with their locations, in um, from its routed layout
+HANDOFF_FILES += $(HANDOFF)/lc/$(DESIGN).spares.tsv
+$(HANDOFF)/lc/$(DESIGN).spares.tsv: $(LC_BUILD)/final.odb
+	@mkdir -p $(dir $@)
+	@awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
+	    $$1 == "-" && $$2 ~ /^$(LC_SPARE_PREFIX)/ && $$4 == "+" && $$5 == "FIXED" { \
+	        printf "%s\t%s\t%.2f\t%.2f\t%s\n", $$2, $$3, $$7 / unit, $$8 / unit, $$10; count++ } \
+	    END { if (!count) exit 1 }' $(LC_BUILD)/final.def > $@.body \
+	    || { echo "no spare cells in $(LC_BUILD)/final.def"; exit 1; }
+	@{ printf 'instance\tmaster\tx_um\ty_um\torientation\n'; cat $@.body; } > $@ && rm $@.body
+	@echo "  $$(($$(wc -l < $@) - 1)) spare cells"
 
 handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
@@ -497,8 +532,8 @@ VIEW_TOLERANCE := 0.010
 .PHONY: view-compare view-compare-bad sdc-pessimism mode-pin-arrivals
 
 view-compare: $(VIEW_PORTS) $(filter %.lib,$(HANDOFF_FILES))
-	@status=0; for stepping in a b c; do \
-	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; esac); \
+	@status=0; for stepping in a b c lc; do \
+	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; lc) echo $(LC_BUILD);; esac); \
 	    constraints=$$([ $$stepping = a ] && echo constraints/$(DESIGN) || echo $(ECO_CONSTRAINTS)); \
 	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	        view=$(HANDOFF)/$$stepping/$(DESIGN)_$$corner$$([ $$mode = func ] || echo .$$mode).lib; \
@@ -526,8 +561,8 @@ view-compare-bad: $(BUILD)/views/$(DESIGN)_slow.func.ports.tsv $(HANDOFF)/a/$(DE
 # The hand-off SDCs against the block's own: the slack that each port loses with its delays
 # written as numbers, for every stepping, corner and mode.
 sdc-pessimism: $(VIEW_PORTS) $(STANDALONE_PORTS)
-	@for stepping in a b c; do \
-	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; esac); \
+	@for stepping in a b c lc; do \
+	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; lc) echo $(LC_BUILD);; esac); \
 	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	        tclsh checks/sdc_pessimism.tcl $$build/views/$(DESIGN)_$$corner.$$mode.ports.tsv \
 	            $$build/views/$(DESIGN)_$$corner.$$mode.standalone.tsv "$$stepping $$corner $$mode" || exit 1; \
@@ -579,6 +614,9 @@ signoff-b-ci:
 
 signoff-c-ci: rtl-c
 	signoff run $(C_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-c-ci -j 12
+
+signoff-lc-ci:
+	signoff run $(LC_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-lc-ci -j 12
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/scan_stitch.def
@@ -842,11 +880,13 @@ equiv-c:
 # SAME DESIGN
 # A release that changes no design compares its synthesized and routed netlists and its layouts
 # with the digests of the release that it follows.
-RELEASE_DIGESTS := runs/release_1.0.sha256
+# Steppings A and B are release 1.0's, stepping C release 1.2's.
+RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256
 .PHONY: same-design same-design-bad
 
 define same_design
-	@python3 checks/same_design.py $(RELEASE_DIGESTS) $(1) > $(CHECKS)/$(2).log 2>&1; echo $$? > $(CHECKS)/$(2).log.rc
+	@status=0; for manifest in $(RELEASE_DIGESTS); do python3 checks/same_design.py $$manifest $(1) || status=1; done \
+	    > $(CHECKS)/$(2).log 2>&1; echo $$status > $(CHECKS)/$(2).log.rc
 endef
 
 same-design:
@@ -869,17 +909,6 @@ same-design-bad:
 # settings file sourced after flow/settings.tcl. A spare-cell stage runs between scan stitching and
 # detailed placement. Two SRAM arrangements can be built side by side (LC_ARRANGEMENT=a or b):
 # the six pairs in one column, or u_lb_mode taken out of the column.
-LC_ARRANGEMENT ?= a
-LC_DESIGN_JSON ?= design_lc.json
-LC_BUILD = build/flow_lc_$(LC_ARRANGEMENT)
-LC_SIGNOFF := signoff/$(DESIGN)_lc.toml
-ifeq ($(LC_ARRANGEMENT),a)
-LC_SETTINGS := flow/settings_lc.tcl
-else ifeq ($(LC_ARRANGEMENT),b)
-LC_SETTINGS := flow/settings_lc.tcl flow/settings_lc_b.tcl
-else
-$(error LC_ARRANGEMENT must be a or b)
-endif
 LC_MAKE = $(MAKE) --no-print-directory BUILD=$(LC_BUILD) DESIGN_JSON=$(LC_DESIGN_JSON) FUNC_SDC=$(ECO_CONSTRAINTS).func.sdc \
     CONSTRAINTS=$(ECO_CONSTRAINTS) FLOW_SETTINGS="$(LC_SETTINGS)" DETAIL_PLACE_FROM=spare_cells
 
@@ -904,15 +933,54 @@ lc-floorplan-check:
 lc-check-bad:
 	@$(LC_MAKE) check-bad
 
+# The routed layout, for the hand-off views when it is missing
+ifneq ($(BUILD),$(LC_BUILD))
+$(LC_BUILD)/final.odb $(LC_BUILD)/final.def $(LC_BUILD)/final.spef $(LC_BUILD)/final.gds &:
+	@$(LC_MAKE) final
+endif
+
+# The derivative's project checks: scan shift through every chain, no unknown control output after
+# reset, hold buffers, decision latency with stepping C's cases, outline and floorplan, the final
+# netlist against the RTL, and power against stepping C. Their bad inputs are stepping A's.
+LC_CHECKS := build/checks/lc
+.PHONY: checks-lc equiv-final power-lc power-lc-bad
+checks-lc:
+	@$(LC_MAKE) CHECKS=$(LC_CHECKS) LATENCY_NESTED_CASES=nested,merge_hold,cost_beside_last,paused_last,cost_first_word \
+	    scan-shift x-after-reset hold-buffers decision-latency outline-check floorplan-check equiv-final
+	@$(MAKE) --no-print-directory power-lc
+
+# The routed netlist of the current build against its RTL, with its synthesis stages as guides
+equiv-final:
+	$(call need,$(BUILD)/final.v $(BUILD)/synth/$(DESIGN).v,equivalence of the final netlist)
+	@echo "equiv-final: $$(date +%T)"
+	@$(EQUIV) $(BUILD)/final.v $(BUILD)/synth/stages $(CHECKS)/equiv_final $(RTL_FILES) > $(CHECKS)/equiv_final.log 2>&1 \
+	    || { tail -20 $(CHECKS)/equiv_final.log; echo "equivalence of the final netlist not proved, see $(CHECKS)/equiv_final.log"; exit 1; }
+	@tail -1 $(CHECKS)/equiv_final.log
+
+# Power of the derivative against stepping C's, both from sign-off's run of the same workload
+power-lc:
+	@mkdir -p $(LC_CHECKS)
+	@python3 checks/power_compare.py build/signoff-c/report.json build/signoff-lc/report.json > $(LC_CHECKS)/power.log 2>&1; \
+	    echo $$? > $(LC_CHECKS)/power.log.rc
+	$(call passed,$(LC_CHECKS)/power.log,power against stepping C,^power )
+
+# A report whose power figure is missing, against a report written for the test
+power-lc-bad:
+	@mkdir -p $(LC_CHECKS)
+	@python3 checks/power_compare.py tests/cases/power_report.json tests/cases/power_missing.json > $(LC_CHECKS)/power_bad.log 2>&1; \
+	    echo $$? > $(LC_CHECKS)/power_bad.log.rc
+	$(call caught,$(LC_CHECKS)/power_bad.log,power against stepping C,^FAIL .*no power figure)
+
 # Constraints, spare cells and taps on the placed layout
 lc-early:
 	@$(LC_MAKE) $(LC_BUILD)/detail_place.odb
 	signoff run $(LC_SIGNOFF) -D flow_lc=$(LC_BUILD) --early $(LC_BUILD)/detail_place.def --out $(LC_BUILD)/signoff/early
 
 # CI
-ci: signoff-ci signoff-b-ci signoff-c-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad
+ci: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
+    lc-early lc-floorplan-check power-lc-bad
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL)
+	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b
 
 FORCE:
