@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/checks.mk
+include tools/formal.mk
 .DEFAULT_GOAL := all
 
 DESIGN := kosciuszko
@@ -516,6 +517,17 @@ view-diff-c: $(filter $(HANDOFF)/b/%.lib $(HANDOFF)/c/%.lib,$(HANDOFF_FILES))
 	    head -6 $(CHECKS)/views/diff_$$view.log | grep -v -E '^(PASS|FAIL)'; \
 	done; done; exit $$status
 
+# The arcs of the derivative's views that differ from stepping C's
+.PHONY: view-diff-lc
+view-diff-lc: $(filter $(HANDOFF)/c/%.lib $(HANDOFF)/lc/%.lib,$(HANDOFF_FILES))
+	@mkdir -p $(CHECKS)/views
+	@status=0; for corner in $(VIEW_CORNERS); do for view in $$corner $$corner.shift; do \
+	    python3 checks/view_diff.py --ends $(HANDOFF)/c/$(DESIGN)_$$view.lib $(HANDOFF)/lc/$(DESIGN)_$$view.lib "c to lc $$view" \
+	        > $(CHECKS)/views/diff_lc_$$view.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(CHECKS)/views/diff_lc_$$view.log || { tail -3 $(CHECKS)/views/diff_lc_$$view.log; status=1; }; \
+	    head -6 $(CHECKS)/views/diff_lc_$$view.log | grep -v -E '^(PASS|FAIL)'; \
+	done; done; exit $$status
+
 view-diff-c-bad: $(HANDOFF)/b/$(DESIGN)_slow.lib
 	@mkdir -p $(CHECKS)/views
 	@awk -f tests/cases/view_altered.awk $< > $(CHECKS)/views/view_altered.lib
@@ -840,7 +852,7 @@ eco-fixed-bad:
 C_CHANGED_SHARE := 0.01
 .PHONY: checks-c checks-c-bad eco-c-tables eco-c-changes eco-c-fixed eco-c-changes-bad equiv-c
 
-checks-c: eco-c-changes eco-c-fixed equiv-c
+checks-c: eco-c-changes eco-c-fixed equiv-c mutant-92-proof
 	@$(MAKE) --no-print-directory scan-shift hold-buffers CHECKED=$(C_BUILD) CHECKS=$(CHECKS)/c
 	@$(MAKE) --no-print-directory x-after-reset decision-latency RTL_FILES="$(C_RTL_FILES)" CHECKS=$(CHECKS)/c \
 	    LATENCY_NESTED_CASES=nested,merge_hold,cost_beside_last,paused_last,cost_first_word
@@ -947,7 +959,14 @@ LC_CHECKS := build/checks/lc
 checks-lc:
 	@$(LC_MAKE) CHECKS=$(LC_CHECKS) LATENCY_NESTED_CASES=nested,merge_hold,cost_beside_last,paused_last,cost_first_word \
 	    scan-shift x-after-reset hold-buffers decision-latency outline-check floorplan-check equiv-final
-	@$(MAKE) --no-print-directory power-lc
+	@$(MAKE) --no-print-directory power-lc mutant-92-proof-lc
+
+# Stepping C's mutant 92 in the derivative's copy of the walk
+.PHONY: mutant-92-proof-lc mutant-92-proof-lc-bad
+mutant-92-proof-lc:
+	@$(MAKE) --no-print-directory mutant-92-proof MUTANT92_DESIGN=$(LC_DESIGN_JSON) FORMAL_BUILD=build/formal/lc
+mutant-92-proof-lc-bad:
+	@$(MAKE) --no-print-directory mutant-92-proof-bad MUTANT92_DESIGN=$(LC_DESIGN_JSON) FORMAL_BUILD=build/formal/lc
 
 # The routed netlist of the current build against its RTL, with its synthesis stages as guides
 equiv-final:

@@ -68,9 +68,13 @@ def read_view(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit('usage: view_diff.py BEFORE.lib AFTER.lib LABEL')
-    before_path, after_path, label = sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != '--ends']
+    # Views of two layouts may tabulate an arc on different indices. With --ends such a table is
+    # compared at its first and last entries only.
+    ends = len(arguments) != len(sys.argv) - 1
+    if len(arguments) != 3:
+        sys.exit('usage: view_diff.py [--ends] BEFORE.lib AFTER.lib LABEL')
+    before_path, after_path, label = arguments
     try:
         before, before_pins = read_view(before_path)
         after, after_pins = read_view(after_path)
@@ -89,19 +93,25 @@ def main():
 
     # LARGEST DIFFERENCE OF EACH ARC
     changed = []
+    resized = 0
     for key in sorted(set(before) & set(after)):
-        if len(before[key]) != len(after[key]):
-            print(f'FAIL {label}: arc {key} has tables of different sizes')
-            status = 1
-            continue
-        difference = max((abs(a - b) for a, b in zip(before[key], after[key])), default=0.0)
+        first, second = before[key], after[key]
+        if len(first) != len(second):
+            if not ends or not first or not second:
+                print(f'FAIL {label}: arc {key} has tables of different sizes')
+                status = 1
+                continue
+            first, second = [first[0], first[-1]], [second[0], second[-1]]
+            resized += 1
+        difference = max((abs(a - b) for a, b in zip(first, second)), default=0.0)
         if difference > 0.0:
             changed.append((difference, key))
     changed.sort(reverse=True)
     for difference, (pin, related, kind, table) in changed:
         print(f'  {pin:<16} {related:<8} {kind:<16} {table:<18} {1000 * difference:8.3f} ps')
     largest = 1000 * changed[0][0] if changed else 0.0
-    print(f'{"FAIL" if status else "PASS"} {label}: {len(changed)} of {len(before)} arc tables differ, '
+    note = f', {resized} of them on other indices, compared at their ends' if resized else ''
+    print(f'{"FAIL" if status else "PASS"} {label}: {len(changed)} of {len(before)} arc tables differ{note}, '
           f'largest by {largest:.3f} ps')
     sys.exit(status)
 
