@@ -505,6 +505,83 @@ The chip team must still check:
 - the feed points against the chip's real TopMetal2 straps, and the static drop again if they differ;
 - hold at the block's inputs against the chip's clock arrival at the ``clk`` pin, which must match the block's register latency (SRAM clock branch above).
 
+Low-cost derivative
+-------------------
+
+The low-cost derivative (``kosciuszko_lc``) is stepping C's function on a layout of its own, with most of the reference-set buffer in two more SRAMs (plan, Low-cost derivative). Its ports, port order, rules, register map, clocks, resets, modes and SDCs are revision C's. The layout and its figures are in ``runs/lc_first_pass.rst``, and its views are in ``build/handoff/lc`` with the spare-cell list ``kosciuszko.spares.tsv``. The figures below come from the layout of ``runs/lc_first_pass.rst`` and the views that ``make handoff`` wrote from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Derivative
+     - Revision C
+   * - Die
+     - 1372.32 x 1753.92 um (2,406,939 um2)
+     - 1487.52 x 1825.74 um (2,715,825 um2)
+   * - West pins (139, Metal3)
+     - y 17.6 to 1736.3 um
+     - y 17.6 to 1808.1 um
+   * - North pins (131, Metal4)
+     - x 12.0 to 570.7 um
+     - x 12.5 to 685.4 um
+   * - East pins (66, Metal3)
+     - y 11.8 to 85.3 um
+     - y 13.9 to 355.3 um
+   * - South pins (121, Metal4)
+     - x 446.4 to 926.4 um
+     - x 504.0 to 984.0 um
+   * - Power, workload run, typical corner
+     - 28.66 mW
+     - 32.08 mW
+
+- The outline is new, so the derivative does not fit revision C's slot. The pins keep their edges, layers and order, with the positions of ``kosciuszko.pins``. The east pins stand at about 1.1 um pitch in the 80 um band under the SRAM column.
+- The grid is revision C's scheme on the new outline: TopMetal1 straps every 75.6 um, supply pins on TopMetal1, and TopMetal2 left to the chip. The feed points of its sign-off configuration assume chip straps of each net 200 um apart, as for the other revisions, and give a static drop of 0.131% on VDD and 0.071% on VSS.
+- The spare cells are part of the netlist and the layout: 38 clusters of ten cells and their 114 tie cells, fixed, with their inputs tied and their outputs open. A metal-only fix reconnects them. They are on no scan chain and in no timing path.
+- Every arc of the timing views differs from revision C's, because the layout is new. ``make view-compare`` holds each of the derivative's views to its own port timing within 10 ps, as for the other revisions, and ``make view-diff-lc`` lists the arcs against revision C's.
+
+The largest changes from revision C, at the slow corner, from the block's own port timing of both layouts (times from the ``clk`` or ``pclk`` pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port, arc
+     - Revision C
+     - Derivative
+     - Change
+   * - ``dec_data[24]``, clock to output (rise)
+     - 2.661 ns
+     - 4.056 ns
+     - +1.395 ns
+   * - ``scan_out[1]``, clock to output (rise)
+     - 3.068 ns
+     - 4.236 ns
+     - +1.168 ns
+   * - ``pwdata[0]``, setup (rise)
+     - 2.089 ns
+     - 3.278 ns
+     - +1.189 ns
+   * - ``cand_ready``, clock to output (rise)
+     - 2.854 ns
+     - 3.528 ns
+     - +0.674 ns
+   * - ``ref_data[52]``, clock to output (rise)
+     - 2.763 ns
+     - 3.299 ns
+     - +0.537 ns
+   * - ``cost_data[20]``, hold (rise)
+     - 0.795 ns
+     - 1.563 ns
+     - +0.768 ns
+   * - ``ref_ready``, hold (rise)
+     - 1.063 ns
+     - 1.463 ns
+     - +0.401 ns
+
+Each stays within the port budgets of the specification, with at least 1.7 ns of setup slack at the slow corner on the east outputs (``dec_data[24]``) and 0.43 ns of hold slack at the west inputs (``cost_data[20]``, fall). The hold requirements of the west and north inputs grow by up to 0.77 ns, and the chip must meet them with its own clock arrival at ``clk``. At the fast corner the same arcs change by about a third as much.
+
 Not run
 -------
 

@@ -280,17 +280,21 @@ Size and outline
 
 We expect about 28,000 cells after scan: stepping C's 32,680 synthesized cells, less about 6,000 for the flops that leave the set buffer, plus the queue's select logic and the port registers, and about 1,100 scan-enable buffers. The ceiling is 56,000. About 0.555 mm2 of cells and 0.735 mm2 of SRAMs give a core of about 2.30 mm2 at 56%, and a die of about 2.37 mm2 against stepping C's 2.716 mm2. The die may be at most 2,444,000 um2. ``flow/floorplan.tcl`` computes the outline from the scan-swapped netlist as for stepping A, with the derivative's settings, and fails above an aspect of 1.3, which allows a core at most about 1,731 um tall.
 
+The first full pass gave 575,954 um2 of cells after scan, a core of 1352.16 x 1731.24 um (aspect 1.280) and a die of 2,406,939 um2, which is now the goal (``runs/lc_first_pass.rst``).
+
 Stepping C's column rules do not fit. Six pairs with 26-row channels stand 1,693.5 um tall, so with the 350 um south band the core would be about 2,040 um tall. We try two arrangements at placement and global route, and judge them by the overflow at each channel mouth, by timing and by the picture, before any detailed route:
 
 - A: the east column of six pairs, with the set-buffer pair at the top beside the north pins that it feeds, channels of 24 rows (90.7 um, the least that a copy pair's 288 nets need at the mouth) and a south band of about 80 um for the east pins and their output registers.
 - B: ``u_lb_mode`` (416.64 um wide) off the column, in the logic region beside its channel mouth, which leaves a south band of about 230 um.
+
+B overflowed seven times as much at global route, mostly west of ``u_lb_mode``, and missed setup before repair, so we chose A (``runs/lc_floorplan.rst``).
 
 The edges stay as in stepping C: west for candidate write-in and costs, north for reference samples, east for decisions, and south for the APB, clocks, reset and scan. The two new SRAMs join the early clock branch, and the grid's feed points are generated for the new outline.
 
 Spare cells
 ^^^^^^^^^^^
 
-A layout stage after detailed placement adds spare cells, so that the next functional fix can be metal-only. They are never in the RTL, because there they would be dead code. Clusters of about ten cells (two inverters, two NAND2, two NOR2, an AND2, a MUX2, a buffer and a flop with reset) stand on a regular grid over the logic region and in the channels, about 1% of the standard-cell instances. Their inputs are tied to the tie cells' outputs, their outputs are left open, they are placed FIXED, marked don't-touch so that no repair uses them, and the spare flops are kept off the scan chains. How the equivalence, timing and scan checks read them is recorded with the first full pass, and a spare-cell list with locations is a hand-off file.
+A layout stage between scan stitching and detailed placement adds spare cells, so that the next functional fix can be metal-only. They are never in the RTL, because there they would be dead code. Clusters of about ten cells (two inverters, two NAND2, two NOR2, an AND2, a MUX2, a buffer and a flop with reset) stand on a regular grid over the logic region and in the channels, about 1% of the standard-cell instances. Their inputs are tied to tie cells of their own cluster, their outputs are left open, they are placed FIXED and marked don't-touch so that no repair uses them, and the spare flops are kept off the scan chains, since stitching comes before them. How the equivalence, timing and scan checks read them is recorded with the first full pass, and a spare-cell list with locations is a hand-off file.
 
 Timing and power
 ^^^^^^^^^^^^^^^^

@@ -308,6 +308,34 @@ The surviving mutant holds ``sets_ahead_next != 2'd0 && cost_room`` at 1 in step
 
 No run offers a cost while its last word waits with ``cand_ready`` low, on any stepping: every run prints 0 such cycles, and the draw for that way never takes effect. Once a CU's set has arrived, ``cand_ready`` falls only where a merge holds the copy that takes the word, and every CU whose words could meet such a hold has its set fetched after that merge has settled (A1-3).
 
+Results on the low-cost derivative
+----------------------------------
+
+The bench is locked for the derivative, and its design description (``design_lc.json``) keeps stepping C's twelve runs. All twelve pass on its RTL, in sign-off's bench check (``signoff run signoff/kosciuszko_lc.toml --only lock,design,bench,mutants,coverage`` on commit ``e2eda5b``), with ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066, the same as on stepping C. The same run covered 99.579% of lines and 99.582% of branches, with the exclusion of stepping C's unreachable ``err_last`` branch, and caught 30 of 30 mutants and 19 of 20 control mutants. The survivor is stepping C's mutant 92 in the derivative's copy of ``qt_walk``.
+
+A probe bound into the bench for one build, and not committed, counted what the runs do to the head queue. The workload run fills at most 7 of the 8 slots and never spills. The backpressure runs spill and read back 290, 140 and 498 beats (seeds 1, 2 and 3), and fill all 8 slots. No other run spills. Seven more backpressure runs (seeds 4 to 8 on their own case, 5 and 6 on the workload case), which review Q2 asked for, spilled 137 to 468 beats each and passed. Sign-off allows at most twelve runs, so they are not in the description.
+
+Planted faults of the derivative target ``rtl_lc/head_queue.sv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Patch in ``tests/cases``
+     - Fault
+     - Runs that fail
+   * - ``lc_beat_passes.patch``
+     - A commit goes into the queue whenever there is room, even while earlier beats of its set wait in the SRAMs (review L1)
+     - Every backpressure run, on a beat that does not match the expected one
+   * - ``lc_read_before_commit.patch``
+     - The read pointer may run one beat past the last spilled beat
+     - Every backpressure run, at the first beat of the next set
+   * - ``lc_lost_commit.patch``
+     - A read takes the port even when a commit spills in the same cycle
+     - Every backpressure run, on a beat that does not match the expected one
+
+Each was applied to a copy of ``rtl_lc`` and run with all twelve runs and the seven extra ones above. The runs that never spill pass under all three, as they must.
+
 Readings of the specification
 -----------------------------
 
