@@ -236,17 +236,17 @@ The plan of the low-cost derivative was reviewed before it was written down here
      - Three of four floorplan options cannot reach an aspect of 1.3, and keeping stepping C's column rules gives a die larger than stepping C's.
      - Medium
      - Two arrangements are tried at placement and global route (plan, Size and outline).
-     - The two floorplan trials in ``runs/``
+     - The two floorplan trials (``runs/lc_floorplan.rst``)
    * - L5
      - Spare cells in the RTL are dead code whose mutants cannot be killed and whose lines cannot be covered, and spare flops added in layout reach the equivalence check unmatched.
      - Medium
      - Spare cells are added by a layout stage only, off the scan chains, and how each check reads them is recorded.
-     - The spare-cell stage and its run record
+     - The spare-cell stage, ``runs/lc_first_pass.rst``
    * - Q1
      - The commit data drives nine registers a bit (eight slots and the write-data register) through a two-way select, against one load with no select in stepping C, whose path there has +0.956 ns. An estimated 0.3 to 0.5 ns more at the slow corner.
      - Medium
      - The slot select comes from the registered read return. The path's slack is read after synthesis and at placement, with copies of the commit data for slot groups if it falls under about 0.3 ns.
-     - Synthesis and placement timing reports, sign-off ``timing``
+     - The routed first pass: +1.504 ns into the slots and +1.534 ns into the write-data register at the slow corner (``runs/lc_first_pass.rst``)
    * - Q2
      - The fault of a read before its commit is reached only a few times by the backpressure runs of stepping C's description (in the model, seed 2 never reaches its read-ahead form).
      - Medium

@@ -47,7 +47,10 @@ for setup, hold and power.
 
 The worst setup path runs from the APB's active configuration (``u_apb.active_lambda_q[2]``) to
 ``u_compare.s1_rate_q[31]``, an RD-cost path that stepping C also has. The commit data into the head
-queue, which review Q1 feared, is not among the worst paths. The worst output is ``dec_data[24]``
+queue, which review Q1 feared, has +1.504 ns into the slots (from ``u_xbar.read_q[7][51]`` through
+the lane logic to ``u_ref.u_queue.g_slot[7].data_q[91]``) and +1.534 ns into the write-data
+register, from ``report_checks`` on the routed database with the flow's slow extraction and
+stepping B's functional SDC. The worst output is ``dec_data[24]``
 at +1.865 ns, because the east pins' output registers now sit in an 80 um band.
 
 Spare cells

@@ -1,6 +1,6 @@
 # Kosciuszko-MD
 
-Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines a reference set for each CU, keeps each CU's unsplit candidate and its context snapshot in ping-pong SRAM copies, compares the children's summed cost with their parent's, keeps the winner's border state and sends one decision word with the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 at 118 MHz, with ten single-port SRAMs and 34,756 cells after scan. Three revisions are handed off: A; B, a timing ECO on A's routed layout for a long-life grade (60 ps of hold uncertainty, 0.75 ns of transition); and C, a functional ECO on B's routed layout that fixes an erratum of the west port of A and B.
+Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it hands the RDO engines a reference set for each CU, keeps each CU's unsplit candidate and its context snapshot in ping-pong SRAM copies, compares the children's summed cost with their parent's, keeps the winner's border state and sends one decision word with the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 at 118 MHz, with ten single-port SRAMs and 34,756 cells after scan. Three revisions are handed off: A; B, a timing ECO on A's routed layout for a long-life grade (60 ps of hold uncertainty, 0.75 ns of transition); and C, a functional ECO on B's routed layout that fixes an erratum of the west port of A and B. A low-cost derivative (`kosciuszko_lc`) has C's function with most of the reference-set buffer in two more SRAMs, on a die 11% smaller.
 
 ![Routed layout: the SRAM column of five facing pairs against the east edge, the logic region to its west](doc/layout.png)
 
