@@ -44,3 +44,18 @@ kosciuszko_c,setup_slack_ns,0.883199
 kosciuszko_c,synth_cells,32784
 kosciuszko_c,timed_endpoints,45665
 kosciuszko_c,wire_length_um,3.31623e+06
+kosciuszko_lc,bench_copy_fetch_cycles,2066
+kosciuszko_lc,bench_ctu_cycles,3708
+kosciuszko_lc,cell_area_um2,697931
+kosciuszko_lc,core_area_um2,2.34091e+06
+kosciuszko_lc,die_area_um2,2.40694e+06
+kosciuszko_lc,excepted_endpoints,2566
+kosciuszko_lc,exceptions,16
+kosciuszko_lc,hold_slack_ns,0.08465
+kosciuszko_lc,max_delays_ns,8
+kosciuszko_lc,period_ns,8.474
+kosciuszko_lc,power_mw,28.6624
+kosciuszko_lc,setup_slack_ns,1.2104
+kosciuszko_lc,synth_cells,30606
+kosciuszko_lc,timed_endpoints,27691
+kosciuszko_lc,wire_length_um,3.32412e+06
