@@ -27,7 +27,7 @@ Figure                                      Derivative                    Steppi
 ==========================================  ============================  ============================
 Synthesized cells, registers                30,618, 5,519                 32,680, 10,097
 Cells after scan (scan-enable buffers)      31,782 (1,164)                34,757 (2,076)
-Sign-off's cell count                       28,111                        30,489
+Sign-off's cell count                       28,111                        30,435
 Cell area after scan, at the floorplan      575,954 um2                   847,526 um2
 Core                                        1352.16 x 1731.24 um          1467.36 x 1803.06 um
 Die                                         2,406,939 um2                 2,715,825 um2
@@ -35,15 +35,15 @@ Aspect, utilization at the floorplan        1.280, 0.560                  1.229,
 Setup, slow corner                          +1.210 ns                     +0.883 ns
 Hold, fast corner (60 ps)                   +0.085 ns                     +0.072 ns
 Worst slew on core nets, slow corner        0.694 ns                      0.660 ns
-Static drop VDD, VSS                        0.131%, 0.071%                0.065% (VDD)
+Static drop VDD, VSS                        0.131%, 0.071%                0.065%, 0.060%
 Power, workload run, typical corner         28.66 mW                      32.08 mW
 Hold buffers                                997 cells, 1.07% of area      \-
 Spare cells                                 380 in 38 clusters, 114 ties  none
 ==========================================  ============================  ============================
 
 Stepping C's layout is stepping A's with one ECO gate, so its column gives stepping A's synthesis,
-scan, area, drop and slew figures (``runs/closure.rst``) and the gate, and release 1.2's sign-off
-for setup, hold and power.
+scan and area figures (``runs/closure.rst``) with the gate, and the sign-off figures of stepping C
+in the clean build of release 1.3.
 
 The worst setup path runs from the APB's active configuration (``u_apb.active_lambda_q[2]``) to
 ``u_compare.s1_rate_q[31]``, an RD-cost path that stepping C also has. The commit data into the head

@@ -4,6 +4,50 @@ Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1
 
 ![Routed layout: the SRAM column of five facing pairs against the east edge, the logic region to its west](doc/layout.png)
 
+## Release 1.3
+
+Release 1.3 is commit `489957e`; the commits after it on main change only documents and the sign-off record, into which they copy that build's figures. It adds the low-cost derivative `kosciuszko_lc` and keeps steppings A, B and C as released. All figures in this section come from one clean build of it: a fresh clone next to the locked limits, an empty build folder, `make signoff SIGNOFF_FLAGS=--record`, which rebuilt revision A to GDS, applied both ECOs, laid out the derivative from synthesis and ran the whole sign-off on `kosciuszko`, `kosciuszko_b`, `kosciuszko_c` and `kosciuszko_lc` and the project's checks on all four, then `make handoff` and the hand-off checks.
+
+- **The derivative is signed off.** Its run ended `SIGNOFF PASS kosciuszko_lc: 30 passed; not applicable: frozen, rebuilt, levels, record`, and every project check passed on it. `signoff run --release` then passed on it: `SIGNOFF PASS kosciuszko_lc: 31 passed; not applicable: frozen, rebuilt, levels`, the record check comparing with the figures that the same build wrote into `runs/signoff.csv`, now committed. Its release run leaves out the kit's extra DRC rules, as sign-off does for a release of over 10,000 cells, and the record run above ran them.
+- **Stepping C stays signed off**: `SIGNOFF PASS kosciuszko_c: 31 passed; not applicable: rebuilt, levels, record`. `signoff run --release` passed on it again: `SIGNOFF PASS kosciuszko_c: 32 passed; not applicable: rebuilt, levels`.
+- **Steppings A and B are not signed off**, as in release 1.2: `SIGNOFF OPEN kosciuszko: 25 passed; open: bench, coverage, mutants, gatesim, faults` and `SIGNOFF OPEN kosciuszko_b: 26 passed; open: bench, coverage, mutants, gatesim`, their west-port erratum, listed in `tb/pending`.
+- A, B and C did not change: `make same-design` found A's and B's synthesized and routed netlists, routed DEFs and GDS (time stamps cleared) equal to release 1.0's (7 of 7 files, `runs/release_1.0.sha256`), and C's synthesized and routed netlists, DEF and GDS equal to release 1.2's (4 of 4, `runs/release_1.2.sha256`, taken from the clean build of `dc96500`).
+- After `make handoff`, `make view-compare` held all 24 timing views (three revisions and the derivative, three corners, two modes) to the block's own port timing within 10 ps, `sdc-pessimism`, `view-diff-c`, `view-diff-lc` and `handoff-c-same` passed, the spare-cell list holds 494 cells (380 spares and their 114 ties), and every bad input of the project's checks was caught (`checks-bad`, `checks-b-bad`, `checks-c-bad`, `view-compare-bad`, `view-diff-c-bad`, `same-design-bad`, `power-lc-bad`, `mutant-92-proof-bad`, `mutant-92-proof-lc-bad`, `check-bad`, `lc-check-bad`).
+
+The derivative keeps stepping C's function, ports and register map, with most of the reference-set buffer in two more SRAMs, `u_setbuf_lo` and `u_setbuf_hi` (`doc/plan.rst`, Low-cost derivative). The stream sends from an ordered head queue of eight 128-bit beats in flops, and a beat that finds the queue full, or an earlier beat of its set in the SRAMs, is written there and read back in order into a slot reserved when the read is granted. Its RTL is in `rtl_lc/` (the files that differ, with stepping C's port fix), and a reviewer outside the change read the microarchitecture before the RTL was written (design review Q1 to Q8, with L1 to L5). The layout is a new one from the same flow with stepping B's limits and SDCs, in the east-column arrangement A, which global routing preferred to arrangement B by 1,129 tracks of overflow against 8,975 (`runs/lc_floorplan.rst`). The flow left no violation, so no ECO stage was run (`runs/lc_first_pass.rst`). A layout stage adds 38 clusters of spare cells, and `make handoff` lists them with their locations.
+
+Stepping C's surviving control mutant 92 is now proved equivalent: `make mutant-92-proof` shows by k-induction that a done west port always has its set counted ahead and room in the cost buffer (the walk with its west skid buffers, k = 1), under the one assumption that the north port closes no set that was not requested, which the same target proves on the assembler and its north skid buffer (k = 4). `make mutant-92-proof-lc` proves both on the derivative's copy, with its head queue. Both fail on their bad inputs.
+
+![Low-cost derivative: six SRAM pairs in the east column, the set-buffer pair at the top](doc/layout_lc.png)
+
+| Target | Limit | Derivative | Stepping C | Source |
+|---|---|---|---|---|
+| Die | at most 2,444,000 um2 (10% below C); goal now its frozen outline, 2,407,000 | 2,406,939 um2 (1372.32 x 1753.92 um), 11.4% below C | 2,715,825 um2 | sign-off goals |
+| Utilization at the floorplan, aspect | 56%, at most 1.3 | 56.0%, 1.280; 61.2% placed | 56.0%, 1.229; 61.0% | `make checks-lc` (outline), sign-off placement |
+| Cells after scan | about 28,000 planned (ceiling 56,000) | 31,782 (30,618 synthesized, 1,164 scan-enable buffers); sign-off's count 28,111 | 34,757; 30,435 | synthesis, scan stitch, sign-off size |
+| Setup, slow corner | not negative (250 ps) | +1.210 ns | +0.883 ns | sign-off slack |
+| Hold, fast corner | not negative (60 ps) | +0.085 ns | +0.072 ns | sign-off slack |
+| Slew on core nets | 0.75 ns | 0.694 ns worst (`scan_enable_2_11/A`) | 0.660 ns | sign-off electrical |
+| Static IR drop | 3% | 0.131% VDD, 0.071% VSS | 0.065%, 0.060% | sign-off ir |
+| Power, workload run, typical corner | against C | 28.66 mW (-10.6%) | 32.08 mW | sign-off power, `make power-lc` |
+| `ctu_cycles`, `copy_fetch_cycles` | 3,850; 2,200 | 3,708; 2,066 | 3,708; 2,066 | workload run |
+| Mutants | every one caught or listed | 30 of 30; 19 of 20 control, the survivor mutant 92 proved equivalent | the same | sign-off mutants, `make mutant-92-proof-lc` |
+| Coverage | at least 99.4% lines, 99.3% branches | 99.579%, 99.582% (the unreachable `err_last` branch left out) | 99.576%, 99.436% | sign-off coverage |
+| Spare cells | about 1% of instances | 380 in 38 clusters (1.00%) and 114 tie cells, fixed, off the chains | none | spare-cell stage |
+| Hold buffers | under 8% of cell area | 1.07% (997 cells) | 0.06% | `make checks-lc` |
+| Decision latency | 7 edges | 7 | 7 | `make checks-lc` |
+| DRC, LVS, antennas, router markers | none | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off drc, lvs, antenna, routing |
+| Planted faults | each fails the bench | 3 of 3 | 3 of 3 | sign-off faults |
+
+Still open:
+
+- Steppings A and B keep their erratum (release 1.2).
+- The plan expected about 28,000 cells after scan. The derivative has 31,782 by the flow's count, because the queue's slot selects and read mux stayed in logic; the area target is met.
+- The spare cells are read by sign-off as unconnected logic. No check of its own says that a cell is a spare; that they are untouched and off the chains was read from the final DEF (`runs/lc_first_pass.rst`).
+- Arrangement A was routed with 1,129 tracks of global-route overflow, against the rule to route only without overflow; the router ended with no violation.
+- No run reaches the merge's port hold or a last word with `cand_ready` low (A1-3). The extra backpressure seeds of review Q2 stay out of the description, because sign-off allows 12 runs.
+- Not run: DRC density rules, feed points against the chip's real TopMetal2 pitch; no chip has read the views.
+
 ## Release 1.2
 
 Release 1.2 is commit `dc96500`; the commits after it on main change only documents and the sign-off record, into which they copy that build's figures for stepping C. All figures in this section come from one clean build of it: a fresh clone next to the locked limits, an empty build folder, `make signoff SIGNOFF_FLAGS=--record`, which rebuilt revision A to GDS, applied both ECOs and ran the whole sign-off on `kosciuszko`, `kosciuszko_b` and `kosciuszko_c` and the project's checks on all three, then `make handoff` and the hand-off checks.
@@ -98,12 +142,13 @@ The throughput limit is the specification's figure for the chosen size: it gives
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, mutant and coverage checks; the flow through global placement and scan stitching; equivalence of that netlist with the RTL; sign-off's early check on the placed design; the floorplan and scan check and its bad-input case; stepping B's lock and design checks and the bad inputs of its ECO checks; stepping C's patch applied, its lock, design, bench, mutant and coverage checks, and the bad input of its ECO count |
+| `make ci` | The test command, which `.ci/run` calls: sign-off's lock, design, bench, mutant and coverage checks; the flow through global placement and scan stitching; equivalence of that netlist with the RTL; sign-off's early check on the placed design; the floorplan and scan check and its bad-input case; stepping B's lock and design checks and the bad inputs of its ECO checks; stepping C's patch applied, its lock, design, bench, mutant and coverage checks, and the bad input of its ECO count; the derivative's lock, design, bench, mutant and coverage checks, its flow through detailed placement with the spare cells and sign-off's early check on it, its floorplan check, and the bad input of the power comparison |
 | `make final` | Synthesis to routed layout, GDS, picture and final timing reports in `build/flow/` |
 | `make eco` | Stepping B's ECO on a copy of the routed layout, with its GDS and final timing reports in `build/flow_b/` |
 | `make rtl-c`, `make eco-c` | Stepping C's RTL (the frozen RTL with `eco/cost_ready.patch`, in `build/rtl_c/`), and its ECO on a copy of stepping B's routed layout, with its GDS, picture and final timing reports in `build/flow_c/` |
-| `make signoff` | `make final`, `make eco` and `make eco-c`, the whole sign-off run of each revision, then the project's own checks on all three (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | The views for chip integration of each revision in `build/handoff/a/`, `b/` and `c/` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order); `make view-compare sdc-pessimism mode-pin-arrivals` check and measure them, `make view-diff-c handoff-c-same` compare C's with B's |
+| `make lc-place`, `make lc-final` | The derivative's layout from synthesis, with its spare cells, to placement or to routed layout, GDS, picture and final timing reports in `build/flow_lc_a/` (`LC_ARRANGEMENT=b` builds the other SRAM arrangement in `build/flow_lc_b/`) |
+| `make signoff` | `make final`, `make eco`, `make eco-c` and `make lc-final`, the whole sign-off run of each revision and of the derivative side by side, then the project's own checks on all four (`checks-lc` includes the proofs of mutant 92 and the power against C; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | The views for chip integration of each revision in `build/handoff/a/`, `b/` and `c/`, and of the derivative in `lc/` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order, and the derivative's spare-cell list); `make view-compare sdc-pessimism mode-pin-arrivals` check and measure them, `make view-diff-c handoff-c-same` compare C's with B's, `make view-diff-lc` the derivative's with C's |
 | `make -f model/model.mk cases model-check` | Regenerates the bench's case data from the reference model and runs the model's self-test |
 
 The repository needs the machine's `signoff` command, which is the project's sign-off, and the design tools listed in `tools/README.rst` together with the IHP SG13G2 PDK and OpenROAD flow scripts at `$PDK_ROOT` and `$FLOW_HOME`. Everything that names a particular tool lives in `tools/`. `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
@@ -112,11 +157,12 @@ The repository needs the machine's `signoff` command, which is the project's sig
 |---|---|
 | `doc/` | `plan.rst` (the specification: units, memories, floorplan, clocking and budgets), `interface.rst` (ports and registers, enough to verify from), `design_review.rst`, `testbench.rst`, `integration.rst` |
 | `rtl/` | The RTL, one module per file, frozen for steppings A and B |
+| `rtl_lc/`, `design_lc.json` | The derivative's RTL files that differ from `rtl/`, and its design description |
 | `eco/` | Stepping C's patch to the RTL and its design description |
-| `tb/`, `tests/cases/` | The self-checking testbench and its case data, generated by `model/gen_cases.py` |
+| `tb/`, `tests/cases/` | The self-checking testbench (locked), its pending list of open items, and its case data, generated by `model/gen_cases.py` |
 | `model/` | The reference model |
 | `constraints/` | One SDC per mode (`func`, `shift`) for each revision; revision B's read revision A's and tighten them |
-| `flow/` | One script per stage, with `settings.tcl`; the `eco_` scripts are revision B's, and the `eco_c_` scripts revision C's |
+| `flow/` | One script per stage, with `settings.tcl`; the `eco_` scripts are revision B's, the `eco_c_` scripts revision C's, and `settings_lc.tcl`, `settings_lc_b.tcl` and `spare_cells.tcl` the derivative's |
 | `checks/` | The project's own checks of what sign-off does not measure |
-| `signoff/` | The sign-off configuration of each revision, their locked limits and the pending list |
+| `signoff/` | The sign-off configuration of each revision and of the derivative, and their locked limits |
 | `runs/` | The run table and the records of the runs that decided something |
