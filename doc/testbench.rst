@@ -304,7 +304,7 @@ Five branches are not reached. The first is left out of stepping C's coverage (d
 
 Case ``size_restart`` was added to cover the branch of ``qt_walk`` that starts a new picture when a size is taken before a CTU outside it. No run reached it before, and it accounts for the three lines and one branch by which stepping C keeps release 1.0's figures after losing the ``err_last`` branch.
 
-The surviving mutant holds ``sets_ahead_next != 2'd0 && cost_room`` at 1 in stepping C's new ready term (``qt_walk.sv`` line 543), so ``cost_ready`` follows ``port_done_next`` alone. It differs from the RTL only when a CU's last word has been transferred while the cost buffer holds two costs that the walk has not taken, since a CU whose last word has been transferred always has its set counted ahead. A probe of the walk's signals, which is not part of the bench, found no cycle of the twelve runs in which a cost waited in the cost buffer at all: the walk takes every cost in the cycle that it reaches the head of the buffer. A cost waits only behind a merge or behind its CU's words held by a merge, and every set that could lead to that is fetched after the merge has settled (A1-3). We found no input at the ports that reaches the mutant's difference. ``make mutant-92-proof`` then proved it equivalent by k-induction: a done west port always has its set counted ahead and room in the cost buffer (the walk with its west skid buffers, k = 1), given that the north port closes no set that was not requested, which the same target proves on the assembler with its north skid buffer (k = 4). ``make mutant-92-proof-lc`` proves the same on the derivative. Sign-off still counts it as a survivor, because it proves equivalence only for the mutants that it draws as such.
+The surviving mutant holds ``sets_ahead_next != 2'd0 && cost_room`` at 1 in stepping C's new ready term (``qt_walk.sv`` line 543), so ``cost_ready`` follows ``port_done_next`` alone. It differs from the RTL only when a CU's last word has been transferred while the cost buffer holds two costs that the walk has not taken, since a CU whose last word has been transferred always has its set counted ahead. A probe of the walk's signals, which is not part of the bench, found no cycle of the twelve runs in which a cost waited in the cost buffer at all: the walk takes every cost in the cycle that it reaches the head of the buffer. A cost waits only behind a merge or behind its CU's words held by a merge, and every set that could lead to that is fetched after the merge has settled (A1-3). We found no input at the ports that reaches the mutant's difference. ``make mutant-92-proof`` then proved it equivalent by k-induction: a done west port always has its set counted ahead and room in the cost buffer (the walk with its west skid buffers, k = 1), given that the north port closes no set that was not requested, which the same target proves on the assembler with its north skid buffer (k = 4). ``make mutant-92-proof-lc`` proves the same on the derivative. Sign-off's mutant check still reports it as survivor 92 (19 of 20 control mutants caught), since it does not read the project's proof.
 
 No run offers a cost while its last word waits with ``cand_ready`` low, on any stepping: every run prints 0 such cycles, and the draw for that way never takes effect. Once a CU's set has arrived, ``cand_ready`` falls only where a merge holds the copy that takes the word, and every CU whose words could meet such a hold has its set fetched after that merge has settled (A1-3).
 
