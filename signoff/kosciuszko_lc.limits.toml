@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 56000                      # ceiling: twice the planned 28,000 cells after scan
+cells = 56000                      # ceiling: twice the first planned 28,000 cells after scan
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -95,5 +95,5 @@ max = 2200                          # the specification's figure for one referen
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"            # cost target: 10% below stepping C's 2,715,825 um2; tightened to the frozen outline
-max = 2444000
+figure = "die_area_um2"            # the frozen outline, 1372.32 x 1753.92 um; the cost target was 10% below stepping C's 2,715,825 um2
+max = 2407000
