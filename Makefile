@@ -738,7 +738,9 @@ hold-buffers-bad:
 
 # DECISION LATENCY
 # The harness wraps the top-level testbench and runs its workload and nested cases.
-LATENCY_SOURCES = $(RTL_FILES) $(CHECK_SRAM_MODELS) tb/bench_pkg.sv tb/apb_host.sv tb/neighbours.sv tb/kosciuszko_tb.sv checks/decision_latency.sv
+# The bench's folder (A1 reads its own copy)
+BENCH_DIR ?= tb
+LATENCY_SOURCES = $(RTL_FILES) $(CHECK_SRAM_MODELS) $(addprefix $(BENCH_DIR)/,bench_pkg.sv apb_host.sv neighbours.sv kosciuszko_tb.sv) checks/decision_latency.sv
 LATENCY_RUNS := workload nested
 # The nested run takes its own case on steppings A and B. Stepping C's check adds the bench's cases
 # with costs beside, before and after their last words, which A and B fail (their erratum).
@@ -777,10 +779,12 @@ decision-latency-bad:
 
 # OUTLINE
 # Utilization is held at the floorplan, the outline and aspect on both databases, and the
-# router must not have moved the outline.
+# router must not have moved the outline. A metal stepping reads the floorplan of its base layers.
+FLOORPLAN_DB ?= $(BUILD)/floorplan.odb
 define outline
 	@status=0; for stage in floorplan final; do \
-	    FLOW_INPUT=$(BUILD)/$$stage.odb $(1) $(PNR) checks/outline_check.tcl > $(CHECKS)/$(2)_$$stage.log 2>&1 || status=1; \
+	    database=$$([ $$stage = floorplan ] && echo $(FLOORPLAN_DB) || echo $(BUILD)/final.odb); \
+	    FLOW_INPUT=$$database $(1) $(PNR) checks/outline_check.tcl > $(CHECKS)/$(2)_$$stage.log 2>&1 || status=1; \
 	done; \
 	cat $(CHECKS)/$(2)_floorplan.log $(CHECKS)/$(2)_final.log > $(CHECKS)/$(2).log; \
 	for stage in floorplan final; do grep '^outline:' $(CHECKS)/$(2)_$$stage.log > $(CHECKS)/$(2)_$$stage.outline; done; \
@@ -789,7 +793,7 @@ define outline
 endef
 
 outline-check:
-	$(call need,$(BUILD)/floorplan.odb $(BUILD)/final.odb,outline)
+	$(call need,$(FLOORPLAN_DB) $(BUILD)/final.odb,outline)
 	$(call outline,,outline)
 	$(call passed,$(CHECKS)/outline.log,outline,^(outline|PASS|placed))
 
@@ -892,8 +896,8 @@ equiv-c:
 # SAME DESIGN
 # A release that changes no design compares its synthesized and routed netlists and its layouts
 # with the digests of the release that it follows.
-# Steppings A and B are release 1.0's, stepping C release 1.2's.
-RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256
+# Steppings A and B are release 1.0's, stepping C release 1.2's, the derivative A0 release 1.3's.
+RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
 .PHONY: same-design same-design-bad
 
 define same_design
@@ -995,11 +999,132 @@ lc-early:
 	@$(LC_MAKE) $(LC_BUILD)/detail_place.odb
 	signoff run $(LC_SIGNOFF) -D flow_lc=$(LC_BUILD) --early $(LC_BUILD)/detail_place.def --out $(LC_BUILD)/signoff/early
 
+# DERIVATIVE STEPPING A1
+# The derivative's first metal stepping gives it an ID of its own. Its RTL and bench are copies of
+# the derivative's with the patches in eco/ applied (the ID value, and the bench's expected ID),
+# made again whenever a source or a patch changes.
+A1_SOURCES := build/rtl_lc_a1
+A1_PATCHES := eco/lc_a1_id.patch eco/lc_a1_expected_id.patch
+A1_DESIGN_JSON := eco/kosciuszko_lc_a1.json
+A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN_JSON)"))["files"]))')
+
+$(A1_SOURCES)/sig: FORCE
+	$(call sign,$(wildcard rtl/*.sv rtl_lc/*.sv tb/*.sv) $(A1_PATCHES),)
+$(A1_SOURCES)/applied: $(A1_SOURCES)/sig
+	@rm -rf $(A1_SOURCES)/rtl $(A1_SOURCES)/rtl_lc $(A1_SOURCES)/tb && cp -r rtl rtl_lc tb $(A1_SOURCES)/
+	@for patch in $(A1_PATCHES); do patch -s -d $(A1_SOURCES) -p1 < $$patch || { echo "the patch $$patch does not apply"; exit 1; }; done
+	@find $(A1_SOURCES) -name '*.orig' -delete
+	@echo "rtl-lc-a1: $(A1_PATCHES) applied to copies in $(A1_SOURCES)"
+	@touch $@
+
+.PHONY: rtl-lc-a1
+rtl-lc-a1: $(A1_SOURCES)/applied
+
+# A1's ECO works on a copy of A0's routed layout in build/flow_lc_a, which must be the released A0:
+# its netlists, DEF and GDS are held to the digests of release 1.3 before the first A1 stage. The
+# stages map the netlist change onto A0's spare cells, route the nets that it touches, and then
+# extract, stream and report as the derivative does. Every stage runs with the derivative's settings.
+A1_BUILD := build/flow_lc_a1
+A1_SIGNOFF := signoff/$(DESIGN)_lc_a1.toml
+A0_DIGESTS := runs/release_1.3.sha256
+A1_ENV := FLOW_SETTINGS="$(LC_SETTINGS)"
+
+# $(call a1_stage,SCRIPT,INPUT,OUTPUT) runs a stage, logging to A1's folder.
+define a1_stage
+	@mkdir -p $(A1_BUILD)/logs
+	@echo "$(1): $$(date +%T)"
+	@$(A1_ENV) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(PNR) flow/$(1).tcl > $(A1_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(A1_BUILD)/logs/$(1).log; echo "$(1) failed, see $(A1_BUILD)/logs/$(1).log"; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(A1_BUILD)/logs/$(1).log; then echo "$(1): a constraint or query matches nothing"; exit 1; fi
+endef
+
+.PHONY: same-design-a0
+same-design-a0: $(A1_BUILD)/a0_released
+$(A1_BUILD)/sig/a0_released: $(LC_BUILD)/final.odb FORCE
+	$(call sign,$(addprefix build/,$(shell awk '!/^#/ { print $$2 }' $(A0_DIGESTS))) $(A0_DIGESTS),)
+$(A1_BUILD)/a0_released: $(A1_BUILD)/sig/a0_released
+	@mkdir -p $(A1_BUILD)/logs
+	@python3 checks/same_design.py $(A0_DIGESTS) build > $(A1_BUILD)/logs/a0_released.log 2>&1 \
+	    || { cat $(A1_BUILD)/logs/a0_released.log; echo "A0 in $(LC_BUILD) is not the released A0"; exit 1; }
+	@tail -1 $(A1_BUILD)/logs/a0_released.log
+	@touch $@
+
+# The patched RTL, synthesized as the derivative's was: the reference of A1's equivalence
+$(A1_BUILD)/sig/synth: $(A1_SOURCES)/applied FORCE
+	$(call sign,$(A1_RTL_FILES) $(SYNTH_SCRIPT) $(ECO_CONSTRAINTS).func.sdc,$(SYNTH_VERSION))
+$(A1_BUILD)/synth/$(DESIGN).v: $(A1_BUILD)/sig/synth
+	@mkdir -p $(A1_BUILD)/synth $(A1_BUILD)/logs
+	@echo "synth a1: $$(date +%T)"
+	@rm -rf $(A1_BUILD)/synth/stages
+	@$(SYNTH) $(SYNTH_SCRIPT) $(A1_BUILD)/synth $(ECO_CONSTRAINTS).func.sdc $(A1_RTL_FILES) > $(A1_BUILD)/logs/synth.log 2>&1 \
+	    || { tail -30 $(A1_BUILD)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(A1_BUILD)/logs/synth.log
+
+$(A1_BUILD)/sig/map: $(A1_BUILD)/a0_released FORCE
+	$(call sign,$(LC_BUILD)/final.odb $(LC_BUILD)/final_slow.spef $(LC_BUILD)/final_fast.spef flow/eco_lc_a1_map.tcl $(ECO_COMMON) $(LC_SETTINGS),$(PNR_VERSION))
+$(A1_BUILD)/map.odb: $(A1_BUILD)/sig/map
+	$(call a1_stage,eco_lc_a1_map,$(LC_BUILD)/final.odb,$@)
+	@grep -E '^(ID term|term tap|spare cluster|bit [0-9]+:|transition|ECO netlist)' $(A1_BUILD)/logs/eco_lc_a1_map.log
+
+$(A1_BUILD)/sig/route: $(A1_BUILD)/map.odb FORCE
+	$(call sign,$< flow/eco_lc_a1_route.tcl $(ECO_COMMON) $(LC_SETTINGS),$(PNR_VERSION))
+$(A1_BUILD)/final.odb $(A1_BUILD)/final.def $(A1_BUILD)/final.v &: $(A1_BUILD)/sig/route
+	$(call a1_stage,eco_lc_a1_route,$(A1_BUILD)/map.odb,$(A1_BUILD)/final.odb)
+	@grep -E '^(nets to route|fill|router violations)' $(A1_BUILD)/logs/eco_lc_a1_route.log
+
+$(A1_BUILD)/sig/extract: $(A1_BUILD)/final.odb FORCE
+	$(call sign,$< flow/extract.tcl $(COMMON) $(LC_SETTINGS),$(PNR_VERSION))
+$(A1_BUILD)/final.spef: $(A1_BUILD)/sig/extract
+	$(call a1_stage,extract,$(A1_BUILD)/final.odb,$@)
+
+$(A1_BUILD)/sig/stream: $(A1_BUILD)/final.odb FORCE
+	$(call sign,$(A1_BUILD)/final.def flow/stream.py $(SETTINGS_FILES) $(LC_SETTINGS),$(STREAM_VERSION))
+$(A1_BUILD)/final.gds: $(A1_BUILD)/sig/stream
+	@echo "stream a1: $$(date +%T)"
+	@$(A1_ENV) FLOW_INPUT=$(A1_BUILD)/final.def FLOW_OUTPUT=$@ $(STREAM) flow/stream.py > $(A1_BUILD)/logs/stream.log 2>&1 \
+	    || { tail -20 $(A1_BUILD)/logs/stream.log; exit 1; }
+	@tail -1 $(A1_BUILD)/logs/stream.log
+
+A1_TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(A1_BUILD)/reports/final/$(mode)_$(corner).rpt))
+$(A1_BUILD)/reports/final/%.rpt: $(A1_BUILD)/final.spef flow/report_final.tcl $(ECO_COMMON) $(LC_SETTINGS) $(ECO_CONSTRAINTS).shift.sdc
+	@mkdir -p $(dir $@)
+	@echo "report a1 $*: $$(date +%T)"
+	@$(A1_ENV) FLOW_INPUT=$(A1_BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FLOW_CONSTRAINTS=$(ECO_CONSTRAINTS) $(PNR) flow/report_final.tcl > $(A1_BUILD)/logs/report_$*.log 2>&1 \
+	    || { tail -20 $(A1_BUILD)/logs/report_$*.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $@ | paste -sd ' ' | sed 's/^/  /'
+
+# The routed layout with the used spare cells framed, and a detail round them
+$(A1_BUILD)/sig/final_picture: $(A1_BUILD)/final.odb FORCE
+	$(call sign,$(A1_BUILD)/final.def flow/eco_lc_a1_picture.tcl $(SETTINGS_FILES) $(LC_SETTINGS),)
+$(A1_BUILD)/final.png: $(A1_BUILD)/sig/final_picture
+	@$(A1_ENV) FLOW_INPUT=$(A1_BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/eco_lc_a1_picture.tcl > $(A1_BUILD)/logs/final_picture.log 2>&1 \
+	    || { tail -20 $(A1_BUILD)/logs/final_picture.log; exit 1; }
+	@grep -E '^used spare' $(A1_BUILD)/logs/final_picture.log
+	@echo "picture: $@ and $(A1_BUILD)/final_detail.png"
+
+.PHONY: eco-lc-a1
+eco-lc-a1: $(A1_BUILD)/final.gds $(A1_BUILD)/final.png $(A1_BUILD)/synth/$(DESIGN).v $(A1_TIMING_VIEWS)
+
+# A1's project checks: scan shift through every chain, no unknown control output after reset, hold
+# buffers, decision latency with its own copy of the bench, the outline against A0's floorplan, and
+# the routed netlist against the patched RTL. The floorplan and scan targets are those of A0's
+# placed layout, which A1 keeps.
+A1_CHECKS := build/checks/lc_a1
+A1_MAKE = $(MAKE) --no-print-directory BUILD=$(A1_BUILD) DESIGN_JSON=$(A1_DESIGN_JSON) FUNC_SDC=$(ECO_CONSTRAINTS).func.sdc \
+    CONSTRAINTS=$(ECO_CONSTRAINTS) FLOW_SETTINGS="$(LC_SETTINGS)" CHECKS=$(A1_CHECKS) BENCH_DIR=$(A1_SOURCES)/tb \
+    FLOORPLAN_DB=$(LC_BUILD)/floorplan.odb
+.PHONY: checks-lc-a1
+checks-lc-a1: rtl-lc-a1
+	@$(A1_MAKE) LATENCY_NESTED_CASES=nested,merge_hold,cost_beside_last,paused_last,cost_first_word \
+	    scan-shift x-after-reset hold-buffers decision-latency outline-check equiv-final
+	@$(LC_MAKE) floorplan-check
+
 # CI
 ci: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
     lc-early lc-floorplan-check power-lc-bad
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b
+	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD)
 
 FORCE:
