@@ -949,6 +949,22 @@ lc-floorplan-check:
 lc-check-bad:
 	@$(LC_MAKE) check-bad
 
+# Global-route overflow at each channel mouth of the SRAM column, from the gcell usage that the
+# router keeps in the database. The bad input is the clock-tree database, which has no global route.
+LC_MOUTH_LOG = $(LC_CHECKS)/mouth_overflow_$(notdir $(LC_BUILD))
+define mouth_overflow
+	@mkdir -p $(LC_CHECKS)
+	@FLOW_SETTINGS="$(LC_SETTINGS)" FLOW_INPUT=$(1) $(PNR) flow/mouth_overflow.tcl > $(2).log 2>&1; echo $$? > $(2).log.rc
+endef
+
+.PHONY: lc-mouth-overflow lc-mouth-overflow-bad
+lc-mouth-overflow:
+	$(call mouth_overflow,$(LC_BUILD)/global_route.odb,$(LC_MOUTH_LOG))
+	$(call passed,$(LC_MOUTH_LOG).log,mouth overflow,^(mouth|aside|total) )
+lc-mouth-overflow-bad:
+	$(call mouth_overflow,$(LC_BUILD)/clock_tree.odb,$(LC_MOUTH_LOG)_bad)
+	$(call caught,$(LC_MOUTH_LOG)_bad.log,mouth overflow,no global route)
+
 # The routed layout, for the hand-off views when it is missing
 ifneq ($(BUILD),$(LC_BUILD))
 $(LC_BUILD)/final.odb $(LC_BUILD)/final.def $(LC_BUILD)/final.spef $(LC_BUILD)/final.gds &:

@@ -24,4 +24,6 @@ Stepping C ECO         sign-off        +0.88        0           +0.07      \-   
 Derivative trial A     global route    +1.10        0           +0.10      1,129     \-     \-            ``lc_floorplan.rst``
 Derivative trial B     global route    +0.54        0           +0.10      8,975     \-     \-            ``lc_floorplan.rst``
 Derivative first pass  sign-off        +1.21        0           +0.08      1,129     0      0.70          ``lc_first_pass.rst``
+Trial A rerun          global route    +1.10        0           +0.10      1,129     \-     \-            ``lc_floorplan.rst``
+Trial B rerun          global route    +0.54        0           +0.10      8,975     \-     \-            ``lc_floorplan.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================

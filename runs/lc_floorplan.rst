@@ -36,28 +36,70 @@ Setup, hold after repair        +1.097 ns, +0.101 ns      +0.544 ns, +0.100 ns
 Wire length                     4.17 m                    4.39 m
 ==============================  ========================  ========================
 
-Overflow at each channel mouth, in tracks within 60 um of the column's west edge, from a global
-route of each clock-tree database (the script was not kept). Stepping A's own layout reads 1,056
-tracks in all on the same measure.
+Channel mouths
+--------------
 
-====================  ====  ====
-Mouth                 A     B
-====================  ====  ====
-d3                    43    103
-d2                    209   256
-d1                    207   313
-d0                    281   152
-Line buffer           0     3
-Set buffer            16    36
-Above ``u_lb_mode``   \-    152
-All                   1,287 9,245
-====================  ====  ====
+The first version of the mouth table came from a script that was not kept, so nothing reproduced
+it. The measure is now ``flow/mouth_overflow.tcl`` (``make lc-mouth-overflow``), and the table below
+is its output. Global routing keeps the capacity and usage of every gcell and layer in the
+database, with the layer adjustments counted as usage. The overflow of a gcell is its usage above
+capacity summed over the layers, and summed over the die it equals the router's own figure. The
+script finds the column as the SRAMs against the core's east edge and takes its west edge from the
+westmost of them. A channel runs from a pin row to the next SRAM of the column, and its mouth is the
+part of it within 60 um of the column's west edge, on either side. An SRAM off the column (B's
+``u_lb_mode``) has a mouth 60 um deep beyond its pin row, over its width. A gcell counts for the
+first mouth that holds its centre. The measure fails on a database without global routing, and
+``make lc-mouth-overflow-bad`` shows it failing on the clock-tree database.
+
+We reran both trials to global routing in fresh folders with the flow of commit ``24b8fea``, four
+threads each (a settings file that sets ``threads`` to 4, added to ``LC_SETTINGS``), and measured
+the database that the stage writes, after its repair and incremental route:
+
+.. code-block:: text
+
+   make lc-global-route LC_ARRANGEMENT=a LC_BUILD=build/trials/lc_a
+   make lc-global-route LC_ARRANGEMENT=b LC_BUILD=build/trials/lc_b
+   make lc-mouth-overflow LC_ARRANGEMENT=a LC_BUILD=build/trials/lc_a
+   make lc-mouth-overflow LC_ARRANGEMENT=b LC_BUILD=build/trials/lc_b
+
+The rerun of A gives the synthesized, stitched and placed netlists and the clock-tree DEF of the
+released layout (``build/flow_lc_a``) bit for bit, and its global-route log differs only in run
+times. Both reruns give the outline, clock-tree, global-route, repair and wire-length figures of
+the table above. Its placement row comes from the placed-layout report, which
+``lc-global-route`` does not run. Nothing was written into ``build/flow_lc_a``.
+
+====================  =====  =====  ==============  ==============
+Mouth, tracks         A      B      A, first table  B, first table
+====================  =====  =====  ==============  ==============
+d3                    52     112    43              103
+d2                    194    265    209             256
+d1                    211    343    207             313
+d0                    318    192    281             152
+Line buffer           0      140    0               3
+Set buffer            23     59     16              36
+Above ``u_lb_mode``   \-     194    \-              152
+All mouths            798    1,305  756             1,015
+Whole layout          1,195  9,744  1,287           9,245
+====================  =====  =====  ==============  ==============
+
+The first table's figures are not reproduced, and we replace them. The trials themselves are
+reproduced, so the difference lies in the measure. The first table was taken from a separate
+global route of each clock-tree database, before repair, yet its totals (1,287 and 9,245) are not
+the router's counts on such a route (1,129 and 8,975). The new measure reads the stage's own
+database, where the router counts 1,195 and 9,744 tracks after repair, and matches them exactly.
+Per mouth the two measures differ by up to 37 tracks in A. In B the line buffer's mouth lies over
+the east end of ``u_lb_mode``, where the first table gave 3 tracks and the new one 140, and we
+cannot tell how the first script drew that mouth. Stepping A's own layout reads 332 tracks at its
+five mouths and 985 in all on the new measure (``make lc-mouth-overflow LC_BUILD=build/flow``),
+against 1,056 in all on the first one.
 
 Choice
 ------
 
-We chose A. Its mouths carry about what stepping A's do, and it has no negative slack at any
-stage. B's overflow is not at the mouths: about 4,500 tracks of it lie in the strip west of
+We chose A. It has no negative slack at any stage, and its layout overflows about as much as
+stepping A's (1,195 tracks against 985 on the new measure). Its mouths do not carry about what
+stepping A's do, as the first table suggested: they carry 798 tracks against 332, most of them at
+d0 to d2. B's overflow is not at the mouths: about 4,500 tracks of it lie in the strip west of
 ``u_lb_mode`` (x 0 to 200 um, y 1,100 to 1,400 um), where all the north-south wires at that height
 squeeze past the macro, mostly on Metal2. B's worst path before repair was the read data of
 ``u_lb_mode`` into ``u_xbar.read_q[9][23]`` at -0.26 ns.
