@@ -282,3 +282,93 @@ The plan of the low-cost derivative was reviewed before it was written down here
      - Low
      - The plan quotes it, with the spill counts of the runs.
      - ``workload``
+
+Review of release 1.3 and of the metal stepping A1 (V, M)
+---------------------------------------------------------
+
+Release 1.3 closed L1 to L5. The derivative is signed off on a die of 2,406,939 um2, 11.4% below stepping C. The review of what release 1.3 landed read the head queue, the floorplan and first-pass records, the README, the layout picture and the register block, and ran no flow. It gave V1 to V5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Every part (steppings A, B and C and the derivative) reads ``ID`` 0x4B4D_0100. Software that must work round the west-port erratum of A and B cannot tell them from C or from the derivative.
+     - High
+     - The derivative's first metal stepping, A1, reads a value of its own, and the fields of ``ID`` are defined (interface, Identification). The released parts keep their value, which the interface lists as an erratum.
+     - The bench's ``ID`` checks on A1's RTL and netlists, fault ``lc_a1_old_id``
+   * - V2
+     - The overflow table of the channel mouths in the floorplan trials came from a script that was not kept, so no committed file reproduces it.
+     - Medium
+     - The measure is a committed script with a make target, rerun on both trials, and the table is regenerated from it.
+     - ``make lc-mouth-overflow`` (bad input: the clock-tree database, which has no global route), the regenerated table of the record Derivative floorplan trials
+   * - V3
+     - The derivative has 997 hold buffers (1.07% of cell area) against 85 on stepping C, and no record gives their endpoints or their cause.
+     - Medium
+     - The first-pass record names the endpoint groups and the cause, with report lines, and what would remove them on a later base-layer spin. A0 and A1 keep them, because a metal stepping cannot remove cells, and they stay far under the 8% limit.
+     - The record Derivative first full pass (Hold buffers)
+   * - V4
+     - The measured 31,782 cells after scan are 13.5% over the plan's estimate of 28,000.
+     - Low
+     - The plan states the measured size and why it exceeds the estimate: the queue's slot selects and read mux stay in logic.
+     - None (document: plan, Low-cost derivative, Size and outline)
+   * - V5
+     - Detailed routing started with 1,129 tracks of global-route overflow in the mouths of d0 to d2. The router ended clean.
+     - Low
+     - None in A0 or A1, because the mouths are set by the base layers. It stays listed. A later base-layer spin tries wider mouths for d0 to d2, or a partial placement blockage there.
+     - Open
+
+A reviewer with no part in the A1 plan, given the requirements, the plan and the project, then worked cases through it, which gave M1 to M5. Cases worked with no fault:
+
+- only bits 0 and 4 change, and bits 27 to 31 come from ``ID`` alone
+- reads at 0x01D to 0x01F return the new value, and 0x020 stays refused
+- back-to-back and refused accesses with a qualified term
+- ``presetn`` alone, ``rst_n`` alone and both, and the first access after each
+- scan shift, since the read-data flops keep their chains
+- tie cells that only lose loads, with no contact or other base layer changed
+- setup against the 8 ns APB budget, and hold at 60 ps, since every new path is longer than the one it replaces
+- the frozen figures, the die and the cell limits
+
+Planted faults are the ``[[fault]]`` entries of A1's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The plan took the ``ID`` term from a read-mux net ahead of the load logic of the read-data register, which is the bare decode of ``paddr[11:2]`` = 7. A refused write to ``ID`` (the bench writes 0xFFFF_FFFF there) then returns read data 0x0000_0011 instead of 0, and an idle bus left at 0x01C after another read sets the bits with no access. A term taken from another flop's D net fails a register-by-register proof on the state ``q30 = 1, q0 = 0``.
+     - High
+     - The term is the load data of bit 30 after the write and error gating and ahead of the hold (``u_apb._0139_``), OR'd at the data pins of bits 0 and 4. That equals an OR into their load data ahead of the hold, because the term is 0 outside the setup edge (plan, Derivative metal stepping A1). The interface states when the read-data register loads and that it holds between accesses.
+     - The bench's new cases in ``regs``: a refused write to ``ID`` with read-data and ``pslverr`` checks, an idle bus left at 0x01C after another read followed by reads of every register, and reads of every register before and after a read of ``ID``. Faults ``lc_a1_bare_decode`` and ``lc_a1_other_register``. The routed A1 netlist proved equivalent to the patched RTL (``make checks-lc-a1``)
+   * - M2
+     - Release 1.3 recorded no digests of the derivative. If a rebuilt A0 differed from the released one by one cell, the ``[frozen]`` start, ``base_layers`` and the mask XOR would all compare against the rebuilt A0, and nothing would catch that A1's metal masks no longer fit the released base layers.
+     - Medium
+     - A0's synthesized and routed netlists, DEF and GDS (time stamps cleared) have digests from a clean build of release 1.3's commit ``489957e``. ``make same-design`` holds A0 to them with A, B and C, ``same-design-a0`` does so before the first A1 stage, and the mask XOR reads that GDS.
+     - ``runs/release_1.3.sha256``, ``make same-design`` (bad input: ``same-design-bad``), ``same-design-a0`` (4 of 4 files equal in the first A1 build)
+   * - M3
+     - The review took the read-data registers to lie in the south band under the SRAM column, 200 to 250 um from the nearest spare cluster, so each tap would add 40 to 65 fF. A drive-1 single-stage driver then reaches 0.84 to 1.28 ns at the slow corner, over the 0.75 ns limit, and the ECO may not resize it.
+     - Medium
+     - Taps are chosen by their driver's slow-corner transition with the new leg, estimated before routing, and a miss is listed with its figure (plan, Tap rule). In the first build the flops sit at y = 20 to 50 um and the chosen cluster about 70 um from them, and every tap and new net meets the limit: the chosen term tap 0.163 ns (``and2_1``, against 0.328 ns for the ``buf_1`` after it), the old data nets 0.256 and 0.128 ns, the new nets 0.104 to 0.128 ns.
+     - The map stage's estimates (``make eco-lc-a1``)
+   * - M4
+     - Sign-off's bench check runs the RTL, and two of the planned faults exist only in the ECO netlist, so declared against the bench they could never fail.
+     - Low
+     - The RTL fault (A1's RTL with A0's ID) is declared against the bench. The two netlist faults rebuild the ECO stages in the fault copy and are declared against the netlist simulation.
+     - The fault declarations of A1's sign-off configuration
+   * - M5
+     - The plan changed the bench in place for A1's ID, where the requirements ask for an ECO's test change as a patch in ``eco/`` on a copy.
+     - Low
+     - A1's expected ID is a patch that ``make rtl-lc-a1`` applies to a copy of the bench. The bench itself only grows cases that every level runs.
+     - The bench patch ``eco/lc_a1_expected_id.patch``
+
+V5 stays open until a base-layer spin, and A0 and A1 keep the hold buffers of V3. A1 is not signed off yet, so the netlist faults of M1 and M4 have not been seen to fail, and sign-off has not yet read the routed transitions of M3.

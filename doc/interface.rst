@@ -7,6 +7,8 @@ All sizes are in luma samples unless stated. Samples are 8 bits, chroma is 4:2:0
 
 The low-cost derivative (``kosciuszko_lc``) is stepping C at its ports and registers: the same ports and port order, the same rules, the same register map and the same throughput figures. Wherever this document names stepping C, it holds for the derivative too. Only its outline, pin positions and port timing differ, which the integration notes give. Under north backpressure the cycles in which the beats of a set are offered may differ from stepping C's, but never their order or contents.
 
+The derivative's first metal stepping, A1 (``kosciuszko_lc_a1``), is the derivative at its ports and registers in every respect but the value of ``ID`` (Identification).
+
 Ports
 -----
 
@@ -328,6 +330,8 @@ Registers
 
 The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]`` are ignored. An access normally takes two cycles with no wait state: ``pready`` is high in the first cycle of the access phase. While the register logic is in reset (during ``presetn`` and for the two ``pclk`` cycles of its synchronizer after it), ``pready`` stays low and an access waits. An access to an unlisted address, or a write to a read-only register, returns ``pslverr`` with read data 0 and changes nothing.
 
+Read data comes from one register, which is loaded once in each access: on the first rising edge of ``pclk`` at which ``psel`` is high and ``pready`` is low, which is normally the edge that ends the setup phase. A read loads the addressed register's value, and a write or a refused access loads 0. Between accesses the register holds the data of the last access, whatever ``paddr``, ``pwrite`` and ``pwdata`` do while ``psel`` is low, and ``presetn`` clears it to 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 14 8 68
@@ -367,7 +371,7 @@ The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]
    * - 0x01C
      - ``ID``
      - RO
-     - 0x4B4D_0100
+     - Part and stepping (Identification)
 
 ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` are snapshots that the core refreshes continuously through a handshake. A change in the core shows in them within 12 ``pclk`` cycles.
 
@@ -376,6 +380,41 @@ Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pend
 A set taken before CTU (0, 0) applies to the whole picture. A set taken before another CTU applies from that CTU on. If that CTU lies outside the new picture size, it is replaced by CTU (0, 0) of a new picture. Software must change the picture size only with a set taken at CTU (0, 0), because a new size taken elsewhere can make units available that the current picture has not coded, and their values are then undefined.
 
 Enable. While ``enable`` is 0, the core finishes the CTU in progress, sends its decision word and stops at the CTU boundary. Set to 1 again, it resumes at the next CTU. In stepping C a CU without ``cand_last`` keeps its CTU from finishing (Malformed input).
+
+Identification
+^^^^^^^^^^^^^^
+
+``ID`` tells software which part it runs on. From stepping A1 of the derivative on, it has these fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 31:16
+     - The block, 0x4B4D
+   * - 15:8
+     - Version of the register map, 0x01 for the map of this document
+   * - 7:4
+     - The part: 0 for the full-size block, 1 for the low-cost derivative
+   * - 3:0
+     - The metal stepping on that part's base layers, counted from 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - ``ID``
+   * - Steppings A, B and C
+     - 0x4B4D_0100 (erratum below)
+   * - Derivative A0
+     - 0x4B4D_0100 (erratum below)
+   * - Derivative A1
+     - 0x4B4D_0111
+
+Erratum of steppings A, B, C and derivative A0. These parts were released before the fields were defined, and all four read 0x4B4D_0100. The part and stepping fields therefore cannot tell them apart, and A0 reads the full-size block's part number although it is the derivative. Software that must work round the west-port erratum of steppings A and B cannot find them from ``ID`` and must learn the part by other means. Any other value is read by the fields above.
 
 Requests that meet
 ------------------

@@ -278,7 +278,11 @@ Reset clears the slot flags, the pointers, the counts, the port's enable registe
 Size and outline
 ^^^^^^^^^^^^^^^^
 
-We expect about 28,000 cells after scan: stepping C's 32,680 synthesized cells, less about 6,000 for the flops that leave the set buffer, plus the queue's select logic and the port registers, and about 1,100 scan-enable buffers. The ceiling is 56,000. About 0.555 mm2 of cells and 0.735 mm2 of SRAMs give a core of about 2.30 mm2 at 56%, and a die of about 2.37 mm2 against stepping C's 2.716 mm2. The die may be at most 2,444,000 um2. ``flow/floorplan.tcl`` computes the outline from the scan-swapped netlist as for stepping A, with the derivative's settings, and fails above an aspect of 1.3, which allows a core at most about 1,731 um tall.
+We first estimated about 28,000 cells after scan: stepping C's 32,680 synthesized cells, less about 6,000 for the flops that leave the set buffer, plus the queue's select logic and the port registers, and about 1,100 scan-enable buffers. The first full pass measured 31,782 cells after scan (30,618 synthesized and 1,164 scan-enable buffers), 13.5% over the estimate, and the planned size is now about 31,800. The ceiling is 56,000.
+
+The estimate had two faults. It took all 5,760 set-buffer flops out, but the queue keeps 1,024 of them, so the registers fall by 4,578 (10,097 to 5,519). And it allowed only about 200 cells for the queue's logic and the SRAM port, while the other cells grow by 2,516 (22,583 to 25,099), because the two-way select in front of each queue flop and the eight-way read mux of the head slot stay in logic (record Derivative first full pass, Figures).
+
+About 0.555 mm2 of cells and 0.735 mm2 of SRAMs give a core of about 2.30 mm2 at 56%, and a die of about 2.37 mm2 against stepping C's 2.716 mm2. The die may be at most 2,444,000 um2. ``flow/floorplan.tcl`` computes the outline from the scan-swapped netlist as for stepping A, with the derivative's settings, and fails above an aspect of 1.3, which allows a core at most about 1,731 um tall.
 
 The first full pass gave 575,954 um2 of cells after scan, a core of 1352.16 x 1731.24 um (aspect 1.280) and a die of 2,406,939 um2, which is now the goal (``runs/lc_first_pass.rst``).
 
@@ -300,3 +304,115 @@ Timing and power
 ^^^^^^^^^^^^^^^^
 
 The SDCs and margins are stepping C's, at stepping B's limits (60 ps of hold uncertainty and 0.75 ns of slew). The grid scheme is the same. The run records the power figure against stepping C's, from the same workload activity.
+
+Derivative metal stepping A1
+----------------------------
+
+Release 1.3's derivative (A0) reads the same ``ID`` as steppings A, B and C, so software cannot tell it from them. Its first metal stepping, A1, gives it an ID of its own with defined fields (interface, Identification). A1 changes only metal and via masks, on the spare cells that A0 carries, and is signed off as the level ``kosciuszko_lc_a1`` under the derivative's limits. Everything else is A0's: every port, register, reset behaviour and cycle.
+
+The RTL change is ``eco/lc_a1_id.patch`` (the ID value alone) and the test change is ``eco/lc_a1_expected_id.patch`` (the bench's expected ID alone). ``make rtl-lc-a1`` applies both to copies of ``rtl/``, ``rtl_lc/`` and ``tb/`` in ``build/rtl_lc_a1``, which the design description ``eco/kosciuszko_lc_a1.json`` names. The bench itself only grows cases that every level runs, so the runs of A, B, C and A0 stay as released.
+
+Netlist change
+^^^^^^^^^^^^^^
+
+Only bits 0 and 4 of the read data differ, and only when ``u_apb.prdata_q`` loads a read of ``ID``. That register loads on the setup edge of an access, loads 0 for a write or a refused access, and holds between accesses (interface, Registers), so the term that sets the two bits must carry the same qualifiers. A term from the bare decode of ``paddr[11:2]`` = 7 would set them on a refused write to ``ID`` and while an idle bus leaves ``paddr`` at 0x01C, and a term taken from another flop's D net fails a register-by-register proof (design review, M1).
+
+In A0's netlist the hold of ``prdata_q`` is merged into each bit's load gate. Bit 30 is loaded by an ``a21o`` whose AND pair is the flop's own Q and the hold select, and whose OR input is ``u_apb._0139_``, buffered to ``net5236``. Bit 27 takes the same net. ``u_apb._0139_`` is the output of the ``and2`` ``u_apb._0802_``, the AND of the bare decode (``u_apb._0105_``) and a term that is 1 only on the setup edge (``psel`` high, ``pready_q`` low) of a read (``pwrite`` low) with the upper address bits zero. So it is the load data of bit 30, after the write and error gating and ahead of the hold. It is 0 outside the setup edge, so OR-ing it at the data pins of bits 0 and 4 equals OR-ing it into their load data ahead of the hold.
+
+Each of the two bits takes a spare NOR2 of its old data-pin net and the term, and a spare inverter from the NOR2 into the flop's D pin. A cluster holds two NOR2 and two inverters, so one cluster serves both bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Bit
+     - Old data net (driver)
+     - NOR2
+     - Inverter
+     - New nets
+   * - 0
+     - ``u_apb._0058_`` (``o21ai_1``)
+     - ``spare_2_4``
+     - ``spare_2_0``
+     - ``eco_a1_prdata_0_n``, ``eco_a1_prdata_0_d``
+   * - 4
+     - ``u_apb._0086_`` (``inv_1``)
+     - ``spare_2_5``
+     - ``spare_2_1``
+     - ``eco_a1_prdata_4_n``, ``eco_a1_prdata_4_d``
+
+The map stage takes all four cells from one cluster, the one with two free NOR2 and two free inverters whose legs to the term's driver, the two flops and their data drivers are shortest in sum. That is cluster 2 at (420.95, 103.75) um, with 320.7 um of legs in all. The read-data flops sit at y = 20 to 50 um, and cluster 2 stands just above the 80 um south band, about 70 um from them, not the 200 to 250 um that the review assumed (M3). A used cell's inputs move off their tie cells and its output is connected. Nothing is added, removed, resized or moved, fill included.
+
+Tap rule
+^^^^^^^^
+
+The spares are drive 1 and the ECO may not resize a driver, so every tap is chosen by its slow-corner transition with the new leg, estimated before routing: the routed transition of A0 plus what the leg adds to the net's placement estimate. New nets take the placement estimate alone. The map stage tries each net that carries the term (the term and the nets ahead of its buffers) on the NOR2 inputs, takes the lowest, and then checks every tap driver and every new net against 0.75 ns. A miss would be listed with its figure, and no limit is relaxed. The first build (``make eco-lc-a1``, map stage) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 34 18
+
+   * - Net
+     - Driver
+     - Role
+     - Estimate, slow corner
+   * - ``net5236``
+     - ``buf_1``
+     - Term, not taken (routed 0.267 ns)
+     - 0.328 ns
+   * - ``u_apb._0139_``
+     - ``and2_1``
+     - Term, taken (routed 0.120 ns)
+     - 0.163 ns
+   * - ``u_apb._0058_``
+     - ``o21ai_1``
+     - Old data of bit 0
+     - 0.256 ns
+   * - ``u_apb._0086_``
+     - ``inv_1``
+     - Old data of bit 4
+     - 0.128 ns
+   * - ``eco_a1_prdata_0_n``, ``eco_a1_prdata_4_n``
+     - ``nor2_1``
+     - New
+     - 0.116, 0.111 ns
+   * - ``eco_a1_prdata_0_d``, ``eco_a1_prdata_4_d``
+     - ``inv_1``
+     - New
+     - 0.128, 0.104 ns
+
+All meet 0.75 ns. Sign-off of A1 reads the routed transitions of these nets and the slack of the new paths at both corners. The change lies in the ``pclk`` domain (20 ns, APB budget 8 ns), and setup, hold (60 ps), slew and every other limit are the derivative's.
+
+Stages
+^^^^^^
+
+``make eco-lc-a1`` builds A1 into ``build/flow_lc_a1`` from A0's routed database in ``build/flow_lc_a``. A0 must be the released A0, so its synthesized and routed netlists, DEF and GDS are first held to the digests of release 1.3 (``runs/release_1.3.sha256``, from a clean build of commit ``489957e``, GDS with its time stamps cleared). ``make same-design`` holds A, B, C and A0 to their digests, and ``same-design-a0`` runs before the first A1 stage. The stages are:
+
+- map: the netlist change above, onto the spare cells, with the transition estimates. The wires of every net whose pins changed are taken out.
+- route: incremental global route and the detailed router on the open nets, fill, and the router's checks. The first build routed 7 nets and ended with no violation. The tie net ``spare_2_tie_low_0_net`` lost all its loads, and a tie cell keeps no wire. Fill placed no cell, and the stage stops if it places one.
+- extract, stream, reports and picture, with the derivative's settings. The picture frames the used spares.
+
+The patched RTL is synthesized as the derivative's was, as the reference of equivalence. The routed A1 netlist of the first build is proved equivalent to it (``make checks-lc-a1``, ``equiv-final``).
+
+Sign-off configuration
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``[frozen]``
+     - Setting
+   * - ``start``
+     - A0's routed DEF
+   * - ``keep``
+     - ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline``
+   * - Goals
+     - ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` each at most 0
+
+The planted faults are A1's RTL with A0's ID, which must fail the bench, and two netlist faults that rerun the ECO stages in the fault copy and must fail the netlist simulation: the term from the bare decode, and the term OR'd into bit 0 of the ``LAMBDA`` register in the same way (design review, M4).
+
+Masks
+^^^^^
+
+The hand-off adds a list of the masks that change, from a layer-by-layer XOR of A0's released GDS (the one held to its digest) and A1's. Only metal and via layers may differ, and the script that writes the list fails when any other layer does.
