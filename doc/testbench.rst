@@ -92,7 +92,7 @@ Checks in every run
 - A set is offered before the previous CU's cost only when its CU is that CU's first child.
 - A decision word is offered only after the last cost of its CTU, and no beat or word is offered beyond the case.
 - While ``rst_n`` is low, ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low. While ``presetn`` is low, and at the first two ``pclk`` edges after its release, ``pready`` is low. In test mode only the first condition holds.
-- An APB access has no wait state outside reset, and a refused access returns ``pslverr`` with read data 0.
+- An APB access has no wait state outside reset. A write returns read data 0, and a refused access returns ``pslverr`` with read data 0.
 - After the last CTU the core stops, ``STATUS`` shows it idle at the next CTU with the expected generation and error flags, and no further set leaves.
 - A watchdog fails the run after 30,000 ``clk`` cycles without any transfer on any port, or after 6 ms of simulated time.
 
@@ -136,9 +136,9 @@ Each run is one line of plusargs. The design descriptions of both steppings and 
      - After each reset: ``COMMIT`` reads 0, ``ACTIVE_*`` and the generation hold the old or the new set whole (the defaults after ``rst_n``), and a new commit is taken.
      - Resets (minimum length); R9
    * - ``+test=regs +case=commit``
-     - Every register, aliases of ``paddr[1:0]``, unlisted addresses, writes to read-only registers, sizes out of range, ``COMMIT[1]`` alone, 257 commits. Then the case, with the second configuration committed while the engines hold CTU 2.
-     - Reset values, ``pslverr`` with read data 0 and no change, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary.
-     - Registers; Configuration commit; R8
+     - Every register, the accesses to ``ID`` below, aliases of ``paddr[1:0]``, unlisted addresses, writes to read-only registers, sizes out of range, ``COMMIT[1]`` alone, 257 commits. Then the case, with the second configuration committed while the engines hold CTU 2.
+     - Reset values, ``pslverr`` with read data 0 and no change, read data held while the bus is idle, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary.
+     - Registers; Identification; Configuration commit; R8, M1
    * - ``+test=edges +case=edges_a,edges_b,size_restart``
      - Three cases behind a core reset. In ``edges_a`` and ``edges_b`` a second picture size is committed before their CTU (0, 0), including 8x8 pictures. ``size_restart`` runs 192x128 and commits 128x64 before CTU (1, 1), which lies outside the new size.
      - Beats and decisions at picture edges and with unavailable neighbours. After ``size_restart``'s commit the core starts CTU (0, 0) of a new picture, not CTU (1, 1).
@@ -335,6 +335,77 @@ Planted faults of the derivative target ``rtl_lc/head_queue.sv``:
      - Every backpressure run, on a beat that does not match the expected one
 
 Each was applied to a copy of ``rtl_lc`` and run with all twelve runs and the seven extra ones above. The runs that never spill pass under all three, as they must.
+
+Accesses to ID
+--------------
+
+The derivative's metal stepping A1 reads ``ID`` 0x4B4D_0111, where every earlier part reads 0x4B4D_0100 (the interface's Identification section). The bench keeps 0x4B4D_0100 in ``bench_pkg``, and A1's copy of the bench in ``build/rtl_lc_a1/tb`` gets the new value from ``eco/lc_a1_expected_id.patch`` when ``make rtl-lc-a1`` builds it. Nothing else in the bench differs between the levels.
+
+The ECO ORs an ID term into bits 0 and 4 of the read-data register with spare gates. A term taken from the bare decode of ``paddr``, or one that reaches another register, shows only on accesses that ordinary register tests do not make. The ``regs`` run, which every design description holds, therefore starts with these accesses before any other read of ``ID``. They run twice, with the registers at their reset values and again with a pending set of 1768x1000 and lambda 0xFFEE, whose bits 0 and 4 are clear:
+
+- Every register is read, then ``ID``, then every register again. The second reads must equal the first and the expected values. This is done once with an idle cycle between accesses and once back to back.
+- 0xFFFF_FFFF is written to ``ID`` after a read of ``LAMBDA``, and back to back after a read of ``ID`` and after a read of ``PIC_SIZE``. Each write must return ``pslverr`` with read data 0, and the read of ``ID`` that follows must return the ID without ``pslverr``.
+- After a read of ``LAMBDA``, ``PIC_SIZE`` or ``CTRL`` the bus idles for 8 ``pclk`` cycles with ``psel`` low and ``paddr`` at 0x01C (after ``PIC_SIZE`` also with ``pwrite`` high and ``pwdata`` 0xFFFF_FFFF). ``prdata`` must hold the data of that read in every idle cycle, as the interface's Registers section states for the read-data register. Every register is then read.
+
+The run also idles the bus at 0x01C for 8 cycles straight after the reset, before any access, where ``prdata`` must stay 0.
+
+Every write in every run also checks that its read data is 0.
+
+All levels were run with the bench built by Verilator as sign-off builds it, each on its own design description:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Level and RTL
+     - Runs passed
+     - Runs failed
+   * - Steppings A and B (``design.json``, ``rtl/``)
+     - 7 of 12
+     - ``backpressure`` seeds 1, 2 and 3, ``malformed`` and ``nested``, with the messages of Misses of steppings A and B
+   * - Stepping C (``eco/kosciuszko_c.json``)
+     - 12 of 12
+     - None
+   * - Derivative A0 (``design_lc.json``)
+     - 12 of 12
+     - None
+   * - Derivative A1 (``eco/kosciuszko_lc_a1.json``)
+     - 12 of 12
+     - None
+
+The workload figures stay at ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066 on every level. Stepping B's configuration runs A's RTL with A's bench, so its results are A's.
+
+Sign-off's bench check on A1 (``signoff run signoff/kosciuszko_lc_a1.toml --only design,bench,coverage,mutants``) passed all 16 items, with the same figures. Its coverage and mutant checks gave the derivative's figures again: 99.579% of lines (1,418 of 1,424) and 99.582% of branches (714 of 717), with stepping C's ``err_last`` branch left out, 30 of 30 mutants and 19 of 20 control mutants caught. The survivor is mutant 92 in ``qt_walk``, as on the derivative.
+
+Six planted faults were run on A1. The first is a patch in ``tests/cases``. The others are edits of ``apb_regs.sv`` in a scratch copy of A1's RTL, which stand in for netlist faults of the ECO and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Fault
+     - Runs that fail
+     - First failure of the ``regs`` run
+   * - ``lc_a1_old_id.patch``: A1's ID patch sets 0x4B4D_0100 again
+     - ``regs``, ``rst_apb``, ``rst_min``
+     - ID reads 0x4b4d0100, expected 0x4b4d0111 (before a read of ID, reset values)
+   * - Bits 0 and 4 of the read-data register set whenever ``paddr[11:2]`` is 7, outside the access gating (bare decode)
+     - ``regs``
+     - prdata is 0x00000011 in idle cycle 1 with paddr at 0x01C (before the first access), expected 0x00000000 held from presetn
+   * - The same, only while ``psel`` is low
+     - ``regs``
+     - The same line
+   * - The same term in the load data of every access, ahead of the write and error gating
+     - ``regs``
+     - write of 0xffffffff at 0x01c (read-only register, after a read of LAMBDA, reset values): pslverr 1, read data 0x00000011, expected pslverr with read data 0
+   * - Bit 0 of the pending lambda loads 1 on a read of ``ID``
+     - ``regs``, ``rst_apb``
+     - LAMBDA reads 0x00000041 after a read of ID and 0x00000040 before, expected 0x00000040 (reset values)
+   * - ``enable`` loads 1 on a read of ``ID``
+     - ``regs``, ``rst_apb``, ``rst_min``
+     - CTRL reads 0x00000001 after a read of ID and 0x00000000 before, expected 0x00000000 (reset values)
+
+``lc_a1_old_id.patch`` was applied to a clean copy of the project, ``make rtl-lc-a1`` was run there and the twelve runs of A1's description were run on that copy. The other faults ran with the twelve runs on A1's bench. A build of the bench without the idle check after reset failed the two bare-decode faults later in the same run: the first at the refused write to ``ID`` after a read of ``LAMBDA`` (read data 0x00000011), the second in the first idle cycle after that read (prdata 0x00000051, expected 0x00000040 held from the read of LAMBDA). The read-only loop of the ``regs`` run already wrote 0xFFFF_FFFF to ``ID`` before these cases were added, so release 1.3's bench would probably have failed the first bare-decode fault as well (we did not run it).
 
 Readings of the specification
 -----------------------------

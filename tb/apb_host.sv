@@ -89,4 +89,16 @@ module apb_host
       fail($sformatf("APB %s of 0x%03h took %0d wait states outside reset", pick(write, "write", "read"), address, waits));
   endtask
 
+  // IDLE BUS
+  // Leaves psel low and sets the other request lines, which the block must ignore until the
+  // next access starts.
+  task automatic park(input bit write, input logic [11:0] address, input logic [31:0] data);
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+  endtask
+
 endmodule

@@ -186,10 +186,12 @@ module kosciuszko_tb;
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data, input bit at_once = 1'b0);
-    logic [31:0] ignored;
+    logic [31:0] read_data;
     bit error;
-    apb.access(1'b1, address, data, ignored, error, at_once);
+    apb.access(1'b1, address, data, read_data, error, at_once);
     if (error) fail($sformatf("write of 0x%08h to %s returned pslverr", data, register_name(address)));
+    if (read_data !== 32'h0)
+      fail($sformatf("write of 0x%08h to %s returned read data 0x%08h, expected 0", data, register_name(address), read_data));
   endtask
 
   task automatic read_register(logic [11:0] address, output logic [31:0] data, input bit at_once = 1'b0);
@@ -208,10 +210,11 @@ module kosciuszko_tb;
   endtask
 
   // An access that the specification answers with pslverr and read data 0
-  task automatic check_refused(bit write, logic [11:0] address, logic [31:0] data, string why);
+  task automatic check_refused(bit write, logic [11:0] address, logic [31:0] data, string why,
+                               input bit at_once = 1'b0);
     logic [31:0] read_data;
     bit error;
-    apb.access(write, address, data, read_data, error);
+    apb.access(write, address, data, read_data, error, at_once);
     if (!error || read_data !== 32'h0)
       fail($sformatf("%s of 0x%08h at 0x%03h (%s): pslverr %b, read data 0x%08h, expected pslverr with read data 0",
                      pick(write, "write", "read"), data, address, why, error, read_data));
@@ -831,6 +834,88 @@ module kosciuszko_tb;
   endtask
 
   // REGISTERS
+  localparam int IDLE_PCLKS = 8;
+
+  logic [11:0] register_addresses [8] = '{CTRL_ADDR, COMMIT_ADDR, PIC_SIZE_ADDR, LAMBDA_ADDR, STATUS_ADDR,
+                                          ACTIVE_SIZE_ADDR, ACTIVE_LAMBDA_ADDR, ID_ADDR};
+  logic [31:0] register_expected [8];   // in address order, for a stopped core
+  logic [31:0] register_before [8];     // the last read of each
+
+  // One element at a time, because Verilator reads a function call inside an assignment
+  // pattern as 0.
+  task automatic expect_registers(logic [31:0] pending_size, logic [31:0] pending_lambda);
+    register_expected[0] = 32'h0;
+    register_expected[1] = 32'h0;
+    register_expected[2] = pending_size;
+    register_expected[3] = pending_lambda;
+    register_expected[4] = status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, 0, 0);
+    register_expected[5] = DEFAULT_SIZE;
+    register_expected[6] = DEFAULT_LAMBDA;
+    register_expected[7] = ID_VALUE;
+  endtask
+
+  task automatic read_every_register(string when);
+    foreach (register_addresses[index]) begin
+      read_register(register_addresses[index], register_before[index]);
+      if (register_before[index] !== register_expected[index])
+        fail($sformatf("%s reads 0x%08h, expected 0x%08h (%s)", register_name(register_addresses[index]),
+                       register_before[index], register_expected[index], when));
+    end
+  endtask
+
+  // Every register read before and after a read of ID must return the same, expected value.
+  // With back_to_back set, the read of ID and the reads after it follow each other with no
+  // idle cycle.
+  task automatic check_id_read(string when, bit back_to_back);
+    logic [31:0] data;
+    read_every_register({"before a read of ID, ", when});
+    check_register(ID_ADDR, ID_VALUE, when, 32'hFFFF_FFFF, back_to_back);
+    foreach (register_addresses[index]) begin
+      read_register(register_addresses[index], data, back_to_back);
+      if (data !== register_before[index] || data !== register_expected[index])
+        fail($sformatf("%s reads 0x%08h after a read of ID and 0x%08h before, expected 0x%08h (%s%s)",
+                       register_name(register_addresses[index]), data, register_before[index],
+                       register_expected[index], when, pick(back_to_back, ", back to back", "")));
+    end
+  endtask
+
+  // A refused write to ID, after a read that left other data in the read-data register
+  task automatic check_id_write(logic [11:0] previous, bit back_to_back, string when);
+    check_register(previous, register_expected[previous >> 2], when);
+    check_refused(1'b1, ID_ADDR, 32'hFFFF_FFFF, {"read-only register, ", when}, back_to_back);
+    check_register(ID_ADDR, ID_VALUE, {"after a refused write to ID, ", when}, 32'hFFFF_FFFF, back_to_back);
+  endtask
+
+  task automatic check_idle_at_id(bit write, logic [31:0] held, string source, string when);
+    apb.park(write, ID_ADDR, write ? 32'hFFFF_FFFF : 32'h0);
+    for (int cycle = 1; cycle <= IDLE_PCLKS; cycle++) begin
+      @(negedge pclk);
+      if (prdata !== held)
+        fail($sformatf("prdata is 0x%08h in idle cycle %0d with paddr at 0x01C (%s), expected 0x%08h held from %s",
+                       prdata, cycle, when, held, source));
+    end
+  endtask
+
+  // After a read of another register the bus idles with paddr at ID, and prdata must hold the
+  // data of that read. Then every register is read.
+  task automatic idle_at_id(logic [11:0] previous, bit write, string when);
+    check_register(previous, register_expected[previous >> 2], when);
+    check_idle_at_id(write, register_expected[previous >> 2], {"the read of ", register_name(previous)}, when);
+    read_every_register({"after an idle bus at 0x01C, ", when});
+  endtask
+
+  task automatic check_id_accesses(string when);
+    check_id_read(when, 1'b0);
+    check_id_read(when, 1'b1);
+    check_id_write(LAMBDA_ADDR, 1'b0, {"after a read of LAMBDA, ", when});
+    check_id_write(ID_ADDR, 1'b1, {"straight after a read of ID, ", when});
+    check_id_write(PIC_SIZE_ADDR, 1'b1, {"straight after a read of PIC_SIZE, ", when});
+    read_every_register({"after refused writes to ID, ", when});
+    idle_at_id(LAMBDA_ADDR, 1'b0, {"read after a read of LAMBDA, ", when});
+    idle_at_id(PIC_SIZE_ADDR, 1'b1, {"write after a read of PIC_SIZE, ", when});
+    idle_at_id(CTRL_ADDR, 1'b0, {"read after a read of CTRL, ", when});
+  endtask
+
   task automatic test_regs();
     int third;
     int cu;
@@ -842,13 +927,23 @@ module kosciuszko_tb;
     power_up(200.0);
 
     // Reset values
+    check_idle_at_id(1'b0, 32'h0, "presetn", "before the first access");
     check_register(CTRL_ADDR, 32'h0, "reset value");
     check_register(COMMIT_ADDR, 32'h0, "reset value");
     check_register(PIC_SIZE_ADDR, DEFAULT_SIZE, "reset value");
     check_register(LAMBDA_ADDR, DEFAULT_LAMBDA, "reset value");
-    check_register(ID_ADDR, ID_VALUE, "reset value");
     check_snapshot(STATUS_ADDR, status_word(1'b0, 1'b1, 1'b0, 1'b0, 0, 0, 0), "after reset, disabled");
     check_active(1920, 1080, 64, "reset value");
+
+    // Accesses to ID, the first reads of ID in the run
+    expect_registers(DEFAULT_SIZE, DEFAULT_LAMBDA);
+    check_id_accesses("reset values");
+    write_register(PIC_SIZE_ADDR, size_word(1768, 1000));
+    write_register(LAMBDA_ADDR, 32'h0000_FFEE);
+    expect_registers(size_word(1768, 1000), 32'h0000_FFEE);
+    check_id_accesses("pending set 1768x1000, lambda 0xFFEE");
+    write_register(PIC_SIZE_ADDR, DEFAULT_SIZE);
+    write_register(LAMBDA_ADDR, DEFAULT_LAMBDA);
 
     // Address decoding
     check_register(12'h01D, ID_VALUE, "paddr[1:0] ignored");
