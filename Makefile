@@ -340,19 +340,21 @@ eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(
 # the project's own checks run after the sign-off command whatever its verdicts. Any failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
-signoff: final eco eco-c lc-final
+signoff: final eco eco-c lc-final eco-lc-a1
 	@mkdir -p build/signoff-logs
 	@status=0; \
-	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 4 > build/signoff-logs/a.log 2>&1 & a=$$!; \
-	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 4 \
+	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 3 > build/signoff-logs/a.log 2>&1 & a=$$!; \
+	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 3 \
 	        > build/signoff-logs/b.log 2>&1 & b=$$!; \
-	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
+	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 3 \
 	        > build/signoff-logs/c.log 2>&1 & c=$$!; \
-	    signoff run $(LC_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) --out build/signoff-lc -j 4 \
+	    signoff run $(LC_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) --out build/signoff-lc -j 3 \
 	        > build/signoff-logs/lc.log 2>&1 & lc=$$!; \
-	    for job in $$a $$b $$c $$lc; do wait $$job || status=1; done; \
-	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log; \
-	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc || status=1; \
+	    signoff run $(A1_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_a1=$(A1_BUILD) --out build/signoff-lc-a1 -j 3 \
+	        > build/signoff-logs/lc_a1.log 2>&1 & a1=$$!; \
+	    for job in $$a $$b $$c $$lc $$a1; do wait $$job || status=1; done; \
+	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log build/signoff-logs/lc_a1.log; \
+	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc checks-lc-a1 || status=1; \
 	    exit $$status
 
 floorplan: $(BUILD)/power_grid.odb
@@ -573,8 +575,8 @@ view-compare-bad: $(BUILD)/views/$(DESIGN)_slow.func.ports.tsv $(HANDOFF)/a/$(DE
 # The hand-off SDCs against the block's own: the slack that each port loses with its delays
 # written as numbers, for every stepping, corner and mode.
 sdc-pessimism: $(VIEW_PORTS) $(STANDALONE_PORTS)
-	@for stepping in a b c lc; do \
-	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; lc) echo $(LC_BUILD);; esac); \
+	@for stepping in a b c lc lc_a1; do \
+	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; lc) echo $(LC_BUILD);; lc_a1) echo $(A1_BUILD);; esac); \
 	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	        tclsh checks/sdc_pessimism.tcl $$build/views/$(DESIGN)_$$corner.$$mode.ports.tsv \
 	            $$build/views/$(DESIGN)_$$corner.$$mode.standalone.tsv "$$stepping $$corner $$mode" || exit 1; \
@@ -629,6 +631,8 @@ signoff-c-ci: rtl-c
 
 signoff-lc-ci:
 	signoff run $(LC_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-lc-ci -j 12
+signoff-lc-a1-ci: rtl-lc-a1
+	signoff run $(A1_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-lc-a1-ci -j 12
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/scan_stitch.def
@@ -1110,6 +1114,14 @@ $(A1_BUILD)/reports/final/%.rpt: $(A1_BUILD)/final.spef flow/report_final.tcl $(
 	    || { tail -20 $(A1_BUILD)/logs/report_$*.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $@ | paste -sd ' ' | sed 's/^/  /'
 
+# The nets that the ECO changed and the paths through the used spares, one corner a session
+A1_NET_REPORTS := $(foreach corner,slow fast,$(A1_BUILD)/reports/final/a1_nets_$(corner).rpt)
+$(A1_BUILD)/reports/final/a1_nets_%.rpt: $(A1_BUILD)/final.spef flow/eco_lc_a1_nets.tcl $(COMMON) $(LC_SETTINGS)
+	@mkdir -p $(dir $@)
+	@$(A1_ENV) FLOW_INPUT=$(A1_BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_CORNER=$* $(PNR) flow/eco_lc_a1_nets.tcl \
+	    > $(A1_BUILD)/logs/a1_nets_$*.log 2>&1 || { tail -20 $(A1_BUILD)/logs/a1_nets_$*.log; exit 1; }
+	@echo "  $*: $$(grep -E '^(used spares|new paths)' $@ | paste -sd ' ')"
+
 # The routed layout with the used spare cells framed, and a detail round them
 $(A1_BUILD)/sig/final_picture: $(A1_BUILD)/final.odb FORCE
 	$(call sign,$(A1_BUILD)/final.def flow/eco_lc_a1_picture.tcl $(SETTINGS_FILES) $(LC_SETTINGS),)
@@ -1120,7 +1132,7 @@ $(A1_BUILD)/final.png: $(A1_BUILD)/sig/final_picture
 	@echo "picture: $@ and $(A1_BUILD)/final_detail.png"
 
 .PHONY: eco-lc-a1
-eco-lc-a1: $(A1_BUILD)/final.gds $(A1_BUILD)/final.png $(A1_BUILD)/synth/$(DESIGN).v $(A1_TIMING_VIEWS)
+eco-lc-a1: $(A1_BUILD)/final.gds $(A1_BUILD)/final.png $(A1_BUILD)/synth/$(DESIGN).v $(A1_TIMING_VIEWS) $(A1_NET_REPORTS)
 
 # A1's project checks: scan shift through every chain, no unknown control output after reset, hold
 # buffers, decision latency with its own copy of the bench, the outline against A0's floorplan, and
@@ -1136,8 +1148,109 @@ checks-lc-a1: rtl-lc-a1
 	    scan-shift x-after-reset hold-buffers decision-latency outline-check equiv-final
 	@$(LC_MAKE) floorplan-check
 
+# A1'S HAND-OFF
+# A1's views come from its routed layout as the derivative's do, into build/handoff/lc_a1. Its
+# spare list leaves out the cells that the ECO used, which the script finds on the routed database.
+$(eval $(call handoff_views,lc_a1,$(A1_BUILD),$(ECO_CONSTRAINTS),$(LC_SETTINGS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_times,lc_a1,$(A1_BUILD),$(ECO_CONSTRAINTS),$(mode),$(LC_SETTINGS))))
+sdc-pessimism: $(filter $(A1_BUILD)/%,$(VIEW_PORTS) $(STANDALONE_PORTS))
+mode-pin-arrivals: $(filter $(A1_BUILD)/%,$(MODE_PIN_ARRIVALS))
+
+HANDOFF_FILES += $(HANDOFF)/lc_a1/$(DESIGN).spares.tsv
+$(HANDOFF)/lc_a1/$(DESIGN).spares.tsv: $(A1_BUILD)/final.odb flow/spare_list.tcl $(LC_SETTINGS)
+	@mkdir -p $(dir $@) $(A1_BUILD)/logs
+	@$(A1_ENV) FLOW_INPUT=$(A1_BUILD)/final.odb FLOW_OUTPUT=$@ $(PNR) flow/spare_list.tcl > $(A1_BUILD)/logs/spare_list.log 2>&1 \
+	    || { tail -20 $(A1_BUILD)/logs/spare_list.log; exit 1; }
+	@grep -E '^(used spare|spare cells)' $(A1_BUILD)/logs/spare_list.log | sed 's/^/  /'
+
+# MASKS
+# The masks that A1 changes, from a layer-by-layer XOR of the released A0's GDS and A1's. Any layer
+# but metal and via that differs fails the list. The comparison flattens only the windows round
+# the instances and top-level shapes that differ, and takes about 20 s where a flat XOR of every
+# layer took 7 minutes and 4 GB.
+MASK_PYTHON := $(or $(PYTHON_EXE),python3)
+MASK_CASES := $(A1_CHECKS)/mask_cases
+
+HANDOFF_FILES += $(HANDOFF)/lc_a1/$(DESIGN).masks.tsv
+$(HANDOFF)/lc_a1/$(DESIGN).masks.tsv: $(A1_BUILD)/a0_released $(A1_BUILD)/final.gds checks/mask_list.py
+	@mkdir -p $(dir $@) $(A1_CHECKS)
+	@$(MASK_PYTHON) checks/mask_list.py $(LC_BUILD)/final.gds $(A1_BUILD)/final.gds $@ > $(A1_CHECKS)/masks.log 2>&1; \
+	    echo $$? > $(A1_CHECKS)/masks.log.rc
+	$(call passed,$(A1_CHECKS)/masks.log,mask list,^(  |PASS ))
+
+A1_HANDOFF_FILES := $(filter $(HANDOFF)/lc_a1/%,$(HANDOFF_FILES))
+handoff: $(A1_HANDOFF_FILES)
+
+.PHONY: handoff-lc-a1 mask-list mask-list-bad mask-list-ci view-compare-lc-a1 view-diff-lc-a1
+handoff-lc-a1: $(A1_HANDOFF_FILES)
+	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(A1_HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
+
+mask-list: $(HANDOFF)/lc_a1/$(DESIGN).masks.tsv
+	@awk -F '\t' '!/^#/ { printf "  %-18s %-6s %-6s %7s %10s %10s %6s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7 }' $<
+
+# A copy of A0's GDS with one NAND2 moved by a site, against A0's own
+mask-list-bad:
+	$(call need,$(LC_BUILD)/final.gds,mask list)
+	@mkdir -p $(A1_CHECKS)
+	@$(MASK_PYTHON) tests/cases/gds_cell_moved.py $(LC_BUILD)/final.gds $(A1_CHECKS)/cell_moved.gds > $(A1_CHECKS)/masks_bad.log 2>&1 \
+	    && $(MASK_PYTHON) checks/mask_list.py $(LC_BUILD)/final.gds $(A1_CHECKS)/cell_moved.gds $(A1_CHECKS)/cell_moved.masks.tsv \
+	        >> $(A1_CHECKS)/masks_bad.log 2>&1; \
+	    echo $$? > $(A1_CHECKS)/masks_bad.log.rc; rm -f $(A1_CHECKS)/cell_moved.gds
+	$(call caught,$(A1_CHECKS)/masks_bad.log,mask list,^FAIL (Activ|GatPoly)\.drawing )
+
+# $(call mask_case,CASE,VERDICT,LAYERS): one pair that tests/cases/gds_masks.py writes, its verdict
+# and the layers that its list must hold, none where a file can't be read. The shapes must be those
+# of a flat XOR.
+define mask_case
+	@$(MASK_PYTHON) checks/mask_list.py $(MASK_CASES)/base.gds $(MASK_CASES)/$(1).gds $(MASK_CASES)/$(1).tsv \
+	    > $(MASK_CASES)/$(1).log 2>&1; status=$$?; verdict=$$([ $$status -eq 0 ] && echo pass || echo fail); \
+	    layers=$$(grep -s -v '^#' $(MASK_CASES)/$(1).tsv | tail -n +2 | cut -f1 | paste -sd ' ' -); \
+	    if [ "$$verdict" != $(2) ] || [ "$$layers" != "$(3)" ] \
+	        || ! grep -q -E '^$(if $(3),$(if $(filter pass,$(2)),PASS,FAIL) masks:,FAIL cannot read) ' $(MASK_CASES)/$(1).log; then \
+	        cat $(MASK_CASES)/$(1).log; echo "mask list: $(1) gave $$verdict with '$$layers', expected $(2) with '$(3)'"; exit 1; fi
+	@if [ -n "$(3)" ]; then \
+	    $(MASK_PYTHON) checks/mask_list.py --flat $(MASK_CASES)/base.gds $(MASK_CASES)/$(1).gds $(MASK_CASES)/$(1).flat.tsv > /dev/null 2>&1; \
+	    grep -v '^#' $(MASK_CASES)/$(1).tsv | awk -F '\t' '$$4 > 0' | cut -f 1-5 > $(MASK_CASES)/$(1).shapes; \
+	    grep -v '^#' $(MASK_CASES)/$(1).flat.tsv | cut -f 1-5 | diff $(MASK_CASES)/$(1).shapes - \
+	        || { echo "mask list: $(1) differs from a flat XOR"; exit 1; }; fi
+	@echo "  $(1): $(2)$(if $(3), ($(3)))"
+endef
+
+mask-list-ci:
+	@rm -rf $(MASK_CASES)
+	@$(MASK_PYTHON) tests/cases/gds_masks.py $(MASK_CASES) > /dev/null
+	$(call mask_case,metal,pass,Metal2.drawing Via1.drawing)
+	$(call mask_case,moved,fail,Activ.drawing GatPoly.drawing Cont.drawing Metal1.drawing Metal1.pin pSD.drawing NWell.drawing)
+	$(call mask_case,gatpoly,fail,GatPoly.drawing)
+	$(call mask_case,no_top,fail,)
+	$(call mask_case,not_gds,fail,)
+	@echo "mask list: every case as expected"
+
+ci: mask-list-ci
+
+# A1's views against its own port timing, as make view-compare holds the others
+view-compare: view-compare-lc-a1
+view-compare-lc-a1: $(filter $(A1_BUILD)/%,$(VIEW_PORTS)) $(filter $(HANDOFF)/lc_a1/%.lib,$(HANDOFF_FILES))
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    view=$(HANDOFF)/lc_a1/$(DESIGN)_$$corner$$([ $$mode = func ] || echo .$$mode).lib; \
+	    log=$(A1_BUILD)/views/compare_$$corner.$$mode.log; \
+	    tclsh checks/view_compare.tcl $$view $(A1_BUILD)/views/$(DESIGN)_$$corner.$$mode.ports.tsv "lc_a1 $$corner $$mode" \
+	        $(VIEW_TOLERANCE) $(ECO_CONSTRAINTS).$$mode.sdc > $$log 2>&1 || { status=1; grep -v -E '^(PASS|FAIL) ' $$log | tail -3; }; \
+	    grep -E '^(PASS|FAIL) ' $$log | tail -1; \
+	done; done; exit $$status
+
+# The arcs of A1's views that differ from A0's
+view-diff-lc-a1: $(filter $(HANDOFF)/lc/%.lib $(HANDOFF)/lc_a1/%.lib,$(HANDOFF_FILES))
+	@mkdir -p $(CHECKS)/views
+	@status=0; for corner in $(VIEW_CORNERS); do for view in $$corner $$corner.shift; do \
+	    python3 checks/view_diff.py $(HANDOFF)/lc/$(DESIGN)_$$view.lib $(HANDOFF)/lc_a1/$(DESIGN)_$$view.lib "lc to lc_a1 $$view" \
+	        > $(CHECKS)/views/diff_lc_a1_$$view.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(CHECKS)/views/diff_lc_a1_$$view.log || { tail -3 $(CHECKS)/views/diff_lc_a1_$$view.log; status=1; }; \
+	    grep -v -E '^(PASS|FAIL)' $(CHECKS)/views/diff_lc_a1_$$view.log | head -8; \
+	done; done; exit $$status
+
 # CI
-ci: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
+ci: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
     lc-early lc-floorplan-check power-lc-bad
 
 clean:

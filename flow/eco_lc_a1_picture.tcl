@@ -38,6 +38,11 @@ foreach inst $used {
 }
 set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+# The detail comes first, so that the frame does not cover the flops below the cells.
+set detail [dbu 60.0]
+set area [list [expr {$x - $detail}] [expr {$y - 1.5 * $detail}] [expr {$x + $detail}] [expr {$y + 0.5 * $detail}]]
+save_image -resolution 0.1 -area [lmap value $area { microns $value }] [file rootname $picture]_detail.png
+
 set frame [dbu 90.0]
 set line [dbu 20.0]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
@@ -52,6 +57,3 @@ odb::dbObstruction_create $block $layer [expr {$x1 - $line}] $y0 $x1 $y1
 
 set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 3.5}]
 save_image -resolution $resolution $picture
-set detail [dbu 60.0]
-set area [list [expr {$x - $detail}] [expr {$y - 1.5 * $detail}] [expr {$x + $detail}] [expr {$y + 0.5 * $detail}]]
-save_image -resolution 0.1 -area [lmap value $area { microns $value }] [file rootname $picture]_detail.png
