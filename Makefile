@@ -336,8 +336,9 @@ $(C_BUILD)/final.png: $(C_BUILD)/sig/final_picture
 eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(C_TIMING_VIEWS)
 
 # SIGN-OFF
-# Every stepping and the derivative are judged side by side, each in a folder and log of its own, and
-# the project's own checks run after the sign-off command whatever its verdicts. Any failure fails.
+# Every stepping, the derivative and its metal stepping A1 are judged side by side, each in a folder
+# and log of its own, and the project's own checks run after the sign-off command whatever its
+# verdicts. Any failure fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
 signoff: final eco eco-c lc-final eco-lc-a1
