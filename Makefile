@@ -338,22 +338,23 @@ eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(
 # SIGN-OFF
 # Every stepping, the derivative and its metal stepping A1 are judged side by side, each in a folder
 # and log of its own, and the project's own checks run after the sign-off command whatever its
-# verdicts. Any failure fails.
+# verdicts. Any failure fails. A1's run starts when the derivative's ends, because five runs at once
+# outgrow the machine's 47 GB and the kernel stops one of them.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
 signoff: final eco eco-c lc-final eco-lc-a1
 	@mkdir -p build/signoff-logs
 	@status=0; \
-	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 3 > build/signoff-logs/a.log 2>&1 & a=$$!; \
-	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 3 \
+	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 4 > build/signoff-logs/a.log 2>&1 & a=$$!; \
+	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 4 \
 	        > build/signoff-logs/b.log 2>&1 & b=$$!; \
-	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 3 \
+	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
 	        > build/signoff-logs/c.log 2>&1 & c=$$!; \
-	    signoff run $(LC_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) --out build/signoff-lc -j 3 \
-	        > build/signoff-logs/lc.log 2>&1 & lc=$$!; \
-	    signoff run $(A1_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_a1=$(A1_BUILD) --out build/signoff-lc-a1 -j 3 \
-	        > build/signoff-logs/lc_a1.log 2>&1 & a1=$$!; \
-	    for job in $$a $$b $$c $$lc $$a1; do wait $$job || status=1; done; \
+	    { signoff run $(LC_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) --out build/signoff-lc -j 4 \
+	        > build/signoff-logs/lc.log 2>&1; lc_status=$$?; \
+	      signoff run $(A1_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_a1=$(A1_BUILD) --out build/signoff-lc-a1 -j 4 \
+	        > build/signoff-logs/lc_a1.log 2>&1 && exit $$lc_status; } & lc=$$!; \
+	    for job in $$a $$b $$c $$lc; do wait $$job || status=1; done; \
 	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log build/signoff-logs/lc_a1.log; \
 	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc checks-lc-a1 || status=1; \
 	    exit $$status
