@@ -582,6 +582,17 @@ The largest changes from revision C, at the slow corner, from the block's own po
 
 Each stays within the port budgets of the specification, with at least 1.7 ns of setup slack at the slow corner on the east outputs (``dec_data[24]``) and 0.43 ns of hold slack at the west inputs (``cost_data[20]``, fall). The hold requirements of the west and north inputs grow by up to 0.77 ns, and the chip must meet them with its own clock arrival at ``clk``. At the fast corner the same arcs change by about a third as much.
 
+Derivative stepping A1
+----------------------
+
+A1 (``kosciuszko_lc_a1``) is the derivative's first metal stepping. It reads ``ID`` 0x4B4D_0111, where the derivative as released (A0) reads 0x4B4D_0100 like revisions A, B and C (interface, Identification, with the erratum of the released parts). Nothing else changes at the ports or in the registers. Its views are in ``build/handoff/lc_a1``, the run record is ``runs/lc_a1_eco.rst``, and the figures below come from the clean build of release 1.4 and the views that ``make handoff`` wrote from it.
+
+- Base layers, outline, pins and grid are A0's. A1 changes only metal and via masks, so A0's LEF, pin file and outline serve A1 unchanged. Its LEF and pin order are the same files, byte for byte, as A0's, and the SDCs of the slow and fast corners are too. Those of the typical corner differ by 0.1 ps in one clock arrival.
+- The masks that change are Metal2, Metal3, Metal4, Via1, Via2 and Via3 (``kosciuszko.masks.tsv``, from a layer-by-layer comparison of A0's released GDS and A1's). Metal1 keeps its shapes, although 11 vias now land on it, and Metal5, TopMetal1 and every base layer are unchanged.
+- Four spare cells near the read-data register are now in use (``spare_2_0``, ``spare_2_1``, ``spare_2_4``, ``spare_2_5``), and A1's spare-cell list holds the 376 spares and 114 ties that remain free.
+- The timing views differ from A0's only on APB arcs, by at most 6.2 ps at the slow corner (``pwdata[0]`` setup), 3.5 ps at the typical and 1.9 ps at the fast one (``make view-diff-lc-a1``). ``make view-compare`` holds A1's views to its own port timing within 10 ps, as for the other revisions.
+- Setup (+1.210 ns at the slow corner), hold (+0.085 ns at the fast corner), static IR drop (0.131% on VDD) and power (28.66 mW) are A0's.
+
 Not run
 -------
 

@@ -26,4 +26,5 @@ Derivative trial B     global route    +0.54        0           +0.10      8,975
 Derivative first pass  sign-off        +1.21        0           +0.08      1,129     0      0.70          ``lc_first_pass.rst``
 Trial A rerun          global route    +1.10        0           +0.10      1,129     \-     \-            ``lc_floorplan.rst``
 Trial B rerun          global route    +0.54        0           +0.10      8,975     \-     \-            ``lc_floorplan.rst``
+Derivative A1 ECO      sign-off        +1.21        0           +0.08      \-        0      0.70          ``lc_a1_eco.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
