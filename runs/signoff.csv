@@ -59,3 +59,18 @@ kosciuszko_lc,setup_slack_ns,1.2104
 kosciuszko_lc,synth_cells,30606
 kosciuszko_lc,timed_endpoints,27691
 kosciuszko_lc,wire_length_um,3.32412e+06
+kosciuszko_lc_a1,bench_copy_fetch_cycles,2066
+kosciuszko_lc_a1,bench_ctu_cycles,3708
+kosciuszko_lc_a1,cell_area_um2,697931
+kosciuszko_lc_a1,core_area_um2,2.34091e+06
+kosciuszko_lc_a1,die_area_um2,2.40694e+06
+kosciuszko_lc_a1,excepted_endpoints,2566
+kosciuszko_lc_a1,exceptions,16
+kosciuszko_lc_a1,hold_slack_ns,0.08465
+kosciuszko_lc_a1,max_delays_ns,8
+kosciuszko_lc_a1,period_ns,8.474
+kosciuszko_lc_a1,power_mw,28.6624
+kosciuszko_lc_a1,setup_slack_ns,1.2104
+kosciuszko_lc_a1,synth_cells,30649
+kosciuszko_lc_a1,timed_endpoints,27691
+kosciuszko_lc_a1,wire_length_um,3.32438e+06
