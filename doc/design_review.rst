@@ -371,4 +371,4 @@ Planted faults are the ``[[fault]]`` entries of A1's sign-off configuration.
      - A1's expected ID is a patch that ``make rtl-lc-a1`` applies to a copy of the bench. The bench itself only grows cases that every level runs.
      - The bench patch ``eco/lc_a1_expected_id.patch``
 
-V5 stays open until a base-layer spin, and A0 and A1 keep the hold buffers of V3. A1 is not signed off yet, so the netlist faults of M1 and M4 have not been seen to fail, and sign-off has not yet read the routed transitions of M3.
+V5 stays open until a base-layer spin, and A0 and A1 keep the hold buffers of V3. In the clean build of release 1.4, A1 was signed off, and all three planted faults were caught: A0's ID by the bench, the bare-decode term by the netlist simulation of the ``regs`` run (read data 0x11 in the first idle cycle at 0x01C), and the term in ``LAMBDA`` by the netlist simulation. The routed transitions of the changed nets are at most 0.222 ns at the slow corner (M3).

@@ -381,7 +381,7 @@ The spares are drive 1 and the ECO may not resize a driver, so every tap is chos
      - New
      - 0.128, 0.104 ns
 
-All meet 0.75 ns. Sign-off of A1 reads the routed transitions of these nets and the slack of the new paths at both corners. The change lies in the ``pclk`` domain (20 ns, APB budget 8 ns), and setup, hold (60 ps), slew and every other limit are the derivative's.
+All meet 0.75 ns. After routing and extraction the same nets reach at most 0.222 ns at the slow corner (``u_apb._0058_``, estimated 0.256 ns), and the paths through the spares have +8.326 ns of setup at the slow corner and +0.345 ns of hold at the fast one, from the changed-net reports of ``make eco-lc-a1`` in the clean build of release 1.4. The change lies in the ``pclk`` domain (20 ns, APB budget 8 ns), and setup, hold (60 ps), slew and every other limit are the derivative's.
 
 Stages
 ^^^^^^
