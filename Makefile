@@ -902,8 +902,9 @@ equiv-c:
 # SAME DESIGN
 # A release that changes no design compares its synthesized and routed netlists and its layouts
 # with the digests of the release that it follows.
-# Steppings A and B are release 1.0's, stepping C release 1.2's, the derivative A0 release 1.3's.
-RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
+# Steppings A and B are release 1.0's, stepping C release 1.2's, the derivative A0 release 1.3's,
+# and its metal stepping A1 release 1.4's (its routed netlist, DEF and GDS).
+RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256
 .PHONY: same-design same-design-bad
 
 define same_design
