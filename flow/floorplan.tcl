@@ -65,12 +65,47 @@ foreach pair $sram_pairs {
 }
 set column_height $upper_top
 
+# MOUTH BLOCKAGES
+# A partial blockage west of a channel's mouth takes its share of the area from the cells, and
+# counts as used area in the outline below.
+set mouth_area 0.0
+if {[info exists mouth_pairs]} {
+    foreach name $mouth_pairs {
+        set pair [lsearch -inline -index 0 $sram_pairs $name]
+        if {[llength $pair] != 2} { error "no facing pair starts with $name" }
+        lassign $pair lower upper
+        set mouth_height [expr {[dict get $offsets $upper] * $row_height - [dict get $offsets $lower] * $row_height \
+            - [microns [[[sram $lower] getMaster] getHeight]]}]
+        set mouth_area [expr {$mouth_area + $mouth_reach * $mouth_height * (100.0 - $mouth_density) / 100.0}]
+    }
+}
+
 # OUTLINE
 # Near-square at the target utilization, but tall enough for the column and the band south of it.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area + $macro_area + $mouth_area) / $utilization}]
 set height [expr {max(sqrt($core_area), $column_height + $south_band)}]
 set height [expr {[rows_above $height] * $row_height}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+
+# AREA GATE
+# A layout that should take another's outline keeps its core while the cells, SRAMs and mouth
+# blockages fill at most the target utilization of it. Otherwise the core grows in width by the
+# least number of sites, since the SRAM column sets the height.
+if {[info exists gate_core]} {
+    lassign $gate_core gate_width gate_height
+    if {abs($height - $gate_height) > 1e-6} { error "core height $height um differs from the gate's $gate_height um" }
+    set start [expr {($cell_area + $macro_area + $mouth_area) / ($gate_width * $gate_height)}]
+    set room [expr {$utilization * $gate_width * $gate_height - $macro_area - $mouth_area}]
+    if {$start <= $utilization} {
+        set width $gate_width
+        set decision "outline kept"
+    } else {
+        set width [expr {max($width, $gate_width)}]
+        set decision [format "core grown by %d sites to %.2f um" [expr {round(($width - $gate_width) / $site_width)}] $width]
+    }
+    puts [format "area gate: cells %.0f um2 after scan, mouth blockages %.0f um2, SRAMs %.0f um2, %.4f of the %.2f x %.2f um core against %.3f (room for %.0f um2 of cells): %s" \
+        $cell_area $mouth_area $macro_area $start $gate_width $gate_height $utilization $room $decision]
+}
 set aspect [expr {max($width, $height) / min($width, $height)}]
 if {$aspect > $max_aspect} { error "core of $width x $height um has an aspect of $aspect" }
 puts [format "cells %.0f um2 after scan, macros %.0f um2, core %.1f x %.1f um, aspect %.3f, utilization %.3f" \
@@ -174,6 +209,15 @@ foreach pair $sram_pairs {
     set channel_box [odb::dbBlockage_create [block] [[[sram $lower] getBBox] xMin] [[[sram $lower] getBBox] yMax] \
         [dbu $core_right] $channel_top]
     $channel_box setMaxDensity $channel_density
+}
+if {[info exists mouth_pairs]} {
+    foreach name $mouth_pairs {
+        lassign [lsearch -inline -index 0 $sram_pairs $name] lower upper
+        set mouth_west [expr {[[[sram $lower] getBBox] xMin] - [dbu $mouth_reach]}]
+        set mouth_box [odb::dbBlockage_create [block] $mouth_west [[[sram $lower] getBBox] yMax] \
+            [[[sram $lower] getBBox] xMin] [[[sram $upper] getBBox] yMin]]
+        $mouth_box setMaxDensity $mouth_density
+    }
 }
 
 # The band under the column is a dead end for wires, which leave it westward on the horizontal

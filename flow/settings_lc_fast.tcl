@@ -1,0 +1,20 @@
+# COMMON
+# The derivative's layout at 148.5 MHz
+set func_sdc constraints/kosciuszko_lc_fast.func.sdc
+
+# FLOOR PLAN
+# A0's core, which the fast grade keeps while its cells fit at the target utilization
+set gate_core {1352.16 1731.24}
+# Partial blockages west of the d0 to d3 mouths, where A0 and the first trial overflowed
+set mouth_pairs {u_copy_d0_a u_copy_d1_a u_copy_d2_a u_copy_d3_a}
+set mouth_reach 60.0                    ;# um west of the column
+set mouth_density 50.0                  ;# percent
+
+# CLOCK TREE AND REPAIR
+# Hold is repaired to the 60 ps limit before routing, and the margin is added by the ECO on the
+# extracted layout, where the SRAM clock branch has its routed length.
+set hold_margin 0.0
+
+# ECO
+set eco_func_sdc constraints/kosciuszko_lc_fast.func.sdc
+set eco_hold_margin 0.03                ;# ns on top of the 60 ps uncertainty
