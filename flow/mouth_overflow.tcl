@@ -2,6 +2,8 @@ source flow/common.tcl
 
 set mouth_reach 60.0                    ;# um on either side of the column's west edge
 set east_tolerance 1.0                  ;# um from the core's east edge for an SRAM of the column
+set map_square 100.0                    ;# um, the squares of the congestion map outside the mouths
+set map_lines 12
 
 read_db $::env(FLOW_INPUT)
 
@@ -26,14 +28,18 @@ for {set x 0} {$x < [llength $grid_x] - 1} {incr x} {
     set centre_x [microns [expr {([lindex $grid_x $x] + [lindex $grid_x $x+1]) / 2}]]
     for {set y 0} {$y < [llength $grid_y] - 1} {incr y} {
         set tracks 0
+        set by_layer {}
         foreach layer $layers {
             set used [$grid getUsage $layer $x $y]
             set usage [expr {$usage + $used}]
             set over [expr {int($used - [$grid getCapacity $layer $x $y])}]
-            if {$over > 0} { incr tracks $over }
+            if {$over > 0} {
+                incr tracks $over
+                dict incr by_layer [$layer getName] $over
+            }
         }
         if {$tracks} {
-            lappend overflow [list $centre_x [microns [expr {([lindex $grid_y $y] + [lindex $grid_y $y+1]) / 2}]] $tracks]
+            lappend overflow [list $centre_x [microns [expr {([lindex $grid_y $y] + [lindex $grid_y $y+1]) / 2}]] $tracks $by_layer]
         }
     }
 }
@@ -107,16 +113,23 @@ foreach entry $aside {
 
 set counts [lrepeat [llength $mouths] 0]
 set total 0
+set squares {}
 foreach cell $overflow {
-    lassign $cell x y tracks
+    lassign $cell x y tracks by_layer
     incr total $tracks
+    set in_mouth 0
     for {set index 0} {$index < [llength $mouths]} {incr index} {
         lassign [lindex $mouths $index] label left bottom right top
         if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
             lset counts $index [expr {[lindex $counts $index] + $tracks}]
+            set in_mouth 1
             break
         }
     }
+    if {$in_mouth} continue
+    set key [list [expr {int($x / $map_square)}] [expr {int($y / $map_square)}]]
+    dict set squares $key tracks [expr {[dict exists $squares $key tracks] ? [dict get $squares $key tracks] + $tracks : $tracks}]
+    dict for {layer over} $by_layer { dict set squares $key $layer [expr {[dict exists $squares $key $layer] ? [dict get $squares $key $layer] + $over : $over}] }
 }
 
 # REPORT
@@ -127,4 +140,16 @@ foreach mouth $mouths count $counts {
     puts [format "%-40s y %7.2f to %7.2f um  %6d tracks" $label $bottom $top $count]
 }
 puts [format "total mouths %d tracks" [tcl::mathop::+ {*}$counts]]
+
+# CONGESTION MAP ELSEWHERE
+# Overflow outside the mouths in squares of the map, fullest first
+set ranked [lsort -integer -decreasing -index 1 [lmap key [dict keys $squares] { list $key [dict get $squares $key tracks] }]]
+foreach entry [lrange $ranked 0 [expr {$map_lines - 1}]] {
+    lassign $entry key tracks
+    lassign $key column row
+    set layers [lmap {layer over} [dict remove [dict get $squares $key] tracks] { format "%s %d" $layer $over }]
+    puts [format "square x %6.0f to %6.0f um, y %6.0f to %6.0f um  %6d tracks  (%s)" [expr {$column * $map_square}] \
+        [expr {($column + 1) * $map_square}] [expr {$row * $map_square}] [expr {($row + 1) * $map_square}] $tracks [join $layers {, }]]
+}
+puts [format "total elsewhere %d tracks" [expr {$total - [tcl::mathop::+ {*}$counts]}]]
 puts [format "total layout %d tracks on %d gcells" $total [llength $overflow]]
