@@ -20,4 +20,5 @@ verilate = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint 
 
 # Runs of the built harness with the bench's own plusargs. Errors are counted rather than ending the
 # run, so that the harness still reports its figure.
-verilated_run = timeout 300 $(1) +verilator+seed+1 +verilator+error+limit+1000 $(2) +period_ns=8.474
+LATENCY_PERIOD ?= 8.474
+verilated_run = timeout 300 $(1) +verilator+seed+1 +verilator+error+limit+1000 $(2) +period_ns=$(LATENCY_PERIOD)
