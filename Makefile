@@ -178,7 +178,7 @@ ECO_SIGNOFF := signoff/$(DESIGN)_b.toml
 define eco_stage
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "$(4): $$(date +%T)"
-	@FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(4).log 2>&1 \
+	@$(FLOW_ENV)FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(4).log 2>&1 \
 	    || { tail -30 $(ECO_BUILD)/logs/$(4).log; echo "$(4) failed, see $(ECO_BUILD)/logs/$(4).log"; exit 1; }
 	@if grep -E '$(PNR_UNMATCHED)' $(ECO_BUILD)/logs/$(4).log; then echo "$(4): a constraint or query matches nothing"; exit 1; fi
 endef
@@ -226,7 +226,7 @@ ECO_TIMING_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_B
 $(ECO_BUILD)/reports/final/%.rpt: $(ECO_BUILD)/final.spef flow/report_final.tcl $(ECO_COMMON) $(ECO_CONSTRAINTS).shift.sdc constraints/$(DESIGN).shift.sdc
 	@mkdir -p $(dir $@)
 	@echo "report $*: $$(date +%T)"
-	@FLOW_INPUT=$(ECO_BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	@$(FLOW_ENV)FLOW_INPUT=$(ECO_BUILD)/final.odb FLOW_OUTPUT=$@ FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    FLOW_CONSTRAINTS=$(ECO_CONSTRAINTS) $(PNR) flow/report_final.tcl > $(ECO_BUILD)/logs/report_$*.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/report_$*.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $@ | paste -sd ' ' | sed 's/^/  /'
@@ -234,7 +234,7 @@ $(ECO_BUILD)/reports/final/%.rpt: $(ECO_BUILD)/final.spef flow/report_final.tcl 
 $(ECO_BUILD)/sig/final_picture: $(ECO_BUILD)/final.odb FORCE
 	$(call sign,$(ECO_BUILD)/final.def flow/picture.tcl flow/settings.tcl,)
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/sig/final_picture
-	@FLOW_INPUT=$(ECO_BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/picture.tcl > $(ECO_BUILD)/logs/final_picture.log 2>&1 \
+	@$(FLOW_ENV)FLOW_INPUT=$(ECO_BUILD)/final.def FLOW_OUTPUT=$@ FLOW_RESOLUTION=3.5 $(VIEWER) flow/picture.tcl > $(ECO_BUILD)/logs/final_picture.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/final_picture.log; exit 1; }
 	@echo "picture: $@"
 
@@ -577,16 +577,21 @@ view-compare-bad: $(BUILD)/views/$(DESIGN)_slow.func.ports.tsv $(HANDOFF)/a/$(DE
 # The hand-off SDCs against the block's own: the slack that each port loses with its delays
 # written as numbers, for every stepping, corner and mode.
 sdc-pessimism: $(VIEW_PORTS) $(STANDALONE_PORTS)
-	@for stepping in a b c lc lc_a1; do \
-	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; lc) echo $(LC_BUILD);; lc_a1) echo $(A1_BUILD);; esac); \
+	@$(if $(FAST_VIEW_FILES),$(MAKE) --no-print-directory $(FAST_VIEW_FILES),echo "lc_fast: no views of its own yet, its SDCs are timed on A0's layout")
+	@for stepping in a b c lc lc_a1 lc_fast_a0 $(if $(FAST_VIEW_FILES),lc_fast); do \
+	    build=$$(case $$stepping in a) echo $(BUILD);; b) echo $(ECO_BUILD);; c) echo $(C_BUILD);; lc) echo $(LC_BUILD);; lc_a1) echo $(A1_BUILD);; \
+	        lc_fast_a0) echo $(A0_FAST_CHECKS);; lc_fast) echo $(FAST_ECO_BUILD);; esac); \
 	    for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	        sdcs=$$(case $$stepping in lc_fast_a0) echo $(A0_FAST_CONSTRAINTS).$$mode.sdc $(A0_FAST_VIEWS)/$(DESIGN)_$$corner.$$mode.sdc;; \
+	            lc_fast) echo $(A0_FAST_CONSTRAINTS).$$mode.sdc $(HANDOFF)/lc_fast/$(DESIGN)_$$corner.$$mode.sdc;; esac); \
 	        tclsh checks/sdc_pessimism.tcl $$build/views/$(DESIGN)_$$corner.$$mode.ports.tsv \
-	            $$build/views/$(DESIGN)_$$corner.$$mode.standalone.tsv "$$stepping $$corner $$mode" || exit 1; \
+	            $$build/views/$(DESIGN)_$$corner.$$mode.standalone.tsv "$$stepping $$corner $$mode" $$sdcs || exit 1; \
 	    done; done; \
 	done
 
 mode-pin-arrivals: $(MODE_PIN_ARRIVALS)
-	@for file in $^; do echo "$$file"; grep -E ' all ' $$file | sed 's/^/  /'; done
+	@$(if $(FAST_MODE_PINS),$(MAKE) --no-print-directory $(FAST_MODE_PINS),echo "lc_fast: no views of its own yet")
+	@for file in $^ $(FAST_MODE_PINS); do echo "$$file"; grep -E ' all ' $$file | sed 's/^/  /'; done
 
 # PICTURE
 $(BUILD)/sig/picture: $(BUILD)/detail_place.odb FORCE
@@ -1252,6 +1257,279 @@ view-diff-lc-a1: $(filter $(HANDOFF)/lc/%.lib $(HANDOFF)/lc_a1/%.lib,$(HANDOFF_F
 	    grep -v -E '^(PASS|FAIL)' $(CHECKS)/views/diff_lc_a1_$$view.log | head -8; \
 	done; done; exit $$status
 
+# DERIVATIVE SPEED GRADE: A0 AT 6.734 NS
+# The released A0 layout timed with the fast grade's constraints, one session for each mode and
+# corner, with every failing endpoint put into a cause group. An endpoint that no group takes fails
+# the target. The bad input is the set of groups without the head queue.
+A0_LAYOUT := build/flow_lc_a
+A0_SETTINGS := flow/settings_lc.tcl
+A0_FAST_CHECKS := build/checks/lc_fast
+A0_FAST_CONSTRAINTS := constraints/$(DESIGN)_lc_fast
+A0_FAST_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(A0_FAST_CHECKS)/a0_timing_$(mode)_$(corner).rpt))
+
+# $(call a0_fast_timing,MODE,CORNER,REPORT[,RULES])
+define a0_fast_timing
+	@mkdir -p $(A0_FAST_CHECKS)
+	@echo "A0 timing $(1) $(2): $$(date +%T)"
+	@FLOW_SETTINGS="$(A0_SETTINGS)" FLOW_INPUT=$(A0_LAYOUT)/final.odb FLOW_OUTPUT=$(3) FLOW_MODE=$(1) FLOW_CORNER=$(2) \
+	    FLOW_CONSTRAINTS=$(A0_FAST_CONSTRAINTS) $(if $(4),FLOW_RULES=$(4) )$(PNR) flow/lc_fast_a0_timing.tcl \
+	    > $(3:.rpt=.log) 2>&1; echo $$? > $(3:.rpt=.log).rc
+	@if grep -E '$(PNR_UNMATCHED)' $(3:.rpt=.log); then echo "A0 timing $(1) $(2): a constraint or query matches nothing"; exit 1; fi
+endef
+
+.PHONY: lc-fast-a0-timing lc-fast-a0-timing-bad
+lc-fast-a0-timing: $(A0_FAST_REPORTS)
+	@for report in $^; do echo "$$report"; \
+	    grep -E '^(setup|hold|group|reset input|core reset|crossing|u_lb|  slow|  fast|[a-zA-Z]+ ports|  [a-zA-Z]+ (in|out)puts|unassigned)' $$report \
+	        | sed -E 's/^/  /; s/  worst at .*//'; done
+
+$(A0_FAST_CHECKS)/a0_timing_%.rpt: $(A0_LAYOUT)/final.odb $(A0_LAYOUT)/final_slow.spef $(A0_LAYOUT)/final_fast.spef \
+    flow/lc_fast_a0_timing.tcl $(COMMON) $(A0_SETTINGS) $(A0_FAST_CONSTRAINTS).func.sdc $(A0_FAST_CONSTRAINTS).shift.sdc
+	$(call a0_fast_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
+	$(call passed,$(@:.rpt=.log),A0 timing $*,^unassigned endpoints 0$$)
+
+lc-fast-a0-timing-bad:
+	$(call a0_fast_timing,func,slow,$(A0_FAST_CHECKS)/a0_timing_bad.rpt,tests/cases/lc_fast_rules_no_queue.tcl)
+	$(call caught,$(A0_FAST_CHECKS)/a0_timing_bad.log,A0 timing groups,^unassigned endpoints [1-9])
+
+# The fast grade's SDCs on A0's layout and timing views, for the hand-off SDC check before the fast
+# grade has a layout of its own. Each SDC is written out for the corner as the hand-off does it.
+A0_FAST_VIEWS := $(A0_FAST_CHECKS)/views
+A0_FAST_PORTS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(A0_FAST_VIEWS)/$(DESIGN)_$(corner).$(mode).ports.tsv))
+
+# $(call a0_fast_port_times,CORNER,MODE)
+define a0_fast_port_times
+$(A0_FAST_VIEWS)/$(DESIGN)_$(1).$(2).ports.tsv: $(HANDOFF)/lc/$(DESIGN)_$(1).spef flow/port_timing.tcl $(A0_FAST_CONSTRAINTS).$(2).sdc
+	@mkdir -p $$(dir $$@)
+	@FLOW_SETTINGS="$(A0_SETTINGS)" FLOW_INPUT=$(A0_LAYOUT)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$(1) FLOW_SDC=$(A0_FAST_CONSTRAINTS).$(2).sdc \
+	    FLOW_SPEF=$$< $(PNR) flow/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $$@.log; then echo "$$@: a constraint matches nothing"; exit 1; fi
+
+$(A0_FAST_VIEWS)/$(DESIGN)_$(1).$(2).sdc: $(HANDOFF)/lc/$(DESIGN)_$(1).spef flow/standalone_sdc.tcl $(A0_FAST_CONSTRAINTS).$(2).sdc
+	@mkdir -p $$(dir $$@)
+	@FLOW_SETTINGS="$(A0_SETTINGS)" FLOW_INPUT=$(A0_LAYOUT)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$(1) FLOW_SDC=$(A0_FAST_CONSTRAINTS).$(2).sdc \
+	    FLOW_SPEF=$$< $(PNR) flow/standalone_sdc.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(A0_FAST_VIEWS)/$(DESIGN)_$(1).$(2).standalone.tsv: $(A0_FAST_VIEWS)/$(DESIGN)_$(1).$(2).sdc flow/port_timing.tcl
+	@FLOW_SETTINGS="$(A0_SETTINGS)" FLOW_INPUT=$(A0_LAYOUT)/final.odb FLOW_OUTPUT=$$@ FLOW_CORNER=$(1) FLOW_SDC=$$< \
+	    FLOW_SPEF=$(HANDOFF)/lc/$(DESIGN)_$(1).spef $(PNR) flow/port_timing.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call a0_fast_port_times,$(corner),$(mode)))))
+sdc-pessimism: $(A0_FAST_PORTS) $(A0_FAST_PORTS:.ports.tsv=.standalone.tsv)
+
+# The check also holds every exception of the fast grade's SDCs, with its reason, in the hand-off
+# SDC. The bad input is the slow functional hand-off SDC with the clk to pclk bound loosened.
+.PHONY: sdc-pessimism-fast-bad
+sdc-pessimism-fast-bad: $(A0_FAST_VIEWS)/$(DESIGN)_slow.func.ports.tsv $(A0_FAST_VIEWS)/$(DESIGN)_slow.func.standalone.tsv
+	@sed -f tests/cases/sdc_crossing_loosened.sed $(A0_FAST_VIEWS)/$(DESIGN)_slow.func.sdc > $(A0_FAST_CHECKS)/crossing_loosened.sdc
+	@tclsh checks/sdc_pessimism.tcl $(A0_FAST_VIEWS)/$(DESIGN)_slow.func.ports.tsv $(A0_FAST_VIEWS)/$(DESIGN)_slow.func.standalone.tsv \
+	    "loosened crossing" $(A0_FAST_CONSTRAINTS).func.sdc $(A0_FAST_CHECKS)/crossing_loosened.sdc > $(A0_FAST_CHECKS)/crossing_loosened.log 2>&1; \
+	    echo $$? > $(A0_FAST_CHECKS)/crossing_loosened.log.rc
+	$(call caught,$(A0_FAST_CHECKS)/crossing_loosened.log,hand-off SDC exceptions,^FAIL loosened crossing: the hand-off SDC lacks .set_max_delay 6.5 .* -to .get_clocks pclk)
+
+# The hand-off SDC check and the mode pin arrivals take the fast grade's own views once the
+# section below wires them, and until then sdc-pessimism times its SDCs on A0's layout alone.
+FAST_VIEW_FILES = $(filter $(FAST_ECO_BUILD)/%,$(VIEW_PORTS) $(STANDALONE_PORTS))
+FAST_MODE_PINS = $(filter-out $^,$(filter $(FAST_ECO_BUILD)/%,$(MODE_PIN_ARRIVALS)))
+
+# DERIVATIVE SPEED GRADE: LAYOUT
+# The derivative at 148.5 MHz is a new layout from synthesis, with the derivative's stages and
+# floorplan, its own constraints and a settings file after the derivative's. The floorplan stage
+# holds it to A0's core while its cells fit (the area gate). Its routed layout in
+# build/flow_lc_fast then takes stepping B's ECO stages, which repair the last setup, slew and hold
+# misses on extracted parasitics and route the changed nets, into build/flow_lc_fast_eco.
+FAST_DESIGN_JSON ?= design_lc_fast.json
+FAST_BUILD ?= build/flow_lc_fast
+FAST_ECO_BUILD ?= build/flow_lc_fast_eco
+FAST_CONSTRAINTS := constraints/$(DESIGN)_lc_fast
+FAST_SETTINGS := flow/settings_lc.tcl flow/settings_lc_fast.tcl
+FAST_SIGNOFF := signoff/$(DESIGN)_lc_fast.toml
+LC_FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN_JSON=$(FAST_DESIGN_JSON) FUNC_SDC=$(FAST_CONSTRAINTS).func.sdc \
+    CONSTRAINTS=$(FAST_CONSTRAINTS) FLOW_SETTINGS="$(FAST_SETTINGS)" DETAIL_PLACE_FROM=spare_cells
+LC_FAST_ECO_MAKE = $(LC_FAST_MAKE) ECO_BUILD=$(FAST_ECO_BUILD) ECO_CONSTRAINTS=$(FAST_CONSTRAINTS)
+
+.PHONY: lc-fast-synth lc-fast-floorplan lc-fast-place lc-fast-global-route lc-fast-route lc-fast-final lc-fast-early
+lc-fast-synth:
+	@$(LC_FAST_MAKE) synth
+lc-fast-floorplan:
+	@$(LC_FAST_MAKE) floorplan
+lc-fast-place:
+	@$(LC_FAST_MAKE) place picture
+lc-fast-global-route:
+	@$(LC_FAST_MAKE) $(FAST_BUILD)/global_route.odb
+lc-fast-route:
+	@$(LC_FAST_MAKE) route
+lc-fast-final:
+	@$(LC_FAST_ECO_MAKE) eco
+
+# Feed points of the fast grade's grid, which its wider core moves
+lc-fast-power-sources:
+	@$(LC_FAST_MAKE) power-sources POWER_SOURCES_FROM=power_grid
+
+# Constraints, spare cells and taps on the placed layout
+lc-fast-early:
+	@$(LC_FAST_MAKE) $(FAST_BUILD)/detail_place.odb
+	signoff run $(FAST_SIGNOFF) -D flow_fast=$(FAST_BUILD) --early $(FAST_BUILD)/detail_place.def --out $(FAST_BUILD)/signoff/early
+
+# The routed layout after the ECO, for the hand-off views when it is missing
+ifneq ($(ECO_BUILD),$(FAST_ECO_BUILD))
+$(FAST_ECO_BUILD)/final.odb $(FAST_ECO_BUILD)/final.def $(FAST_ECO_BUILD)/final.spef $(FAST_ECO_BUILD)/final.gds &:
+	@$(LC_FAST_ECO_MAKE) eco
+endif
+
+# HAND-OFF OF THE FAST GRADE
+# Views from the layout after the ECO, into build/handoff/lc_fast, with the spare cells from its DEF
+$(eval $(call handoff_views,lc_fast,$(FAST_ECO_BUILD),$(FAST_CONSTRAINTS),$(FAST_SETTINGS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_times,lc_fast,$(FAST_ECO_BUILD),$(FAST_CONSTRAINTS),$(mode),$(FAST_SETTINGS))))
+
+HANDOFF_FILES += $(HANDOFF)/lc_fast/$(DESIGN).spares.tsv
+$(HANDOFF)/lc_fast/$(DESIGN).spares.tsv: $(FAST_ECO_BUILD)/final.odb flow/spare_list.tcl $(FAST_SETTINGS)
+	@mkdir -p $(dir $@) $(FAST_ECO_BUILD)/logs
+	@FLOW_SETTINGS="$(FAST_SETTINGS)" FLOW_INPUT=$(FAST_ECO_BUILD)/final.odb FLOW_OUTPUT=$@ $(PNR) flow/spare_list.tcl \
+	    > $(FAST_ECO_BUILD)/logs/spare_list.log 2>&1 || { tail -20 $(FAST_ECO_BUILD)/logs/spare_list.log; exit 1; }
+	@grep -E '^(used spare|spare cells)' $(FAST_ECO_BUILD)/logs/spare_list.log | sed 's/^/  /'
+
+FAST_HANDOFF_FILES := $(filter $(HANDOFF)/lc_fast/%,$(HANDOFF_FILES))
+.PHONY: handoff-lc-fast view-compare-lc-fast view-diff-lc-fast
+handoff-lc-fast: $(FAST_HANDOFF_FILES)
+	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(FAST_HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
+
+# The fast grade's views against its own port timing, as make view-compare holds the others
+view-compare: view-compare-lc-fast
+view-compare-lc-fast: $(filter $(FAST_ECO_BUILD)/%,$(VIEW_PORTS)) $(filter $(HANDOFF)/lc_fast/%.lib,$(HANDOFF_FILES))
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    view=$(HANDOFF)/lc_fast/$(DESIGN)_$$corner$$([ $$mode = func ] || echo .$$mode).lib; \
+	    log=$(FAST_ECO_BUILD)/views/compare_$$corner.$$mode.log; \
+	    tclsh checks/view_compare.tcl $$view $(FAST_ECO_BUILD)/views/$(DESIGN)_$$corner.$$mode.ports.tsv "lc_fast $$corner $$mode" \
+	        $(VIEW_TOLERANCE) $(FAST_CONSTRAINTS).$$mode.sdc > $$log 2>&1 || { status=1; grep -v -E '^(PASS|FAIL) ' $$log | tail -3; }; \
+	    grep -E '^(PASS|FAIL) ' $$log | tail -1; \
+	done; done; exit $$status
+
+# The arcs of the fast grade's views that differ from A0's, and its abstract's outline and pins
+# against A0's
+view-diff-lc-fast: $(filter $(HANDOFF)/lc/%.lib $(HANDOFF)/lc_fast/%.lib $(HANDOFF)/lc/%.lef $(HANDOFF)/lc_fast/%.lef,$(HANDOFF_FILES))
+	@mkdir -p $(CHECKS)/views
+	@status=0; for corner in $(VIEW_CORNERS); do for view in $$corner $$corner.shift; do \
+	    python3 checks/view_diff.py --ends $(HANDOFF)/lc/$(DESIGN)_$$view.lib $(HANDOFF)/lc_fast/$(DESIGN)_$$view.lib "lc to lc_fast $$view" \
+	        > $(CHECKS)/views/diff_lc_fast_$$view.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(CHECKS)/views/diff_lc_fast_$$view.log || { tail -3 $(CHECKS)/views/diff_lc_fast_$$view.log; status=1; }; \
+	    grep -v -E '^(PASS|FAIL)' $(CHECKS)/views/diff_lc_fast_$$view.log | head -8; \
+	done; done; \
+	python3 checks/lef_compare.py $(HANDOFF)/lc/$(DESIGN).lef $(HANDOFF)/lc_fast/$(DESIGN).lef > $(CHECKS)/views/lef_lc_fast.log 2>&1 || status=1; \
+	cat $(CHECKS)/views/lef_lc_fast.log; exit $$status
+
+# A0's abstract with two west pins swapped, against A0's own
+.PHONY: lef-compare-bad
+lef-compare-bad: $(HANDOFF)/lc/$(DESIGN).lef
+	@mkdir -p $(CHECKS)/views
+	@sed -f tests/cases/lef_pins_swapped.sed $< > $(CHECKS)/views/lef_swapped.lef
+	@python3 checks/lef_compare.py $< $(CHECKS)/views/lef_swapped.lef > $(CHECKS)/views/lef_swapped.log 2>&1; \
+	    echo $$? > $(CHECKS)/views/lef_swapped.log.rc
+	$(call caught,$(CHECKS)/views/lef_swapped.log,abstract compare,^FAIL west side: pins or order differ)
+
+
+# DERIVATIVE SPEED GRADE: CHECKS
+# The fast grade's project checks. The routed layout is the one after the ECO stage, while the
+# floorplan, scan stitching and synthesis stages are read from the layout before it. The routed
+# netlist is proved against the fast RTL as stepping B's is, with those synthesis stages as guides.
+# Like the other project checks they start no layout stage, and a missing input fails them. The
+# bench is the copy that the design description names, which expects the fast grade's ID.
+FAST_CHECKS := build/checks/lc_fast
+FAST_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN_JSON)"))["files"]))')
+FAST_BENCH_DIR := $(shell python3 -c 'import json, os; print(os.path.dirname(json.load(open("$(FAST_DESIGN_JSON)"))["bench"]["files"][0]))')
+FAST_NESTED_CASES := nested,merge_hold,cost_beside_last,paused_last,cost_first_word
+FAST_ENV := FLOW_SETTINGS="$(FAST_SETTINGS)"
+
+.PHONY: checks-lc-fast checks-lc-fast-bad lc-fast-area-gate lc-fast-area-gate-bad lc-fast-floorplan-check lc-fast-check-bad
+.PHONY: power-lc-fast power-lc-fast-bad lc-fast-x-after-reset-bad
+checks-lc-fast: lc-fast-area-gate lc-fast-floorplan-check power-lc-fast
+	@$(LC_FAST_ECO_MAKE) CHECKS=$(FAST_CHECKS) CHECKED=$(FAST_ECO_BUILD) scan-shift hold-buffers equiv-b
+	@$(MAKE) --no-print-directory tb-lc-fast
+	@$(LC_FAST_MAKE) CHECKS=$(FAST_CHECKS) BENCH_DIR=$(FAST_BENCH_DIR) LATENCY_NESTED_CASES=$(FAST_NESTED_CASES) LATENCY_PERIOD=6.734 \
+	    x-after-reset decision-latency
+	@$(LC_FAST_MAKE) CHECKS=$(FAST_CHECKS) BUILD=$(FAST_ECO_BUILD) FLOORPLAN_DB=$(FAST_BUILD)/floorplan.odb outline-check
+
+# The outline's bad input narrows both databases of the layout before the ECO, since the ECO
+# build keeps no floorplan of its own.
+checks-lc-fast-bad: lc-fast-area-gate-bad lc-fast-check-bad power-lc-fast-bad lc-fast-x-after-reset-bad
+	@$(LC_FAST_ECO_MAKE) CHECKS=$(FAST_CHECKS) CHECKED=$(FAST_ECO_BUILD) scan-shift-bad hold-buffers-bad
+	@$(MAKE) --no-print-directory tb-lc-fast
+	@$(LC_FAST_MAKE) CHECKS=$(FAST_CHECKS) BENCH_DIR=$(FAST_BENCH_DIR) LATENCY_NESTED_CASES=$(FAST_NESTED_CASES) LATENCY_PERIOD=6.734 \
+	    decision-latency-bad outline-check-bad
+
+# AREA GATE
+# Cells after scan, SRAMs and the mouth blockages, measured on the floorplan database, must fill at
+# most 0.560 of the core, and the core must be A0's, or A0's height with the least whole number of
+# sites added to its width that brings them to 0.560.
+define area_gate
+	@mkdir -p $(FAST_CHECKS)
+	@$(FAST_ENV) FLOW_INPUT=$(FAST_BUILD)/floorplan.odb $(1) $(PNR) checks/area_gate.tcl > $(FAST_CHECKS)/$(2).log 2>&1; \
+	    echo $$? > $(FAST_CHECKS)/$(2).log.rc
+endef
+
+lc-fast-area-gate:
+	$(call need,$(FAST_BUILD)/floorplan.odb,area gate)
+	$(call area_gate,,area_gate)
+	$(call passed,$(FAST_CHECKS)/area_gate.log,area gate,^(cells|SRAMs|mouth blockages|area gate|PASS)[ :])
+
+# The core one site wider than the gate gives, and the blockage west of the d1 mouth taken out
+lc-fast-area-gate-bad:
+	$(call need,$(FAST_BUILD)/floorplan.odb,area gate)
+	$(call area_gate,FLOW_CASE=tests/cases/area_gate_wide.tcl,area_gate_wide)
+	$(call caught,$(FAST_CHECKS)/area_gate_wide.log,area gate,^FAIL core width)
+	$(call area_gate,FLOW_CASE=tests/cases/area_gate_no_mouth.tcl,area_gate_no_mouth)
+	$(call caught,$(FAST_CHECKS)/area_gate_no_mouth.log,area gate,^FAIL blockages west of the mouth of u_copy_d1_a: 0,)
+
+# FLOORPLAN AND SCAN TARGETS
+# The placed and stitched layout, held to the same targets as the other layouts
+define fast_floorplan_check
+	@mkdir -p $(FAST_CHECKS)
+	@$(FAST_ENV) FLOW_INPUT=$(FAST_BUILD)/scan_stitch.odb $(1) $(PNR) checks/floorplan_check.tcl > $(FAST_CHECKS)/$(2).log 2>&1; \
+	    echo $$? > $(FAST_CHECKS)/$(2).log.rc
+endef
+
+lc-fast-floorplan-check:
+	$(call need,$(FAST_BUILD)/scan_stitch.odb,floorplan targets)
+	$(call fast_floorplan_check,,floorplan_check)
+	$(call passed,$(FAST_CHECKS)/floorplan_check.log,floorplan targets,^(PASS (outline|chains)|floorplan and scan targets met))
+
+# A mirrored SRAM turned upright and a west pin on the north edge
+lc-fast-check-bad:
+	$(call need,$(FAST_BUILD)/scan_stitch.odb,floorplan targets)
+	$(call fast_floorplan_check,FLOW_CASE=tests/cases/floorplan_bad.tcl,floorplan_bad)
+	$(call caught,$(FAST_CHECKS)/floorplan_bad.log,floorplan targets,^FAIL (sram|pins))
+
+# X AFTER RESET
+# The skid buffer's output valid register without its reset, in a copy of the fast grade's RTL
+lc-fast-x-after-reset-bad: CHECKS := $(FAST_CHECKS)
+lc-fast-x-after-reset-bad:
+	@rm -rf $(FAST_CHECKS)/reset_removed && mkdir -p $(FAST_CHECKS)/reset_removed
+	@cp -r rtl rtl_lc rtl_lc_fast $(FAST_CHECKS)/reset_removed/ && patch -s -d $(FAST_CHECKS)/reset_removed -p1 < tests/cases/reset_removed.patch
+	$(call x_after_reset,$(addprefix $(FAST_CHECKS)/reset_removed/,$(FAST_RTL_FILES)),reset_removed)
+	$(call caught,$(FAST_CHECKS)/reset_removed.log,x after reset,is unknown)
+
+# POWER
+# The workload's power at 148.5 MHz is held to A0's energy a cycle, which scales A0's figure by
+# the ratio of the clocks. Both figures come from sign-off's run of the same workload, mode and
+# corner.
+FAST_POWER_SCALE := 148.5/118
+define power_fast
+	@mkdir -p $(FAST_CHECKS)
+	@python3 checks/power_compare.py --scale $(FAST_POWER_SCALE) --at-most $(1) $(2) > $(FAST_CHECKS)/$(3).log 2>&1; \
+	    echo $$? > $(FAST_CHECKS)/$(3).log.rc
+endef
+
+power-lc-fast:
+	$(call power_fast,build/signoff-lc/report.json,build/signoff-lc-fast/report.json,power)
+	$(call passed,$(FAST_CHECKS)/power.log,power against A0,^(power|PASS power) )
+
+# A report 0.01 mW over the limit against the test's own reference, and one without a figure
+power-lc-fast-bad:
+	$(call power_fast,tests/cases/power_report.json,tests/cases/power_over_limit.json,power_over)
+	$(call caught,$(FAST_CHECKS)/power_over.log,power against A0,^FAIL power .* over the limit)
+	$(call power_fast,tests/cases/power_report.json,tests/cases/power_missing.json,power_missing)
+	$(call caught,$(FAST_CHECKS)/power_missing.log,power against A0,^FAIL .*no power figure)
+
 # CI
 ci: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
     lc-early lc-floorplan-check power-lc-bad
@@ -1260,3 +1538,96 @@ clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD)
 
 FORCE:
+
+# DERIVATIVE SPEED GRADE: RTL AND BENCH
+# The fast grade's bench is a copy of the bench with the expected ID patched, made again whenever
+# the bench or the patch changes. The bench itself is the same for every level.
+FAST_BENCH := build/tb_lc_fast
+FAST_BENCH_PATCH := tests/cases/lc_fast_expected_id.patch
+
+$(FAST_BENCH)/sig: FORCE
+	$(call sign,$(wildcard tb/*) $(FAST_BENCH_PATCH),)
+$(FAST_BENCH)/applied: $(FAST_BENCH)/sig
+	@rm -rf $(FAST_BENCH)/tb && cp -r tb $(FAST_BENCH)/
+	@patch -s -d $(FAST_BENCH) -p1 < $(FAST_BENCH_PATCH) || { echo "the patch $(FAST_BENCH_PATCH) does not apply"; exit 1; }
+	@find $(FAST_BENCH) -name '*.orig' -delete
+	@echo "tb-lc-fast: $(FAST_BENCH_PATCH) applied to a copy in $(FAST_BENCH)/tb"
+	@touch $@
+
+.PHONY: tb-lc-fast
+tb-lc-fast: $(FAST_BENCH)/applied
+
+# LAMBDA RECODE
+# The Booth digits of lambda are registered in the register block and multiplied out in the
+# compare unit. Two checks together show that stage 1 computes A0's products in every cycle: a
+# k-induction proof that the digit registers hold the recode of the active lambda after the core
+# reset, and an exhaustive simulation of both products from the registered digits, for every
+# lambda with every rate (2^32 pairs, which also cover the 2^28 pairs of the split rate).
+FAST_APB_REGS := rtl_lc_fast/apb_regs.sv
+FAST_PRODUCT_SOURCES := rtl/sync_bit.sv rtl_lc_fast/apb_regs.sv rtl_lc_fast/booth_multiply.sv rtl_lc_fast/rd_compare.sv
+.PHONY: lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad lc-fast-recode-bench-bad
+
+# $(call recode_proof,FOLDER,REGISTER BLOCK,TASKS) proves the recode on a copy of the job in FOLDER.
+define recode_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@for file in $(2) rtl/sync_bit.sv; do test -f $$file || { echo "recode proof: no $$file"; exit 1; }; done
+	@cp tools/formal/lc_fast_recode.sby checks/lc_fast_recode_props.sv $(1)/
+	@printf '%s\n' $(abspath $(2) rtl/sync_bit.sv) > $(1)/design.f
+	@(cd $(1) && timeout 600 $(SBY) -f -j 2 lc_fast_recode.sby $(3)) > $(1)/sby.log 2>&1; echo $$? > $(1)/sby.log.rc
+endef
+
+lc-fast-recode-proof:
+	$(call recode_proof,$(FAST_CHECKS)/recode,$(FAST_APB_REGS),recode recode_cover)
+	$(call passed,$(FAST_CHECKS)/recode/sby.log,recode proof,successful proof|reached cover|DONE .PASS)
+
+# The digits not reloaded when a set is taken
+lc-fast-recode-proof-bad:
+	@mkdir -p $(FAST_CHECKS)/bad
+	@patch -s -o $(abspath $(FAST_CHECKS))/bad/apb_regs.sv $(FAST_APB_REGS) < tests/cases/lc_fast_recode_not_reloaded.patch
+	$(call recode_proof,$(FAST_CHECKS)/recode_not_reloaded,$(FAST_CHECKS)/bad/apb_regs.sv,recode)
+	$(call caught,$(FAST_CHECKS)/recode_not_reloaded/sby.log,recode proof,basecase: .* Assert failed in lc_fast_recode_proof: digits_follow_lambda$$)
+
+# $(call products,FOLDER,SOURCES) builds the harness and runs it over lambda in eight parts at once.
+define products
+	@rm -rf $(1) && mkdir -p $(1)
+	@verilator --cc --exe --build -O3 -Wno-fatal -Wno-lint -Wno-style --top-module lc_fast_products -Mdir $(1)/obj -o products \
+	    -j 8 $(2) checks/lc_fast_products.sv checks/lc_fast_products.cpp > $(1)/build.log 2>&1 \
+	    || { grep -m5 '%Error' $(1)/build.log; exit 1; }
+	@start=$$(date +%s); for part in 0 1 2 3 4 5 6 7; do \
+	    { timeout 900 $(1)/obj/products $$((part * 8192)) $$((part * 8192 + 8191)); echo "exit $$?"; } > $(1)/part_$$part.log 2>&1 & \
+	done; wait; echo "$(1): $$(( $$(date +%s) - start )) s"
+	@cat $(1)/part_*.log > $(1)/products.log; status=0; \
+	    [ $$(grep -c '^PASS products' $(1)/products.log) -eq 8 ] || status=1; \
+	    grep -q '^exit [1-9]' $(1)/products.log && status=1; echo $$status > $(1)/products.log.rc
+endef
+
+lc-fast-products:
+	$(call products,$(FAST_CHECKS)/products,$(FAST_PRODUCT_SOURCES))
+	$(call passed,$(FAST_CHECKS)/products/products.log,product check,^PASS products)
+
+# A negative digit inverted one bit short, which loses the sign of its partial product
+lc-fast-products-bad:
+	@mkdir -p $(FAST_CHECKS)/bad
+	@patch -s -o $(abspath $(FAST_CHECKS))/bad/booth_multiply.sv rtl_lc_fast/booth_multiply.sv < tests/cases/lc_fast_booth_sign.patch
+	$(call products,$(FAST_CHECKS)/booth_sign,$(subst rtl_lc_fast/booth_multiply.sv,$(FAST_CHECKS)/bad/booth_multiply.sv,$(FAST_PRODUCT_SOURCES)))
+	$(call caught,$(FAST_CHECKS)/booth_sign/products.log,product check,^FAIL lambda [0-9]+ rate)
+
+# The same planted fault in the whole fast RTL must fail the bench's register case, where the
+# compare unit's own assertion sees a product of the old lambda.
+FAST_BENCH_FILES := $(addprefix $(FAST_BENCH)/tb/,bench_pkg.sv apb_host.sv neighbours.sv kosciuszko_tb.sv)
+
+lc-fast-recode-bench-bad: $(FAST_BENCH)/applied
+	@rm -rf $(FAST_CHECKS)/bench_not_reloaded && mkdir -p $(FAST_CHECKS)/bench_not_reloaded
+	@cp -r rtl rtl_lc rtl_lc_fast $(FAST_CHECKS)/bench_not_reloaded/
+	@patch -s -d $(FAST_CHECKS)/bench_not_reloaded -p1 < tests/cases/lc_fast_recode_not_reloaded.patch
+	@$(call verilate,kosciuszko_tb,$(FAST_CHECKS)/bench_not_reloaded/obj,$(addprefix $(FAST_CHECKS)/bench_not_reloaded/,$(FAST_RTL_FILES)) \
+	    $(CHECK_SRAM_MODELS) $(FAST_BENCH_FILES)) > $(FAST_CHECKS)/bench_not_reloaded/build.log 2>&1 \
+	    || { grep -m5 '%Error' $(FAST_CHECKS)/bench_not_reloaded/build.log; exit 1; }
+	@timeout 600 $(FAST_CHECKS)/bench_not_reloaded/obj/kosciuszko_tb +verilator+seed+1 +test=regs +case=commit +period_ns=6.734 \
+	    > $(FAST_CHECKS)/bench_not_reloaded.log 2>&1; echo $$? > $(FAST_CHECKS)/bench_not_reloaded.log.rc
+	$(call caught,$(FAST_CHECKS)/bench_not_reloaded.log,bench,lambda \* R.? is [0-9]+ from the Booth digits)
+
+.PHONY: clean-lc-fast-rtl
+clean: clean-lc-fast-rtl
+clean-lc-fast-rtl:
+	rm -rf $(FAST_BENCH) $(FAST_CHECKS)

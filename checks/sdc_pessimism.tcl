@@ -1,5 +1,5 @@
-lassign $argv block_file standalone_file label
-if {$label eq ""} { error "usage: sdc_pessimism.tcl PORTS.tsv STANDALONE.tsv LABEL" }
+lassign $argv block_file standalone_file label block_sdc standalone_sdc
+if {$label eq ""} { error "usage: sdc_pessimism.tcl PORTS.tsv STANDALONE.tsv LABEL \[BLOCK.sdc HANDOFF.sdc\]" }
 
 set groups {
     candidate {cand_valid cand_ready cand_data cand_word cand_last}
@@ -53,3 +53,29 @@ foreach group [lsort [dict keys $worst]] {
 lassign [dict get $worst least] pessimism port
 puts [format "  least over all ports %.1f ps (%s)" [expr {$pessimism * 1000}] $port]
 if {$pessimism < -0.0005} { puts "FAIL $label: the hand-off SDC is optimistic at $port"; exit 1 }
+
+# EXCEPTIONS
+# Given the two SDCs, every exception of the block's own must stand in the hand-off SDC as it is,
+# and each must follow a comment that gives its reason.
+if {$block_sdc eq ""} exit
+proc lines_of {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    split $text \n
+}
+set exception {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s}
+set handoff [lmap line [lines_of $standalone_sdc] { string trim $line }]
+set count 0
+set previous ""
+foreach line [lines_of $block_sdc] {
+    if {![regexp $exception $line]} {
+        if {[string trim $line] ne ""} { set previous $line }
+        continue
+    }
+    incr count
+    if {![string match "#*" [string trim $previous]]} { puts "FAIL $label: no reason above '$line'"; exit 1 }
+    if {[string trim $line] ni $handoff} { puts "FAIL $label: the hand-off SDC lacks '$line'"; exit 1 }
+    puts "  exception kept: [string trim $line]"
+}
+if {!$count} { puts "FAIL $label: no exception in $block_sdc"; exit 1 }

@@ -171,11 +171,12 @@ estimate_parasitics -placement
 # DIN and BM hold is checked with stepping B's uncertainty at both corners. Until it keeps the hold
 # margin too, buffers go ahead of the register tree one at a time, which delays every register
 # against the SRAMs. The stage stops if the SRAM inputs still miss hold.
+set offset_margin [expr {[info exists sram_offset_margin] ? $sram_offset_margin : $hold_margin}]
 set delays 0
 while {1} {
     set worst [tcl::mathfunc::min [sram_hold slow] [sram_hold fast]]
     puts [format "SRAM input hold with %d delay buffers: %+.3f ns" $delays $worst]
-    if {$worst >= $hold_margin || $delays == $clock_delay_limit} break
+    if {$worst >= $offset_margin || $delays == $clock_delay_limit} break
     set loads [lmap iterm [$clock_net getITerms] {
         if {[[$iterm getInst] getName] eq "clock_sram_root"} continue
         set iterm

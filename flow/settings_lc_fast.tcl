@@ -14,6 +14,9 @@ set mouth_density 50.0                  ;# percent
 # Hold is repaired to the 60 ps limit before routing, and the margin is added by the ECO on the
 # extracted layout, where the SRAM clock branch has its routed length.
 set hold_margin 0.0
+# The SRAMs still lead the registers by the derivative's margin at their inputs, since the line
+# buffer's read needs the early branch.
+set sram_offset_margin 0.1
 
 # ECO
 set eco_func_sdc constraints/kosciuszko_lc_fast.func.sdc
