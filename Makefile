@@ -336,27 +336,31 @@ $(C_BUILD)/final.png: $(C_BUILD)/sig/final_picture
 eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(C_TIMING_VIEWS)
 
 # SIGN-OFF
-# Every stepping, the derivative and its metal stepping A1 are judged side by side, each in a folder
-# and log of its own, and the project's own checks run after the sign-off command whatever its
-# verdicts. Any failure fails. A1's run starts when the derivative's ends, because five runs at once
-# outgrow the machine's 47 GB and the kernel stops one of them.
+# Every stepping, the derivative, its metal stepping A1 and its speed grade are judged side by side,
+# each in a folder and log of its own, and the project's own checks run after the sign-off command
+# whatever its verdicts. Any failure fails. A1's run starts when the derivative's ends, and the speed
+# grade's when stepping C's ends, because five runs at once outgrow the machine's 47 GB and the
+# kernel stops one of them.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
-signoff: final eco eco-c lc-final eco-lc-a1
+signoff: final eco eco-c lc-final eco-lc-a1 lc-fast-final tb-lc-fast
 	@mkdir -p build/signoff-logs
 	@status=0; \
 	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 4 > build/signoff-logs/a.log 2>&1 & a=$$!; \
 	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 4 \
 	        > build/signoff-logs/b.log 2>&1 & b=$$!; \
-	    signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
-	        > build/signoff-logs/c.log 2>&1 & c=$$!; \
+	    { signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
+	        > build/signoff-logs/c.log 2>&1; c_status=$$?; \
+	      signoff run $(FAST_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_fast=$(FAST_ECO_BUILD) --out build/signoff-lc-fast -j 4 \
+	        > build/signoff-logs/lc_fast.log 2>&1 && exit $$c_status; } & c=$$!; \
 	    { signoff run $(LC_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) --out build/signoff-lc -j 4 \
 	        > build/signoff-logs/lc.log 2>&1; lc_status=$$?; \
 	      signoff run $(A1_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_a1=$(A1_BUILD) --out build/signoff-lc-a1 -j 4 \
 	        > build/signoff-logs/lc_a1.log 2>&1 && exit $$lc_status; } & lc=$$!; \
 	    for job in $$a $$b $$c $$lc; do wait $$job || status=1; done; \
-	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log build/signoff-logs/lc_a1.log; \
-	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc checks-lc-a1 || status=1; \
+	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log build/signoff-logs/lc_a1.log \
+	        build/signoff-logs/lc_fast.log; \
+	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc checks-lc-a1 checks-lc-fast || status=1; \
 	    exit $$status
 
 floorplan: $(BUILD)/power_grid.odb
@@ -640,6 +644,8 @@ signoff-lc-ci:
 	signoff run $(LC_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-lc-ci -j 12
 signoff-lc-a1-ci: rtl-lc-a1
 	signoff run $(A1_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-lc-a1-ci -j 12
+signoff-lc-fast-ci: tb-lc-fast
+	signoff run $(FAST_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-lc-fast-ci -j 12
 
 early: $(BUILD)/scan_stitch.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/scan_stitch.def
@@ -1532,10 +1538,12 @@ power-lc-fast-bad:
 
 # CI
 ci: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
-    lc-early lc-floorplan-check power-lc-bad
+    lc-early lc-floorplan-check power-lc-bad signoff-lc-fast-ci lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
+    lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
+    lc-fast-recode-bench-bad
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD) $(FAST_BUILD) $(FAST_ECO_BUILD)
 
 FORCE:
 

@@ -159,9 +159,10 @@ foreach scene {slow fast} {
 # nor buffers it.
 set root_input [[[block] findInst clock_sram_root] findITerm A]
 $root_input disconnect
+set leaf_option [expr {[info exists clock_leaf_buffer] ? [list -sink_clustering_buffer $clock_leaf_buffer] : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $sram_branch_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew {*}$leaf_option
 $root_input connect $clock_net
 set ::clock_tree_built 1
 hold_sram_clock_branch

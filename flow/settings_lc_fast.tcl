@@ -14,6 +14,9 @@ set mouth_density 50.0                  ;# percent
 # Hold is repaired to the 60 ps limit before routing, and the margin is added by the ECO on the
 # extracted layout, where the SRAM clock branch has its routed length.
 set hold_margin 0.0
+# The leaves of the register tree are drive 2, as the builder chose for A0. Left to choose at 6.734
+# ns it drove a third of them with drive 4, for 0.4 mW more clock power than A0's a cycle.
+set clock_leaf_buffer sg13g2_buf_2
 # The SRAMs still lead the registers by the derivative's margin at their inputs, since the line
 # buffer's read needs the early branch.
 set sram_offset_margin 0.1
