@@ -1378,7 +1378,7 @@ lc-fast-early:
 	signoff run $(FAST_SIGNOFF) -D flow_fast=$(FAST_BUILD) --early $(FAST_BUILD)/detail_place.def --out $(FAST_BUILD)/signoff/early
 
 # The routed layout after the ECO, for the hand-off views when it is missing
-ifneq ($(ECO_BUILD),$(FAST_ECO_BUILD))
+ifeq ($(filter $(FAST_ECO_BUILD),$(ECO_BUILD) $(BUILD)),)
 $(FAST_ECO_BUILD)/final.odb $(FAST_ECO_BUILD)/final.def $(FAST_ECO_BUILD)/final.spef $(FAST_ECO_BUILD)/final.gds &:
 	@$(LC_FAST_ECO_MAKE) eco
 endif
