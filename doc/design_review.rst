@@ -372,3 +372,53 @@ Planted faults are the ``[[fault]]`` entries of A1's sign-off configuration.
      - The bench patch ``eco/lc_a1_expected_id.patch``
 
 V5 stays open until a base-layer spin, and A0 and A1 keep the hold buffers of V3. In the clean build of release 1.4, A1 was signed off, and all three planted faults were caught: A0's ID by the bench, the bare-decode term by the netlist simulation of the ``regs`` run (read data 0x11 in the first idle cycle at 0x01C), and the term in ``LAMBDA`` by the netlist simulation. The routed transitions of the changed nets are at most 0.222 ns at the slow corner (M3).
+
+Review of release 1.4 and of the speed grade (R, S)
+---------------------------------------------------
+
+Release 1.4 signed off A1 with no cell added, removed, resized or moved, 9 nets rerouted and masks Metal2 to Metal4 and Via1 to Via3. The review of what it landed read the ECO's map stage, the patches and planted faults, the run record, the README, the sign-off record and the layout picture, and ran no flow. It gave R1. A reviewer with no part in the speed-grade plan, given the requirements, the plan and the project, then worked cases through it at 148.5 MHz, which gave S1 to S3. These IDs are this section's own, and R1 and S1 to S3 of the first review above are other findings.
+
+Cases worked with no fault:
+
+- the cycle budgets at 148.5 MHz (4,852 cycles a CTU), since ``ctu_cycles`` and the 7-edge latency count cycles
+- the slack of A0's worst paths less 1.740 ns
+- SRAM input setup, and data and mask hold at the SRAMs, which do not depend on the period
+- the time left inside for the ports (2.684, 2.284 and 1.884 ns for west, north and east)
+- the crossings at 6.5 ns, since a held set is captured at least two periods of ``clk`` after launch
+- the resets, since 80 ns covers two edges of both clocks
+- static IR drop and scan shift at 25 MHz
+- the λ recode registers, on the condition that they load at ``rst_n``, or the bench's reset runs would see an unknown recode
+
+The review estimated the line buffer's read at about +0.6 ns with the early branch, from the library's clock-to-output. On A0's layout the path misses by 0.108 ns at 6.734 ns, because the 5% derate, the load and the read mux ahead of ``u_xbar.read_q`` take that margin away (record Derivative A0 at 6.734 ns, Line buffer read). The plan now gives the measured figure, and the read is left to the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - ``make same-design`` held steppings A, B and C and A0 to release digests, but A1 had none. A rebuilt A1 that differs from release 1.4 (after a router change, or with another spare chosen) would pass every check, and its masks would no longer be the released ones.
+     - Low
+     - A1's routed netlist, DEF and GDS (time stamps cleared) have digests from the clean build of release 1.4's commit ``8a99af5``, and ``make same-design`` holds A1 to them with the other released levels.
+     - ``runs/release_1.4.sha256``, ``make same-design`` (bad input: ``same-design-bad``). The bad input mirrors a flop in revision A's DEF, so no bad input alters one of A1's files.
+   * - S1
+     - A0 starts at 55.99% of its core: 575,954 um2 of cells and 734,712 um2 of SRAMs in 2,340,913 um2 leave 245 um2 at 56%, under four scan flops. The λ recode alone needs 18 to 27 flops, synthesis at 6.734 ns sizes up the λ cone, and the floorplan check passes anything from 55% to 57%. A drop-in outline and the specification's 56% cannot both hold, and the plan counted hold buffers as an area lever although they come after the floorplan.
+     - High
+     - An area gate in the floorplan stage, right after synthesis and scan swap: cells after scan, SRAMs and the blocked part of the mouth blockages at most 0.560 of A0's core, without hold buffers. Area is recovered in synthesis and scan only. Otherwise the core grows in width by the least whole number of sites at the gate, the pins keep their sides and order, and the documents say that the part is not a drop-in (plan, Derivative speed grade, Area gate and outline). The die goal is the derivative's 2,444,000 um2, and ``[frozen]`` keeps ``ports`` and ``pin_order`` only. The first run gave 0.5676 and grew the core by 39 sites to 1370.88 um.
+     - ``make lc-fast-area-gate`` (bad input: ``lc-fast-area-gate-bad``, a core one site wider than the gate gives, and the blockage west of the d1 mouth taken out), the die goal of the sign-off configuration. Final layout: see ``runs/lc_fast_layout.rst``
+   * - S2
+     - The plan widened the d0 to d2 mouths inside A0's outline. The column is 1,648.2 um in a 1,731.24 um core, so every row comes out of the 79.4 um south band and brings the column down beside the east pins at core y 0.5 to 74.0 um. At most 3.78 um can be gained against 318, 211 and 194 tracks of overflow. 397 of A0's 1,195 tracks lie outside the mouths, where neither remedy acts.
+     - Medium
+     - Wider mouths are struck. The mouths of d0 to d3 get partial placement blockages, 60 um west of the column at 50% density, counted in the area gate (11,328 um2 in the first run). d3 was added because trial t1, with blockages at d0 to d2 only, moved overflow into the d3 mouth. The overflow elsewhere gets a remedy named from the congestion map. In t1 about 600 of its 912 tracks outside the mouths lay in the east die margin beside the column, on Metal2 and Metal4, where clock-tree and buffered nets run between channels (plan, Derivative speed grade, Layout). Both are judged at global route before any detailed route.
+     - ``make lc-mouth-overflow LC_BUILD=build/flow_lc_fast`` (bad input: ``lc-mouth-overflow-bad``, a database without a global route). Mouths, elsewhere: A0 798 and 397 tracks, t1 567 and 912, the released layout 516 and 1,043. No remedy outside the mouths was found, and the overflow stays open (``runs/lc_fast_layout.rst``, Overflow)
+   * - S3
+     - The project's power check failed only on an unreadable or mismatched report. A fast grade at 40 mW, 11% over the limit of A0's energy a cycle (36.07 mW), would pass it, and its bad input (a missing figure) never showed that a high figure fails.
+     - Low
+     - The check scales A0's figure by the ratio of the clocks and fails above it: 28.66 mW x 148.5/118 = 36.07 mW. Its bad input is a report 0.01 mW over the limit that its reference gives, beside the report without a figure.
+     - ``make power-lc-fast`` (bad input: ``power-lc-fast-bad``). The first full run failed it at 36.42 mW, with the excess in the clock tree's drive-4 leaves, and the released layout passes at 34.29 mW (``runs/lc_fast_layout.rst``, Power)
+
+The hold-buffer finding V3 of release 1.3 is fixed at its cause in the speed grade's layout, which is a new base-layer set: hold is repaired to the limit before routing and the SRAM branch kept its estimate, so the layout carries 508 hold buffers against A0's 997 (plan, Derivative speed grade, Layout). The overflow finding V5 is not fixed. The blockages cut the d0 to d2 mouths from 318, 211 and 194 tracks to 221, 170 and 60, but the total stayed at 1,559 tracks against A0's 1,195, because the wires between channels moved to the east die margin, and no remedy for that was found (``runs/lc_fast_layout.rst``, Overflow). A0 and A1 keep their buffers and their overflow.

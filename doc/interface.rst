@@ -9,6 +9,8 @@ The low-cost derivative (``kosciuszko_lc``) is stepping C at its ports and regis
 
 The derivative's first metal stepping, A1 (``kosciuszko_lc_a1``), is the derivative at its ports and registers in every respect but the value of ``ID`` (Identification).
 
+The derivative's speed grade (``kosciuszko_lc_fast``) is A1 at its ports and registers in every respect but the value of ``ID`` (Identification), and it runs ``clk`` at up to 148.5 MHz. Every transfer at its ports takes the same cycle as in A1, so every figure of this document that is counted in cycles holds for it unchanged.
+
 Ports
 -----
 
@@ -23,7 +25,7 @@ Ports
    * - ``clk``
      - in
      - 
-     - Core clock, 118 MHz
+     - Core clock, 118 MHz (up to 148.5 MHz in the derivative's speed grade)
    * - ``rst_n``
      - in
      - 
@@ -397,7 +399,7 @@ Identification
    * - 15:8
      - Version of the register map, 0x01 for the map of this document
    * - 7:4
-     - The part: 0 for the full-size block, 1 for the low-cost derivative
+     - The part: 0 for the full-size block, 1 for the low-cost derivative, 2 for the derivative's speed grade
    * - 3:0
      - The metal stepping on that part's base layers, counted from 0
 
@@ -413,6 +415,8 @@ Identification
      - 0x4B4D_0100 (erratum below)
    * - Derivative A1
      - 0x4B4D_0111
+   * - Derivative speed grade
+     - 0x4B4D_0120
 
 Erratum of steppings A, B, C and derivative A0. These parts were released before the fields were defined, and all four read 0x4B4D_0100. The part and stepping fields therefore cannot tell them apart, and A0 reads the full-size block's part number although it is the derivative. Software that must work round the west-port erratum of steppings A and B cannot find them from ``ID`` and must learn the part by other means. Any other value is read by the fields above.
 
@@ -459,7 +463,7 @@ An access may start in the first cycle after a reset is released. On APB it wait
 Throughput figures
 ------------------
 
-At 1080p60 a CTU has 3,856 cycles of ``clk``. The workload run of the testbench measures, with neighbours that answer at once:
+At 1080p60 a CTU has 3,856 cycles of ``clk`` at 118 MHz, and 4,852 at the speed grade's 148.5 MHz. The workload run of the testbench measures, with neighbours that answer at once:
 
 - ``ctu_cycles``: the longest interval between two consecutive decision-word transfers, over the sustained part of the run.
 - ``copy_fetch_cycles``: for the same CTU, ``ctu_cycles`` less the cycles in which the block waits for an engine, that is, for each evaluated CU, the cycles from the later of its set's last beat and the previous cost transfer up to and including its own cost transfer.

@@ -416,3 +416,221 @@ Masks
 ^^^^^
 
 The hand-off adds a list of the masks that change, from a layer-by-layer XOR of A0's released GDS (the one held to its digest) and A1's. Only metal and via layers may differ, and the script that writes the list fails when any other layer does.
+
+Derivative speed grade
+----------------------
+
+The derivative's workload CTU takes 3,708 of the 3,856 cycles that 1080p60 leaves at 118 MHz, so the RDO engines have little headroom. The speed grade ``kosciuszko_lc_fast`` runs the derivative from the chip's 148.5 MHz video clock (6.734 ns), which gives 4,852 cycles a CTU and needs no core PLL. It is a new layout from synthesis on the derivative's floorplan, signed off under stepping B's limits at the faster clock. Its function is A0's with A1's register set, and it reads ``ID`` 0x4B4D_0120 (interface, Identification). Ports, registers, reset behaviour and the cycle of every port transfer are A1's. The workload figures to hold are A0's 3,708 and 2,066 cycles, against limits of 3,850 and 2,200.
+
+The RTL files that differ from the derivative's stand in ``rtl_lc_fast/``: ``apb_regs``, ``rd_compare``, the new ``booth_multiply`` and the top. The design description is ``design_lc_fast.json``. The RTL, scripts and layouts of steppings A, B and C and of A0 and A1 do not change, and ``make same-design`` holds each of them to its release digests.
+
+Clocks and port budgets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``clk``
+     - 6.734 ns
+     - 40 ns
+     - Everything but the APB registers
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - ``apb_regs`` registers and its side of the crossings
+
+Uncertainty (250 ps setup, 60 ps hold), 5% OCV and the 0.75 ns transition limit are the derivative's. The port budgets stay in nanoseconds, so every port path has 1.74 ns less inside the block than at 118 MHz. The time left inside is the period less the budget and the 250 ps setup uncertainty. The slacks are A0's routed layout timed with the fast grade's SDCs at the slow corner (record Derivative A0 at 6.734 ns, Port paths).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Side
+     - Budget
+     - Inside, 8.474 ns
+     - Inside, 6.734 ns
+     - A0 at 6.734 ns, worst input and output
+   * - West
+     - 3.8 ns
+     - 4.424 ns
+     - 2.684 ns
+     - +0.307, +1.314 ns
+   * - North
+     - 4.2 ns
+     - 4.024 ns
+     - 2.284 ns
+     - +0.033, +1.204 ns
+   * - East
+     - 4.6 ns
+     - 3.624 ns
+     - 1.884 ns
+     - -0.519, -0.014 ns
+   * - APB
+     - 8 of 20 ns
+     - 11.750 ns
+     - 11.750 ns
+     - +6.885, +10.442 ns
+
+The east side fails on A0's layout. ``dec_ready`` reaches the 64 data registers of the east skid buffer through 14 buffers and inverters, and ``dec_data[24]`` misses by 14 ps. The new layout must place the east skid registers beside the east pins with a short, balanced tree from ``dec_ready``. The north input ``ref_ready`` keeps only +0.033 ns and must not get worse.
+
+SRAM reads
+^^^^^^^^^^
+
+The line buffer's SRAMs have the slowest read of the column, 6.42 ns from the clock at the slow corner in the library. On A0's layout the read path sees 6.836 ns at ``u_lb_pix`` and 6.805 ns at ``u_lb_mode``, with the 5% late derate and the load. The early branch leads the register mean by 1.245 ns at ``u_lb_pix``, as planned, and the read still misses by 0.108 ns at 6.734 ns, because the read mux ahead of ``u_xbar.read_q`` adds 0.660 ns. The branch cannot lead further, since the SRAMs' data and mask inputs keep only +0.144 ns of hold at the fast corner with 60 ps. So the read mux must lose about 0.11 ns by sizing and placement, and the clock-tree stage keeps the branch's lead (Layout below). No other SRAM read fails on A0's layout.
+
+Crossings and resets
+^^^^^^^^^^^^^^^^^^^^
+
+The crossings between ``clk`` and ``pclk`` and the reset inputs are bounded at 6.5 ns with ``set_max_delay -ignore_clock_latency``, and their hold checks are removed, as at 118 MHz with 8 ns:
+
+- 6.5 ns is under one period of the faster ``clk``, so a synchronizer's first stage sees every change settled within one period.
+- A held word (the committed set or the status snapshot) is captured only under a synchronized qualifier, at least two periods of ``clk`` (13.47 ns) after it was launched, so the bound leaves more than a period spare.
+- The reset inputs take the same bound. The minimum reset length stays 80 ns (four ``pclk`` periods), which covers two edges of each clock.
+
+On A0's layout the crossings keep +5.388 ns (``clk`` to ``pclk``) and +5.112 ns (``pclk`` to ``clk``), the reset inputs +6.042 and +6.134 ns to their synchronizers, and core-reset recovery +0.471 ns. The shift-mode reset path arrives at 5.620 ns, +0.619 ns inside the bound (record Derivative A0 at 6.734 ns, Resets and crossings).
+
+Area gate and outline
+^^^^^^^^^^^^^^^^^^^^^
+
+A0 starts at 55.99% of its 1352.16 x 1731.24 um core, so its outline has almost no room at the specification's 56%. Synthesis at 6.734 ns sizes up the critical cones, and the λ recode adds 24 flops. We therefore check the area right after synthesis and scan swap, in the floorplan stage, and decide the outline there:
+
+- The cells after scan (flops at the size of their scan twins), the SRAMs and the blocked part of the mouth blockages (Layout below) must fill at most 0.560 of A0's core. The figure is held as it stands, not with the floorplan check's tolerance.
+- Hold buffers do not count, since they are added after the floorplan.
+- Area is recovered in synthesis and scan only, never by removing function.
+- If the gate still fails, the core grows in width by the least whole number of sites that brings the start to 0.560. The height stays A0's, because the SRAM column sets it.
+
+The gate decides once and writes its decision to the floorplan log. It is not revised after layout attempts. The first run of the fast grade gave:
+
+.. code-block:: text
+
+   area gate: cells 582704 um2 after scan, mouth blockages 11328 um2, SRAMs 734714 um2, 0.5676 of the 1352.16 x 1731.24 um core against 0.560 (room for 564870 um2 of cells): core grown by 39 sites to 1370.88 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - A0
+     - Fast grade, first run
+   * - Cells after scan
+     - 575,954 um2
+     - 582,704 um2
+   * - Core
+     - 1352.16 x 1731.24 um
+     - 1370.88 x 1731.24 um (39 sites, 18.72 um wider)
+   * - Die
+     - 1372.32 x 1753.92 um, 2,406,939 um2
+     - 1391.04 x 1753.92 um, 2,439,773 um2
+
+The cells and SRAMs alone fill 0.5628 of A0's core, so the gate fails without the blockages too. Trial t1, A0's RTL synthesized at 6.734 ns, had 580,717 um2 after scan, so most of the growth comes from the shorter period and not from the recode. The recovery attempt is a synthesis of the fast RTL with area as its goal, and its figure stands in ``runs/lc_fast_layout.rst``.
+
+The die goal is the derivative's cost target, at most 2,444,000 um2 (10% below stepping C), and the grown die meets it by 4,227 um2. The pins keep their sides and their order along each side, and the pin script spreads them over the edges of the wider outline. The fast grade is therefore not a drop-in for A0, and the integration notes say so. Its sign-off configuration holds ``ports`` and ``pin_order`` to A0's routed DEF in its ``[frozen]`` table, and leaves out ``outline`` and ``pins``. ``make view-diff-lc-fast`` compares the sides and order of the abstract's pins with A0's (bad input: ``make lef-compare-bad``, A0's abstract with two west pins swapped).
+
+λ recode
+^^^^^^^^
+
+The timing of A0's layout at 6.734 ns put every failing endpoint into a cause group (record Derivative A0 at 6.734 ns). Only the group Rate and compare asks for an RTL change. It holds 42 endpoints and the worst path, -0.638 ns: λ·R in stage 1 of ``rd_compare``, about 30 cells from ``u_apb.active_lambda_q`` to ``u_compare.s1_rate_q``, nearly all of them drive 1. The split rate from ``u_cost_skid.out_data_q`` into ``s1_split_q`` (-0.415 ns) goes through the same multiplier. The chain behind stage 1 misses by at most 0.300 ns and is left to synthesis. The other groups (crossbar registers, head queue, fetch control, ports and SRAM reads) lie mostly in wires and drive-1 gates, and are left to the layout.
+
+λ changes only when the core takes a configuration set at a CTU boundary. Its recode is therefore done at the take and registered, and stage 1 multiplies from registered digits:
+
+- ``apb_regs`` holds ``lambda_digits_q``, the radix-4 Booth digits 0 to 7 of λ in 24 flops, three bits a digit (negative, two, one). Digit 8 of an unsigned 16-bit value is λ[15] itself, which comes from ``active_lambda_q``.
+- The digits load with ``active_lambda_q`` on the take, from the same held word, and at the core reset with the digits of the default λ (64). No cost after a reset is weighed with an unknown recode.
+- ``rd_compare`` forms λ·R (16-bit R) and λ·Rs (12-bit Rs) in two ``booth_multiply`` instances. Each digit selects the multiplicand or twice it, and a negative digit inverts it and adds 1 at the digit's weight. The products load ``s1_rate_q`` and ``s1_split_q`` as before.
+
+The products are registered on the same edge as in A0, so no port transfer moves, and the decision path keeps its edges and the limit of 7. No register read changes: ``ACTIVE_LAMBDA`` and ``STATUS`` still read ``active_lambda_q``, and the digits are not readable. The recode gates lie on the crossing from the held set, which stays still during its handshake and is bounded at 6.5 ns like the rest of the capture.
+
+The bench cannot grow cases in this job, so the change is covered by its own checks:
+
+- ``make lc-fast-recode-proof``, a k-induction proof that the digit registers hold the recode of the active λ in every cycle after the first core reset, with every input of the register block free and a reference recode written from the digit table.
+- ``make lc-fast-products``, an exhaustive simulation of both products from the registered digits, for every λ with every R (2^32 pairs, which include every pair of λ and Rs).
+- An assertion in ``rd_compare`` that both products equal the plain products of λ whenever a cost is taken, which the bench evaluates at every cost that it sends.
+
+The planted fault ``tests/cases/lc_fast_recode_not_reloaded.patch`` leaves the digits unloaded at a take. It must fail the proof (``make lc-fast-recode-proof-bad``) and the bench through the assertion (``make lc-fast-recode-bench-bad`` and the fault entry of the sign-off configuration). ``make lc-fast-products-bad`` inverts a negative digit's multiple one bit short and must fail the product check. The testbench notes give the detail.
+
+Layout
+^^^^^^
+
+The fast grade uses the derivative's flow and floorplan with a settings overlay of its own (``flow/settings_lc_fast.tcl`` after ``flow/settings_lc.tcl``) and its own SDCs from the first stage. ``make lc-fast-route`` builds it into ``build/flow_lc_fast``, and ``make lc-fast-final`` takes the routed layout through stepping B's ECO stages into ``build/flow_lc_fast_eco``, which repair the last setup, slew and hold misses on extracted parasitics. Spare cells are placed as in A0, and the fast grade has its own spare list. Two findings on A0 are fixed at their cause.
+
+Hold repair. 945 of A0's 997 hold buffers were placed at global routing, because the global-route estimate of the SRAM branch and the upper levels of the register tree was far longer than the routed clock. On A0's final layout only 16 of them were needed for the limit itself (record Derivative first full pass, Hold buffers). The fast grade repairs hold at global routing to the 60 ps uncertainty alone, and the ECO stage adds a margin of 0.03 ns after detailed routing, on extracted parasitics, where the SRAM branch has its routed length.
+
+The clock-tree stage used the same hold margin as its target for the SRAM inputs, and a margin of 0 would shorten the branch's lead. After the clock tree, trial t1 (hold margin 0, no margin of its own for the branch) led by 0.967 ns at the slow corner, against A0's 1.269 ns at the same stage (record Derivative floorplan trials), and the line buffer's read was its worst endpoint after repair. The branch therefore keeps a margin of its own, 0.1 ns at the SRAM inputs (``sram_offset_margin``). In the released layout the SRAM branch kept its estimate at global routing (0.40 to 0.46 ns at the fast corner, against 0.40 to 0.49 ns after the tree), 457 hold buffers went in at global routing against A0's 945, and the ECO stage found the margin met on the extracted layout and added none. ``make checks-lc-fast`` counts 508 hold buffers in all, 0.53% of cell area, against A0's 997.
+
+Channel mouths. A0 started detailed routing with 1,195 tracks of global-route overflow after repair, 798 of them at the channel mouths (318, 211 and 194 at d0 to d2) and 397 elsewhere (record Derivative floorplan trials). The mouths cannot widen inside A0's height, because the column stands 1,648.2 um in the 1,731.24 um core and the 79.4 um band under it holds the east pins. The mouths of d0 to d3 therefore get partial placement blockages, 60 um west of the column over each channel at 50% density, and the blocked half of their area counts in the area gate. Trial t1 blocked only d0 to d2, and the overflow moved into the d3 mouth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 10 10 10 10 11 11
+
+   * - Global route after repair, tracks
+     - d3
+     - d2
+     - d1
+     - d0
+     - Line buffer
+     - Set buffer
+     - Elsewhere
+     - All
+   * - A0
+     - 52
+     - 194
+     - 211
+     - 318
+     - 0
+     - 23
+     - 397
+     - 1,195
+   * - Trial t1 (A0's RTL, blockages at d0 to d2)
+     - 134
+     - 138
+     - 131
+     - 154
+     - 5
+     - 5
+     - 912
+     - 1,479
+   * - Fast grade as released (blockages at d0 to d3)
+     - 55
+     - 60
+     - 170
+     - 221
+     - 1
+     - 9
+     - 1,043
+     - 1,559
+
+The mouths fell from 798 to 567 tracks in t1, while the overflow elsewhere grew from 397 to 912. The congestion map of t1 put about 600 of those tracks in the east die margin, the strip beside the SRAM column between the core's east edge and the die edge, on Metal2 and Metal4. They are clock-tree nets and buffered nets that run between channels around the column's east side. Most of the rest lay at the channels' west ends (x 600 to 700 um) on Metal3 and Metal5. Experiments at global route only, on t1's clock-tree database, gave the figures below. The flow's layer adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Global route of t1's clock-tree database
+     - Overflow, tracks
+   * - As t1
+     - 1,488
+   * - The strip relieved
+     - 1,520, moved to x 500 to 600 um and the west die margin
+   * - Layer adjustments Metal2 0.5, Metal3 0.4
+     - 716
+   * - Layer adjustments Metal2 0.55, Metal3 0.45, Metal4 and Metal5 0.1
+     - 761
+
+A lower adjustment counts more of each layer's tracks as free, so it lowers the figure without moving a wire, and we kept the flow's adjustments. Relieving the east die margin only moved its wires to the west of the column. We found no remedy for the overflow outside the mouths, and it stays open. The released layout started detailed routing with 1,559 tracks of overflow, 516 at the mouths (55, 60, 170 and 221 at d3 to d0) and 1,043 elsewhere, against A0's 1,195, and its router ended with no violation (``runs/lc_fast_layout.rst``).
+
+Power
+^^^^^
+
+The workload's power at 148.5 MHz is held to A0's energy a cycle: 28.66 mW x 148.5/118 = 36.07 mW. Leakage is 0.010 mW of A0's 28.66 mW in sign-off's report of A0 at the typical corner, so scaling the whole figure moves the limit by less than 0.003 mW. ``make power-lc-fast`` reads both figures from sign-off's power reports of the same workload, mode and corner, and fails above the scaled limit. Its bad input (``make power-lc-fast-bad``) is a report 0.01 mW over the limit that its own reference gives, and a report without a power figure.
+
+The first full run drew 36.42 mW. Sign-off's instance table put the excess in the clock tree, 10.09 mW against A0's 9.69 mW scaled to 148.5 MHz, because the tree builder had driven 511 leaf clusters with ``sg13g2_buf_4`` where A0's used ``sg13g2_buf_2``. The fast settings name ``sg13g2_buf_2`` as the leaf cell (``clock_leaf_buffer``), and the released layout draws 34.29 mW, 8.09 mW of it in the clock tree.
+
+Results
+^^^^^^^
+
+The fast grade's layout figures (timing at each stage, overflow at global route, hold buffers, power and sign-off) are recorded in ``runs/lc_fast_layout.rst``.

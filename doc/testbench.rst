@@ -407,6 +407,36 @@ Six planted faults were run on A1. The first is a patch in ``tests/cases``. The 
 
 ``lc_a1_old_id.patch`` was applied to a clean copy of the project, ``make rtl-lc-a1`` was run there and the twelve runs of A1's description were run on that copy. The other faults ran with the twelve runs on A1's bench. A build of the bench without the idle check after reset failed the two bare-decode faults later in the same run: the first at the refused write to ``ID`` after a read of ``LAMBDA`` (read data 0x00000011), the second in the first idle cycle after that read (prdata 0x00000051, expected 0x00000040 held from the read of LAMBDA). The read-only loop of the ``regs`` run already wrote 0xFFFF_FFFF to ``ID`` before these cases were added, so release 1.3's bench would probably have failed the first bare-decode fault as well (we did not run it).
 
+Derivative speed grade
+----------------------
+
+The bench is locked for the speed grade and grows no case in this job. The speed grade runs it unchanged, with the derivative's twelve runs, on a copy whose only change is the expected ``ID``. ``make tb-lc-fast`` copies ``tb/`` to ``build/tb_lc_fast/tb`` and applies ``tests/cases/lc_fast_expected_id.patch``, which sets 0x4B4D_0120 in ``bench_pkg``. The design description ``design_lc_fast.json`` names that copy, and the copy is made again whenever the bench or the patch changes.
+
+The speed grade's RTL change registers the Booth digits of λ when the core takes a set (plan, Derivative speed grade). Its cycles at the ports are A0's, so the bench's cases reach it as they reach A0. A wrong digit shows at the ports only where it turns a decision, so the change carries its own checks.
+
+``rd_compare`` asserts, at every cost that it takes while the core is out of reset, that both products from the digits equal the plain products of the active λ: λ·R and λ·Rs. A failure prints ``lambda * R is N from the Booth digits, M from lambda L`` (or the same for ``Rs``), and the run fails. The assertion fires when the digit registers do not hold the recode of the active λ at a cost, for example after a take of another λ that did not reload them, or when ``booth_multiply`` gives a wrong product for the rate offered. In the ``regs`` run the core takes a second set, with λ 300 in place of 64, at the CTU 3 boundary (case ``commit``), so every cost after that take checks the reload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Target
+     - Shows
+     - Bad input, which must fail
+   * - ``make lc-fast-recode-proof``
+     - The digit registers hold the recode of the active λ in every cycle after the first core reset, by k-induction (depth 4, z3) on ``apb_regs`` with every input free and both clocks stepping together. The reference recode is written from the digit table. Two cover goals show that a take of another λ and a core reset after a take are reached.
+     - ``make lc-fast-recode-proof-bad``: ``tests/cases/lc_fast_recode_not_reloaded.patch``, the digits not reloaded at a take. The base case fails ``digits_follow_lambda``.
+   * - ``make lc-fast-products``
+     - Both products of stage 1 from the registered digits, for every λ with every R (2^32 pairs, which include every pair of λ and Rs). A Verilator harness wires ``apb_regs`` and ``rd_compare`` as the top does, commits each λ over APB and has the core take it.
+     - ``make lc-fast-products-bad``: ``tests/cases/lc_fast_booth_sign.patch``, a negative digit inverted one bit short, which loses the sign of its partial product. A ``FAIL lambda ... rate ...`` line is expected.
+   * - ``make lc-fast-recode-bench-bad``
+     - The assertion above, on the whole fast RTL with the bench copy.
+     - The not-reloaded patch on a copy of the RTL, with the ``regs`` run. The assertion's message is expected.
+
+The speed grade's sign-off configuration declares the not-reloaded patch as a planted fault against the bench, with the derivative's three head-queue faults.
+
+These notes were written from the targets, the patches and the design description. No run of the bench or of these targets on the speed grade was made for them, and their results are not given here.
+
 Readings of the specification
 -----------------------------
 

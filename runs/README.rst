@@ -27,4 +27,10 @@ Derivative first pass  sign-off        +1.21        0           +0.08      1,129
 Trial A rerun          global route    +1.10        0           +0.10      1,129     \-     \-            ``lc_floorplan.rst``
 Trial B rerun          global route    +0.54        0           +0.10      8,975     \-     \-            ``lc_floorplan.rst``
 Derivative A1 ECO      sign-off        +1.21        0           +0.08      \-        0      0.70          ``lc_a1_eco.rst``
+A0 at 6.734 ns         timing          -0.64        -93.69      +0.09      \-        \-     0.70          ``lc_fast_a0_timing.rst``
+Fast trial t1          global route    +0.07        0           +0.09      1,479     \-     \-            ``lc_fast_layout.rst``
+Fast trial t2          global route    -0.03        -0.14       +0.06      1,130     \-     \-            ``lc_fast_layout.rst``
+Fast trial t3          global route    -0.16        -0.29       +0.04      1,208     \-     \-            ``lc_fast_layout.rst``
+Fast first run         sign-off        +0.18        0           +0.05      1,487     0      0.70          ``lc_fast_layout.rst``
+Fast second run        sign-off        +0.16        0           +0.09      1,559     0      0.70          ``lc_fast_layout.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
