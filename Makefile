@@ -1396,6 +1396,7 @@ $(HANDOFF)/lc_fast/$(DESIGN).spares.tsv: $(FAST_ECO_BUILD)/final.odb flow/spare_
 	@grep -E '^(used spare|spare cells)' $(FAST_ECO_BUILD)/logs/spare_list.log | sed 's/^/  /'
 
 FAST_HANDOFF_FILES := $(filter $(HANDOFF)/lc_fast/%,$(HANDOFF_FILES))
+handoff: $(FAST_HANDOFF_FILES)
 .PHONY: handoff-lc-fast view-compare-lc-fast view-diff-lc-fast
 handoff-lc-fast: $(FAST_HANDOFF_FILES)
 	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(FAST_HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
