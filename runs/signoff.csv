@@ -74,3 +74,18 @@ kosciuszko_lc_a1,setup_slack_ns,1.2104
 kosciuszko_lc_a1,synth_cells,30649
 kosciuszko_lc_a1,timed_endpoints,27691
 kosciuszko_lc_a1,wire_length_um,3.32438e+06
+kosciuszko_lc_fast,bench_copy_fetch_cycles,2066
+kosciuszko_lc_fast,bench_ctu_cycles,3708
+kosciuszko_lc_fast,cell_area_um2,699103
+kosciuszko_lc_fast,core_area_um2,2.37332e+06
+kosciuszko_lc_fast,die_area_um2,2.43977e+06
+kosciuszko_lc_fast,excepted_endpoints,2710
+kosciuszko_lc_fast,exceptions,16
+kosciuszko_lc_fast,hold_slack_ns,0.086443
+kosciuszko_lc_fast,max_delays_ns,6.5
+kosciuszko_lc_fast,period_ns,6.734
+kosciuszko_lc_fast,power_mw,34.2925
+kosciuszko_lc_fast,setup_slack_ns,0.162346
+kosciuszko_lc_fast,synth_cells,30909
+kosciuszko_lc_fast,timed_endpoints,27835
+kosciuszko_lc_fast,wire_length_um,3.28599e+06
