@@ -593,6 +593,45 @@ A1 (``kosciuszko_lc_a1``) is the derivative's first metal stepping. It reads ``I
 - The timing views differ from A0's only on APB arcs, by at most 6.2 ps at the slow corner (``pwdata[0]`` setup), 3.5 ps at the typical and 1.9 ps at the fast one (``make view-diff-lc-a1``). ``make view-compare`` holds A1's views to its own port timing within 10 ps, as for the other revisions.
 - Setup (+1.210 ns at the slow corner), hold (+0.085 ns at the fast corner), static IR drop (0.131% on VDD) and power (28.66 mW) are A0's.
 
+Derivative speed grade
+----------------------
+
+The speed grade (``kosciuszko_lc_fast``) is the derivative at 148.5 MHz. Its ``clk`` runs at 6.734 ns from the chip's 148.5 MHz video clock, so the block needs no core PLL. ``pclk`` stays at 50 MHz and scan shift at 25 MHz. It reads ``ID`` 0x4B4D_0120 (interface, Identification), and its ports, register map, port rules, resets and modes are A1's, cycle for cycle. Its layout is new, from synthesis (plan, Derivative speed grade), and its figures are in ``runs/lc_fast_layout.rst``.
+
+The speed grade is not a drop-in for A0 or A1. Its cells did not fit A0's core at 56%, so its core is 18.72 um (39 sites) wider, with A0's height. The outline below is the one that the area gate of the fast grade's first run fixed, read from its placed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Box
+     - Speed grade
+     - A0 and A1
+   * - Die
+     - 1391.04 x 1753.92 um (2,439,773 um2)
+     - 1372.32 x 1753.92 um (2,406,939 um2)
+   * - Core, lower left to upper right
+     - 10.08, 11.34 to 1380.96, 1742.58 um
+     - 10.08, 11.34 to 1362.24, 1742.58 um
+
+- The pins are on the same sides and layers, and in the same order along each side, as A0's. They are spread over the edges of the wider outline, so their positions differ from A0's, and the chip must take them from the speed grade's own ``kosciuszko.pins``.
+- The SRAM column stands against the east core edge as in A0, so it moves 18.72 um east with that edge, and the logic region west of it is 18.72 um wider.
+- The grid is the derivative's scheme on the wider outline, with its feed points generated for it. TopMetal2 stays free for the chip.
+
+Port budgets stay in nanoseconds at 148.5 MHz: 3.8 ns on the west side, 4.2 ns on the north, 4.6 ns on the east and 8 ns of 20 ns on APB, in and out, as in the table of Port budgets above. The chip keeps the same time on its side of every interface, and the block has 1.74 ns less on its own. Hold uncertainty is 60 ps and the transition limit 0.75 ns, as in stepping B. The crossings between the clocks and the reset inputs are bounded at 6.5 ns inside the block, and each reset must still be held low for at least 80 ns. The chip's tree must still balance the ``clk`` pin to the block's register latency and never to its SRAM branch (SRAM clock branch above). At the slow corner the block's own port timing (``build/flow_lc_fast_eco/views``, clean build of release 1.5) leaves +0.209 ns on the west inputs (``cand_valid``), +0.207 ns on the north input (``ref_ready``), +0.168 ns on the east input (``dec_ready``) and +0.529 ns on the outputs (``dec_data[12]``), where A0 at 118 MHz leaves 2.047, 1.773 and 1.221 ns on the same inputs. Every arc of the views differs from A0's (``make view-diff-lc-fast``). The largest differences are the APB setup arcs, up to 1.70 ns at the slow corner (``pwdata[0]``), 1.06 ns at the typical and 0.67 ns at the fast one, which stay inside the 8 ns budget of the 20 ns ``pclk``.
+
+The workload's power is limited to A0's energy a cycle, 28.66 mW x 148.5/118 = 36.07 mW at the typical corner. Sign-off's workload run gives 34.29 mW at the typical corner (8.09 mW of it in the clock tree), 231 pJ a cycle against A0's 243 pJ (clean build of release 1.5).
+
+The views are in ``build/handoff/lc_fast``, written by ``make handoff-lc-fast`` from the layout after the ECO stage (``build/flow_lc_fast_eco``). The folder holds the same files as the other levels' folders:
+
+- ``kosciuszko.gds``, the merged layout, and ``kosciuszko.lef``, the abstract
+- the timing views ``kosciuszko_<corner>.lib`` (functional) and ``kosciuszko_<corner>.shift.lib`` (scan shift) at the slow, typical and fast corners
+- ``kosciuszko.v``, the routed netlist, and ``kosciuszko_<corner>.spef`` at each corner
+- the SDCs ``kosciuszko_<corner>.func.sdc`` and ``kosciuszko_<corner>.shift.sdc``, the speed grade's constraints at 6.734 ns with the port delays written out for the corner
+- ``kosciuszko.pins``, the pin order, and ``kosciuszko.spares.tsv``, the speed grade's own spare-cell list
+
+``make view-compare`` holds the speed grade's views to its own port timing within 10 ps, as for the other revisions. ``make view-diff-lc-fast`` lists the arcs that differ from A0's and compares the sides and order of the abstract's pins with A0's.
+
 Not run
 -------
 
