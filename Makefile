@@ -1538,10 +1538,23 @@ power-lc-fast-bad:
 	$(call caught,$(FAST_CHECKS)/power_missing.log,power against A0,^FAIL .*no power figure)
 
 # CI
-ci: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
-    lc-early lc-floorplan-check power-lc-bad signoff-lc-fast-ci lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
+# The sign-off command's RTL checks of every level and the layouts with their own checks run side
+# by side, in two makes, since each alone keeps part of the machine idle. The copies of RTL and
+# bench that both read are made first.
+.PHONY: ci-signoff ci-builds
+ci-signoff: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci signoff-lc-fast-ci
+ci-builds: ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
+    lc-early lc-floorplan-check power-lc-bad lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
     lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
     lc-fast-recode-bench-bad
+
+ci: rtl-c rtl-lc-a1 tb-lc-fast
+	@mkdir -p build
+	@$(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1 & signoff=$$!; \
+	    $(MAKE) --no-print-directory ci-builds; builds=$$?; \
+	    wait $$signoff; status=$$?; cat build/ci-signoff.log; \
+	    [ $$status -eq 0 ] || echo "ci: the sign-off group failed, see build/ci-signoff.log"; \
+	    exit $$(( builds || status ))
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD) $(FAST_BUILD) $(FAST_ECO_BUILD)
