@@ -6,12 +6,13 @@ Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1
 
 ## Release 1.5
 
-Release 1.5 is commit `7f92fdb`; the commits after it on main change only documents and the sign-off record, into which they copy that build's figures. It adds the derivative's speed grade (`kosciuszko_lc_fast`): A1's function at 148.5 MHz (6.734 ns) from the chip's video clock, reading `ID` 0x4B4D_0120, laid out anew from synthesis on the derivative's floorplan (plan, Derivative speed grade; `runs/lc_fast_layout.rst`). Steppings A, B and C, A0 and A1 stay as released. All figures in this section come from one clean build: a fresh clone next to the locked limits, an empty build folder and `make signoff SIGNOFF_FLAGS=--record` on commit `d04dcc9`, which rebuilt revision A to GDS, applied both ECOs, laid out the derivative from synthesis, ran A1's ECO stages on it, laid out the speed grade from synthesis and ran its ECO stages, and ran the whole sign-off on all six levels and the project's checks. `make handoff` then left out the speed grade's views, because no prerequisite named them; `7f92fdb` adds that one prerequisite and changes nothing else, and the same build folder then ran `make handoff` and the hand-off checks at `7f92fdb`.
+Release 1.5 is commit `7f92fdb`; the commits after it on main change documents and the sign-off record, into which they copy that build's figures, and the order of `make ci`, which since `63eb62c` runs the same checks in two groups side by side. It adds the derivative's speed grade (`kosciuszko_lc_fast`): A1's function at 148.5 MHz (6.734 ns) from the chip's video clock, reading `ID` 0x4B4D_0120, laid out anew from synthesis on the derivative's floorplan (plan, Derivative speed grade; `runs/lc_fast_layout.rst`). Steppings A, B and C, A0 and A1 stay as released. All figures in this section come from one clean build: a fresh clone next to the locked limits, an empty build folder and `make signoff SIGNOFF_FLAGS=--record` on commit `d04dcc9`, which rebuilt revision A to GDS, applied both ECOs, laid out the derivative from synthesis, ran A1's ECO stages on it, laid out the speed grade from synthesis and ran its ECO stages, and ran the whole sign-off on all six levels and the project's checks. `make handoff` then left out the speed grade's views, because no prerequisite named them; `7f92fdb` adds that one prerequisite and changes nothing else, and the same build folder then ran `make handoff` and the hand-off checks at `7f92fdb`.
 
 - **The speed grade is signed off.** Its run ended `SIGNOFF PASS kosciuszko_lc_fast: 31 passed; not applicable: rebuilt, levels, record`, and every project check passed on it (`make checks-lc-fast`: the area gate, the floorplan and scan targets, the power limit, scan shift through all 17 chains, hold buffers, the routed netlist equivalent to the fast RTL, no unknown control output after reset, decision latency, outline). `signoff run --release` then passed on it: `SIGNOFF PASS kosciuszko_lc_fast: 32 passed; not applicable: rebuilt, levels`, the record check comparing with the figures that the same build wrote into `runs/signoff.csv`, now committed. One rule of the job was not met: detailed routing started with global-route overflow (below, and Still open).
 - **A1, A0 and stepping C stay signed off**: `SIGNOFF PASS kosciuszko_lc_a1: 31 passed`, `SIGNOFF PASS kosciuszko_lc: 30 passed` and `SIGNOFF PASS kosciuszko_c: 31 passed`.
 - **Steppings A and B are not signed off**, as before: `SIGNOFF OPEN kosciuszko: 25 passed; open: bench, coverage, mutants, gatesim, faults` and `SIGNOFF OPEN kosciuszko_b: 26 passed; open: bench, coverage, mutants, gatesim`, their west-port erratum, listed in `tb/pending`.
 - Nothing released changed: `make same-design` found A's and B's files equal to release 1.0's (7 of 7), C's to release 1.2's (4 of 4), A0's to release 1.3's (4 of 4) and A1's routed netlist, DEF and GDS to release 1.4's (3 of 3, `runs/release_1.4.sha256`, taken from the clean build of `8a99af5`).
+- CI (`.ci/run` on a fresh clone of main at `63eb62c`, empty home) passed in 15 min 55 s with the speed grade's lock, design, bench, mutant and coverage checks, its flow to detailed placement with sign-off's early check, and the bad inputs of its own scripts; one after the other, the same checks had taken 22 min 28 s.
 - After `make handoff`, `make view-compare` held all 36 timing views (six levels, three corners, two modes) to the block's own port timing within 10 ps, `sdc-pessimism` (with the speed grade's SDCs on A0's layout and on its own), `mode-pin-arrivals`, `view-diff-c`, `view-diff-lc`, `view-diff-lc-a1`, `view-diff-lc-fast` (every pin on its side and in its order), `handoff-c-same`, `lc-mouth-overflow`, `mask-list`, `lc-fast-a0-timing`, `lc-fast-recode-proof` and `lc-fast-products` passed, and every bad input was caught (`checks-bad`, `checks-b-bad`, `checks-c-bad`, `checks-lc-fast-bad`, `view-compare-bad`, `view-diff-c-bad`, `same-design-bad`, `power-lc-bad`, `power-lc-fast-bad`, `mask-list-bad`, `mask-list-ci`, `lc-mouth-overflow-bad`, `check-bad`, `lc-check-bad`, `mutant-92-proof-bad`, `mutant-92-proof-lc-bad`, `lef-compare-bad`, `lc-fast-a0-timing-bad`, `sdc-pessimism-fast-bad`, `lc-fast-area-gate-bad`, `lc-fast-recode-proof-bad`, `lc-fast-products-bad`, `lc-fast-recode-bench-bad`).
 
 The released A0 timed at 6.734 ns failed 589 setup endpoints, worst -0.638 ns, in six groups: the λ·R cone into `u_compare.s1_rate_q` and the compare chain (42 endpoints, -0.638 ns), the crossbar's write registers (342, -0.536 ns), the ports (91, -0.519 ns at `dec_ready`), the head queue's commit data and write-data register (104, -0.236 ns), fetch control (3, -0.112 ns) and the SRAM reads (7, -0.108 ns). Hold, recovery, the crossings and the shift-mode reset path (5.620 ns against 6.5 ns) met (`runs/lc_fast_a0_timing.rst`). The speed grade changes A0 in five ways, each from a record:
