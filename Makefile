@@ -914,8 +914,10 @@ equiv-c:
 # A release that changes no design compares its synthesized and routed netlists and its layouts
 # with the digests of the release that it follows.
 # Steppings A and B are release 1.0's, stepping C release 1.2's, the derivative A0 release 1.3's,
-# and its metal stepping A1 release 1.4's (its routed netlist, DEF and GDS).
-RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256
+# its metal stepping A1 release 1.4's and its speed grade release 1.5's (their routed netlists, DEFs
+# and GDS).
+RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256 \
+    runs/release_1.5.sha256
 .PHONY: same-design same-design-bad
 
 define same_design
@@ -928,14 +930,21 @@ same-design:
 	$(call same_design,build,same_design)
 	$(call passed,$(CHECKS)/same_design.log,same design,^(same|PASS) )
 
-# The same build with one scan flop of revision A's layout mirrored
+# The same build with one scan flop mirrored in the routed DEF of each level held, and each level's
+# manifest must fail on its own DEF
+SAME_BAD_DEFS := flow/final.def flow_b/final.def flow_c/final.def flow_lc_a/final.def flow_lc_a1/final.def \
+    flow_lc_fast_eco/final.def
+
 same-design-bad:
 	@rm -rf $(CHECKS)/same_bad && mkdir -p $(CHECKS)/same_bad
 	@for name in $$(awk '!/^#/ { print $$2 }' $(RELEASE_DIGESTS)); do \
 	    mkdir -p $(CHECKS)/same_bad/$$(dirname $$name); ln -s $(CURDIR)/build/$$name $(CHECKS)/same_bad/$$name; done
-	@rm $(CHECKS)/same_bad/flow/final.def && sed -f tests/cases/def_mirrored.sed build/flow/final.def > $(CHECKS)/same_bad/flow/final.def
+	@for name in $(SAME_BAD_DEFS); do \
+	    rm $(CHECKS)/same_bad/$$name && sed -f tests/cases/def_mirrored.sed build/$$name > $(CHECKS)/same_bad/$$name; done
 	$(call same_design,$(CHECKS)/same_bad,same_design_bad)
-	$(call caught,$(CHECKS)/same_design_bad.log,same design,^FAIL flow/final.def)
+	@for name in $(SAME_BAD_DEFS); do \
+	    grep -q -E "^FAIL $$name" $(CHECKS)/same_design_bad.log || { echo "same design: $$name altered and not caught"; exit 1; }; done
+	$(call caught,$(CHECKS)/same_design_bad.log,same design,^FAIL [a-z_0-9]+/final.def)
 
 # LOW-COST DERIVATIVE
 # A new layout of the derivative's RTL from the same flow, in a build folder of its own. The stages
@@ -1537,6 +1546,50 @@ power-lc-fast-bad:
 	$(call power_fast,tests/cases/power_report.json,tests/cases/power_missing.json,power_missing)
 	$(call caught,$(FAST_CHECKS)/power_missing.log,power against A0,^FAIL .*no power figure)
 
+# DERIVATIVE LOW-POWER GRADE: LAYOUT
+# A1's function with clock gates at 118 MHz, a new layout from synthesis on A0's outline and pins.
+# Its stages are the speed grade's, with its own constraints and settings after the derivative's,
+# whose area gate stops the floorplan stage on a miss. The routed layout in build/flow_lc_lp takes
+# stepping B's ECO stages into build/flow_lc_lp_eco, with the power recovery of its settings.
+LP_LAYOUT_JSON ?= design_lc_lp.json
+LP_BUILD ?= build/flow_lc_lp
+LP_ECO_BUILD ?= build/flow_lc_lp_eco
+LP_CONSTRAINTS := constraints/$(DESIGN)_lc_lp
+LP_SETTINGS := flow/settings_lc.tcl flow/settings_lc_lp.tcl
+LP_SIGNOFF_TOML := signoff/$(DESIGN)_lc_lp.toml
+LC_LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_LAYOUT_JSON) FUNC_SDC=$(LP_CONSTRAINTS).func.sdc \
+    CONSTRAINTS=$(LP_CONSTRAINTS) FLOW_SETTINGS="$(LP_SETTINGS)" DETAIL_PLACE_FROM=spare_cells
+LC_LP_ECO_MAKE = $(LC_LP_MAKE) ECO_BUILD=$(LP_ECO_BUILD) ECO_CONSTRAINTS=$(LP_CONSTRAINTS)
+
+.PHONY: lc-lp-synth lc-lp-floorplan lc-lp-place lc-lp-global-route lc-lp-route lc-lp-final lc-lp-early lc-lp-mouth-overflow
+lc-lp-synth:
+	@$(LC_LP_MAKE) synth
+lc-lp-floorplan:
+	@$(LC_LP_MAKE) floorplan
+lc-lp-place:
+	@$(LC_LP_MAKE) place picture
+lc-lp-global-route:
+	@$(LC_LP_MAKE) $(LP_BUILD)/global_route.odb
+lc-lp-route:
+	@$(LC_LP_MAKE) route
+lc-lp-final:
+	@$(LC_LP_ECO_MAKE) eco
+
+# Constraints, spare cells and taps on the placed layout
+lc-lp-early:
+	@$(LC_LP_MAKE) $(LP_BUILD)/detail_place.odb
+	signoff run $(LP_SIGNOFF_TOML) -D flow_lp=$(LP_BUILD) --early $(LP_BUILD)/detail_place.def --out $(LP_BUILD)/signoff/early
+
+# Overflow at the channel mouths and elsewhere, on the low-power grade's global route
+lc-lp-mouth-overflow:
+	@$(MAKE) --no-print-directory LC_BUILD=$(LP_BUILD) LC_SETTINGS="$(LP_SETTINGS)" lc-mouth-overflow
+
+# The routed layout after the ECO, for the hand-off views when it is missing
+ifeq ($(filter $(LP_ECO_BUILD),$(ECO_BUILD) $(BUILD)),)
+$(LP_ECO_BUILD)/final.odb $(LP_ECO_BUILD)/final.def $(LP_ECO_BUILD)/final.spef $(LP_ECO_BUILD)/final.gds &:
+	@$(LC_LP_ECO_MAKE) eco
+endif
+
 # CI
 # The sign-off command's RTL checks of every level and the layouts with their own checks run side
 # by side, in two makes, since each alone keeps part of the machine idle. The copies of RTL and
@@ -1653,3 +1706,27 @@ lc-fast-recode-bench-bad: $(FAST_BENCH)/applied
 clean: clean-lc-fast-rtl
 clean-lc-fast-rtl:
 	rm -rf $(FAST_BENCH) $(FAST_CHECKS)
+
+# DERIVATIVE LOW-POWER GRADE: RTL AND BENCH
+# The low-power grade's bench is a copy of the bench with its own expected ID, made as the fast
+# grade's is.
+LP_BENCH := build/tb_lc_lp
+LP_BENCH_PATCH := tests/cases/lc_lp_expected_id.patch
+LP_CHECKS := build/lc_lp_checks
+
+$(LP_BENCH)/sig: FORCE
+	$(call sign,$(wildcard tb/*) $(LP_BENCH_PATCH),)
+$(LP_BENCH)/applied: $(LP_BENCH)/sig
+	@rm -rf $(LP_BENCH)/tb && cp -r tb $(LP_BENCH)/
+	@patch -s -d $(LP_BENCH) -p1 < $(LP_BENCH_PATCH) || { echo "the patch $(LP_BENCH_PATCH) does not apply"; exit 1; }
+	@find $(LP_BENCH) -name '*.orig' -delete
+	@echo "tb-lc-lp: $(LP_BENCH_PATCH) applied to a copy in $(LP_BENCH)/tb"
+	@touch $@
+
+.PHONY: tb-lc-lp
+tb-lc-lp: $(LP_BENCH)/applied
+
+.PHONY: clean-lc-lp-rtl
+clean: clean-lc-lp-rtl
+clean-lc-lp-rtl:
+	rm -rf $(LP_BENCH) $(LP_CHECKS)

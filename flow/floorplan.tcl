@@ -90,7 +90,8 @@ set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 # AREA GATE
 # A layout that should take another's outline keeps its core while the cells, SRAMs and mouth
 # blockages fill at most the target utilization of it. Otherwise the core grows in width by the
-# least number of sites, since the SRAM column sets the height.
+# least number of sites, since the SRAM column sets the height, or the stage stops where the
+# settings fix the outline.
 if {[info exists gate_core]} {
     lassign $gate_core gate_width gate_height
     if {abs($height - $gate_height) > 1e-6} { error "core height $height um differs from the gate's $gate_height um" }
@@ -99,12 +100,15 @@ if {[info exists gate_core]} {
     if {$start <= $utilization} {
         set width $gate_width
         set decision "outline kept"
+    } elseif {[info exists gate_outline_fixed] && $gate_outline_fixed} {
+        set decision [format "missed by %.0f um2, and the outline may not grow" [expr {$cell_area - $room}]]
     } else {
         set width [expr {max($width, $gate_width)}]
         set decision [format "core grown by %d sites to %.2f um" [expr {round(($width - $gate_width) / $site_width)}] $width]
     }
     puts [format "area gate: cells %.0f um2 after scan, mouth blockages %.0f um2, SRAMs %.0f um2, %.4f of the %.2f x %.2f um core against %.3f (room for %.0f um2 of cells): %s" \
         $cell_area $mouth_area $macro_area $start $gate_width $gate_height $utilization $room $decision]
+    if {$start > $utilization && [info exists gate_outline_fixed] && $gate_outline_fixed} { error "area gate missed" }
 }
 set aspect [expr {max($width, $height) / min($width, $height)}]
 if {$aspect > $max_aspect} { error "core of $width x $height um has an aspect of $aspect" }
