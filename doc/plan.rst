@@ -232,7 +232,7 @@ The ten SRAMs stand in one column against the east core edge, as five facing pai
 
 - The pin-row registers sit in the channels along the pins. During global placement the channels are held to 30% density and the band under the column to 35%, since the SRAMs block the vertical layers there and every wire into a channel must come through its west mouth. The limits are lifted before legalization.
 - West pins (``cand_*``, ``cost_*``) spread along the west edge, north pins (``ref_*``) over the logic region, east pins (``dec_*``) in the band south of the column, and the APB, clock, reset and scan pins in the middle of the south edge. Signal pins are on Metal3 (west and east edges) and Metal4 (north and south).
-- Grid: Metal1 rails and vertical TopMetal1 straps (2.2 um every 75.6 um), block supply pins on TopMetal1, TopMetal2 free for the chip. Metal5 straps (2 um, a VDD and a VSS strap every 36 um) cross the SRAMs' upright Metal4 supply pins in a macro grid for each orientation and join the TopMetal1 straps. Horizontal Metal5 straps over the logic were tried and dropped, because the grid generator could not join the Metal1 rails under straps that run parallel to them. The measured static drop is far below the 3% limit (README).
+- Grid: Metal1 rails and vertical TopMetal1 straps (2.2 um every 75.6 um), block supply pins on TopMetal1, TopMetal2 free for the chip. Metal5 straps (2 um, a VDD and a VSS strap every 36 um) cross the SRAMs' upright Metal4 supply pins in a macro grid for each orientation and join the TopMetal1 straps. Horizontal Metal5 straps over the logic were tried and dropped, because the grid generator could not join the Metal1 rails under straps that run parallel to them. The measured static drop is far below the 3% limit (release notes of release 1.0, Targets and results).
 - Signals route on Metal2 to Metal5.
 
 Timing budgets

@@ -17,7 +17,7 @@ record, because ``runs/signoff.csv`` had no row for the derivative yet:
 
 No violation was left for an ECO stage to fix: the flow's own repairs closed setup, hold, slew and
 capacitance, and the router ended with no violation after fill. The release build records the
-figures (README).
+figures (release notes of release 1.3).
 
 Figures
 -------

@@ -1,0 +1,109 @@
+Building and checking
+=====================
+
+The repository needs the machine's ``signoff`` command, which is the project's sign-off, and the design tools listed in `Tools <../tools/README.rst>`__ together with the IHP SG13G2 PDK and OpenROAD flow scripts at ``$PDK_ROOT`` and ``$FLOW_HOME``. Everything that names a particular tool lives in ``tools/``. ``build/`` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
+
+Continuous integration
+----------------------
+
+``.ci/run`` installs make, Perl and Python on a fresh machine and runs ``make check-tools ci``. ``make ci`` is the test command. It makes the copies of RTL and bench that both groups read, then runs two groups side by side in two makes: ``ci-signoff``, the sign-off command's RTL checks of every level, and ``ci-builds``, the layouts with the project's own checks. The sign-off group's output is kept in ``build/ci-signoff.log`` and printed at the end, and CI fails when either group fails. Together they run:
+
+- sign-off's lock, design, bench, mutant and coverage checks
+- the flow through global placement and scan stitching, equivalence of that netlist with the RTL, and sign-off's early check on the placed design
+- the floorplan and scan check and its bad-input case
+- stepping B's lock and design checks and the bad inputs of its ECO checks
+- stepping C's patch applied, its lock, design, bench, mutant and coverage checks, and the bad input of its ECO count
+- the derivative's lock, design, bench, mutant and coverage checks, its flow through detailed placement with the spare cells and sign-off's early check on it, its floorplan check, and the bad input of the power comparison
+- A1's RTL and bench copies with their lock, design, bench, mutant and coverage checks, and the mask list on generated GDS pairs
+- the speed grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the bad inputs of its power limit, and the proof of its λ recode and the check of its products with their bad inputs
+
+On a fresh clone of ``63eb62c`` with an empty home, ``.ci/run`` passed in 15 min 55 s. One after the other, the same checks had taken 22 min 28 s (`release 1.5 <releases/release_1_5.rst>`__).
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make final``
+     - Synthesis to routed layout, GDS, picture and final timing reports in ``build/flow/``
+   * - ``make eco``
+     - Stepping B's ECO on a copy of the routed layout, with its GDS and final timing reports in ``build/flow_b/``
+   * - ``make rtl-c``, ``make eco-c``
+     - Stepping C's RTL (the frozen RTL with ``eco/cost_ready.patch``, in ``build/rtl_c/``), and its ECO on a copy of stepping B's routed layout, with its GDS, picture and final timing reports in ``build/flow_c/``
+   * - ``make lc-place``, ``make lc-final``
+     - The derivative's layout from synthesis, with its spare cells, to placement or to routed layout, GDS, picture and final timing reports in ``build/flow_lc_a/`` (``LC_ARRANGEMENT=b`` builds the other SRAM arrangement in ``build/flow_lc_b/``)
+   * - ``make rtl-lc-a1``, ``make eco-lc-a1``
+     - A1's RTL and bench (copies with the patches in ``eco/``, in ``build/rtl_lc_a1/``), and its metal-only ECO on A0's routed layout once A0 equals its release digests, with its GDS, picture, final timing and changed-net reports in ``build/flow_lc_a1/``
+   * - ``make lc-fast-route``, ``make lc-fast-final``
+     - The speed grade's layout from synthesis with its area gate, to routed layout in ``build/flow_lc_fast/``, then stepping B's ECO stages on it, with its GDS, picture and final timing reports in ``build/flow_lc_fast_eco/``; ``make tb-lc-fast`` makes its bench copy in ``build/tb_lc_fast/``
+   * - ``make signoff``
+     - ``make final``, ``make eco``, ``make eco-c``, ``make lc-final``, ``make eco-lc-a1`` and ``make lc-fast-final``, the whole sign-off run of each revision, the derivative, A1 and the speed grade (A1's after the derivative's, the speed grade's after C's), then the project's own checks on all six (``checks-lc`` includes the proofs of mutant 92 and the power against C, ``checks-lc-fast`` the area gate and the power limit; ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``)
+   * - ``make handoff``
+     - The views for chip integration of each revision in ``build/handoff/a/``, ``b/`` and ``c/``, and of the derivative in ``lc/`` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order, and the derivative's spare-cell list); ``make view-compare sdc-pessimism mode-pin-arrivals`` check and measure them, ``make view-diff-c handoff-c-same`` compare C's with B's, ``make view-diff-lc`` the derivative's with C's; A1's views, spare list and mask list are in ``lc_a1/``, and ``make view-diff-lc-a1`` compares them with A0's; the speed grade's views and spare list are in ``lc_fast/``, and ``make view-diff-lc-fast`` compares its arcs, outline and pins with A0's
+   * - ``make same-design``
+     - Holds A, B, C, A0 and A1 to the digests of their releases (``runs/release_*.sha256``)
+   * - ``make lc-fast-a0-timing``
+     - The released A0 timed at 6.734 ns with the speed grade's SDCs, every failing endpoint in a cause group
+   * - ``make lc-mouth-overflow``
+     - Global-route overflow at each channel mouth of the derivative's SRAM column
+   * - ``make -f model/model.mk cases model-check``
+     - Regenerates the bench's case data from the reference model and runs the model's self-test
+
+Bad inputs
+----------
+
+The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/`` or generated, by targets ending in ``-bad``. Such a target passes only when its check fails on the bad input with the expected message. CI runs ``check-bad``, ``eco-changes-bad``, ``eco-fixed-bad``, ``eco-c-changes-bad``, ``power-lc-bad``, ``lc-fast-area-gate-bad``, ``power-lc-fast-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad`` and ``mask-list-ci``. The release build of release 1.5 also ran these after ``make handoff``, and each bad input was caught:
+
+- ``checks-bad``, ``checks-b-bad``, ``checks-c-bad``, ``checks-lc-fast-bad``
+- ``view-compare-bad``, ``view-diff-c-bad``, ``lef-compare-bad``, ``sdc-pessimism-fast-bad``
+- ``same-design-bad``, ``mask-list-bad``, ``mask-list-ci``
+- ``power-lc-bad``, ``power-lc-fast-bad``, ``lc-mouth-overflow-bad``, ``check-bad``, ``lc-check-bad``
+- ``mutant-92-proof-bad``, ``mutant-92-proof-lc-bad``
+- ``lc-fast-a0-timing-bad``, ``lc-fast-area-gate-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``
+
+Note that ``same-design-bad`` alters a file of revision A only, so it does not show that a later level's digests are read (`release 1.5 <releases/release_1_5.rst>`__, Still open).
+
+Layout pictures
+---------------
+
+``make lc-fast-final`` draws the speed grade's routed layout as ``build/flow_lc_fast_eco/final.png``, and ``doc/layout_lc_fast.png`` is that picture from the release build of release 1.5. The README shows a copy scaled to 400 pixels wide, ``doc/layout_small.png``, made from it with ImageMagick::
+
+   convert doc/layout_lc_fast.png -resize 400x -strip doc/layout_small.png
+
+The ``-strip`` option drops the time stamps, and two runs on the same picture gave identical files. The copy is made by hand and committed, and must be made again whenever the picture it is taken from changes.
+
+Folders
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``doc/``
+     - ``plan.rst`` (the specification: units, memories, floorplan, clocking and budgets), ``interface.rst`` (ports and registers, enough to verify from), ``design_review.rst``, ``testbench.rst``, ``integration.rst``, this page, and the notes of each release in ``releases/``
+   * - ``rtl/``
+     - The RTL, one module per file, frozen for steppings A and B
+   * - ``rtl_lc/``, ``design_lc.json``
+     - The derivative's RTL files that differ from ``rtl/``, and its design description
+   * - ``rtl_lc_fast/``, ``design_lc_fast.json``
+     - The speed grade's RTL files that differ from the derivative's, and its design description
+   * - ``eco/``
+     - Stepping C's patch to the RTL and its design description; A1's patches to the RTL and the bench, and its design description
+   * - ``tb/``, ``tests/cases/``
+     - The self-checking testbench, its pending list of open items, its case data, generated by ``model/gen_cases.py``, and the planted faults
+   * - ``model/``
+     - The reference model
+   * - ``constraints/``
+     - One SDC per mode (``func``, ``shift``) for each revision; revision B's read revision A's and tighten them, and the speed grade's stand alone at 6.734 ns
+   * - ``flow/``
+     - One script per stage, with ``settings.tcl``; the ``eco_`` scripts are revision B's, the ``eco_c_`` scripts revision C's, ``settings_lc.tcl``, ``settings_lc_b.tcl`` and ``spare_cells.tcl`` the derivative's, the ``eco_lc_a1_`` scripts A1's, and ``settings_lc_fast.tcl`` the speed grade's
+   * - ``checks/``
+     - The project's own checks of what sign-off does not measure
+   * - ``signoff/``
+     - The sign-off configuration of each revision, of the derivative, of A1 and of the speed grade, and their locked limits
+   * - ``runs/``
+     - The run table and the records of the runs that decided something

@@ -1,0 +1,36 @@
+Releases
+========
+
+The notes of each release give the figures of one clean build of it and what stayed open. The latest notes carry the open items of earlier releases forward, so they hold the current list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Adds
+     - Signed off
+   * - `1.5 <release_1_5.rst>`__
+     - ``7f92fdb``
+     - Speed grade ``kosciuszko_lc_fast`` at 148.5 MHz
+     - C, A0, A1, speed grade
+   * - `1.4 <release_1_4.rst>`__
+     - ``8a99af5``
+     - Metal stepping A1 (``kosciuszko_lc_a1``) of the derivative
+     - C, A0, A1
+   * - `1.3 <release_1_3.rst>`__
+     - ``489957e``
+     - Low-cost derivative A0 (``kosciuszko_lc``)
+     - C, A0
+   * - `1.2 <release_1_2.rst>`__
+     - ``dc96500``
+     - Stepping C (``kosciuszko_c``), the functional ECO for the west-port erratum
+     - C
+   * - `1.1 <release_1_1.rst>`__
+     - ``55f2105``
+     - Independent candidate and cost sources in the bench, scan-shift timing views
+     - none
+   * - `1.0 <release_1_0.rst>`__
+     - ``e06ede4``
+     - Revisions A (``kosciuszko``) and B (``kosciuszko_b``)
+     - A, B
