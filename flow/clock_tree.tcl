@@ -165,6 +165,68 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $sram_branch_buffer \
     -max_skew $clock_max_skew {*}$leaf_option
 $root_input connect $clock_net
 set ::clock_tree_built 1
+
+# CHANNEL FEEDS
+# Where the settings name a feed buffer, a channel between a facing pair takes its clock only from
+# its west mouth. A tree net whose loads stand in two channels, or in a channel when its driver
+# stands in another, gets a buffer at the west mouth of each such channel for the loads inside it. No
+# branch then joins two channels, whose wires would run round the column's east end.
+if {[info exists channel_feed_buffer]} {
+    set channels {}
+    foreach pair $sram_pairs {
+        if {[llength $pair] != 2} continue
+        set boxes [lmap name $pair { [sram $name] getBBox }]
+        lappend channels [list [lindex $pair 0] [microns [tcl::mathfunc::min {*}[lmap box $boxes { $box yMax }]]] \
+            [microns [tcl::mathfunc::max {*}[lmap box $boxes { $box yMin }]]]]
+    }
+    proc channel_at {iterm} {
+        set box [[$iterm getInst] getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {$x < $::column_west} { return "" }
+        foreach channel $::channels {
+            lassign $channel name bottom top
+            if {$y >= $bottom && $y <= $top} { return $channel }
+        }
+        return ""
+    }
+    set tree_nets {}
+    set pending [list $clock_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend tree_nets $net
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp)_} [$master getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    set feeds 0
+    foreach net $tree_nets {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        set groups {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set channel [channel_at $iterm]
+            if {$channel ne ""} { dict lappend groups $channel $iterm }
+        }
+        set own [channel_at $output]
+        if {[dict size $groups] == 0 || ([dict size $groups] == 1 && ($own eq "" || [dict exists $groups $own]))} continue
+        dict for {channel iterms} $groups {
+            lassign $channel name bottom top
+            set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+            insert_buffer -buffer_cell $channel_feed_buffer -load_pins $pins -buffer_name clock_feed_$name \
+                -net_name clock_feed_${name}_net -location [list [expr {$column_west - $macro_halo - 5.0}] [expr {($bottom + $top) / 2}]]
+            incr feeds
+        }
+    }
+    detailed_placement
+    puts "channel feeds: $feeds buffers at the channels' west mouths"
+}
 hold_sram_clock_branch
 estimate_parasitics -placement
 

@@ -132,6 +132,53 @@ for {set round 1} {1} {incr round} {
 }
 if {[llength $held]} { puts "held at their old size: [join $held {, }]" }
 
+# POWER RECOVERY
+# Where the settings ask for it, the hold buffers go one at a time, and each stays out only while
+# hold at both corners keeps the margin, or the worst slack that it found. Repair leaves in place
+# a buffer that drives a port or that the constraints name. A removed buffer's net
+# keeps no parasitics of the removed part, so its data comes earlier than it will once routed,
+# which errs on the side of hold. Cells off the critical paths are then downsized with a setup
+# margin, and hold is repaired again where that took it below the margin.
+if {[info exists eco_recover_power] && $eco_recover_power} {
+    set_power_activity -input -activity $eco_recover_activity
+    set power_before [lindex [sta::design_power [sta::cmd_scene]] 3]
+    set hold_floor [expr {min($eco_hold_margin, [worst_slack min slow], [worst_slack min fast])}]
+    set setup_floor [expr {min(0.0, [worst_slack max slow])}]
+    set hold_names [lsort [lmap inst [[block] getInsts] {
+        if {![string match hold* [$inst getName]] || ![dict exists $start_insts [$inst getName]]} continue
+        $inst getName
+    }]]
+    set removed_hold {}
+    foreach name $hold_names {
+        set inst [[block] findInst $name]
+        set master [[$inst getMaster] getName]
+        set location [$inst getLocation]
+        set load_iterms [lmap iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        set loads [lmap iterm $load_iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        remove_buffers [list $name]
+        if {[[block] findInst $name] ne "NULL"} continue
+        if {[worst_slack min slow] >= $hold_floor && [worst_slack min fast] >= $hold_floor && [worst_slack max slow] >= $setup_floor} {
+            lappend removed_hold $name
+            continue
+        }
+
+        # The buffer goes back under its own name, which insert_buffer would extend with a number.
+        insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name -net_name ${name}_net \
+            -location [lmap value $location { microns $value }]
+        set restored [[[[lindex $load_iterms 0] getNet] getFirstOutput] getInst]
+        $restored rename $name
+    }
+    set power_hold [lindex [sta::design_power [sta::cmd_scene]] 3]
+    puts [format "power recovery: %d of %d hold buffers removed" [llength $removed_hold] [llength $hold_names]]
+    repair_timing -recover_power 100 -setup_margin $eco_recover_setup_margin
+    if {[tcl::mathfunc::min [worst_slack min slow] [worst_slack min fast]] < $hold_floor} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    set power_after [lindex [sta::design_power [sta::cmd_scene]] 3]
+    puts [format "power recovery at %.2f input activity: %.3f mW before, %.3f mW without the hold buffers, %.3f mW after downsizing" \
+        $eco_recover_activity [expr {$power_before * 1e3}] [expr {$power_hold * 1e3}] [expr {$power_after * 1e3}]]
+}
+
 # PLACEMENT
 # Every cell of stepping A is locked, so that only the ECO's new cells find places.
 foreach inst [[block] getInsts] {

@@ -40,12 +40,22 @@ proc strips {insts count} {
 # SYNCHRONIZERS
 # A synchronizer's first stage is followed in its chain by the flop it feeds, so that its output
 # reaches that flop alone and no chain ends on it.
+# Timing-driven placement may leave a buffer between the two stages, which is followed too.
 proc follower {inst} {
     set net [[$inst findITerm Q] getNet]
-    set followers [lmap iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] ne "D" || [[[$iterm getInst] getMaster] getName] ni $::scan_masters} continue
-        $iterm getInst
-    }]
+    set followers {}
+    while {![llength $followers]} {
+        set followers [lmap iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "D" || [[[$iterm getInst] getMaster] getName] ni $::scan_masters} continue
+            $iterm getInst
+        }]
+        set buffers [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+            $iterm getInst
+        }]
+        if {[llength $followers] || [llength $buffers] != 1} break
+        set net [[[lindex $buffers 0] findITerm X] getNet]
+    }
     if {[llength $followers] != 1} { error "synchronizer stage [$inst getName] feeds [llength $followers] flops" }
     return [lindex $followers 0]
 }
