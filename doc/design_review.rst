@@ -422,3 +422,74 @@ The review estimated the line buffer's read at about +0.6 ns with the early bran
      - ``make power-lc-fast`` (bad input: ``power-lc-fast-bad``). The first full run failed it at 36.42 mW, with the excess in the clock tree's drive-4 leaves, and the released layout passes at 34.29 mW (``runs/lc_fast_layout.rst``, Power)
 
 The hold-buffer finding V3 of release 1.3 is fixed at its cause in the speed grade's layout, which is a new base-layer set: hold is repaired to the limit before routing and the SRAM branch kept its estimate, so the layout carries 508 hold buffers against A0's 997 (plan, Derivative speed grade, Layout). The overflow finding V5 is not fixed. The blockages cut the d0 to d2 mouths from 318, 211 and 194 tracks to 221, 170 and 60, but the total stayed at 1,559 tracks against A0's 1,195, because the wires between channels moved to the east die margin, and no remedy for that was found (``runs/lc_fast_layout.rst``, Overflow). A0 and A1 keep their buffers and their overflow.
+
+Review of release 1.5 and of the low-power grade (R, P)
+-------------------------------------------------------
+
+Release 1.5 signed off the speed grade at 148.5 MHz with +0.162 ns of setup, 34.29 mW and the core grown by 39 sites at the area gate. The review of what it landed read the timing record of A0 at 6.734 ns, the recode change and its proofs, the speed grade's SDCs and settings overlay, its layout record and picture, the README and the sign-off record, and ran no flow. It gave R2 to R5. A reviewer with no part in the low-power plan, given the requirements, the plan and the project, then worked cases through it, which gave P1 to P5. These IDs are this section's own, and R2 to R5 of the first review and R1 of the section above are other findings.
+
+Cases worked with no fault:
+
+- the measurement of the power goal: the same six-CTU workload run at the SDC period and the typical corner that gave A0's 28.66 mW, with the gated clocks counted
+- scan shift with each gate's test enable from ``scan_en``
+- the asynchronous resets and the take-up of a configuration set behind the gates
+- gates on register banks beside the early SRAM branch, since the offset loop delays only the register tree
+- the area gate with gated banks
+- the limits against the plan: the clock, the 8 ns bound, the die of 2,407,000 um2, the cycle goals, and 26.4 mW as 0.92 of 28.66 mW
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2
+     - The requirements ask for a short README with one small layout picture. The README had grown to 48,556 characters with six pictures and a section for each release, so the current targets stood below five release sections.
+     - Medium
+     - The README is cut to about a page: what the block is, one small picture, a table of each level's targets against its measured figures with the run, what is open, and how to build. Each release's notes moved unchanged into a document of their own under ``doc/releases``, and the command table, CI and bad inputs into the build notes (Building and checking).
+     - The README (5,248 characters, one picture) and the release notes of releases 1.0 to 1.5 (Releases). Nothing checks the README's length.
+   * - R3
+     - The speed grade's overflow record tried only layer adjustments and relief of the east die margin. Both move wires, not the nets that join two channels round the SRAM column's east end, which the record named as the cause.
+     - Medium
+     - The low-power grade takes the cause: its clock tree stage feeds every channel through its own mouth, so no clock branch joins two channels round the east end, and the mouths get partial blockages paid for from area (plan, Derivative low-power grade, Layout).
+     - ``make lc-lp-mouth-overflow``, ``make lc-lp-clock-channels`` and the congestion map at global route (record Low-power grade layout, Overflow): 914 tracks against A0's 1,195 and no clock net joining two channels, so the overflow is less but not gone, and stays open
+   * - R4
+     - The speed grade had no release digests, so a rebuilt speed grade that differs from release 1.5 would pass every check.
+     - Low
+     - The speed grade's routed netlist, DEF and GDS (time stamps cleared) have digests from the clean build of release 1.5 (``d04dcc9``), and ``make same-design`` holds it to them with the other released levels.
+     - ``runs/release_1.5.sha256``, ``make same-design`` (bad input: ``same-design-bad``)
+   * - R5
+     - ``make same-design-bad`` altered a file of revision A only, so a manifest of a later level that is never read would not be caught.
+     - Low
+     - The bad input mirrors the first scan flop in the routed DEF of each of the six levels held (A, B, C, A0, A1 and the speed grade), and each level's manifest must fail on its own DEF. The target fails if one of them is not caught.
+     - ``make same-design-bad``. All six altered DEFs were caught in the run of the commit that made the change.
+   * - P1
+     - The plan kept A0's outline and column with no blockages, which is A0's own case of 1,195 tracks (798 at the mouths), and moved the wires that join two channels to the west of the column. The speed grade's record shows that move twice, 1,488 to 1,520 and 1,181 to 1,334 tracks, shifted to the mouths. Three attempts would repeat a remedy that had already failed.
+     - High
+     - Partial blockages at the d0 to d2 mouths, paid for from the area that gating frees (an 18.1 um2 hold multiplexer for each gated bit) and counted in the area gate. The east margin stays open to data nets, and the clock branches round the east end are removed by the channel feeds. The combination is judged at global route before any detailed route (plan, Derivative low-power grade, Layout).
+     - ``make lc-lp-mouth-overflow``, ``make lc-lp-clock-channels`` and the congestion map at global route (record Low-power grade layout, Overflow): 914 tracks against A0's 1,195 and no clock net joining two channels, so the overflow is less but not gone, and stays open
+   * - P2
+     - The plan allowed clock gates on SRAM clock pins. The SRAMs' clock pin draws no energy while their enables are low, so a gate adds about 16 fJ a cycle for each SRAM. The flow's SRAM branch also reconnects every SRAM clock pin, which would leave an RTL gate driving nothing and make the synthesized and routed netlists differ.
+     - Medium
+     - No SRAM clock gates. SRAM access energy is taken as fixed by the function.
+     - The RTL: the 34 gates of ``rtl_lc_lp/`` clock register banks only (plan, Derivative low-power grade, Clock gates)
+   * - P3
+     - The budget counted on drive-2 leaves, which A0 was taken to have already, and on A0's 981 spare hold buffers, which the workload puts at about 0.3 mW. The speed grade saved 10.8 of its 12 pJ a cycle in the clock tree for a cause that no record gave, and downsizing gave 1.8% of logic power. Gating was left to supply 0.5 to 1.8 mW with no record sizing it.
+     - Medium
+     - The first step finds the cause of the tree's saving and budgets the 2.26 mW by group from the breakdown and the banks' load rates, before any change. Hold buffers are counted at the margin actually used.
+     - Record Derivative A0 power by group, made by ``make lc-lp-power-record`` (bad input: ``lc-lp-power-record-bad``, every register 1% over in A0's table)
+   * - P4
+     - Sign-off compares the netlist with the low-power RTL itself, the bench is locked, and no run exercises the merge's port hold (A1-3). A gate on the merge's pin-row registers whose enable misses a load during that hold would pass every check, and the plan let a written reason stand for the proof against A1.
+     - Medium
+     - The proof against A1's RTL is required for every gate: sequential equivalence that takes each gate as a load enable, or for each gate a k-induction proof that its bank holds under A1's next state while its enable is low. Each gated unit gets a planted fault that drops one load condition from a gate's enable and must fail the proof (plan, Derivative low-power grade, Proof against A1).
+     - ``make lc-lp-proof``, with ``tests/cases/lc_lp_data_without_candidate.patch`` and ``tests/cases/lc_lp_skid_stalled_load.patch`` as its bad inputs, which must also fail the bench
+   * - P5
+     - The floorplan stage's area gate grew the core on a miss and the flow went on, so a miss by a few um2 would run a full layout and fail only at sign-off's frozen outline.
+     - Low
+     - The low-power settings set ``gate_outline_fixed``, which makes a miss an error that stops the floorplan stage.
+     - ``make lc-lp-area-gate-stop-bad`` (full blockages 400 um west of the d0 to d2 mouths, and the stage must stop before it writes a floorplan), and ``make lc-lp-area-gate-bad`` (settings that leave the outline free). The first floorplan run started at 0.5518 and kept the outline.
+
+The power record found that A0's tree does not have drive-2 leaves throughout, as the plan and P3 assumed. 208 of its 1,566 leaves are drive 4 or 8, the builder's own choice, and with the larger number of leaves that is the cause of the speed grade's lower tree (record Derivative A0 power by group, Clock trees). The same record puts A0's hold buffers at 0.066 mW, not about 0.3 mW.

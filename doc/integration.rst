@@ -632,6 +632,48 @@ The views are in ``build/handoff/lc_fast``, written by ``make handoff-lc-fast`` 
 
 ``make view-compare`` holds the speed grade's views to its own port timing within 10 ps, as for the other revisions. ``make view-diff-lc-fast`` lists the arcs that differ from A0's and compares the sides and order of the abstract's pins with A0's.
 
+Derivative low-power grade
+--------------------------
+
+The low-power grade (``kosciuszko_lc_lp``) is A1's function at 118 MHz with clock gates on the register banks that load in few cycles. It reads ``ID`` 0x4B4D_0130 (interface, Identification), and its ports, register map, port rules, resets, modes and clocks are A1's, cycle for cycle. Its layout is new, from synthesis (plan, Derivative low-power grade).
+
+The grade is a drop-in for A0 and A1. Its die, core and pins are A0's: the same outline of 1372.32 x 1753.92 um, and every pin on the same side and layer, at the same position and in the same order. Its sign-off configuration holds ``ports``, ``pins``, ``pin_order`` and ``outline`` to A0's routed DEF, so the chip's floorplan takes it unchanged in A0's place. The grid is the derivative's scheme, with TopMetal2 free for the chip. The port budgets are A0's, at 118 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Workload run, typical corner
+     - Power
+     - Clock
+     - Energy a cycle
+   * - A0 and A1
+     - 28.66 mW
+     - 118 MHz
+     - 243 pJ
+   * - Speed grade
+     - 34.29 mW
+     - 148.5 MHz
+     - 231 pJ
+   * - Low-power grade
+     - 19.63 mW
+     - 118 MHz
+     - 166 pJ
+   * - Low-power grade's limit
+     - 26.4 mW
+     - 118 MHz
+     - 224 pJ
+
+The figures of A0 and the speed grade come from sign-off in the clean build of release 1.5, the low-power grade's from the clean build of release 1.6, and energy a cycle is the power times the period.
+
+The grade adds 34 clock gates to A0's 19, on the crossbar's pin rows (read data, write data with byte enables, and address of each memory) and on the skid register of each port's skid buffer. Each is an ``sg13g2_slgcp_1`` with its test enable from ``scan_en``. During scan shift ``scan_en`` holds every gate open, so the chains shift as in A0, and the chip needs the arrival of ``scan_en`` at the gates as well as at the flops for the change between shift and capture (Scan above). The SRAM clock pins are not gated, and the chip's tree must still balance the ``clk`` pin to the block's register latency and never to its SRAM branch (SRAM clock branch above).
+
+What the chip sees differently from A0:
+
+- ``ID`` reads 0x4B4D_0130.
+- Every arc of the timing views differs, because the layout is new. ``make handoff-lc-lp`` writes the views into ``build/handoff/lc_lp`` from the layout after the ECO stage (``build/flow_lc_lp_eco``). They are the same files as the other levels', with the grade's own spare-cell list.
+- The scan chains are stitched by placement on the new layout, so the order of the flops along each chain differs from A0's.
+
 Not run
 -------
 
@@ -641,3 +683,4 @@ Not run
 - No simulation of a change of ``scan_en`` between shift and capture was run. Its arrivals above are the timer's.
 - Static IR drop rests on the assumed chip grid above. The chip's own drop and the real feed points are not known.
 - The timing views leave out the SDC's bounds between ``clk`` and ``pclk``, because no port path crosses between the clocks.
+- No views of the low-power grade have been written yet, and its port timing and the arrivals of ``scan_en`` and ``test_mode`` at its loads have not been measured.

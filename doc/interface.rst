@@ -11,6 +11,8 @@ The derivative's first metal stepping, A1 (``kosciuszko_lc_a1``), is the derivat
 
 The derivative's speed grade (``kosciuszko_lc_fast``) is A1 at its ports and registers in every respect but the value of ``ID`` (Identification), and it runs ``clk`` at up to 148.5 MHz. Every transfer at its ports takes the same cycle as in A1, so every figure of this document that is counted in cycles holds for it unchanged.
 
+The derivative's low-power grade (``kosciuszko_lc_lp``) is A1 at its ports and registers in every respect but the value of ``ID`` (Identification). It runs ``clk`` at 118 MHz, and every transfer at its ports takes the same cycle as in A1. Its clock gates change no port transfer, register read or reset value.
+
 Ports
 -----
 
@@ -399,7 +401,7 @@ Identification
    * - 15:8
      - Version of the register map, 0x01 for the map of this document
    * - 7:4
-     - The part: 0 for the full-size block, 1 for the low-cost derivative, 2 for the derivative's speed grade
+     - The part: 0 for the full-size block, 1 for the low-cost derivative, 2 for the derivative's speed grade, 3 for the derivative's low-power grade
    * - 3:0
      - The metal stepping on that part's base layers, counted from 0
 
@@ -417,6 +419,8 @@ Identification
      - 0x4B4D_0111
    * - Derivative speed grade
      - 0x4B4D_0120
+   * - Derivative low-power grade
+     - 0x4B4D_0130
 
 Erratum of steppings A, B, C and derivative A0. These parts were released before the fields were defined, and all four read 0x4B4D_0100. The part and stepping fields therefore cannot tell them apart, and A0 reads the full-size block's part number although it is the derivative. Software that must work round the west-port erratum of steppings A and B cannot find them from ``ID`` and must learn the part by other means. Any other value is read by the fields above.
 

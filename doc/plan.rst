@@ -634,3 +634,238 @@ Results
 ^^^^^^^
 
 The fast grade's layout figures (timing at each stage, overflow at global route, hold buffers, power and sign-off) are recorded in ``runs/lc_fast_layout.rst``.
+
+Derivative low-power grade
+--------------------------
+
+The speed grade takes 231 pJ a cycle against A0's 243 pJ, so the derivative's energy a cycle is not fixed by its function. The low-power grade ``kosciuszko_lc_lp`` is A1's function at 118 MHz (8.474 ns) on A0's outline and pins, so it drops into A0's place in the chip, and it holds the workload's power to at most 26.4 mW at the typical corner. It reads ``ID`` 0x4B4D_0130 (interface, Identification). Ports, registers, reset behaviour and the cycle of every port transfer are A1's, and the workload figures to hold are A0's 3,708 and 2,066 cycles, against limits of 3,850 and 2,200. It is a new layout from synthesis, signed off under the derivative's limits.
+
+The RTL files that differ from the derivative's stand in ``rtl_lc_lp/``: ``merge_xbar`` and ``skid_buffer`` with their clock gates, the top, which takes ``scan_en`` to the four skid buffers, and ``apb_regs`` with the new ``ID``. The design description is ``design_lc_lp.json``. The RTL, scripts and layouts of steppings A, B and C, of A0 and A1 and of the speed grade do not change, and ``make same-design`` holds each of them to its release digests, the speed grade to those of release 1.5.
+
+Clocks, uncertainty, OCV, the 0.75 ns transition limit, the 8 ns bound on the crossings and reset inputs and the port budgets are A0's, and so is the structure of the SDCs. The enable of every clock gate is timed at the gate's latch by the library's setup and hold checks against the gate's own clock pin, and no exception reaches it.
+
+Power budget
+^^^^^^^^^^^^
+
+The limit is 8% under A0, 0.92 x 28.66 mW = 26.37 mW, rounded to 26.4 mW. At 8.474 ns that is 224 pJ a cycle against A0's 243 pJ, so the grade must save 2.26 mW, or 19.2 pJ a cycle.
+
+Before any change we broke A0's released layout down by group on the workload run at the typical corner, measured the load rate of every register bank on A0's RTL, and compared A0's clock tree with the speed grade's (record Derivative A0 power by group). The groups add to sign-off's own figure exactly. The switching power of a net is booked to its driver, so the tree's group holds the clock wires and the capacitance of every register clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group (record Derivative A0 power by group, Breakdown)
+     - A0 (mW)
+     - A0 (pJ/cycle)
+     - Speed grade (mW)
+     - Speed grade (pJ/cycle)
+   * - Clock tree buffers and clock wires
+     - 7.663
+     - 64.93
+     - 8.040
+     - 54.14
+   * - Clock gates and their gated nets
+     - 0.040
+     - 0.34
+     - 0.050
+     - 0.34
+   * - Register clock pins (internal)
+     - 16.262
+     - 137.80
+     - 20.372
+     - 137.19
+   * - Register data (internal, Q nets, leakage)
+     - -0.165
+     - -1.40
+     - -0.195
+     - -1.31
+   * - Logic
+     - 3.334
+     - 28.25
+     - 4.150
+     - 27.94
+   * - Hold buffers
+     - 0.066
+     - 0.56
+     - 0.043
+     - 0.29
+   * - SRAMs
+     - 1.464
+     - 12.40
+     - 1.832
+     - 12.33
+   * - Total
+     - 28.662
+     - 242.89
+     - 34.293
+     - 230.93
+
+The register data share is slightly negative because the timer weighs the clock-pin tables with D and Q taken as independent. The register clock pins take 57% of A0's power. An ungated ``clk`` register draws 5.07 uW at its clock pin with its data still, 43 fJ a cycle in sign-off's model, where the library's clock-pin tables alone give about 21.5 fJ. Sign-off judges the limit with that model, so the budget uses it. A gated bank then saves its clock-pin power in the cycles in which its enable is low, less about 2 uW for each gate (A0's 19 gates draw 0.040 mW). For a bank of ``n`` flops whose enable is high in a share ``e`` of the cycles, that is ``n`` x 5.07 uW x (1 - ``e``) - 2 uW.
+
+The tree comparison found the cause of the speed grade's lower tree. A0's tree builder chose its own leaf buffers and made 1,566 leaves, 208 of them drive 4 or 8, at 3.5 registers a leaf. The speed grade names drive 2 as the leaf cell, and its builder made 1,326 leaves, all drive 2, at 4.2 registers a leaf. The register tree spends 61.00 pJ a cycle in A0 and 50.82 pJ in the speed grade, while the clock wire differs by 3% (162 against 157 mm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 12 43
+
+   * - Change (record Derivative A0 power by group, Budget)
+     - Saving (mW)
+     - Basis
+   * - Register tree with drive-2 leaves
+     - 1.202
+     - 61.00 against 50.82 pJ a cycle
+   * - SRAM branch and offset delay buffers
+     - 0.021
+     - 2.57 against 2.40 pJ a cycle
+   * - Hold buffers at the limit
+     - 0.031
+     - A0's 997 draw 0.066 mW, the speed grade's 508 draw 0.034 mW at 118 MHz
+   * - Downsizing
+     - 0.060
+     - 1.8% of logic's 3.334 mW
+   * - 34 clock gates (Clock gates below)
+     - 7.835
+     - Clock-pin power of each bank and its enable share
+   * - Total
+     - 9.150
+     - Against the 2.26 mW needed
+
+The gates alone cover the 2.26 mW three times over in sign-off's model. If a clock pin cost only the library table's 21.5 fJ a cycle, they would save about half as much, which still covers it. The estimate leaves out the tree's own share, since about 1,700 register clock pins leave the free-running leaf nets for the gates' outputs. Hold buffers and downsizing are worth under 0.1 mW together.
+
+Clock gates
+^^^^^^^^^^^
+
+A gate goes on a register bank that the breakdown shows clocked in every cycle but loaded in few. The crossbar's pin rows are the main case. A whole array changes in about half the cycles, but each memory's row loads in 0.01% to 12% of them, so each memory gets its own gate for each row. The skid register of each port's skid buffer takes every accepted word, and the cost and east ports accept a word in few cycles. Every gate is the ``clock_gate`` wrapper (``sg13g2_slgcp_1``), with its test enable from ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 22 24 16
+
+   * - Bank (record Derivative A0 power by group, Load rates)
+     - Gates
+     - Flops
+     - Enable
+     - Load, enable share, clock-pin power
+     - Saving (mW)
+   * - ``u_xbar.read_q[*]``
+     - 10
+     - 640
+     - ``read_flag_q`` of the memory
+     - 0.4339, 0.0568, 3.244 mW
+     - 3.039
+   * - ``u_xbar.data_q[*]`` and ``byte_enable_q[*]``
+     - 10
+     - 684
+     - A write or a candidate write to the memory
+     - 0.5331 and 0.1135, 0.0533, 3.466 mW
+     - 3.253
+   * - ``u_xbar.address_q[*]``
+     - 10
+     - 66
+     - Any access to the memory
+     - 0.7873, 0.1101, 0.334 mW
+     - 0.279
+   * - ``u_ref_skid.skid_data_q``
+     - 1
+     - 129
+     - ``in_fire``
+     - 0.3458, 0.3524, 0.654 mW
+     - 0.422
+   * - ``u_cand_skid.skid_data_q``
+     - 1
+     - 72
+     - ``in_fire``
+     - 0.4045, 0.4045, 0.365 mW
+     - 0.215
+   * - ``u_cost_skid.skid_data_q``
+     - 1
+     - 62
+     - ``in_fire``
+     - 0.0224, 0.0224, 0.314 mW
+     - 0.305
+   * - ``u_dec_skid.skid_data_q``
+     - 1
+     - 64
+     - ``in_fire``
+     - 0.0003, 0.0003, 0.325 mW
+     - 0.323
+
+The record gives the four skid gates as one line of 1.264 mW, and the savings of each above follow from its figures by the rule of Power budget. The load of a whole array is higher than its enable share, because the arrays' rows load at different times. A row's own load rate can also be lower than its enable share, since a load may write the value that the row already holds.
+
+The rules for the gates:
+
+- Each gated bank loads on every edge of its gated clock, in place of the hold multiplexer in front of each flop. Its enable is exactly the load condition of A1's RTL, so the bank holds whenever A1's bank holds.
+- No SRAM clock pin is gated. An idle SRAM with its enables low draws no internal energy at its clock pin, and the flow's SRAM branch reconnects every SRAM clock pin. SRAM access energy is fixed by the function.
+- No gate changes a port transfer, a register read or a reset value. The skid registers keep their asynchronous reset, and the pin-row registers still have none.
+- ``scan_en`` holds every gate open, so the gated banks shift on every edge like the rest of their chains.
+
+The read gates take a registered enable. The write and address gates take the crossbar's hit terms, which arrive through the arbitration of each port in the same cycle. The head queue's slots and the start words were already gated in A0.
+
+Several banks that we left ungated are also clocked in every cycle and rarely load, among them the output registers of the east and cost skid buffers, ``u_apb.held_status_q`` and ``snapshot_q``, ``u_xbar.corner_q`` and ``u_walk.crossing_q``, 1.5 mW at their clock pins together. A gate on an output register must keep its word held while the port is idle, which the bench does not see on the workload. The 34 gates cover the budget without any of them.
+
+Area freed. Each gated bit drops an 18.1 um2 hold multiplexer, and each gate costs about 31 um2. The 1,717 gated bits therefore free 1,717 x 18.1 - 34 x 31 = 30,024 um2, about 5% of A0's cells after scan.
+
+Proof against A1
+^^^^^^^^^^^^^^^^
+
+The sign-off command compares the netlists with the low-power RTL itself, and the bench is locked. Neither would notice a gate whose enable misses one of A1's load conditions in a case that no run reaches, such as the merge's port hold, which the review found no run to exercise (design review, P4). The low-power RTL is therefore proved equal to A1's RTL, which is the derivative's RTL with ``eco/lc_a1_id.patch``. ``apb_regs`` differs from A1's in the ``ID`` value alone and the top only in the ``scan_en`` connections of the skid buffers, so the proof needs to cover only the two gated units, ``merge_xbar`` and ``skid_buffer``, in functional mode (``scan_en`` low).
+
+The proof is ``make lc-lp-proof``. A1's unit and the low-power unit run side by side in a miter from the same free inputs, with the kit's clock gate model on the clock and ``scan_en`` low, and k-induction in SymbiYosys proves them equal. It must show that every register of each gated unit and every output equals A1's in every cycle from reset on, with the registers that have no reset starting equal. The gated banks in scan shift are left to the scan shift simulation.
+
+Each gated unit has a planted fault that drops one load condition from a gate's enable, and the proof and the bench must both fail on it:
+
+- ``tests/cases/lc_lp_data_without_candidate.patch``: the data gate of each pin row opens on a merge write only, so a candidate write reaches its SRAM with stale data.
+- ``tests/cases/lc_lp_skid_stalled_load.patch``: the skid gate opens only while the output register is free, so a word accepted while the output waits is replaced by a stale one.
+
+Area gate
+^^^^^^^^^
+
+The grade must keep A0's outline, so the area gate of the speed grade stops the floorplan stage on a miss instead of growing the core. A0's core is 1352.16 x 1731.24 um = 2,340,913 um2, and at 0.560 of it, less the SRAMs' 734,714 um2, the cells after scan and the blocked part of the mouth blockages may take 576,198 um2. A0's own cells took 575,954 um2 of that, so every um2 for the blockages must come from the gates.
+
+- The settings name A0's core as the gate (``gate_core``) and set ``gate_outline_fixed``. A start above 0.560 then ends the floorplan stage with the error ``area gate missed``, and the outline never grows.
+- Its bad input is ``make lc-lp-area-gate-stop-bad``. It runs the floorplan stage on the grade's synthesis with full blockages 400 um west of the d0 to d2 mouths (about 113,000 um2), which must end the stage with that error before a floorplan is written.
+- The area check of the grade (``make lc-lp-area-gate``) also fails when the settings leave the outline free to grow, and its bad inputs include such settings (``make lc-lp-area-gate-bad``).
+- As in the speed grade, hold buffers do not count, and area is recovered in synthesis and scan only.
+
+The first synthesis gave 548,422 um2 of cells after scan, 27,532 um2 under A0 and close to the 30,024 um2 that the gates were estimated to free. That leaves 27,776 um2 for the blockages. The first floorplan run logged:
+
+.. code-block:: text
+
+   area gate: cells 548422 um2 after scan, mouth blockages 8496 um2, SRAMs 734714 um2, 0.5518 of the 1352.16 x 1731.24 um core against 0.560 (room for 567702 um2 of cells): outline kept
+
+The layout that is signed off keeps these blockages, 8,496 um2 of the 27,776 um2 left. Larger ones (90 um at 30%, 17,810 um2) did not lower the overflow.
+
+Layout
+^^^^^^
+
+The grade uses the derivative's flow and floorplan with a settings overlay of its own (``flow/settings_lc_lp.tcl`` after ``flow/settings_lc.tcl``) and its own SDCs from the first stage. ``make lc-lp-route`` builds it into ``build/flow_lc_lp``, and ``make lc-lp-final`` takes the routed layout through stepping B's ECO stages into ``build/flow_lc_lp_eco``. Spare cells are placed as in A0.
+
+Hold and power recovery. Hold is repaired to the 60 ps limit alone at global routing, and the ECO stage adds a margin of 0.03 ns on the extracted layout, as in the speed grade, which carries 508 hold buffers against A0's 997. The SRAM branch keeps its own margin of 0.1 ns at the SRAM inputs. The ECO stage then recovers power with setup held non-negative (``flow/eco_repair.tcl``, POWER RECOVERY):
+
+- Each hold buffer that the flow placed is taken out in turn, and stays out only while hold at both corners keeps the margin (or the worst slack found before the stage) and setup stays non-negative. Otherwise it goes back under its own name and place. The removed buffer's net keeps no parasitics of its removed part, so its data comes earlier than it will once routed, which errs on the side of hold.
+- Cells off the critical paths are then downsized with a setup margin of 0.5 ns, and hold is repaired again where that took it under the margin.
+- The stage's own power figures use an input activity of 0.1, so they only rank the changes. The workload figure comes from sign-off.
+
+The layout record counts the hold buffers removed and the cells downsized. Both are worth under 0.1 mW in the budget.
+
+Register tree. The leaves are ``sg13g2_buf_2`` (``clock_leaf_buffer``), as in the speed grade. That setting alone gives the 1.2 mW of the tree in the budget. The tree is also built from the data flow through the channels. With channel feeds set (``channel_feed_buffer``), the clock tree stage looks at every net of the register tree once it is built. A net whose loads stand in two channels of facing pairs, or in a channel other than its driver's, gets a feed buffer just west of the column at the mouth of each such channel, for the loads inside it. The tree then reaches each channel through its mouth, and no branch joins two channels round the column's east end. ``make lc-lp-clock-channels`` fails on any clock net whose loads lie in two channels.
+
+Channel mouths. Detailed routing starts with no global-route overflow. The outline and the column are A0's, so A0's 1,195 tracks are the starting figure, 798 of them at the mouths (318, 211 and 194 at d0 to d2) and 397 elsewhere. The speed grade's record shows that moving the wires between channels west of the column only moves them to the mouths (1,488 to 1,520 tracks, and 1,181 to 1,334), so that remedy is not tried again. The remedy is:
+
+- partial placement blockages at the d0 to d2 mouths, 60 um west of the column over each channel at 50% density, paid for from the area that gating frees and counted in the area gate;
+- the channels held to 10% placement density, a third of A0's, so that the logic that serves the SRAM pins stays west of the mouths;
+- the east die margin left open to data nets;
+- the clock branches that joined two channels round the column's east end removed by the channel feeds.
+
+The combination is judged with ``make lc-lp-mouth-overflow`` and the congestion map at global route, before any detailed route. A miss after three different attempts is listed with its figure and cause. The layout record (Low-power grade layout, Overflow) gives the figures of each attempt. The last left 914 tracks, 566 of them at the mouths, under A0's 1,195 but not zero, and the miss is listed as open.
+
+Power
+^^^^^
+
+Sign-off's workload run at the typical corner holds the grade to 26.4 mW through the goal on ``power_mw``. It is the same six-CTU workload run at the SDC period that gave A0's 28.66 mW, and it counts the gated clocks. The layout record gives the released layout's breakdown by the groups above beside A0's, and its energy a cycle beside A0's 243 pJ and the speed grade's 231 pJ.
+
+Results
+^^^^^^^
+
+The grade's layout figures (the area gate, overflow at global route, timing, hold buffers, power recovery and power) are in the layout record (Low-power grade layout).

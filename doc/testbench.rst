@@ -437,6 +437,39 @@ The speed grade's sign-off configuration declares the not-reloaded patch as a pl
 
 In the clean build of release 1.5 the twelve runs passed on the speed grade's RTL and on its netlists (sign-off bench and gatesim), the recode proof passed with both cover points reached, the product check passed all 2^32 pairs, the four planted faults failed the bench, and each bad input above was caught.
 
+Derivative low-power grade
+--------------------------
+
+The bench stays locked for the low-power grade and grows no case in this job. The grade runs it unchanged, with the derivative's twelve runs, on a copy whose only change is the expected ``ID``. ``make tb-lc-lp`` copies ``tb/`` to ``build/tb_lc_lp/tb`` and applies ``tests/cases/lc_lp_expected_id.patch``, which sets 0x4B4D_0130 in ``bench_pkg``. The design description ``design_lc_lp.json`` names that copy, and the copy is made again whenever the bench or the patch changes.
+
+The grade's RTL change puts clock gates on the crossbar's pin rows and on the skid register of each skid buffer (plan, Derivative low-power grade). Every transfer at the ports keeps its cycle, so the bench reaches the gated banks as it reaches A1's registers. A gate whose enable misses one of A1's load conditions shows at the ports only where that load matters, and the review found that no run exercises the merge's port hold (design review, P4). The gates are therefore proved against A1's RTL, and each gated unit has a planted fault that drops one load condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Target or fault
+     - Shows
+     - Must fail
+   * - ``make lc-lp-proof``
+     - ``merge_xbar`` and ``skid_buffer`` of the grade equal A1's in every register and output in every cycle from reset, with ``scan_en`` low (plan, Derivative low-power grade, Proof against A1).
+     - On each of the two planted faults below.
+   * - ``tests/cases/lc_lp_data_without_candidate.patch``
+     - The data gate of each pin row opens on a merge write only, so a candidate write reaches its SRAM with stale data.
+     - The proof and the bench.
+   * - ``tests/cases/lc_lp_skid_stalled_load.patch``
+     - The skid gate opens only while the output register is free, so a word accepted while the output waits is replaced by a stale one.
+     - The proof and the bench.
+
+The grade's sign-off configuration so far declares only the derivative's three head-queue faults against the bench. The two gate faults are to join them.
+
+The project's own checks of the grade (``make checks-lc-lp``) take their planted faults from the grade's own files, since it replaces ``skid_buffer`` and ``merge_xbar``:
+
+- ``make lc-lp-x-after-reset-bad``: ``tests/cases/lc_lp_reset_removed.patch``, the skid buffer's output valid register without its reset, must leave a control output unknown after reset.
+- ``make lc-lp-decision-latency-bad``: ``tests/cases/lc_lp_late_first_write.patch``, a merge's first write four edges later, must exceed the decision latency of 7 edges.
+
+A partial sign-off run of the grade's RTL with the bench copy, before the first layout, passed the lock, design and bench checks (16 of 16 bench items) with ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066, A0's figures, and a second partial run passed coverage (4 of 4 items). The mutants, the proof, the planted faults and the runs on the netlists had not been run to the end when this section was written.
+
 Readings of the specification
 -----------------------------
 

@@ -33,4 +33,8 @@ Fast trial t2          global route    -0.03        -0.14       +0.06      1,130
 Fast trial t3          global route    -0.16        -0.29       +0.04      1,208     \-     \-            ``lc_fast_layout.rst``
 Fast first run         sign-off        +0.18        0           +0.05      1,487     0      0.70          ``lc_fast_layout.rst``
 Fast second run        sign-off        +0.16        0           +0.09      1,559     0      0.70          ``lc_fast_layout.rst``
+A0 power by group      power record    \-           \-          \-         \-        \-     \-            ``lc_lp_power.rst``
+Low-power t1           global route    +0.76        0           +0.08      5,667     \-     \-            ``lc_lp_layout.rst``
+Low-power t12          global route    +0.98        0           +0.07      914       \-     \-            ``lc_lp_layout.rst``
+Low-power run          sign-off        +0.62        0           +0.04      914       0      0.66          ``lc_lp_layout.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================
