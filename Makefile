@@ -336,17 +336,19 @@ $(C_BUILD)/final.png: $(C_BUILD)/sig/final_picture
 eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(C_TIMING_VIEWS)
 
 # SIGN-OFF
-# Every stepping, the derivative, its metal stepping A1 and its speed grade are judged side by side,
-# each in a folder and log of its own, and the project's own checks run after the sign-off command
-# whatever its verdicts. Any failure fails. A1's run starts when the derivative's ends, and the speed
-# grade's when stepping C's ends, because five runs at once outgrow the machine's 47 GB and the
-# kernel stops one of them.
+# Every stepping, the derivative, its metal stepping A1 and its speed and low-power grades are judged
+# side by side, each in a folder and log of its own, and the project's own checks run after the
+# sign-off command whatever its verdicts. Any failure fails. A1's run starts when the derivative's
+# ends, the speed grade's when stepping C's ends and the low-power grade's when stepping A's ends,
+# because five runs at once outgrow the machine's 47 GB and the kernel stops one of them.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
-signoff: final eco eco-c lc-final eco-lc-a1 lc-fast-final tb-lc-fast
+signoff: final eco eco-c lc-final eco-lc-a1 lc-fast-final tb-lc-fast lc-lp-final tb-lc-lp
 	@mkdir -p build/signoff-logs
 	@status=0; \
-	    signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 4 > build/signoff-logs/a.log 2>&1 & a=$$!; \
+	    { signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 4 > build/signoff-logs/a.log 2>&1; a_status=$$?; \
+	      signoff run $(LP_SIGNOFF_TOML) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_lp=$(LP_ECO_BUILD) --out build/signoff-lc-lp -j 4 \
+	        > build/signoff-logs/lc_lp.log 2>&1 && exit $$a_status; } & a=$$!; \
 	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 4 \
 	        > build/signoff-logs/b.log 2>&1 & b=$$!; \
 	    { signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
@@ -359,8 +361,8 @@ signoff: final eco eco-c lc-final eco-lc-a1 lc-fast-final tb-lc-fast
 	        > build/signoff-logs/lc_a1.log 2>&1 && exit $$lc_status; } & lc=$$!; \
 	    for job in $$a $$b $$c $$lc; do wait $$job || status=1; done; \
 	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log build/signoff-logs/lc_a1.log \
-	        build/signoff-logs/lc_fast.log; \
-	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc checks-lc-a1 checks-lc-fast || status=1; \
+	        build/signoff-logs/lc_fast.log build/signoff-logs/lc_lp.log; \
+	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc checks-lc-a1 checks-lc-fast checks-lc-lp || status=1; \
 	    exit $$status
 
 floorplan: $(BUILD)/power_grid.odb
@@ -1584,24 +1586,216 @@ lc-lp-early:
 lc-lp-mouth-overflow:
 	@$(MAKE) --no-print-directory LC_BUILD=$(LP_BUILD) LC_SETTINGS="$(LP_SETTINGS)" lc-mouth-overflow
 
+# Clock nets that join two channels of the column, on the global route. The bad input is A0's
+# global route, whose tree has no channel feeds.
+LP_CHANNEL_LOG = $(LC_CHECKS)/clock_channels_$(notdir $(1))
+define clock_channels
+	@mkdir -p $(LC_CHECKS)
+	@FLOW_SETTINGS="$(2)" FLOW_INPUT=$(1)/global_route.odb $(PNR) flow/clock_channels.tcl > $(call LP_CHANNEL_LOG,$(1)).log 2>&1; \
+	    echo $$? > $(call LP_CHANNEL_LOG,$(1)).log.rc
+endef
+
+.PHONY: lc-lp-clock-channels lc-lp-clock-channels-bad
+lc-lp-clock-channels:
+	$(call need,$(LP_BUILD)/global_route.odb,clock channels)
+	$(call clock_channels,$(LP_BUILD),$(LP_SETTINGS))
+	$(call passed,$(call LP_CHANNEL_LOG,$(LP_BUILD)).log,clock channels,^(channel of|clock nets joining two channels: 0))
+lc-lp-clock-channels-bad:
+	$(call need,build/flow_lc_a/global_route.odb,clock channels)
+	$(call clock_channels,build/flow_lc_a,$(LC_SETTINGS))
+	$(call caught,$(call LP_CHANNEL_LOG,build/flow_lc_a).log,clock channels,^joins channels: )
+
 # The routed layout after the ECO, for the hand-off views when it is missing
 ifeq ($(filter $(LP_ECO_BUILD),$(ECO_BUILD) $(BUILD)),)
 $(LP_ECO_BUILD)/final.odb $(LP_ECO_BUILD)/final.def $(LP_ECO_BUILD)/final.spef $(LP_ECO_BUILD)/final.gds &:
 	@$(LC_LP_ECO_MAKE) eco
 endif
 
+# DERIVATIVE LOW-POWER GRADE: CHECKS AND HAND-OFF
+# The low-power grade's project checks, read as the speed grade's are: the routed layout after the
+# ECO stage, and the floorplan, scan stitching and synthesis stages of the layout before it. The
+# routed netlist is proved against the low-power RTL, and that RTL against A1's by the proof of the
+# RTL section. The bench is the copy that the design description names, which expects the
+# low-power grade's ID.
+LPC_CHECKS := build/checks/lc_lp
+LPC_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_LAYOUT_JSON)"))["files"]))')
+LPC_BENCH_DIR := $(shell python3 -c 'import json, os; print(os.path.dirname(json.load(open("$(LP_LAYOUT_JSON)"))["bench"]["files"][0]))')
+LPC_NESTED_CASES := nested,merge_hold,cost_beside_last,paused_last,cost_first_word
+LPC_PERIOD := 8.474
+LPC_ENV := FLOW_SETTINGS="$(LP_SETTINGS)"
+
+.PHONY: checks-lc-lp checks-lc-lp-bad lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad
+.PHONY: lc-lp-floorplan-check lc-lp-check-bad lc-lp-x-after-reset-bad lc-lp-decision-latency-bad signoff-lc-lp-ci
+checks-lc-lp: lc-lp-area-gate lc-lp-floorplan-check lc-lp-proof
+	@$(LC_LP_ECO_MAKE) CHECKS=$(LPC_CHECKS) CHECKED=$(LP_ECO_BUILD) scan-shift hold-buffers equiv-b
+	@$(MAKE) --no-print-directory tb-lc-lp
+	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) BENCH_DIR=$(LPC_BENCH_DIR) LATENCY_NESTED_CASES=$(LPC_NESTED_CASES) LATENCY_PERIOD=$(LPC_PERIOD) \
+	    x-after-reset decision-latency
+	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) BUILD=$(LP_ECO_BUILD) FLOORPLAN_DB=$(LP_BUILD)/floorplan.odb outline-check
+
+# The planted faults of the reset and latency checks sit in the low-power grade's own skid buffer
+# and crossbar, since it replaces both files.
+checks-lc-lp-bad: lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-check-bad lc-lp-x-after-reset-bad lc-lp-decision-latency-bad
+	@$(LC_LP_ECO_MAKE) CHECKS=$(LPC_CHECKS) CHECKED=$(LP_ECO_BUILD) scan-shift-bad hold-buffers-bad
+	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) outline-check-bad
+
+# AREA GATE
+# The speed grade's gate on A0's core, where the settings must also fix the outline
+define lc_lp_area_gate
+	@mkdir -p $(LPC_CHECKS)
+	@$(LPC_ENV) FLOW_OUTLINE=fixed FLOW_INPUT=$(LP_BUILD)/floorplan.odb $(1) $(PNR) checks/area_gate.tcl > $(LPC_CHECKS)/$(2).log 2>&1; \
+	    echo $$? > $(LPC_CHECKS)/$(2).log.rc
+endef
+
+lc-lp-area-gate:
+	$(call need,$(LP_BUILD)/floorplan.odb,area gate)
+	$(call lc_lp_area_gate,,area_gate)
+	$(call passed,$(LPC_CHECKS)/area_gate.log,area gate,^(cells|SRAMs|mouth blockages|area gate|PASS)[ :])
+
+# The speed grade's cases, and the settings with the outline left free to grow
+lc-lp-area-gate-bad:
+	$(call need,$(LP_BUILD)/floorplan.odb,area gate)
+	$(call lc_lp_area_gate,FLOW_CASE=tests/cases/area_gate_wide.tcl,area_gate_wide)
+	$(call caught,$(LPC_CHECKS)/area_gate_wide.log,area gate,^FAIL core width)
+	$(call lc_lp_area_gate,FLOW_CASE=tests/cases/area_gate_no_mouth.tcl,area_gate_no_mouth)
+	$(call caught,$(LPC_CHECKS)/area_gate_no_mouth.log,area gate,^FAIL blockages west of the mouth of u_copy_d1_a: 0,)
+	$(call lc_lp_area_gate,FLOW_SETTINGS="$(LP_SETTINGS) tests/cases/lc_lp_area_outline_free.tcl",outline_free)
+	$(call caught,$(LPC_CHECKS)/outline_free.log,area gate,^FAIL settings: outline fixed)
+
+# The floorplan stage on the low-power synthesis, with mouth blockages far past the room, must stop
+# before it writes a floorplan. The case is an extra settings file, since a stage reads no case.
+lc-lp-area-gate-stop-bad:
+	$(call need,$(LP_BUILD)/synth/$(DESIGN).v,area gate of the floorplan stage)
+	@rm -rf $(LPC_CHECKS)/stop && mkdir -p $(LPC_CHECKS)/stop
+	@FLOW_SETTINGS="$(LP_SETTINGS) tests/cases/lc_lp_area_mouth_wide.tcl" FLOW_INPUT=$(LP_BUILD)/synth/$(DESIGN).v \
+	    FLOW_OUTPUT=$(LPC_CHECKS)/stop/floorplan.odb $(PNR) flow/floorplan.tcl > $(LPC_CHECKS)/stop/floorplan.log 2>&1; \
+	    echo $$? > $(LPC_CHECKS)/stop/floorplan.log.rc
+	@grep -E '^area gate: ' $(LPC_CHECKS)/stop/floorplan.log | sed 's/^/  /'
+	@if [ -e $(LPC_CHECKS)/stop/floorplan.odb ]; then echo "area gate of the floorplan stage: a floorplan was written"; exit 1; fi
+	$(call caught,$(LPC_CHECKS)/stop/floorplan.log,area gate of the floorplan stage,area gate missed)
+
+# FLOORPLAN AND SCAN TARGETS
+define lc_lp_floorplan_check
+	@mkdir -p $(LPC_CHECKS)
+	@$(LPC_ENV) FLOW_INPUT=$(LP_BUILD)/scan_stitch.odb $(1) $(PNR) checks/floorplan_check.tcl > $(LPC_CHECKS)/$(2).log 2>&1; \
+	    echo $$? > $(LPC_CHECKS)/$(2).log.rc
+endef
+
+lc-lp-floorplan-check:
+	$(call need,$(LP_BUILD)/scan_stitch.odb,floorplan targets)
+	$(call lc_lp_floorplan_check,,floorplan_check)
+	$(call passed,$(LPC_CHECKS)/floorplan_check.log,floorplan targets,^(PASS (outline|chains)|floorplan and scan targets met))
+
+# A mirrored SRAM turned upright and a west pin on the north edge
+lc-lp-check-bad:
+	$(call need,$(LP_BUILD)/scan_stitch.odb,floorplan targets)
+	$(call lc_lp_floorplan_check,FLOW_CASE=tests/cases/floorplan_bad.tcl,floorplan_bad)
+	$(call caught,$(LPC_CHECKS)/floorplan_bad.log,floorplan targets,^FAIL (sram|pins))
+
+# PLANTED FAULTS IN THE RTL
+# $(call lc_lp_patched,FOLDER,PATCH) copies the RTL folders that the low-power grade reads and patches them.
+define lc_lp_patched
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r rtl rtl_lc rtl_lc_lp $(1)/ && patch -s -d $(1) -p1 < $(2)
+endef
+
+# The skid buffer's output valid register without its reset
+lc-lp-x-after-reset-bad: CHECKS := $(LPC_CHECKS)
+lc-lp-x-after-reset-bad:
+	$(call lc_lp_patched,$(LPC_CHECKS)/reset_removed,tests/cases/lc_lp_reset_removed.patch)
+	$(call x_after_reset,$(addprefix $(LPC_CHECKS)/reset_removed/,$(LPC_RTL_FILES)),reset_removed)
+	$(call caught,$(LPC_CHECKS)/reset_removed.log,x after reset,is unknown)
+
+# The first write of a merge four edges later
+lc-lp-decision-latency-bad: CHECKS := $(LPC_CHECKS)
+lc-lp-decision-latency-bad: LATENCY_NESTED_CASES := $(LPC_NESTED_CASES)
+lc-lp-decision-latency-bad: LATENCY_PERIOD := $(LPC_PERIOD)
+lc-lp-decision-latency-bad: tb-lc-lp
+	$(call lc_lp_patched,$(LPC_CHECKS)/late_first_write,tests/cases/lc_lp_late_first_write.patch)
+	@$(call verilate,decision_latency,$(LPC_CHECKS)/late_first_write/obj,$(addprefix $(LPC_CHECKS)/late_first_write/,$(LPC_RTL_FILES)) \
+	    $(CHECK_SRAM_MODELS) $(addprefix $(LPC_BENCH_DIR)/,bench_pkg.sv apb_host.sv neighbours.sv kosciuszko_tb.sv) checks/decision_latency.sv) \
+	    > $(LPC_CHECKS)/late_first_write/build.log 2>&1 || { grep -m5 '%Error' $(LPC_CHECKS)/late_first_write/build.log; exit 1; }
+	$(call decision_latency,$(LPC_CHECKS)/late_first_write/obj/decision_latency,late_first_write)
+	$(call caught,$(LPC_CHECKS)/late_first_write.log,decision latency,decision latency of [0-9]+ edges)
+
+# SIGN-OFF IN CI
+signoff-lc-lp-ci: tb-lc-lp
+	signoff run $(LP_SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out build/signoff-lc-lp-ci -j 12
+
+# HAND-OFF OF THE LOW-POWER GRADE
+# Views from the layout after the ECO, into build/handoff/lc_lp, with the spare cells from its DEF
+$(eval $(call handoff_views,lc_lp,$(LP_ECO_BUILD),$(LP_CONSTRAINTS),$(LP_SETTINGS)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_times,lc_lp,$(LP_ECO_BUILD),$(LP_CONSTRAINTS),$(mode),$(LP_SETTINGS))))
+
+HANDOFF_FILES += $(HANDOFF)/lc_lp/$(DESIGN).spares.tsv
+$(HANDOFF)/lc_lp/$(DESIGN).spares.tsv: $(LP_ECO_BUILD)/final.odb flow/spare_list.tcl $(LP_SETTINGS)
+	@mkdir -p $(dir $@) $(LP_ECO_BUILD)/logs
+	@$(LPC_ENV) FLOW_INPUT=$(LP_ECO_BUILD)/final.odb FLOW_OUTPUT=$@ $(PNR) flow/spare_list.tcl \
+	    > $(LP_ECO_BUILD)/logs/spare_list.log 2>&1 || { tail -20 $(LP_ECO_BUILD)/logs/spare_list.log; exit 1; }
+	@grep -E '^(used spare|spare cells)' $(LP_ECO_BUILD)/logs/spare_list.log | sed 's/^/  /'
+
+LP_HANDOFF_FILES := $(filter $(HANDOFF)/lc_lp/%,$(HANDOFF_FILES))
+handoff: $(LP_HANDOFF_FILES)
+.PHONY: handoff-lc-lp view-compare-lc-lp view-diff-lc-lp
+handoff-lc-lp: $(LP_HANDOFF_FILES)
+	@cd $(HANDOFF) && ls -l $(subst $(HANDOFF)/,,$(LP_HANDOFF_FILES)) | awk '{ printf "  %-30s %12d\n", $$NF, $$5 }'
+
+# The views against the grade's own port timing, as make view-compare holds the others
+view-compare: view-compare-lc-lp
+view-compare-lc-lp: $(filter $(LP_ECO_BUILD)/%,$(VIEW_PORTS)) $(filter $(HANDOFF)/lc_lp/%.lib,$(HANDOFF_FILES))
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    view=$(HANDOFF)/lc_lp/$(DESIGN)_$$corner$$([ $$mode = func ] || echo .$$mode).lib; \
+	    log=$(LP_ECO_BUILD)/views/compare_$$corner.$$mode.log; \
+	    tclsh checks/view_compare.tcl $$view $(LP_ECO_BUILD)/views/$(DESIGN)_$$corner.$$mode.ports.tsv "lc_lp $$corner $$mode" \
+	        $(VIEW_TOLERANCE) $(LP_CONSTRAINTS).$$mode.sdc > $$log 2>&1 || { status=1; grep -v -E '^(PASS|FAIL) ' $$log | tail -3; }; \
+	    grep -E '^(PASS|FAIL) ' $$log | tail -1; \
+	done; done; exit $$status
+
+# $(call lc_lp_drop_in,ABSTRACT,PIN ORDER,LOG): sides and order against A0's abstract, and the outline
+# and every pin's place and layer equal to A0's, since the grade takes A0's place in the chip
+define lc_lp_drop_in
+	@mkdir -p $(dir $(3))
+	@status=0; python3 checks/lef_compare.py $(HANDOFF)/lc/$(DESIGN).lef $(1) > $(3) 2>&1 || status=1; \
+	    grep -q -E '^outline .* \([+-]0\.00, [+-]0\.00\)$$' $(3) || { echo "FAIL outline differs from A0's" >> $(3); status=1; }; \
+	    if cmp -s $(HANDOFF)/lc/$(DESIGN).pins $(2); then echo "PASS pin places and layers equal to A0's" >> $(3); \
+	    else echo "FAIL pin places differ from A0's, first $$(diff $(HANDOFF)/lc/$(DESIGN).pins $(2) | grep -m1 '^>' | cut -c3-)" >> $(3); status=1; fi; \
+	    echo $$status > $(3).rc
+endef
+
+# The arcs that differ from A0's views, and the abstract and pins, which must be A0's
+view-diff-lc-lp: $(filter $(HANDOFF)/lc/%.lib $(HANDOFF)/lc_lp/%.lib $(addprefix $(HANDOFF)/lc/$(DESIGN),.lef .pins) \
+    $(addprefix $(HANDOFF)/lc_lp/$(DESIGN),.lef .pins),$(HANDOFF_FILES))
+	@mkdir -p $(LPC_CHECKS)/views
+	@status=0; for corner in $(VIEW_CORNERS); do for view in $$corner $$corner.shift; do \
+	    python3 checks/view_diff.py --ends $(HANDOFF)/lc/$(DESIGN)_$$view.lib $(HANDOFF)/lc_lp/$(DESIGN)_$$view.lib "lc to lc_lp $$view" \
+	        > $(LPC_CHECKS)/views/diff_$$view.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(LPC_CHECKS)/views/diff_$$view.log || { tail -3 $(LPC_CHECKS)/views/diff_$$view.log; status=1; }; \
+	    grep -v -E '^(PASS|FAIL)' $(LPC_CHECKS)/views/diff_$$view.log | head -8; \
+	done; done; echo $$status > $(LPC_CHECKS)/views/diff.rc
+	$(call lc_lp_drop_in,$(HANDOFF)/lc_lp/$(DESIGN).lef,$(HANDOFF)/lc_lp/$(DESIGN).pins,$(LPC_CHECKS)/views/drop_in.log)
+	@cat $(LPC_CHECKS)/views/drop_in.log
+	@[ $$(cat $(LPC_CHECKS)/views/diff.rc) -eq 0 ] && [ $$(cat $(LPC_CHECKS)/views/drop_in.log.rc) -eq 0 ]
+
+# The speed grade's abstract, 39 sites wider than A0's, whose sides and order alone pass
+.PHONY: lc-lp-drop-in-bad
+lc-lp-drop-in-bad: $(addprefix $(HANDOFF)/lc/$(DESIGN),.lef .pins) $(addprefix $(HANDOFF)/lc_fast/$(DESIGN),.lef .pins)
+	$(call lc_lp_drop_in,$(HANDOFF)/lc_fast/$(DESIGN).lef,$(HANDOFF)/lc_fast/$(DESIGN).pins,$(LPC_CHECKS)/views/drop_in_bad.log)
+	$(call caught,$(LPC_CHECKS)/views/drop_in_bad.log,drop-in abstract,^FAIL outline differs)
+	$(call caught,$(LPC_CHECKS)/views/drop_in_bad.log,drop-in abstract,^FAIL pin places differ)
+
 # CI
 # The sign-off command's RTL checks of every level and the layouts with their own checks run side
 # by side, in two makes, since each alone keeps part of the machine idle. The copies of RTL and
 # bench that both read are made first.
 .PHONY: ci-signoff ci-builds
-ci-signoff: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci signoff-lc-fast-ci
+ci-signoff: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci signoff-lc-fast-ci signoff-lc-lp-ci
 ci-builds: ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
     lc-early lc-floorplan-check power-lc-bad lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
     lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
-    lc-fast-recode-bench-bad
+    lc-fast-recode-bench-bad lc-lp-early lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-floorplan-check \
+    lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad
 
-ci: rtl-c rtl-lc-a1 tb-lc-fast
+ci: rtl-c rtl-lc-a1 tb-lc-fast tb-lc-lp
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1 & signoff=$$!; \
 	    $(MAKE) --no-print-directory ci-builds; builds=$$?; \
@@ -1610,7 +1804,8 @@ ci: rtl-c rtl-lc-a1 tb-lc-fast
 	    exit $$(( builds || status ))
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD) $(FAST_BUILD) $(FAST_ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD) $(FAST_BUILD) $(FAST_ECO_BUILD) \
+	    $(LP_BUILD) $(LP_ECO_BUILD)
 
 FORCE:
 
@@ -1729,4 +1924,145 @@ tb-lc-lp: $(LP_BENCH)/applied
 .PHONY: clean-lc-lp-rtl
 clean: clean-lc-lp-rtl
 clean-lc-lp-rtl:
-	rm -rf $(LP_BENCH) $(LP_CHECKS)
+	rm -rf $(LP_BENCH) $(LP_CHECKS) $(LP_FORMAL)
+
+# CLOCK GATES AGAINST A1
+# The gated crossbar and skid buffers are each proved against A1's unit by a miter: the same free
+# inputs drive both, the kit's clock gate model runs on the clock with scan_en low, and every
+# register and output must stay equal after reset, by k-induction. Each patch drops one load
+# condition from a gate's enable, and the proof and the bench must fail on it.
+LP_FORMAL := build/formal_lp
+LP_GATED := skid_buffer merge_xbar
+LP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lc_lp.json"))["files"]))')
+LP_BENCH_FILES := $(addprefix $(LP_BENCH)/tb/,bench_pkg.sv apb_host.sv neighbours.sv kosciuszko_tb.sv)
+.PHONY: lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad
+
+# $(call lp_proof,FOLDER,LOW-POWER RTL FOLDER,TASKS) runs TASKS beside A1's units, renamed, in FOLDER.
+define lp_proof
+	@rm -rf $(1) && mkdir -p $(1)
+	@for unit in $(LP_GATED); do \
+	    test -f $(2)/$$unit.sv || { echo "gate proof: no $(2)/$$unit.sv"; exit 1; }; \
+	    sed "s/^module $$unit\b/module $${unit}_a1/" $(A1_SOURCES)/rtl/$$unit.sv > $(1)/$${unit}_a1.sv; \
+	done
+	@cp tools/formal/lc_lp_gates.sby checks/lc_lp_gates_props.sv $(1)/
+	@printf '%s\n' $(abspath $(1)/skid_buffer_a1.sv $(1)/merge_xbar_a1.sv $(2)/skid_buffer.sv $(2)/merge_xbar.sv \
+	    rtl/clock_gate.sv tb/sg13g2_slgcp_1.sv) > $(1)/design.f
+	@start=$$(date +%s); (cd $(1) && timeout 900 $(SBY) -f -j 2 lc_lp_gates.sby $(3)) > $(1)/sby.log 2>&1; \
+	    echo $$? > $(1)/sby.log.rc; echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call lp_faulty,NAME,PATCH) copies the low-power RTL into LP_CHECKS/NAME and applies PATCH.
+define lp_faulty
+	@rm -rf $(LP_CHECKS)/$(1) && mkdir -p $(LP_CHECKS)/$(1) && cp -r rtl_lc_lp $(LP_CHECKS)/$(1)/
+	@patch -s -d $(LP_CHECKS)/$(1) -p1 < $(2) || { echo "the patch $(2) does not apply"; exit 1; }
+endef
+
+lc-lp-proof: rtl-lc-a1
+	$(call lp_proof,$(LP_FORMAL)/gates,rtl_lc_lp,skid skid_cover xbar xbar_cover)
+	$(call passed,$(LP_FORMAL)/gates/sby.log,gate proof,successful proof|Reached cover|DONE .PASS)
+
+# The data gate without the candidate writes, and the skid gate open only while the output
+# register is free, which loses the word that arrives while the output waits
+lc-lp-proof-bad: rtl-lc-a1
+	$(call lp_faulty,proof_data_without_candidate,tests/cases/lc_lp_data_without_candidate.patch)
+	$(call lp_proof,$(LP_FORMAL)/data_without_candidate,$(LP_CHECKS)/proof_data_without_candidate/rtl_lc_lp,xbar)
+	$(call caught,$(LP_FORMAL)/data_without_candidate/sby.log,gate proof,basecase: .* Assert failed in lc_lp_xbar_proof: xbar_rows_equal$$)
+	$(call lp_faulty,proof_skid_stalled_load,tests/cases/lc_lp_skid_stalled_load.patch)
+	$(call lp_proof,$(LP_FORMAL)/skid_stalled_load,$(LP_CHECKS)/proof_skid_stalled_load/rtl_lc_lp,skid)
+	$(call caught,$(LP_FORMAL)/skid_stalled_load/sby.log,gate proof,basecase: .* Assert failed in lc_lp_skid_proof: skid_registers_equal$$)
+
+# The same faults in the whole low-power RTL, each on the bench test that sign-off lists for it
+LP_VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module kosciuszko_tb \
+    -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" tb/sg13g2_slgcp_1.sv
+
+# $(call lp_bench_bad,NAME,PLUSARGS,PATTERN) runs the bench on the faulty copy in LP_CHECKS/NAME.
+define lp_bench_bad
+	@$(LP_VERILATE) -Mdir $(LP_CHECKS)/$(1)/obj -o kosciuszko_tb $(subst rtl_lc_lp/,$(LP_CHECKS)/$(1)/rtl_lc_lp/,$(LP_RTL_FILES)) \
+	    $(CHECK_SRAM_MODELS) $(LP_BENCH_FILES) > $(LP_CHECKS)/$(1)/build.log 2>&1 \
+	    || { grep -m5 '%Error' $(LP_CHECKS)/$(1)/build.log; exit 1; }
+	@timeout 600 $(LP_CHECKS)/$(1)/obj/kosciuszko_tb +verilator+seed+1 $(2) +period_ns=8.474 \
+	    > $(LP_CHECKS)/$(1)/bench.log 2>&1; status=$$?; \
+	    grep -q '^BENCH PASS' $(LP_CHECKS)/$(1)/bench.log || status=1; grep -q 'BENCH FAIL' $(LP_CHECKS)/$(1)/bench.log && status=1; \
+	    echo $$status > $(LP_CHECKS)/$(1)/bench.log.rc
+	$(call caught,$(LP_CHECKS)/$(1)/bench.log,bench,$(3))
+endef
+
+lc-lp-bench-bad: $(LP_BENCH)/applied
+	$(call lp_faulty,data_without_candidate,tests/cases/lc_lp_data_without_candidate.patch)
+	$(call lp_bench_bad,data_without_candidate,+test=workload +case=workload,^BENCH FAIL: reference beat [0-9]+ .* does not match)
+	$(call lp_faulty,skid_stalled_load,tests/cases/lc_lp_skid_stalled_load.patch)
+	$(call lp_bench_bad,skid_stalled_load,+test=backpressure +case=backpressure +seed=1,^BENCH FAIL: reference beat [0-9]+ .* does not match)
+
+# DERIVATIVE LOW-POWER GRADE: POWER RECORD
+# A0's workload power by group beside the speed grade's, the register banks' load rates on A0's
+# RTL, and the budget of the low-power grade. LP_POWER_FROM is the build that holds the sign-off runs
+# of A0 and the speed grade (signoff-lc, signoff-lc-fast), whose layouts, parasitics, activity and
+# per-instance power are read. Run records point it at a clean build of a release.
+LP_POWER_FROM ?= build
+LP_POWER_BUILD := build/lc_lp_power
+LP_POWER_THREADS ?= 4
+LP_POWER_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LC_DESIGN_JSON)"))["files"]))')
+LP_POWER_BENCH_FILES := tb/bench_pkg.sv tb/apb_host.sv tb/neighbours.sv tb/kosciuszko_tb.sv
+
+.PHONY: lc-lp-power-record lc-lp-power-record-bad
+
+# $(call power_groups,NAME,SIGNOFF FOLDER): groups and the registers' clock-pin share of one layout
+define power_groups
+	@mkdir -p $(LP_POWER_BUILD)/$(1)
+	cd $(CURDIR) && POWER_THREADS=$(LP_POWER_THREADS) POWER_OUT=$(LP_POWER_BUILD)/$(1) POWER_ODB=$(2)/layout/final.odb \
+	    POWER_SPEF=$(2)/parasitics/typ_1p20V_25C.spef POWER_ACTIVITY=$(2)/activity/activity.tcl \
+	    timeout 1800 openroad -no_splash -no_init -threads $(LP_POWER_THREADS) -exit flow/power_groups.tcl \
+	    > $(LP_POWER_BUILD)/$(1)/groups.log 2>&1 || { tail -5 $(LP_POWER_BUILD)/$(1)/groups.log; exit 1; }
+endef
+
+$(LP_POWER_BUILD)/a0/groups.tsv: flow/power_groups.tcl flow/common.tcl $(LP_POWER_FROM)/signoff-lc/power/instances.tsv
+	$(call power_groups,a0,$(LP_POWER_FROM)/signoff-lc)
+
+$(LP_POWER_BUILD)/fast/groups.tsv: flow/power_groups.tcl flow/common.tcl $(LP_POWER_FROM)/signoff-lc-fast/power/instances.tsv
+	$(call power_groups,fast,$(LP_POWER_FROM)/signoff-lc-fast)
+
+# LOAD RATES
+# The workload run of A0's RTL with a trace of the block, from a wrapper around the bench.
+$(LP_POWER_BUILD)/sim/obj/bench: checks/load_rates.py $(LP_POWER_RTL_FILES) $(LP_POWER_BENCH_FILES) tb/sg13g2_slgcp_1.sv
+	@mkdir -p $(LP_POWER_BUILD)/sim
+	python3 checks/load_rates.py wrapper $(LP_POWER_BUILD)/sim/load_rate_trace.sv
+	verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module load_rate_trace \
+	    -Mdir $(LP_POWER_BUILD)/sim/obj -o bench -j $(LP_POWER_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    tb/sg13g2_slgcp_1.sv $(LP_POWER_RTL_FILES) $(CHECK_SRAM_MODELS) $(LP_POWER_BENCH_FILES) \
+	    $(LP_POWER_BUILD)/sim/load_rate_trace.sv > $(LP_POWER_BUILD)/sim/build.log 2>&1 \
+	    || { grep -m5 '%Error' $(LP_POWER_BUILD)/sim/build.log; exit 1; }
+	touch $@
+
+$(LP_POWER_BUILD)/loads.tsv: $(LP_POWER_BUILD)/sim/obj/bench $(LP_POWER_FROM)/signoff-lc/power/instances.tsv
+	timeout 600 $< +verilator+seed+1 +test=workload +case=workload +period_ns=8.474 +trace=$(LP_POWER_BUILD)/sim/workload.vcd \
+	    > $(LP_POWER_BUILD)/sim/workload.log 2>&1; echo $$? > $(LP_POWER_BUILD)/sim/workload.log.rc
+	@if grep -q 'BENCH FAIL' $(LP_POWER_BUILD)/sim/workload.log; then echo "workload with trace: FAIL"; exit 1; fi
+	$(call passed,$(LP_POWER_BUILD)/sim/workload.log,workload with trace,^FIGURE|^BENCH PASS)
+	python3 checks/load_rates.py count $(LP_POWER_BUILD)/sim/workload.vcd $(LP_POWER_FROM)/signoff-lc/power/instances.tsv $@
+	rm -f $(LP_POWER_BUILD)/sim/workload.vcd
+
+# RECORD
+# $(call power_record,A0 TABLE,OUTPUT)
+define power_record
+	python3 checks/power_breakdown.py --a0-groups $(LP_POWER_BUILD)/a0/groups.tsv --a0-signoff $(1) \
+	    --a0-nets $(LP_POWER_BUILD)/a0/clock_nets.tsv --a0-def $(LP_POWER_FROM)/signoff-lc/layout/final.def \
+	    --a0-spef $(LP_POWER_FROM)/signoff-lc/parasitics/typ_1p20V_25C.spef --a0-period 8.474 \
+	    --fast-groups $(LP_POWER_BUILD)/fast/groups.tsv --fast-signoff $(LP_POWER_FROM)/signoff-lc-fast/power/instances.tsv \
+	    --fast-nets $(LP_POWER_BUILD)/fast/clock_nets.tsv --fast-def $(LP_POWER_FROM)/signoff-lc-fast/layout/final.def \
+	    --fast-spef $(LP_POWER_FROM)/signoff-lc-fast/parasitics/typ_1p20V_25C.spef --fast-period 6.734 \
+	    --loads $(LP_POWER_BUILD)/loads.tsv --out $(2)
+endef
+
+lc-lp-power-record: $(LP_POWER_BUILD)/a0/groups.tsv $(LP_POWER_BUILD)/fast/groups.tsv $(LP_POWER_BUILD)/loads.tsv
+	@$(call power_record,$(LP_POWER_FROM)/signoff-lc/power/instances.tsv,$(LP_POWER_BUILD)/record.txt) \
+	    > $(LP_POWER_BUILD)/record.log 2>&1; echo $$? > $(LP_POWER_BUILD)/record.log.rc
+	$(call passed,$(LP_POWER_BUILD)/record.log,power record,^PASS power breakdown)
+
+# A0's table with every register 1% over what the session computes
+lc-lp-power-record-bad: $(LP_POWER_BUILD)/a0/groups.tsv $(LP_POWER_BUILD)/fast/groups.tsv $(LP_POWER_BUILD)/loads.tsv
+	awk -f tests/cases/lp_power_registers_over.awk $(LP_POWER_FROM)/signoff-lc/power/instances.tsv > $(LP_POWER_BUILD)/registers_over.tsv
+	@$(call power_record,$(LP_POWER_BUILD)/registers_over.tsv,$(LP_POWER_BUILD)/bad.txt) \
+	    > $(LP_POWER_BUILD)/bad.log 2>&1; echo $$? > $(LP_POWER_BUILD)/bad.log.rc
+	$(call caught,$(LP_POWER_BUILD)/bad.log,power record,^FAIL power breakdown: A0: the session.s registers draw)

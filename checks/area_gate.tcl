@@ -20,6 +20,12 @@ set settings_core [expr {[info exists gate_core] ? $gate_core : {}}]
 verdict [expr {[llength $settings_core] == 2 && [lindex $settings_core 0] == $gate_width && [lindex $settings_core 1] == $gate_height}] \
     "settings: gate core {$settings_core}, A0's {$a0_core}"
 set gate_pairs [expr {[info exists mouth_pairs] ? $mouth_pairs : {}}]
+# A drop-in layout is checked with FLOW_OUTLINE=fixed, and its settings must then stop the
+# floorplan stage on a miss rather than grow the core.
+set outline_fixed [expr {[info exists gate_outline_fixed] && $gate_outline_fixed}]
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "fixed"} {
+    verdict $outline_fixed "settings: outline fixed (gate_outline_fixed [expr {[info exists gate_outline_fixed] ? $gate_outline_fixed : {unset}}])"
+}
 
 # A case from tests/cases may damage the floorplan first, to show that the check catches it.
 read_db $::env(FLOW_INPUT)
@@ -117,6 +123,9 @@ set gate_start [expr {double($used) / $density_scale / ($gate_width_dbu * $gate_
 if {[fits $used $gate_width_dbu $gate_height_dbu]} {
     set expected_width $gate_width_dbu
     set decision "A0's core kept"
+} elseif {$outline_fixed} {
+    set expected_width $gate_width_dbu
+    set decision "missed, and the settings fix the outline"
 } else {
     set over [expr {$used * 1000000 - $target_per_million * $density_scale * $gate_width_dbu * $gate_height_dbu}]
     set step [expr {$target_per_million * $density_scale * $site_width * $gate_height_dbu}]
