@@ -1626,7 +1626,7 @@ LPC_ENV := FLOW_SETTINGS="$(LP_SETTINGS)"
 
 .PHONY: checks-lc-lp checks-lc-lp-bad lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad
 .PHONY: lc-lp-floorplan-check lc-lp-check-bad lc-lp-x-after-reset-bad lc-lp-decision-latency-bad signoff-lc-lp-ci
-checks-lc-lp: lc-lp-area-gate lc-lp-floorplan-check lc-lp-proof
+checks-lc-lp: lc-lp-area-gate lc-lp-floorplan-check lc-lp-proof lc-lp-clock-channels lc-lp-mouth-overflow
 	@$(LC_LP_ECO_MAKE) CHECKS=$(LPC_CHECKS) CHECKED=$(LP_ECO_BUILD) scan-shift hold-buffers equiv-b
 	@$(MAKE) --no-print-directory tb-lc-lp
 	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) BENCH_DIR=$(LPC_BENCH_DIR) LATENCY_NESTED_CASES=$(LPC_NESTED_CASES) LATENCY_PERIOD=$(LPC_PERIOD) \
@@ -1635,7 +1635,8 @@ checks-lc-lp: lc-lp-area-gate lc-lp-floorplan-check lc-lp-proof
 
 # The planted faults of the reset and latency checks sit in the low-power grade's own skid buffer
 # and crossbar, since it replaces both files.
-checks-lc-lp-bad: lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-check-bad lc-lp-x-after-reset-bad lc-lp-decision-latency-bad
+checks-lc-lp-bad: lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-check-bad lc-lp-x-after-reset-bad lc-lp-decision-latency-bad \
+    lc-lp-clock-channels-bad
 	@$(LC_LP_ECO_MAKE) CHECKS=$(LPC_CHECKS) CHECKED=$(LP_ECO_BUILD) scan-shift-bad hold-buffers-bad
 	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) outline-check-bad
 
