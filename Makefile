@@ -1787,14 +1787,15 @@ lc-lp-drop-in-bad: $(addprefix $(HANDOFF)/lc/$(DESIGN),.lef .pins) $(addprefix $
 # CI
 # The sign-off command's RTL checks of every level and the layouts with their own checks run side
 # by side, in two makes, since each alone keeps part of the machine idle. The copies of RTL and
-# bench that both read are made first.
+# bench that both read are made first. The low-power grade's RTL checks run with the layouts,
+# whose group ends first.
 .PHONY: ci-signoff ci-builds
-ci-signoff: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci signoff-lc-fast-ci signoff-lc-lp-ci
+ci-signoff: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci signoff-lc-fast-ci
 ci-builds: ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
     lc-early lc-floorplan-check power-lc-bad lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
     lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
     lc-fast-recode-bench-bad lc-lp-early lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-floorplan-check \
-    lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad
+    lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad signoff-lc-lp-ci
 
 ci: rtl-c rtl-lc-a1 tb-lc-fast tb-lc-lp
 	@mkdir -p build
