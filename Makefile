@@ -1795,7 +1795,7 @@ ci-builds: ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fix
     lc-early lc-floorplan-check power-lc-bad lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
     lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
     lc-fast-recode-bench-bad lc-lp-early lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-floorplan-check \
-    lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad signoff-lc-lp-ci
+    lc-lp-check-bad lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad signoff-lc-lp-ci
 
 ci: rtl-c rtl-lc-a1 tb-lc-fast tb-lc-lp
 	@mkdir -p build
