@@ -89,3 +89,18 @@ kosciuszko_lc_fast,setup_slack_ns,0.162346
 kosciuszko_lc_fast,synth_cells,30909
 kosciuszko_lc_fast,timed_endpoints,27835
 kosciuszko_lc_fast,wire_length_um,3.28599e+06
+kosciuszko_lc_lp,bench_copy_fetch_cycles,2066
+kosciuszko_lc_lp,bench_ctu_cycles,3708
+kosciuszko_lc_lp,cell_area_um2,663336
+kosciuszko_lc_lp,core_area_um2,2.34091e+06
+kosciuszko_lc_lp,die_area_um2,2.40694e+06
+kosciuszko_lc_lp,excepted_endpoints,2566
+kosciuszko_lc_lp,exceptions,16
+kosciuszko_lc_lp,hold_slack_ns,0.041586
+kosciuszko_lc_lp,max_delays_ns,8
+kosciuszko_lc_lp,period_ns,8.474
+kosciuszko_lc_lp,power_mw,19.6258
+kosciuszko_lc_lp,setup_slack_ns,0.622915
+kosciuszko_lc_lp,synth_cells,27436
+kosciuszko_lc_lp,timed_endpoints,27695
+kosciuszko_lc_lp,wire_length_um,3.24944e+06
