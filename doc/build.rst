@@ -16,6 +16,7 @@ Continuous integration
 - the derivative's lock, design, bench, mutant and coverage checks, its flow through detailed placement with the spare cells and sign-off's early check on it, its floorplan check, and the bad input of the power comparison
 - A1's RTL and bench copies with their lock, design, bench, mutant and coverage checks, and the mask list on generated GDS pairs
 - the speed grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the bad inputs of its power limit, and the proof of its λ recode and the check of its products with their bad inputs
+- the low-power grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the floorplan stage stopped by a missed area gate, and the proof of its clock gates against A1 with its planted faults on the proof and on the bench
 
 On a fresh clone of ``63eb62c`` with an empty home, ``.ci/run`` passed in 15 min 55 s. One after the other, the same checks had taken 22 min 28 s (`release 1.5 <releases/release_1_5.rst>`__).
 
@@ -39,16 +40,20 @@ Make targets
      - A1's RTL and bench (copies with the patches in ``eco/``, in ``build/rtl_lc_a1/``), and its metal-only ECO on A0's routed layout once A0 equals its release digests, with its GDS, picture, final timing and changed-net reports in ``build/flow_lc_a1/``
    * - ``make lc-fast-route``, ``make lc-fast-final``
      - The speed grade's layout from synthesis with its area gate, to routed layout in ``build/flow_lc_fast/``, then stepping B's ECO stages on it, with its GDS, picture and final timing reports in ``build/flow_lc_fast_eco/``; ``make tb-lc-fast`` makes its bench copy in ``build/tb_lc_fast/``
+   * - ``make lc-lp-route``, ``make lc-lp-final``
+     - The low-power grade's layout from synthesis on A0's outline, with its area gate stopping the floorplan stage on a miss, to routed layout in ``build/flow_lc_lp/``, then stepping B's ECO stages with power recovery, with its GDS, picture and final timing reports in ``build/flow_lc_lp_eco/``; ``make tb-lc-lp`` makes its bench copy in ``build/tb_lc_lp/``, ``make lc-lp-proof`` proves its gated units against A1's, and ``make lc-lp-mouth-overflow lc-lp-clock-channels`` judge its global route
    * - ``make signoff``
-     - ``make final``, ``make eco``, ``make eco-c``, ``make lc-final``, ``make eco-lc-a1`` and ``make lc-fast-final``, the whole sign-off run of each revision, the derivative, A1 and the speed grade (A1's after the derivative's, the speed grade's after C's), then the project's own checks on all six (``checks-lc`` includes the proofs of mutant 92 and the power against C, ``checks-lc-fast`` the area gate and the power limit; ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``)
+     - ``make final``, ``make eco``, ``make eco-c``, ``make lc-final``, ``make eco-lc-a1``, ``make lc-fast-final`` and ``make lc-lp-final``, the whole sign-off run of each revision, the derivative, A1 and both grades (A1's after the derivative's, the speed grade's after C's, the low-power grade's after A's), then the project's own checks on all seven (``checks-lc`` includes the proofs of mutant 92 and the power against C, ``checks-lc-fast`` the area gate and the power limit, ``checks-lc-lp`` the area gate, the proof against A1 and the clock channels; ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``)
    * - ``make handoff``
-     - The views for chip integration of each revision in ``build/handoff/a/``, ``b/`` and ``c/``, and of the derivative in ``lc/`` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order, and the derivative's spare-cell list); ``make view-compare sdc-pessimism mode-pin-arrivals`` check and measure them, ``make view-diff-c handoff-c-same`` compare C's with B's, ``make view-diff-lc`` the derivative's with C's; A1's views, spare list and mask list are in ``lc_a1/``, and ``make view-diff-lc-a1`` compares them with A0's; the speed grade's views and spare list are in ``lc_fast/``, and ``make view-diff-lc-fast`` compares its arcs, outline and pins with A0's
+     - The views for chip integration of each revision in ``build/handoff/a/``, ``b/`` and ``c/``, and of the derivative in ``lc/`` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order, and the derivative's spare-cell list); ``make view-compare sdc-pessimism mode-pin-arrivals`` check and measure them, ``make view-diff-c handoff-c-same`` compare C's with B's, ``make view-diff-lc`` the derivative's with C's; A1's views, spare list and mask list are in ``lc_a1/``, and ``make view-diff-lc-a1`` compares them with A0's; the speed grade's views and spare list are in ``lc_fast/``, and ``make view-diff-lc-fast`` compares its arcs, outline and pins with A0's; the low-power grade's are in ``lc_lp/``, and ``make view-diff-lc-lp`` lists its changed arcs and holds its outline and pin places to A0's
    * - ``make same-design``
-     - Holds A, B, C, A0 and A1 to the digests of their releases (``runs/release_*.sha256``)
+     - Holds A, B, C, A0, A1 and the speed grade to the digests of their releases (``runs/release_*.sha256``)
    * - ``make lc-fast-a0-timing``
      - The released A0 timed at 6.734 ns with the speed grade's SDCs, every failing endpoint in a cause group
    * - ``make lc-mouth-overflow``
      - Global-route overflow at each channel mouth of the derivative's SRAM column
+   * - ``make lc-lp-power-record``
+     - A0's workload power by group beside the speed grade's, the register banks' load rates and the low-power grade's budget, from the sign-off runs of a build (``LP_POWER_FROM``)
    * - ``make -f model/model.mk cases model-check``
      - Regenerates the bench's case data from the reference model and runs the model's self-test
 
@@ -64,14 +69,14 @@ The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/
 - ``mutant-92-proof-bad``, ``mutant-92-proof-lc-bad``
 - ``lc-fast-a0-timing-bad``, ``lc-fast-area-gate-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``
 
-Note that ``same-design-bad`` alters a file of revision A only, so it does not show that a later level's digests are read (`release 1.5 <releases/release_1_5.rst>`__, Still open).
+``same-design-bad`` alters the routed DEF of each of the six levels that have release digests, and each level's manifest must fail on its own DEF.
 
 Layout pictures
 ---------------
 
-``make lc-fast-final`` draws the speed grade's routed layout as ``build/flow_lc_fast_eco/final.png``, and ``doc/layout_lc_fast.png`` is that picture from the release build of release 1.5. The README shows a copy scaled to 400 pixels wide, ``doc/layout_small.png``, made from it with ImageMagick::
+``make lc-lp-final`` draws the low-power grade's routed layout as ``build/flow_lc_lp_eco/final.png``, and ``doc/layout_lc_lp.png`` is that picture from the release build of release 1.6, as ``doc/layout_lc_fast.png`` is the speed grade's from release 1.5. The README shows a copy scaled to 400 pixels wide, ``doc/layout_small.png``, made from it with ImageMagick::
 
-   convert doc/layout_lc_fast.png -resize 400x -strip doc/layout_small.png
+   convert doc/layout_lc_lp.png -resize 400x -strip doc/layout_small.png
 
 The ``-strip`` option drops the time stamps, and two runs on the same picture gave identical files. The copy is made by hand and committed, and must be made again whenever the picture it is taken from changes.
 
@@ -91,6 +96,8 @@ Folders
      - The derivative's RTL files that differ from ``rtl/``, and its design description
    * - ``rtl_lc_fast/``, ``design_lc_fast.json``
      - The speed grade's RTL files that differ from the derivative's, and its design description
+   * - ``rtl_lc_lp/``, ``design_lc_lp.json``
+     - The low-power grade's RTL files that differ from the derivative's, and its design description
    * - ``eco/``
      - Stepping C's patch to the RTL and its design description; A1's patches to the RTL and the bench, and its design description
    * - ``tb/``, ``tests/cases/``
@@ -98,12 +105,12 @@ Folders
    * - ``model/``
      - The reference model
    * - ``constraints/``
-     - One SDC per mode (``func``, ``shift``) for each revision; revision B's read revision A's and tighten them, and the speed grade's stand alone at 6.734 ns
+     - One SDC per mode (``func``, ``shift``) for each revision; revision B's read revision A's and tighten them, and the speed grade's stand alone at 6.734 ns, the low-power grade's at 8.474 ns
    * - ``flow/``
-     - One script per stage, with ``settings.tcl``; the ``eco_`` scripts are revision B's, the ``eco_c_`` scripts revision C's, ``settings_lc.tcl``, ``settings_lc_b.tcl`` and ``spare_cells.tcl`` the derivative's, the ``eco_lc_a1_`` scripts A1's, and ``settings_lc_fast.tcl`` the speed grade's
+     - One script per stage, with ``settings.tcl``; the ``eco_`` scripts are revision B's, the ``eco_c_`` scripts revision C's, ``settings_lc.tcl``, ``settings_lc_b.tcl`` and ``spare_cells.tcl`` the derivative's, the ``eco_lc_a1_`` scripts A1's, ``settings_lc_fast.tcl`` the speed grade's, and ``settings_lc_lp.tcl`` the low-power grade's
    * - ``checks/``
      - The project's own checks of what sign-off does not measure
    * - ``signoff/``
-     - The sign-off configuration of each revision, of the derivative, of A1 and of the speed grade, and their locked limits
+     - The sign-off configuration of each revision, of the derivative, of A1 and of both grades, and their locked limits
    * - ``runs/``
      - The run table and the records of the runs that decided something
