@@ -1786,24 +1786,28 @@ lc-lp-drop-in-bad: $(addprefix $(HANDOFF)/lc/$(DESIGN),.lef .pins) $(addprefix $
 
 # CI
 # The sign-off command's RTL checks of every level and the layouts with their own checks run side
-# by side, in two makes, since each alone keeps part of the machine idle. The copies of RTL and
-# bench that both read are made first. The low-power grade's RTL checks run with the layouts,
-# whose group ends first.
-.PHONY: ci-signoff ci-builds
+# by side, in separate makes, since each alone keeps part of the machine idle. The copies of RTL
+# and bench that they read are made first. The low-power grade's RTL checks, proof and bench faults
+# have a group of their own.
+.PHONY: ci-signoff ci-builds ci-lp
 ci-signoff: signoff-ci signoff-b-ci signoff-c-ci signoff-lc-ci signoff-lc-a1-ci signoff-lc-fast-ci
 ci-builds: ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fixed-bad eco-c-changes-bad \
     lc-early lc-floorplan-check power-lc-bad lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
     lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
     lc-fast-recode-bench-bad lc-lp-early lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-floorplan-check \
-    lc-lp-check-bad lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad signoff-lc-lp-ci
+    lc-lp-check-bad
+ci-lp: signoff-lc-lp-ci lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad
 
 ci: rtl-c rtl-lc-a1 tb-lc-fast tb-lc-lp
 	@mkdir -p build
 	@$(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1 & signoff=$$!; \
+	    $(MAKE) --no-print-directory ci-lp > build/ci-lp.log 2>&1 & lp=$$!; \
 	    $(MAKE) --no-print-directory ci-builds; builds=$$?; \
 	    wait $$signoff; status=$$?; cat build/ci-signoff.log; \
 	    [ $$status -eq 0 ] || echo "ci: the sign-off group failed, see build/ci-signoff.log"; \
-	    exit $$(( builds || status ))
+	    wait $$lp; lp_status=$$?; cat build/ci-lp.log; \
+	    [ $$lp_status -eq 0 ] || echo "ci: the low-power group failed, see build/ci-lp.log"; \
+	    exit $$(( builds || status || lp_status ))
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD) $(FAST_BUILD) $(FAST_ECO_BUILD) \
