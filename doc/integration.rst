@@ -671,7 +671,7 @@ The grade adds 34 clock gates to A0's 19, on the crossbar's pin rows (read data,
 What the chip sees differently from A0:
 
 - ``ID`` reads 0x4B4D_0130.
-- Every arc of the timing views differs, because the layout is new. ``make handoff-lc-lp`` writes the views into ``build/handoff/lc_lp`` from the layout after the ECO stage (``build/flow_lc_lp_eco``). They are the same files as the other levels', with the grade's own spare-cell list.
+- Every arc of the timing views differs, because the layout is new. ``make handoff-lc-lp`` writes the views into ``build/handoff/lc_lp`` from the layout after the ECO stage (``build/flow_lc_lp_eco``). They are the same files as the other levels', with the grade's own spare-cell list. In the clean build of release 1.6, ``make view-diff-lc-lp`` found the largest change in ``ref_ready``'s setup, 1.14 ns longer than A0's at the slow corner, and ``make view-compare`` held all six views within 10 ps of the block's own port timing. Sign-off met every port budget.
 - The scan chains are stitched by placement on the new layout, so the order of the flops along each chain differs from A0's.
 
 Not run
@@ -683,4 +683,3 @@ Not run
 - No simulation of a change of ``scan_en`` between shift and capture was run. Its arrivals above are the timer's.
 - Static IR drop rests on the assumed chip grid above. The chip's own drop and the real feed points are not known.
 - The timing views leave out the SDC's bounds between ``clk`` and ``pclk``, because no port path crosses between the clocks.
-- No views of the low-power grade have been written yet, and its port timing and the arrivals of ``scan_en`` and ``test_mode`` at its loads have not been measured.

@@ -10,6 +10,10 @@ The notes of each release give the figures of one clean build of it and what sta
      - Commit
      - Adds
      - Signed off
+   * - `1.6 <release_1_6.rst>`__
+     - ``5ac7147``
+     - Low-power grade ``kosciuszko_lc_lp`` at 118 MHz in A0's place, 19.63 mW
+     - C, A0, A1, both grades
    * - `1.5 <release_1_5.rst>`__
      - ``7f92fdb``
      - Speed grade ``kosciuszko_lc_fast`` at 148.5 MHz
