@@ -18,7 +18,7 @@ Continuous integration
 - the speed grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the bad inputs of its power limit, and the proof of its λ recode and the check of its products with their bad inputs
 - the low-power grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the floorplan stage stopped by a missed area gate, and the proof of its clock gates against A1 with its planted faults on the proof and on the bench
 
-On a fresh clone of ``63eb62c`` with an empty home, ``.ci/run`` passed in 15 min 55 s. One after the other, the same checks had taken 22 min 28 s (`release 1.5 <releases/release_1_5.rst>`__).
+``make ci`` runs three groups side by side: the sign-off command's RTL checks of the six earlier levels, the layouts with their own checks, and the low-power grade's RTL checks, proof and bench faults. On a fresh clone of ``c2130eb`` with an empty home and nothing else running, ``.ci/run`` passed in 14 min 0 s (`release 1.6 <releases/release_1_6.rst>`__). The bad inputs that need a routed layout or a sign-off run (``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-power-record-bad``, ``lc-lp-clock-channels-bad``) run in the release build, not in CI.
 
 Make targets
 ------------
@@ -60,7 +60,7 @@ Make targets
 Bad inputs
 ----------
 
-The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/`` or generated, by targets ending in ``-bad``. Such a target passes only when its check fails on the bad input with the expected message. CI runs ``check-bad``, ``eco-changes-bad``, ``eco-fixed-bad``, ``eco-c-changes-bad``, ``power-lc-bad``, ``lc-fast-area-gate-bad``, ``power-lc-fast-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad`` and ``mask-list-ci``. The release build of release 1.5 also ran these after ``make handoff``, and each bad input was caught:
+The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/`` or generated, by targets ending in ``-bad``. Such a target passes only when its check fails on the bad input with the expected message. CI runs ``check-bad``, ``eco-changes-bad``, ``eco-fixed-bad``, ``eco-c-changes-bad``, ``power-lc-bad``, ``lc-fast-area-gate-bad``, ``power-lc-fast-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``, ``mask-list-ci``, ``lc-lp-area-gate-bad``, ``lc-lp-area-gate-stop-bad``, ``lc-lp-check-bad``, ``lc-lp-proof-bad`` and ``lc-lp-bench-bad``. The release build of release 1.6 also ran these after ``make handoff``, and each bad input was caught:
 
 - ``checks-bad``, ``checks-b-bad``, ``checks-c-bad``, ``checks-lc-fast-bad``
 - ``view-compare-bad``, ``view-diff-c-bad``, ``lef-compare-bad``, ``sdc-pessimism-fast-bad``
@@ -68,6 +68,7 @@ The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/
 - ``power-lc-bad``, ``power-lc-fast-bad``, ``lc-mouth-overflow-bad``, ``check-bad``, ``lc-check-bad``
 - ``mutant-92-proof-bad``, ``mutant-92-proof-lc-bad``
 - ``lc-fast-a0-timing-bad``, ``lc-fast-area-gate-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``
+- ``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-proof-bad``, ``lc-lp-bench-bad``, ``lc-lp-power-record-bad``
 
 ``same-design-bad`` alters the routed DEF of each of the six levels that have release digests, and each level's manifest must fail on its own DEF.
 

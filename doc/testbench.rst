@@ -461,14 +461,14 @@ The grade's RTL change puts clock gates on the crossbar's pin rows and on the sk
      - The skid gate opens only while the output register is free, so a word accepted while the output waits is replaced by a stale one.
      - The proof and the bench.
 
-The grade's sign-off configuration so far declares only the derivative's three head-queue faults against the bench. The two gate faults are to join them.
+The grade's sign-off configuration declares both gate faults against the bench, beside the derivative's three head-queue faults. In the clean build of release 1.6 sign-off caught all five: the data gate's fault in the workload run (reference beat 111) and the skid gate's in the first backpressure run (reference beat 1).
 
 The project's own checks of the grade (``make checks-lc-lp``) take their planted faults from the grade's own files, since it replaces ``skid_buffer`` and ``merge_xbar``:
 
 - ``make lc-lp-x-after-reset-bad``: ``tests/cases/lc_lp_reset_removed.patch``, the skid buffer's output valid register without its reset, must leave a control output unknown after reset.
 - ``make lc-lp-decision-latency-bad``: ``tests/cases/lc_lp_late_first_write.patch``, a merge's first write four edges later, must exceed the decision latency of 7 edges.
 
-A partial sign-off run of the grade's RTL with the bench copy, before the first layout, passed the lock, design and bench checks (16 of 16 bench items) with ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066, A0's figures, and a second partial run passed coverage (4 of 4 items). The mutants, the proof, the planted faults and the runs on the netlists had not been run to the end when this section was written.
+The clean build of release 1.6 ran the bench on the grade's RTL and netlists: 16 of 16 bench items and 24 of 24 netlist runs passed, with ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066, A0's figures. Coverage was 99.58% of lines (1,421 of 1,427) and 99.58% of branches (712 of 715). All 30 mutants were caught, and 19 of 20 control mutants, the survivor being mutant 92, which ``make mutant-92-proof`` proves equivalent. ``make lc-lp-proof`` passed, and both of its bad inputs failed it.
 
 Readings of the specification
 -----------------------------
