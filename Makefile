@@ -1631,7 +1631,7 @@ checks-lc-lp: lc-lp-area-gate lc-lp-floorplan-check lc-lp-proof lc-lp-clock-chan
 	@$(MAKE) --no-print-directory tb-lc-lp
 	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) BENCH_DIR=$(LPC_BENCH_DIR) LATENCY_NESTED_CASES=$(LPC_NESTED_CASES) LATENCY_PERIOD=$(LPC_PERIOD) \
 	    x-after-reset decision-latency
-	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) BUILD=$(LP_ECO_BUILD) FLOORPLAN_DB=$(LP_BUILD)/floorplan.odb outline-check
+	@$(MAKE) --no-print-directory lc-lp-outline-check
 
 # The planted faults of the reset and latency checks sit in the low-power grade's own skid buffer
 # and crossbar, since it replaces both files.
@@ -1639,6 +1639,44 @@ checks-lc-lp-bad: lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-check-bad l
     lc-lp-clock-channels-bad
 	@$(LC_LP_ECO_MAKE) CHECKS=$(LPC_CHECKS) CHECKED=$(LP_ECO_BUILD) scan-shift-bad hold-buffers-bad
 	@$(LC_LP_MAKE) CHECKS=$(LPC_CHECKS) outline-check-bad
+	@$(MAKE) --no-print-directory lc-lp-outline-check-bad
+
+# OUTLINE
+# A drop-in keeps A0's outline exactly, from the floorplan to the routed layout, and the start of
+# its core is held to the 56% ceiling with the mouth blockages counted, and reported. A0's outline
+# is read from its own floorplan.
+.PHONY: lc-lp-outline-check lc-lp-outline-check-bad
+define lc_lp_outline
+	@mkdir -p $(LPC_CHECKS)
+	@status=0; \
+	    FLOW_INPUT=$(LC_BUILD)/floorplan.odb $(PNR) checks/outline_check.tcl > $(LPC_CHECKS)/$(2)_a0.log 2>&1 || status=1; \
+	    grep '^outline:' $(LPC_CHECKS)/$(2)_a0.log > $(LPC_CHECKS)/$(2)_a0.outline || status=1; \
+	    for stage in floorplan final; do \
+	        database=$$([ $$stage = floorplan ] && echo $(LP_BUILD)/floorplan.odb || echo $(LP_ECO_BUILD)/final.odb); \
+	        FLOW_INPUT=$$database FLOW_UTILIZATION_CEILING=1 $(1) $(PNR) checks/outline_check.tcl > $(LPC_CHECKS)/$(2)_$$stage.log 2>&1 || status=1; \
+	        grep '^outline:' $(LPC_CHECKS)/$(2)_$$stage.log > $(LPC_CHECKS)/$(2)_$$stage.outline; \
+	    done; \
+	    cat $(LPC_CHECKS)/$(2)_floorplan.log $(LPC_CHECKS)/$(2)_final.log > $(LPC_CHECKS)/$(2).log; \
+	    for stage in floorplan final; do \
+	        if [ -s $(LPC_CHECKS)/$(2)_a0.outline ] && cmp -s $(LPC_CHECKS)/$(2)_a0.outline $(LPC_CHECKS)/$(2)_$$stage.outline; then \
+	            echo "PASS outline of the $$stage equal to A0's" >> $(LPC_CHECKS)/$(2).log; \
+	        else echo "FAIL outline of the $$stage differs from A0's" >> $(LPC_CHECKS)/$(2).log; status=1; fi; \
+	    done; \
+	    echo $$status > $(LPC_CHECKS)/$(2).log.rc
+endef
+
+lc-lp-outline-check:
+	$(call need,$(LC_BUILD)/floorplan.odb $(LP_BUILD)/floorplan.odb $(LP_ECO_BUILD)/final.odb,outline)
+	$(call lc_lp_outline,,outline)
+	$(call passed,$(LPC_CHECKS)/outline.log,outline,^(outline|PASS|placed|floorplan))
+
+# A start over the ceiling, and an outline one site wider than A0's
+lc-lp-outline-check-bad:
+	$(call need,$(LC_BUILD)/floorplan.odb $(LP_BUILD)/floorplan.odb $(LP_ECO_BUILD)/final.odb,outline)
+	$(call lc_lp_outline,FLOW_CASE=tests/cases/lc_lp_start_over.tcl,start_over)
+	$(call caught,$(LPC_CHECKS)/start_over.log,outline,^FAIL floorplan: start)
+	$(call lc_lp_outline,FLOW_CASE=tests/cases/lc_lp_outline_one_site.tcl,one_site)
+	$(call caught,$(LPC_CHECKS)/one_site.log,outline,^FAIL outline of the floorplan differs)
 
 # AREA GATE
 # The speed grade's gate on A0's core, where the settings must also fix the outline

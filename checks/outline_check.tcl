@@ -49,9 +49,35 @@ foreach inst [[block] getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 set figure [format "cells %.0f um2, SRAMs %.0f um2, utilization %.3f" $cell_area $macro_area $utilization]
 
+# MOUTH BLOCKAGES
+# The share of each partial blockage west of the SRAM column that cells may not fill, as the area
+# gate counts it. Channel and band blockages at the column are left to the cells.
+set column_left {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend column_left [[$inst getBBox] xMin] }
+}
+set blocked 0.0
+if {[llength $column_left]} {
+    set column_left [tcl::mathfunc::min {*}$column_left]
+    foreach blockage [[block] getBlockages] {
+        set density [$blockage getMaxDensity]
+        if {$density <= 0.0 || $density >= 100.0} continue
+        set box [$blockage getBBox]
+        if {[$box xMin] >= $column_left} continue
+        set blocked [expr {$blocked + [microns [$box dx]] * [microns [$box dy]] * (100.0 - $density) / 100.0}]
+    }
+}
+set start [expr {($cell_area + $macro_area + $blocked) / ($width * $height)}]
+
 # The target holds at the floorplan, before placement. A placed database only reports its share.
+# A level that keeps another level's outline is held to the target as a ceiling and reports its
+# start, which its own cells may leave below the band.
 if {$placed} {
     puts "placed: $figure"
+} elseif {[info exists ::env(FLOW_UTILIZATION_CEILING)]} {
+    puts [format "floorplan: %s, %.3f with %.0f um2 of mouth blockages" $figure $start $blocked]
+    verdict [expr {$start <= $target_utilization + 1e-9}] \
+        [format "floorplan: start %.3f of the kept core, at most %.3f" $start $target_utilization]
 } else {
     verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance + 1e-9}] \
         [format "floorplan: %s, target %.2f +/- %.2f" $figure $target_utilization $utilization_tolerance]
