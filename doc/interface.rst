@@ -142,6 +142,12 @@ Every CU sends at least one candidate word, and its last word carries ``cand_las
 
 A set may leave before the previous CU's cost has arrived only when its CU is the first child (quadrant 0) of the previous CU, because its contents cannot depend on that cost. Engines must therefore keep ``ref_ready`` independent of their own progress or accept at least one set ahead.
 
+These rules are judged on the transfers at the ports:
+
+- A set counts as offered in the cycle in which ``ref_valid`` rises for its first beat, and the rule above on a set that leaves before the previous CU's cost is judged there.
+- Stepping C's rule on the cost is judged on the transfers. A ``cost_ready`` that is high while no cost is offered changes nothing at the port and is allowed.
+- A cost and the next CU's first candidate word transferred on the same edge are in order.
+
 Decision rule
 -------------
 
@@ -323,11 +329,13 @@ Malformed input
    * - Cost with a depth tag other than the CU's depth
      - The cost is used as if the tag were right, and the status flag ``err_depth`` is set.
    * - CU without ``cand_last``, stepping C
-     - The cost is never accepted. ``cost_ready`` stays low and later candidate words count as the same CU's, so no set, merge or decision follows. Clearing ``enable`` or asserting ``presetn`` does not end this. Only ``rst_n`` recovers the core. ``err_last`` is not set.
+     - The cost is never accepted. ``cost_ready`` stays low and later candidate words count as the same CU's, so no set, merge or decision follows. Clearing ``enable`` or asserting ``presetn`` does not end this. Only ``rst_n`` recovers the core. ``err_last`` is not set, since no cost of such a CU is taken, so stepping C never sets it. While the CU holds the port, ``STATUS`` shows the core running in that CTU.
    * - Cost offered before the CU's ``cand_last``, steppings A and B
      - ``cost_ready`` is high during the candidate phase, so the cost is accepted. The candidate phase ends, the words already received stand, and ``err_last`` is set. Words of the CU that were never received leave its state undefined for later sets. This is the erratum of these steppings, and a CU without ``cand_last`` ends the same way.
    * - Candidate word or cost when no CU expects one
      - Not accepted: ``cand_ready`` and ``cost_ready`` stay low.
+
+The reference model gives the outcome of steppings A and B for a CU without ``cand_last`` (its cost taken and ``err_last`` set), and its data after such a CU are those of steppings A and B. Stepping C's outcome is the one stated above; the model does not give it.
 
 Registers
 ---------
@@ -377,7 +385,49 @@ Read data comes from one register, which is loaded once in each access: on the f
      - RO
      - Part and stepping (Identification)
 
-``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` are snapshots that the core refreshes continuously through a handshake. A change in the core shows in them within 12 ``pclk`` cycles.
+``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` are snapshots that the core refreshes continuously through a handshake. A change in the core shows in them within 12 ``pclk`` cycles. After a reset they read 0 for a few cycles more (Resets, Windows after a release).
+
+A core that is out of reset and has not been enabled, or has stopped after ``enable`` was cleared, is stopped at a CTU boundary: ``STATUS.running`` reads 0 and ``STATUS.idle`` 1, with the position of the next CTU. ``STATUS.generation`` belongs to the core: only ``rst_n`` clears it.
+
+APB timing
+^^^^^^^^^^
+
+Edges are the rising edges of ``pclk``. An access has its setup phase (``psel`` high, ``penable`` low) and its access phase (``psel`` and ``penable`` high), which ends at the edge where ``pready`` is high, its transfer edge. The block answers an access at the first edge at which ``psel`` is high, ``pready`` is low and the register logic is out of reset: at that edge it loads ``prdata`` and ``pslverr`` and raises ``pready``. Outside the windows after ``presetn`` (Resets) that is the edge that ends the setup phase, so an access has no wait state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Cycle
+     - ``pready``
+     - ``pslverr``
+     - ``prdata``
+   * - Between accesses (``psel`` low), whatever ``penable``, ``pwrite``, ``paddr`` and ``pwdata`` do
+     - 0
+     - 0
+     - Held: the data loaded by the last access
+   * - Setup phase
+     - 0
+     - 0
+     - Held
+   * - Access phase before the answer (wait states)
+     - 0
+     - 0
+     - Held
+   * - Access phase after the answer, up to and including the transfer edge
+     - 1
+     - 1 for an access to an unlisted address or a write to a read-only register or of a size out of range, else 0
+     - A read: the register's value at the answer edge. A write or a refused access: 0.
+   * - After the transfer edge, with the next access's setup phase at once or later
+     - 0
+     - 0
+     - Held
+   * - While ``presetn`` is asserted, and in the window after its release
+     - 0
+     - 0
+     - 0
+
+A write takes effect at its transfer edge. ``prdata``, ``pready`` and ``pslverr`` change at no other edge than an answer edge, the edge after it, and ``presetn``.
 
 Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pending set. Writing 1 to ``COMMIT[0]`` copies the pending set into a held register and requests the core. A commit written while ``COMMIT[0]`` reads 1 is ignored, and later writes to the pending set do not change the held copy. The core takes the whole held set in one step at its next CTU boundary: before it starts a CTU, or at once while it is stopped or disabled. The generation count then increments, and ``COMMIT[0]`` clears once the acknowledge has returned. ``COMMIT[0]`` may clear up to 12 ``pclk`` cycles before ``STATUS`` shows the new generation. A commit written while the core is in reset is cancelled at once.
 
@@ -441,6 +491,10 @@ Requests that meet
      - Changes the pending set only.
    * - Candidate words, merges of decided CUs and fetches for a set on one memory
      - Invisible at the ports. Sets carry the values defined above whatever the order inside.
+   * - Commit and a CTU start near each other, with any offset
+     - The same rule. The take counts one step of ``STATUS.generation`` for each commit, never two, and a commit of an unchanged set changes nothing else.
+   * - ``enable`` cleared near a CTU start
+     - The core samples ``enable``, through its ``clk`` synchronizer, in the cycle in which it would start the CTU. If it sees 0 there, it stops at that boundary: no set of that CTU leaves, and ``STATUS`` shows it idle at that CTU. If not, the CTU runs to its end, its decision word is sent, and the core stops at the next boundary, where ``STATUS`` shows it idle at the next CTU. Either is allowed. No set leaves after the core has stopped, until ``enable`` is set again.
    * - ``ref_ready`` low during a set, ``dec_ready`` low at a CTU close, ``cost_valid`` early
      - Only delay; no value changes. An early ``cost_valid`` is only delay in stepping C. In steppings A and B it is the erratum above.
 
@@ -456,13 +510,60 @@ Both resets are asserted asynchronously and released through a synchronizer in t
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core stops at once. ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low while it is asserted and until the core restarts. Sets and decision words in progress are lost. The core restarts at CTU (0, 0) with the default configuration (1920 by 1080, lambda 64) once enabled. APB stays usable: ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0 while the core is in reset, a pending commit is cancelled (``COMMIT[0]`` reads 0), and the pending registers keep their values.
+     - The core stops at once. ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low while it is asserted and until the core restarts. Sets and decision words in progress are lost, whether their beats wait at the port, behind a low ``ref_ready``, or inside the block, and so are candidate words and costs in progress. The core restarts at CTU (0, 0) with the default configuration (1920 by 1080, lambda 64) and generation 0 once enabled, and its first set is that CTU's first. APB stays usable: ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0 while the core is in reset, a pending commit is cancelled (``COMMIT[0]`` reads 0), and the pending registers and ``CTRL`` keep their values.
    * - ``presetn`` alone
-     - The registers return to their reset values, so ``enable`` becomes 0. ``pready`` is low while it is asserted. The core drops a commit that it has not taken, finishes its CTU and then waits for ``enable``. In stepping C a CU without ``cand_last`` keeps the CTU from finishing. Its active configuration and position are kept.
+     - The registers return to their reset values, so ``enable`` becomes 0, and the read data clears to 0. ``pready`` is low while it is asserted. The core drops a commit that it has not taken, finishes its CTU and then waits for ``enable``. In stepping C a CU without ``cand_last`` keeps the CTU from finishing. Its active configuration, position and generation are kept.
    * - Both
      - Both effects.
 
-An access may start in the first cycle after a reset is released. On APB it waits until ``pready`` rises and then completes normally. On the core side no port transfers until the synchronized ``rst_n`` has been released, and the first set may leave a few cycles after that.
+Windows after a release
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each side of the register block sees a reset of the other clock's domain through a two-stage synchronizer of its own, so each reset reaches beyond its release for two edges of each clock. Edges below are rising edges of ``pclk``, counted from the release: edge 1 is the first edge after it. A release close enough to an edge to meet its setup time may count from the edge after; the bench releases the resets away from the edges. These outcomes follow from the synchronizers' depth and hold for every stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - After the release of
+     - Edges
+     - What the register side does
+   * - ``presetn``
+     - 1 and 2
+     - Still in reset: ``pready``, ``pslverr`` and ``prdata`` are 0 and no access is answered. An access that started before or in this window waits (APB timing).
+   * - ``presetn``
+     - 3 on
+     - Answers accesses. An access whose setup phase ends at edge 1 is answered at edge 3 and transfers at edge 4 (two wait states), one whose setup phase ends at edge 2 has one wait state, and from edge 3 on none.
+   * - ``presetn``
+     - Answers at 3 to 5
+     - ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0: the snapshot registers were cleared with the register logic and the first snapshot has not arrived.
+   * - ``presetn``
+     - Answers at 6 to 9
+     - They show a snapshot of the core. The first one, loaded at edge 5, can date from the assertion of ``presetn``; the next arrives from edge 8 or 9 on.
+   * - ``presetn``
+     - Answers from 10 on
+     - They show the core as at any time, within 12 ``pclk`` cycles of a change.
+   * - ``rst_n``
+     - From the assertion to edge 2
+     - The register side still holds the core in reset. A write to ``COMMIT`` whose transfer edge falls in this window completes with ``pready`` and no ``pslverr``, and the commit is cancelled: ``COMMIT[0]`` reads 0 at once, no set is taken and the generation stays 0. Reads and the other writes complete as at any time.
+   * - ``rst_n``
+     - Transfer from edge 3 on
+     - A commit is taken as usual.
+   * - ``rst_n``
+     - Answers up to 5
+     - ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0.
+   * - ``rst_n``
+     - Answers from 6 on
+     - They show the core, which left reset with the defaults, generation 0 and position (0, 0). The first snapshot may show the core neither running nor idle, the state of its first cycle out of reset; it shows ``running`` or ``idle`` within 12 ``pclk`` cycles of the release.
+
+On the ``clk`` side the core leaves reset at the third edge of ``clk`` after ``rst_n`` rises, and no port transfers before it. The first set may leave a few cycles after that. A ``presetn`` alone clears ``enable``, which the core sees two ``clk`` edges later.
+
+Test mode
+^^^^^^^^^
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, except that both resets reach their logic straight from the pins and bypass every reset synchronizer. The windows above then close at the release: the register logic answers an access at the first edge after ``presetn`` rises, so an access that starts in the first cycle after the release has no wait state, and a commit whose transfer edge follows the release of ``rst_n`` is taken. The snapshot registers read 0 until the first snapshot arrives through the status handshake's own synchronizers, within 12 ``pclk`` cycles. ``scan_en`` at 1 shifts the scan chains and is outside this specification's functional behaviour.
+
+The bench checks in test mode: ``pready`` low while ``presetn`` is asserted, an access waiting through ``presetn`` that completes after it, an access in the first cycle after the release with no wait state, the registers at their reset values, ``STATUS`` during and after ``rst_n``, and a commit taken. It returns to functional mode before the case starts.
 
 Throughput figures
 ------------------
