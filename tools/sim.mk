@@ -70,3 +70,57 @@ $(addprefix bench-4state-,$(BENCH_RUNS)): bench-4state-%:
 	$(call bench_verdict,$(BENCH_BUILD)/$*.4state.log,$* in four states)
 
 bench-4state: $(addprefix bench-4state-,$(BENCH_RUNS))
+
+# EVERY LEVEL
+# bench-LEVEL builds the bench on one level's RTL, from a copy of tb/ with that level's expected ID
+# patched in, and runs the twelve lines at the level's own clk period. BENCH_OUT keeps the builds
+# of one user apart from another's. bench-q2-LEVEL runs the extra backpressure seeds of design
+# review Q2, which sign-off's limit of twelve runs keeps out of the design descriptions.
+BENCH_OUT ?= build/bench
+BENCH_LEVELS := a c lc lc_a1 lc_fast lc_lp
+level_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+LEVEL_RTL_a = $(call level_files,design.json)
+LEVEL_RTL_c = $(call level_files,eco/kosciuszko_c.json)
+LEVEL_RTL_lc = $(call level_files,design_lc.json)
+LEVEL_RTL_lc_a1 = $(call level_files,eco/kosciuszko_lc_a1.json)
+LEVEL_RTL_lc_fast = $(call level_files,design_lc_fast.json)
+LEVEL_RTL_lc_lp = $(call level_files,design_lc_lp.json)
+LEVEL_ID_PATCH_lc_a1 := eco/lc_a1_expected_id.patch
+LEVEL_ID_PATCH_lc_fast := tests/cases/lc_fast_expected_id.patch
+LEVEL_ID_PATCH_lc_lp := tests/cases/lc_lp_expected_id.patch
+LEVEL_PERIOD_lc_fast := 6.734
+level_period = $(or $(LEVEL_PERIOD_$(1)),8.474)
+Q2_RUNS := bp4 bp5 bp6 bp7 bp8 wl5 wl6
+Q2_bp4 := +test=backpressure +case=backpressure +seed=4
+Q2_bp5 := +test=backpressure +case=backpressure +seed=5
+Q2_bp6 := +test=backpressure +case=backpressure +seed=6
+Q2_bp7 := +test=backpressure +case=backpressure +seed=7
+Q2_bp8 := +test=backpressure +case=backpressure +seed=8
+Q2_wl5 := +test=backpressure +case=workload +seed=5
+Q2_wl6 := +test=backpressure +case=workload +seed=6
+
+.PHONY: $(addprefix bench-,$(BENCH_LEVELS)) $(addprefix bench-q2-,$(BENCH_LEVELS)) bench-levels bench-q2
+
+# The copy is made again on every call, so that it always holds the current bench.
+define bench_level_rules
+$(BENCH_OUT)/$(1)/obj/bench: FORCE
+	@rm -rf $(BENCH_OUT)/$(1)/tb && mkdir -p $(BENCH_OUT)/$(1) && cp -r tb $(BENCH_OUT)/$(1)/
+	$(if $(LEVEL_ID_PATCH_$(1)),@patch -s -d $(BENCH_OUT)/$(1) -p1 < $(LEVEL_ID_PATCH_$(1)) \
+	    || { echo "bench-$(1): $(LEVEL_ID_PATCH_$(1)) does not apply"; exit 1; })
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	    -Mdir $(BENCH_OUT)/$(1)/obj -o bench -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    tb/sg13g2_slgcp_1.sv $(LEVEL_RTL_$(1)) $(SRAM_MODELS) $(addprefix $(BENCH_OUT)/$(1)/,$(BENCH_FILES)) \
+	    > $(BENCH_OUT)/$(1)/build.log 2>&1 || { grep -m5 '^%Error' $(BENCH_OUT)/$(1)/build.log; exit 1; }
+
+bench-$(1): $(BENCH_OUT)/$(1)/obj/bench
+	@printf '%s\n' $(foreach run,$(BENCH_RUNS),'$(run) $(RUN_$(run))') \
+	    | checks/bench_runs.sh $$< $(BENCH_OUT)/$(1) $(call level_period,$(1)) $(1)
+
+bench-q2-$(1): $(BENCH_OUT)/$(1)/obj/bench
+	@printf '%s\n' $(foreach run,$(Q2_RUNS),'q2_$(run) $(Q2_$(run))') \
+	    | checks/bench_runs.sh $$< $(BENCH_OUT)/$(1) $(call level_period,$(1)) $(1)
+endef
+$(foreach level,$(BENCH_LEVELS),$(eval $(call bench_level_rules,$(level))))
+
+
