@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/checks.mk
 include tools/formal.mk
+include tools/sim.mk
 .DEFAULT_GOAL := all
 
 DESIGN := kosciuszko
