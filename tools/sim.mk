@@ -124,3 +124,20 @@ endef
 $(foreach level,$(BENCH_LEVELS),$(eval $(call bench_level_rules,$(level))))
 
 
+
+# Q2 SEEDS
+# The derivative's levels and stepping C, each with the seven seeds; the bad input puts A0's
+# read-ahead fault into a copy of its RTL, and every seed must fail on it.
+.PHONY: bench-q2 bench-q2-bad
+bench-q2: bench-q2-c bench-q2-lc bench-q2-lc_a1 bench-q2-lc_fast bench-q2-lc_lp
+
+Q2_BAD := $(BENCH_OUT)/q2_bad
+bench-q2-bad:
+	@rm -rf $(Q2_BAD) && mkdir -p $(Q2_BAD)/src && cp -r rtl rtl_lc $(Q2_BAD)/src/
+	@patch -s -d $(Q2_BAD)/src -p1 < tests/cases/lc_read_before_commit.patch
+	@$(MAKE) --no-print-directory -s bench-q2-lc BENCH_OUT=$(Q2_BAD) LEVEL_RTL_lc="$(addprefix $(Q2_BAD)/src/,$(LEVEL_RTL_lc))" \
+	    > $(Q2_BAD)/verdicts.log 2>&1; true
+	@cat $(Q2_BAD)/verdicts.log
+	@if [ $$(grep -c ': FAIL' $(Q2_BAD)/verdicts.log) -ne $(words $(Q2_RUNS)) ]; then \
+	    echo "bench-q2: the read-ahead fault passed a seed"; exit 1; fi
+	@echo "bench-q2: bad input caught by all $(words $(Q2_RUNS)) seeds"
