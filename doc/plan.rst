@@ -836,6 +836,8 @@ The first synthesis gave 548,422 um2 of cells after scan, 27,532 um2 under A0 an
 
 The layout that is signed off keeps these blockages, 8,496 um2 of the 27,776 um2 left. Larger ones (90 um at 30%, 17,810 um2) did not lower the overflow.
 
+Start of the core. The requirements' 56% sizes an outline from the level's own cells, and it is the most that we place beside the SRAM strips. A0's outline was sized that way, to A0's cells. The gates free 27,532 um2 of cells, so the grade starts at 54.8% of A0's core, 55.2% with the mouth blockages. A core sized to the grade's own cells at 56% would be about 1.5% smaller, but every pin of the block would move in the chip, which the drop-in exists to avoid. A level that keeps another level's outline is therefore held to 56% as a ceiling, through the area gate, and its start is reported rather than held to the band below it. The grade's outline check (``make lc-lp-outline-check``) reads A0's outline from A0's floorplan and requires the grade's floorplan and routed layout to equal it exactly, and it requires the start, with the mouth blockages, to be at most 0.560 of that core. Its bad inputs (``make lc-lp-outline-check-bad``) add 1,000 unplaced flops, which take the start to 0.583, and widen the core and die by one site. Each must be caught.
+
 Layout
 ^^^^^^
 
