@@ -141,3 +141,48 @@ bench-q2-bad:
 	@if [ $$(grep -c ': FAIL' $(Q2_BAD)/verdicts.log) -ne $(words $(Q2_RUNS)) ]; then \
 	    echo "bench-q2: the read-ahead fault passed a seed"; exit 1; fi
 	@echo "bench-q2: bad input caught by all $(words $(Q2_RUNS)) seeds"
+
+# MERGE HOLD PROBE
+# The bench with checks/merge_hold_probe.sv bound into the walk counts the cycles in which a word or
+# cost of the CU in progress waits on a port that a merge holds (design review A1-3). It runs the
+# twelve lines, the seeds of review Q2 and 50 random cases of the model. It prints counts and fails
+# only when a run fails or prints none. Outside CI.
+MERGE_HOLD_OUT ?= build/merge_hold
+MERGE_HOLD_LEVELS := c lc
+MERGE_HOLD_CASES := $(MERGE_HOLD_OUT)/cases
+MERGE_HOLD_THREADS ?= 8
+
+.PHONY: merge-hold-probe $(addprefix merge-hold-probe-,$(MERGE_HOLD_LEVELS))
+merge-hold-probe: $(addprefix merge-hold-probe-,$(MERGE_HOLD_LEVELS))
+
+$(MERGE_HOLD_CASES)/probe_049/cfg.hex: checks/merge_hold_cases.py model/gen_cases.py model/kosciuszko_model.py
+	@rm -rf $(MERGE_HOLD_CASES) && mkdir -p $(MERGE_HOLD_OUT)
+	@python3 checks/merge_hold_cases.py --out $(MERGE_HOLD_CASES) --count 50 --seed 1 > $(MERGE_HOLD_OUT)/cases.log
+
+define merge_hold_rules
+$(MERGE_HOLD_OUT)/$(1)/obj/bench: FORCE
+	@rm -rf $(MERGE_HOLD_OUT)/$(1)/tb && mkdir -p $(MERGE_HOLD_OUT)/$(1) && cp -r tb $(MERGE_HOLD_OUT)/$(1)/
+	$(if $(LEVEL_ID_PATCH_$(1)),@patch -s -d $(MERGE_HOLD_OUT)/$(1) -p1 < $(LEVEL_ID_PATCH_$(1)) \
+	    || { echo "merge-hold-probe-$(1): $(LEVEL_ID_PATCH_$(1)) does not apply"; exit 1; })
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	    -Mdir $(MERGE_HOLD_OUT)/$(1)/obj -o bench -j $(MERGE_HOLD_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    tb/sg13g2_slgcp_1.sv $(LEVEL_RTL_$(1)) $(SRAM_MODELS) $(addprefix $(MERGE_HOLD_OUT)/$(1)/,$(BENCH_FILES)) \
+	    checks/merge_hold_probe.sv > $(MERGE_HOLD_OUT)/$(1)/build.log 2>&1 \
+	    || { grep -m5 '^%Error' $(MERGE_HOLD_OUT)/$(1)/build.log; exit 1; }
+
+merge-hold-probe-$(1): $(MERGE_HOLD_OUT)/$(1)/obj/bench $(MERGE_HOLD_CASES)/probe_049/cfg.hex
+	@printf '%s\n' $(foreach run,$(BENCH_RUNS),'$(run) $(RUN_$(run))') $(foreach run,$(Q2_RUNS),'q2_$(run) $(Q2_$(run))') \
+	    | checks/merge_hold_runs.sh $$< $(MERGE_HOLD_OUT)/$(1) $(call level_period,$(1)) $(MERGE_HOLD_CASES)
+endef
+$(foreach level,$(MERGE_HOLD_LEVELS),$(eval $(call merge_hold_rules,$(level))))
+
+# The runner given the bench without the monitor must fail, because it prints no counts.
+.PHONY: merge-hold-probe-bad
+merge-hold-probe-bad: $(BENCH_OUT)/c/obj/bench
+	@mkdir -p $(MERGE_HOLD_OUT)/bad
+	@printf '%s\n' 'workload $(RUN_workload)' | checks/merge_hold_runs.sh $< $(MERGE_HOLD_OUT)/bad 8.474 \
+	    > $(MERGE_HOLD_OUT)/bad.log 2>&1; rc=$$?; cat $(MERGE_HOLD_OUT)/bad.log; \
+	    if [ $$rc -eq 0 ]; then echo "merge-hold-probe: the bench without the monitor passed"; exit 1; fi; \
+	    grep -q 'counts: none' $(MERGE_HOLD_OUT)/bad.log || { echo "merge-hold-probe: failed for another reason"; exit 1; }
+	@echo "merge-hold-probe: bad input caught"
