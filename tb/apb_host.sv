@@ -1,4 +1,4 @@
-// APB requester of the testbench, with the checks on pready.
+// APB requester of the testbench, with the checks on pready, pslverr and prdata.
 module apb_host
   import bench_pkg::*;
 (
@@ -20,6 +20,8 @@ module apb_host
   int accesses = 0;            // completed accesses, for the watchdog
   int ending = 0;              // accesses whose completing edge is the next rising edge
   int last_waits = 0;          // wait states of the last completed access
+  int last_answer = 0;         // edge after the release of presetn that answered the last access
+  int last_transfer = 0;       // transfer edge of the last access, in edge_count
 
   // PREADY DURING AND AFTER RESET
   // The register logic stays in reset for two pclk edges after the release, so pready
@@ -42,6 +44,92 @@ module apb_host
       fail($sformatf("pready is high at pclk edge %0d after presetn was released", edges_since_reset + 1));
   end
 
+  // EDGE RECORD
+  // The bus lines are taken at the rising edge, where the requester holds them steady. The
+  // block answers at an edge where presetn is high and its synchronizer has let the register
+  // logic go: from edge 3 after the release, or from edge 1 in test mode.
+  int edge_count = 0;          // rising edges since the start
+  int edge_after_release = 0;  // the last edge, counted from the release of presetn
+  bit edge_answers = 1'b0;     // the register logic was out of reset at the last edge
+  bit edge_select = 1'b0;
+  bit edge_enable = 1'b0;
+  bit edge_write = 1'b0;
+  logic [11:0] edge_address = '0;
+  int setup_edge = 0;          // edge that ended the setup phase of the access in progress
+
+  always @(posedge pclk) begin
+    edge_count++;
+    edge_after_release = presetn ? edges_since_reset + 1 : 0;
+    edge_answers = presetn && edge_after_release >= (test_mode ? 1 : 3);
+    edge_select = psel;
+    edge_enable = penable;
+    edge_write = pwrite;
+    edge_address = paddr;
+    if (psel && !penable) setup_edge = edge_after_release;
+  end
+
+  // TIMING TABLE
+  // The outputs are taken half a cycle after each rising edge. From the last sample and the
+  // bus lines at the edge, the edge either answers an access, with pready high, or leaves
+  // pready and pslverr low and prdata as it was. presetn clears all three at once. A sample
+  // in the time step of a presetn change is not checked, because the reset reaches the
+  // outputs only after the bench's own processes in that step, and it leaves them at 0.
+  bit         sampled = 1'b0;
+  bit         ready_before = 1'b0;
+  logic [31:0] held_data = '0;   // prdata as the table expects it between answers
+  bit         reset_seen = 1'b0;
+  realtime    presetn_change = -1.0;
+
+  always @(presetn) presetn_change = $realtime;
+
+  always @(negedge presetn) reset_seen = 1'b1;
+
+  always @(negedge pclk) begin
+    bit answer;
+    if (!armed) begin
+      sampled = 1'b0;
+    end else if ($realtime == presetn_change || !sampled) begin
+      held_data = presetn && sampled ? held_data : '0;
+      ready_before = 1'b0;
+      reset_seen = 1'b0;
+      sampled = 1'b1;
+    end else begin
+      if (reset_seen || !presetn) begin
+        held_data = '0;
+        ready_before = 1'b0;
+      end
+      reset_seen = 1'b0;
+      answer = edge_answers && edge_select && !ready_before;
+      if (!presetn || !edge_answers) begin
+        if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0)
+          fail($sformatf("pready %b, pslverr %b, prdata 0x%08h %s, expected all 0", pready, pslverr, prdata,
+                         pick(!presetn, "while presetn is asserted",
+                              $sformatf("at pclk edge %0d after presetn was released", edge_after_release))));
+      end else if (answer && pready !== 1'b1) begin
+        fail($sformatf("APB %s of 0x%03h with its setup phase ended at pclk edge %0d after presetn was released got no answer at edge %0d, expected %0d wait states",
+                       pick(edge_write, "write", "read"), edge_address, setup_edge, edge_after_release,
+                       edge_after_release - setup_edge));
+      end else if (!answer && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== held_data)) begin
+        fail($sformatf("pready %b, pslverr %b, prdata 0x%08h after pclk edge %0d after presetn was released, %s, expected 0, 0 and 0x%08h held",
+                       pready, pslverr, prdata, edge_after_release,
+                       pick(!edge_select, "between accesses",
+                            pick(ready_before, "after the transfer edge",
+                                 pick(!edge_enable, "in the setup phase", "in a wait state"))),
+                       held_data));
+      end else if (answer) begin
+        if ($isunknown(pslverr) || $isunknown(prdata))
+          fail($sformatf("APB %s of 0x%03h answered with pslverr %b, prdata %h", pick(edge_write, "write", "read"), edge_address,
+                         pslverr, prdata));
+        if ((edge_write || pslverr) && prdata !== 32'h0)
+          fail($sformatf("APB %s of 0x%03h answered with pslverr %b and prdata 0x%08h, expected prdata 0",
+                         pick(edge_write, "write", "read"), edge_address, pslverr, prdata));
+        held_data = prdata;
+      end
+      ready_before = pready;
+      sampled = 1'b1;
+    end
+  end
+
   // ACCESS
   // The requester drives and samples on the falling edge of pclk, half a cycle away from the
   // edges where the block samples and updates, so that no simulator's ordering of the rising
@@ -52,6 +140,8 @@ module apb_host
                         output logic [31:0] read_data, output bit error, input bit at_once = 1'b0);
     int waits = 0;
     int start_count;
+    int setup_end;
+    int first_able = -1;
     if (!at_once) @(negedge pclk);
     psel = 1'b1;
     penable = 1'b0;
@@ -62,7 +152,9 @@ module apb_host
     @(posedge pclk);
     @(negedge pclk);
     penable = 1'b1;
+    setup_end = edge_count;
     forever begin
+      if (first_able < 0 && edge_answers) first_able = edge_count;
       if (presetn && pready) begin
         ending++;
         break;
@@ -78,8 +170,18 @@ module apb_host
     read_data = prdata;
     error = pslverr;
     last_waits = waits;
+    last_answer = edge_after_release;
+
+    // The answer comes at the first edge from the end of the setup phase at which the
+    // register logic is out of reset, and at no other.
+    if (first_able != edge_count)
+      fail($sformatf("APB %s of 0x%03h with its setup phase ended at pclk edge %0d after presetn was released took %0d wait states, expected %s%s",
+                     pick(write, "write", "read"), address, edge_after_release - waits, waits,
+                     first_able < 0 ? $sformatf("more than %0d", waits) : $sformatf("%0d", first_able - setup_end),
+                     pick(test_mode, " in test mode", "")));
     @(posedge pclk);
     @(negedge pclk);
+    last_transfer = edge_count;
     psel = 1'b0;
     penable = 1'b0;
     accesses++;

@@ -491,6 +491,157 @@ module kosciuszko_tb;
   endtask
 
   // ENABLE
+  // An access that transfers this long before the first set of a CTU is offered reaches the
+  // core through its synchronizer at about the cycle in which the CTU starts.
+  localparam real START_LEAD_NS = 70.0;
+
+  real start_latency_ns = 0.0;      // from the release of a CTU's last cost to its next CTU's first set
+  int stopped_at_start = 0;
+  int stopped_after_ctu = 0;
+  int taken_before_ctu = 0;
+  int taken_before_next = 0;
+  int enable_clears = 0;
+
+  function automatic int last_cost(int ctu);
+    return traffic.cu_cost_entry[traffic.ctu_end_set[ctu] - 1];
+  endfunction
+
+  // The hold never goes past the one that run_through sets in the last CTU.
+  function automatic int hold_after(int ctu);
+    return ctu < traffic.ctu_count - 1 ? last_cost(ctu) : final_hold(traffic.ctu_count - 1);
+  endfunction
+
+  // The engines wait before the last cost of the CTU ahead of ctu.
+  task automatic hold_before_start(int ctu);
+    if (traffic.engines_beyond(last_cost(ctu - 1)))
+      fail($sformatf("bench: the engines passed the last cost of CTU %0d before it was held", ctu - 1));
+    traffic.hold_entry = last_cost(ctu - 1);
+    wait_at_hold();
+    wait_clk(20);
+  endtask
+
+  // Releases the held cost on a falling pclk edge and starts an access there after steps pclk
+  // cycles, so that its transfer edge comes 30 ns + steps pclk cycles after the release.
+  task automatic release_and_write(logic [11:0] address, logic [31:0] data, int steps, int hold);
+    @(negedge pclk);
+    traffic.hold_entry = hold;
+    repeat (steps) @(negedge pclk);
+    write_register(address, data, 1'b1);
+  endtask
+
+  function automatic int start_steps(int offset);
+    return $rtoi((start_latency_ns - START_LEAD_NS - 30.0) / PCLK_PERIOD_NS + 0.5) + offset;
+  endfunction
+
+  task automatic measure_start(int ctu);
+    realtime released;
+    int first = traffic.set_first_beat[ctu_first_set(ctu)];
+    hold_before_start(ctu);
+    @(negedge pclk);
+    released = $realtime;
+    traffic.hold_entry = hold_after(ctu);
+    while (!(ref_valid && traffic.beats_done == first)) @(posedge clk);
+    start_latency_ns = $realtime - released;
+    note($sformatf("CTU %0d: first set offered %0.1f ns after the release of the last cost before it", ctu, start_latency_ns));
+  endtask
+
+  // Enable cleared near the start of ctu. Returns the next CTU whose start can be met.
+  task automatic clear_near_start(int ctu, int offset, output int next);
+    logic [31:0] status;
+    int column;
+    int row;
+    hold_before_start(ctu);
+    release_and_write(CTRL_ADDR, 32'h0, start_steps(offset), final_hold(traffic.ctu_count - 1));
+    enable_clears++;
+    poll_register(STATUS_ADDR, STATUS_IDLE, STATUS_IDLE, 4000, $sformatf("enable cleared near the start of CTU %0d", ctu));
+    read_register(STATUS_ADDR, status);
+    column = status[20:16];
+    row = status[25:21];
+    if (column == traffic.ctu_column[ctu] && row == traffic.ctu_row[ctu]) begin
+      wait_clk(500);
+      if (traffic.sets_done != traffic.ctu_end_set[ctu - 1] || traffic.decisions_done != ctu)
+        fail($sformatf("enable cleared %0d pclk cycles from the start of CTU %0d: STATUS shows the core idle at that CTU, but %0d of its sets and %0d decisions followed",
+                       offset, ctu, traffic.sets_done - traffic.ctu_end_set[ctu - 1], traffic.decisions_done - ctu));
+      check_snapshot(STATUS_ADDR, stopped_status(ctu), $sformatf("stopped at the start of CTU %0d", ctu));
+      stopped_at_start++;
+      next = ctu + 1;
+    end else if (column == traffic.ctu_column[ctu + 1] && row == traffic.ctu_row[ctu + 1]) begin
+      wait_decisions(ctu + 1);
+      wait_clk(500);
+      if (traffic.sets_done != traffic.ctu_end_set[ctu])
+        fail($sformatf("enable cleared %0d pclk cycles from the start of CTU %0d: the core stopped after it, but %0d sets of CTU %0d followed",
+                       offset, ctu, traffic.sets_done - traffic.ctu_end_set[ctu], ctu + 1));
+      check_snapshot(STATUS_ADDR, stopped_status(ctu + 1), $sformatf("stopped after CTU %0d", ctu));
+      stopped_after_ctu++;
+      next = ctu + 2;
+    end else begin
+      fail($sformatf("enable cleared %0d pclk cycles from the start of CTU %0d: STATUS shows the core idle at CTU (%0d, %0d), expected CTU (%0d, %0d) or (%0d, %0d)",
+                     offset, ctu, column, row, traffic.ctu_column[ctu], traffic.ctu_row[ctu], traffic.ctu_column[ctu + 1],
+                     traffic.ctu_row[ctu + 1]));
+    end
+    note($sformatf("enable cleared %0d pclk cycles from the expected start of CTU %0d: the core stopped %s", offset, ctu,
+                   pick(next == ctu + 1, "at that CTU", "after it")));
+    traffic.hold_entry = hold_after(next - 1);
+    write_register(CTRL_ADDR, 32'h1);
+  endtask
+
+  // Commit of the active set near the start of ctu. It must step the generation exactly once
+  // and change nothing else.
+  task automatic commit_near_start(int ctu, int offset, output int next);
+    logic [31:0] status;
+    int stepped;
+    write_register(PIC_SIZE_ADDR, size_word(case_width(), case_height()));
+    write_register(LAMBDA_ADDR, 32'(case_lambda()));
+    hold_before_start(ctu);
+    release_and_write(COMMIT_ADDR, 32'h1, start_steps(offset), hold_after(ctu));
+    wait_sets(ctu_first_set(ctu) + 1);
+    wait_pclk(SNAPSHOT_PCLKS + 1);
+    read_register(STATUS_ADDR, status);
+    stepped = (int'(status[15:8]) - generation + 256) % 256;
+    if (stepped == 1) begin
+      check_register(COMMIT_ADDR, 32'h0, $sformatf("commit taken before CTU %0d", ctu));
+      taken_before_ctu++;
+      next = ctu + 1;
+    end else if (stepped == 0) begin
+      check_register(COMMIT_ADDR, 32'h1, $sformatf("commit waiting for the start of CTU %0d", ctu + 1));
+      traffic.hold_entry = final_hold(traffic.ctu_count - 1);
+      poll_register(COMMIT_ADDR, 32'h1, 32'h0, 4000, $sformatf("commit near the start of CTU %0d", ctu));
+      traffic.hold_entry = hold_after(ctu + 1);
+      wait_pclk(SNAPSHOT_PCLKS + 1);
+      read_register(STATUS_ADDR, status);
+      stepped = (int'(status[15:8]) - generation + 256) % 256;
+      taken_before_next++;
+      next = ctu + 2;
+    end
+    if (stepped != 1)
+      fail($sformatf("commit %0d pclk cycles from the start of CTU %0d: STATUS.generation moved from %0d to %0d, expected one step",
+                     offset, ctu, generation, status[15:8]));
+    generation = (generation + 1) % 256;
+    check_register(ACTIVE_SIZE_ADDR, size_word(case_width(), case_height()), $sformatf("unchanged set committed near CTU %0d", ctu));
+    check_register(ACTIVE_LAMBDA_ADDR, 32'(case_lambda()), $sformatf("unchanged set committed near CTU %0d", ctu));
+    note($sformatf("commit %0d pclk cycles from the expected start of CTU %0d: taken before %s", offset, ctu,
+                   pick(next == ctu + 1, "that CTU", "the next")));
+  endtask
+
+  // Enable clears and commits alternate over the CTU starts from first to last. The enable
+  // offsets alternate in sign, so that both outcomes can be reached.
+  task automatic meet_ctu_starts(int first, int last);
+    int ctu = first + 1;
+    bit commit = 1'b0;
+    measure_start(first);
+    while (ctu <= last) begin
+      int next;
+      if (commit) begin
+        commit_near_start(ctu, draw(9) - 4, next);
+      end else begin
+        int offset = 1 + draw(4);
+        clear_near_start(ctu, enable_clears % 2 == 0 ? -offset : offset, next);
+      end
+      commit = !commit;
+      ctu = next;
+    end
+  endtask
+
   task automatic test_enable();
     int cu;
     if (traffic.ctu_count < 7) fail("the enable test needs a case of seven CTUs or more");
@@ -547,16 +698,113 @@ module kosciuszko_tb;
     if (traffic.sets_done != traffic.ctu_end_set[4]) fail("a set of CTU 5 left while the core was disabled");
     write_register(CTRL_ADDR, 32'h1);
 
+    // Enable cleared and an unchanged set committed near CTU starts
+    meet_ctu_starts(6, traffic.ctu_count - 2);
     run_through(traffic.ctu_count - 1);
+
+    // The same again from CTU 1 of the case
+    traffic.engines_on = 1'b0;
+    core_reset(MIN_RESET_NS);
+    wait_pclk(3);
+    start_case("enable, second pass");
+    meet_ctu_starts(1, traffic.ctu_count - 2);
+    run_through(traffic.ctu_count - 1);
+    note($sformatf("enable cleared near a CTU start: %0d times stopped at that CTU, %0d times after it; unchanged sets committed near a CTU start: %0d taken before that CTU, %0d before the next",
+                   stopped_at_start, stopped_after_ctu, taken_before_ctu, taken_before_next));
+    if (stopped_at_start == 0 || stopped_after_ctu == 0)
+      fail($sformatf("enable cleared near CTU starts reached %0d stops at the CTU and %0d after it, expected each at least once",
+                     stopped_at_start, stopped_after_ctu));
   endtask
 
   // CORE RESET
+  int core_reset_case = 0;          // 1: ref_ready holds a beat, 2: spilled beats read back
+  int stall_start_cycle = 0;
+  int stall_cycles = 0;
+  int stall_end_beats = 0;
+
+  // The register side holds the core in reset up to pclk edge 2 after the release, so a commit
+  // that transfers there completes normally and is cancelled.
+  task automatic commit_after_release(string when);
+    realtime released = $realtime;
+    realtime transfer;
+    logic [31:0] read_data;
+    bit error;
+    apb.access(1'b1, COMMIT_ADDR, 32'h1, read_data, error, 1'b1);
+    transfer = $realtime - PCLK_PERIOD_NS / 2.0;
+    if (transfer - released <= PCLK_PERIOD_NS || transfer - released > 2.0 * PCLK_PERIOD_NS)
+      fail($sformatf("bench: the commit after rst_n (%s) transferred %0.1f ns after the release, not at pclk edge 2",
+                     when, transfer - released));
+    if (error || read_data !== 32'h0)
+      fail($sformatf("commit at pclk edge 2 after rst_n (%s): pslverr %b, read data 0x%08h, expected no pslverr and read data 0",
+                     when, error, read_data));
+    check_register(COMMIT_ADDR, 32'h0, $sformatf("commit at pclk edge 2 after rst_n, read at once (%s)", when),
+                   32'hFFFF_FFFF, 1'b1);
+  endtask
+
+  task automatic check_commit_cancelled(string when);
+    string what = $sformatf("commit at pclk edge 2 after rst_n cancelled (%s)", when);
+    wait_pclk(SNAPSHOT_PCLKS + 1);
+    check_register(ACTIVE_SIZE_ADDR, DEFAULT_SIZE, what);
+    check_register(ACTIVE_LAMBDA_ADDR, DEFAULT_LAMBDA, what);
+    check_register(STATUS_ADDR, 32'h0, what, 32'h0000_FF00);
+    check_register(COMMIT_ADDR, 32'h0, what);
+  endtask
+
+  task automatic note_reset_landing(string what);
+    int set = traffic.sets_done;
+    int beat = set < traffic.set_count ? traffic.beats_done - traffic.set_first_beat[set] : 0;
+    note($sformatf("rst_n asserted for %0.0f ns %s: set %0d, beat %0d, ref_ready held low for %0d cycles, %0d beats transferred since",
+                   MIN_RESET_NS, what, set, beat, stall_cycles, traffic.beats_done - stall_end_beats));
+  endtask
+
+  // ref_ready is held low from a beat of a set. Without spill the reset lands in the stall.
+  // With spill the stall lasts until the block has produced the whole set, and the reset lands
+  // after more than eight beats of it have transferred, which on the derivative is while the
+  // head queue reads spilled beats back.
+  task automatic reset_in_stall(int set, int beat, bit spill);
+    int first = traffic.set_first_beat[set] + beat;
+    int moved = 9 + draw(12);
+    traffic.ref_hold_beat = first;
+    while (!(ref_valid && !ref_ready && traffic.beats_done == first)) @(posedge clk);
+    stall_start_cycle = traffic.cycle;
+    if (!spill) begin
+      wait_clk(20 + draw(200));
+      stall_cycles = traffic.cycle - stall_start_cycle;
+      stall_end_beats = traffic.beats_done;
+      if (!(ref_valid && !ref_ready && traffic.beats_done == first))
+        fail($sformatf("bench: beat %0d of set %0d is no longer waiting on ref_ready", beat, set));
+    end else begin
+      int length = 300 + draw(200);
+      void'($value$plusargs("spill_stall_cycles=%d", length));
+      wait_clk(length);
+      traffic.ref_hold_beat = -1;
+      stall_cycles = traffic.cycle - stall_start_cycle;
+      stall_end_beats = traffic.beats_done;
+      while (traffic.beats_done < first + moved) @(posedge clk);
+      if (traffic.sets_done != set)
+        fail($sformatf("bench: set %0d ended before the reset", set));
+    end
+    #(draw_ns(clk_period_ns));
+    note_reset_landing(pick(spill, "after a stall of a whole set", "while ref_ready holds a beat"));
+    core_reset_case = spill ? 2 : 1;
+    traffic.ref_hold_beat = -1;
+    core_reset(MIN_RESET_NS);
+    core_reset_case = 0;
+    commit_after_release(pick(spill, "spilled beats", "beat held"));
+    check_commit_cancelled(pick(spill, "spilled beats", "beat held"));
+    wait_sets(1);
+    note($sformatf("restart from CTU (%0d, %0d) after rst_n %s", traffic.ctu_column[0], traffic.ctu_row[0],
+                   pick(spill, "during the read-back", "during the stall")));
+  endtask
+
   task automatic test_rst_core();
     int target;
+    int beat;
     int cu;
     traffic.eager = 1'b1;
     power_up(200.0);
     check_active(1920, 1080, 64, "default configuration after power-up");
+    write_register(LAMBDA_ADDR, 32'd77);
     traffic.engines_on = 1'b1;
     write_register(CTRL_ADDR, 32'h1);
 
@@ -576,11 +824,14 @@ module kosciuszko_tb;
     check_register(PIC_SIZE_ADDR, DEFAULT_SIZE, "during rst_n");
     write_register(COMMIT_ADDR, 32'h1);
     check_register(COMMIT_ADDR, 32'h0, "commit written during rst_n is cancelled at once");
+    write_register(PIC_SIZE_ADDR, size_word(1280, 720));
     wait_pclk(draw(4));
     #(draw_ns(PCLK_PERIOD_NS));
     rst_n = 1'b1;
     generation = 0;
+    commit_after_release("decision 0 held");
     check_register(CTRL_ADDR, 32'h1, "first cycle after rst_n", 32'hFFFF_FFFF, 1'b1);
+    check_commit_cancelled("decision 0 held");
 
     // During the candidate words of a CU in CTU 1, with a commit pending
     cu = ctu_first_set(1) + 10;
@@ -607,10 +858,28 @@ module kosciuszko_tb;
     #(draw_ns(PCLK_PERIOD_NS));
     rst_n = 1'b1;
     generation = 0;
+    commit_after_release("commit pending");
     check_active(1920, 1080, 64, "restart after rst_n with a cancelled commit");
     check_register(COMMIT_ADDR, 32'h0, "restart after rst_n");
+    check_register(STATUS_ADDR, 32'h0, "restart after rst_n, commit at pclk edge 2 cancelled", 32'h0000_FF00);
     check_register(PIC_SIZE_ADDR, size_word(64, 64), "pending set kept through rst_n");
     check_register(LAMBDA_ADDR, 32'd100, "pending set kept through rst_n");
+
+    // Minimum reset while ref_ready holds a beat in CTU 0 or 1, then the whole case
+    target = draw(traffic.ctu_end_set[1]);
+    beat = 5 + draw(traffic.set_first_beat[target + 1] - traffic.set_first_beat[target] - 5);
+    reset_in_stall(target, beat, 1'b0);
+    run_through(traffic.ctu_count - 1);
+
+    // Minimum reset while the beats of a stalled 64x64 set are read back
+    traffic.engines_on = 1'b0;
+    core_reset(MIN_RESET_NS);
+    commit_after_release("core disabled");
+    check_commit_cancelled("core disabled");
+    traffic.hold_entry = final_hold(traffic.ctu_count - 1);
+    traffic.engines_on = 1'b1;
+    write_register(CTRL_ADDR, 32'h1);
+    reset_in_stall(ctu_first_set(1), 0, 1'b1);
 
     // The whole case from its start
     run_through(traffic.ctu_count - 1);
@@ -666,8 +935,53 @@ module kosciuszko_tb;
   endtask
 
   // APB RESET
+  // Waits until an access started now is answered at the given edge after presetn's
+  // release or later.
+  task automatic wait_answer_edge(int first_answer);
+    while (apb.edges_since_reset < first_answer - 1) @(posedge pclk);
+  endtask
+
+  // A snapshot register read in the first pclk cycle after presetn's release waits for the
+  // register logic, is answered at edge 3 and reads 0.
+  task automatic check_at_once(logic [11:0] address, string when);
+    check_register(address, 32'h0, $sformatf("at once after %s, answered at pclk edge 3", when), 32'hFFFF_FFFF, 1'b1);
+    if (apb.last_waits != 2 || apb.last_answer != 3)
+      fail($sformatf("read of %s at once after %s took %0d wait states and was answered at pclk edge %0d, expected 2 and edge 3",
+                     register_name(address), when, apb.last_waits, apb.last_answer));
+  endtask
+
+  // From the assertion of presetn up to the first edge at which the register logic can answer,
+  // prdata reads 0, whatever the last read left in it.
+  task automatic watch_cleared_read_data(logic [31:0] held_read, string when);
+    int samples = 0;
+    if (held_read == 32'h0) fail($sformatf("bench: the read before %s left 0 in prdata", when));
+    @(negedge pclk);
+    while (!presetn || !apb.edge_answers) begin
+      if (prdata !== 32'h0)
+        fail($sformatf("prdata reads 0x%08h %s of %s, expected 0 (0x%08h before it)", prdata,
+                       pick(presetn, $sformatf("at pclk edge %0d after the release", apb.edge_after_release), "during the assertion"),
+                       when, held_read));
+      samples++;
+      @(negedge pclk);
+    end
+    if (samples < 6) fail($sformatf("bench: prdata was sampled only %0d times through %s", samples, when));
+  endtask
+
+  // Answers from edge 10 on show the core as at any time: the configuration of the case, the
+  // CTU in progress, the generation kept and running 0, since presetn cleared the enable.
+  task automatic check_kept_snapshots(int ctu, string when);
+    logic [31:0] kept = status_word(1'b0, 1'b0, 1'b0, 1'b0, generation, traffic.ctu_column[ctu], traffic.ctu_row[ctu]);
+    wait_answer_edge(10);
+    check_register(STATUS_ADDR, kept, {"from pclk edge 10 after ", when});
+    check_register(ACTIVE_SIZE_ADDR, size_word(case_width(), case_height()), {"from pclk edge 10 after ", when});
+    check_register(ACTIVE_LAMBDA_ADDR, 32'(case_lambda()), {"from pclk edge 10 after ", when});
+    if (traffic.decisions_done > ctu)
+      fail($sformatf("bench: CTU %0d ended before its snapshots were read after %s", ctu, when));
+  endtask
+
   task automatic test_rst_apb();
     int cu;
+    logic [31:0] held_read;
     power_up(200.0);
     test_mode_resets();
     start_case("rst_apb");
@@ -676,11 +990,20 @@ module kosciuszko_tb;
     wait_sets(ctu_first_set(1) + 4 + draw(8));
     wait_clk(draw(20));
     #(draw_ns(clk_period_ns));
-    note($sformatf("presetn asserted in CTU 1 after set %0d", traffic.sets_done));
+    read_register(PIC_SIZE_ADDR, held_read);
+    #(draw_ns(clk_period_ns));
+    note($sformatf("presetn asserted in CTU 1 after set %0d, prdata 0x%08h", traffic.sets_done, held_read));
     presetn = 1'b0;
-    #(100.0 + draw_ns(40.0));
-    presetn = 1'b1;
-    check_register(CTRL_ADDR, 32'h0, "first access after presetn", 32'hFFFF_FFFF, 1'b1);
+    fork
+      begin
+        #(100.0 + draw_ns(40.0));
+        presetn = 1'b1;
+        check_at_once(ACTIVE_SIZE_ADDR, "presetn alone in CTU 1");
+      end
+      watch_cleared_read_data(held_read, "presetn alone in CTU 1");
+    join
+    check_kept_snapshots(1, "presetn alone in CTU 1");
+    check_register(CTRL_ADDR, 32'h0, "first access after presetn");
     check_register(COMMIT_ADDR, 32'h0, "after presetn");
     check_register(PIC_SIZE_ADDR, DEFAULT_SIZE, "after presetn");
     check_register(LAMBDA_ADDR, DEFAULT_LAMBDA, "after presetn");
@@ -706,7 +1029,9 @@ module kosciuszko_tb;
     presetn = 1'b0;
     #(100.0);
     presetn = 1'b1;
-    check_register(COMMIT_ADDR, 32'h0, "first access after presetn", 32'hFFFF_FFFF, 1'b1);
+    check_at_once(STATUS_ADDR, "presetn with a commit pending in CTU 3");
+    check_kept_snapshots(3, "presetn with a commit pending in CTU 3");
+    check_register(COMMIT_ADDR, 32'h0, "first access after presetn");
     release_hold();
     wait_decisions(4);
     poll_register(STATUS_ADDR, STATUS_IDLE, STATUS_IDLE, 200, "core stop after presetn");
@@ -811,6 +1136,84 @@ module kosciuszko_tb;
                    pick(kind == 1, $sformatf(", %0d of them after the core had taken it", taken), "")));
   endtask
 
+  // COMMIT ACROSS A CORE RESET
+  // rst_n alone for exactly the minimum length, asserted a drawn time after a pclk edge, so that
+  // its release stays away from the edges. A commit of a drawn set starts at a drawn point of
+  // each pclk cycle from the one of the assertion to the fourth after the release. The register
+  // side holds the core in reset up to edge 2 after the release, so a commit that transfers by
+  // then is cancelled, and one that transfers later is taken.
+  localparam int COMMIT_SWEEP_CYCLES = 9;
+  localparam int COMMIT_SWEEP_DRAWS = 3;
+
+  task automatic commit_sweep();
+    int cancelled = 0;
+    int taken = 0;
+    for (int cycle = 0; cycle < COMMIT_SWEEP_CYCLES; cycle++) begin
+      for (int point = 0; point < COMMIT_SWEEP_DRAWS; point++) begin
+        int width = draw_size(1912);
+        int height = draw_size(1088);
+        int lambda = 65 + draw(65000);
+        real assert_ns = 2.0 + draw_ns(16.0);
+        real start_ns = PCLK_PERIOD_NS * cycle + draw_ns(PCLK_PERIOD_NS);
+        int release_edge = 0;
+        int transfer = 0;
+        int after_release;
+        bit take;
+        logic [31:0] commit_read;
+        logic [31:0] size;
+        logic [31:0] lambda_read;
+        logic [31:0] status;
+        logic [31:0] expected_size;
+        logic [31:0] expected_lambda;
+        logic [31:0] expected_status;
+        string when;
+
+        write_register(PIC_SIZE_ADDR, size_word(width, height));
+        write_register(LAMBDA_ADDR, 32'(lambda));
+        @(posedge pclk);
+        fork
+          begin
+            #(assert_ns);
+            rst_n = 1'b0;
+            #(MIN_RESET_NS);
+            rst_n = 1'b1;
+            release_edge = apb.edge_count;
+          end
+          begin
+            #(start_ns);
+            write_register(COMMIT_ADDR, 32'h1, 1'b1);
+            transfer = apb.last_transfer;
+            read_register(COMMIT_ADDR, commit_read);
+          end
+        join
+
+        after_release = transfer - release_edge;
+        take = after_release >= 3;
+        when = $sformatf("commit of %0dx%0d, lambda %0d, started %0.2f ns after rst_n was asserted, transfer at pclk edge %0d after its release",
+                         width, height, lambda, start_ns - assert_ns, after_release);
+        if (!take && commit_read !== 32'h0)
+          fail($sformatf("COMMIT reads 0x%08h at once, expected 0 for a cancelled commit (%s)", commit_read, when));
+        if (take) poll_register(COMMIT_ADDR, 32'h1, 32'h0, 40, when);
+        wait_pclk(SNAPSHOT_PCLKS + 1);
+        read_register(ACTIVE_SIZE_ADDR, size);
+        read_register(ACTIVE_LAMBDA_ADDR, lambda_read);
+        read_register(STATUS_ADDR, status);
+        generation = take ? 1 : 0;
+        expected_size = take ? size_word(width, height) : DEFAULT_SIZE;
+        expected_lambda = take ? 32'(lambda) : DEFAULT_LAMBDA;
+        expected_status = status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, 0, 0);
+        if (size !== expected_size || lambda_read !== expected_lambda || status !== expected_status)
+          fail($sformatf("ACTIVE_SIZE 0x%08h, ACTIVE_LAMBDA 0x%08h, STATUS 0x%08h, expected 0x%08h, 0x%08h, 0x%08h: the commit %s (%s)",
+                         size, lambda_read, status, expected_size, expected_lambda, expected_status,
+                         pick(take, "taken", "cancelled"), when));
+        if (take) taken++;
+        else cancelled++;
+      end
+    end
+    note($sformatf("commit across the release of rst_n swept over %0d points: %0d cancelled, %0d taken",
+                   cancelled + taken, cancelled, taken));
+  endtask
+
   task automatic test_rst_min();
     real step_ns = 2.9;
     void'($value$plusargs("sweep_step_ns=%f", step_ns));
@@ -827,6 +1230,7 @@ module kosciuszko_tb;
       reset_sweep(kind, step_ns);
       first_ctu();
     end
+    commit_sweep();
     commit_now(case_width(), case_height(), case_lambda(), "before the whole case");
     traffic.engines_on = 1'b1;
     write_register(CTRL_ADDR, 32'h1);
@@ -1013,6 +1417,37 @@ module kosciuszko_tb;
     start_case("regs");
     commit_second_set(1'b1);
     run_through(traffic.ctu_count - 1);
+
+    // Accesses through presetn and in the window after it
+    write_register(LAMBDA_ADDR, 32'd4321);
+    fork
+      begin
+        @(negedge pclk);
+        #(draw_ns(PCLK_PERIOD_NS / 2.0));
+        presetn = 1'b0;
+        wait_pclk(5);
+        #(draw_ns(PCLK_PERIOD_NS / 2.0));
+        presetn = 1'b1;
+      end
+      check_register(LAMBDA_ADDR, DEFAULT_LAMBDA, "read under way when presetn was asserted");
+    join
+    if (apb.last_answer != 3)
+      fail($sformatf("a read under way when presetn was asserted was answered at pclk edge %0d after the release, expected 3",
+                     apb.last_answer));
+    for (int setup_end = 2; setup_end <= 3; setup_end++) begin
+      write_register(LAMBDA_ADDR, 32'd4321);
+      wait_pclk(1);
+      #(draw_ns(PCLK_PERIOD_NS / 2.0));
+      presetn = 1'b0;
+      wait_pclk(5);
+      #(draw_ns(PCLK_PERIOD_NS / 2.0));
+      presetn = 1'b1;
+      wait_pclk(setup_end - 1);
+      check_register(LAMBDA_ADDR, DEFAULT_LAMBDA, $sformatf("setup phase ended at pclk edge %0d after presetn", setup_end));
+      if (apb.last_waits != 3 - setup_end || apb.last_answer != 3)
+        fail($sformatf("a read with its setup phase ended at pclk edge %0d after presetn took %0d wait states and was answered at edge %0d, expected %0d and edge 3",
+                       setup_end, apb.last_waits, apb.last_answer, 3 - setup_end));
+    end
   endtask
 
   // MALFORMED INPUT

@@ -63,6 +63,7 @@ module neighbours
   bit ready_after_valid = 1'b0;     // ref_ready and dec_ready rise only after valid
   int ref_stall_percent = 0;
   int dec_stall_percent = 0;
+  int ref_hold_beat = -1;           // ref_ready held low while this beat of the case is next
   int gap_percent = 0;              // chance of a pause before a valid
   int gap_longest = 0;
   int overlap_percent = 0;          // chance that a cost is offered ahead of its CU's last word
@@ -645,7 +646,11 @@ module neighbours
   // READY POLICIES
   always @(posedge clk) begin
     if (armed) begin
-      ref_ready <= (!ready_after_valid || ref_valid) && draw_ready(ref_stall_percent, ref_burst);
+      // The hold takes no draw, so that runs without it keep their ready sequence.
+      if (ref_hold_beat >= 0 && beats_done + (ref_valid && ref_ready ? 1 : 0) == ref_hold_beat)
+        ref_ready <= 1'b0;
+      else
+        ref_ready <= (!ready_after_valid || ref_valid) && draw_ready(ref_stall_percent, ref_burst);
       dec_ready <= (!ready_after_valid || dec_valid) && !hold_decisions && draw_ready(dec_stall_percent, dec_burst);
     end
   end
