@@ -186,3 +186,39 @@ merge-hold-probe-bad: $(BENCH_OUT)/c/obj/bench
 	    if [ $$rc -eq 0 ]; then echo "merge-hold-probe: the bench without the monitor passed"; exit 1; fi; \
 	    grep -q 'counts: none' $(MERGE_HOLD_OUT)/bad.log || { echo "merge-hold-probe: failed for another reason"; exit 1; }
 	@echo "merge-hold-probe: bad input caught"
+
+# HEAD QUEUE PROBE
+# The core reset run with checks/head_queue_probe.sv bound into the derivative's head queue, which
+# reports the queue at each fall of rst_n and fails unless the stall case had a beat waiting at the
+# port and the read-back case had spilled beats waiting or being read. The bad input shortens the
+# read-back stall to nothing, and the probe must fail.
+SPILL_PROBE_OUT ?= build/spill_probe
+SPILL_PROBE_LEVELS := lc lc_a1 lc_fast lc_lp
+.PHONY: spill-probe spill-probe-bad $(addprefix spill-probe-,$(SPILL_PROBE_LEVELS))
+spill-probe: $(addprefix spill-probe-,$(SPILL_PROBE_LEVELS))
+
+define spill_probe_rules
+$(SPILL_PROBE_OUT)/$(1)/obj/bench: FORCE
+	@rm -rf $(SPILL_PROBE_OUT)/$(1)/tb && mkdir -p $(SPILL_PROBE_OUT)/$(1) && cp -r tb $(SPILL_PROBE_OUT)/$(1)/
+	$(if $(LEVEL_ID_PATCH_$(1)),@patch -s -d $(SPILL_PROBE_OUT)/$(1) -p1 < $(LEVEL_ID_PATCH_$(1)) \
+	    || { echo "spill-probe-$(1): $(LEVEL_ID_PATCH_$(1)) does not apply"; exit 1; })
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	    -Mdir $(SPILL_PROBE_OUT)/$(1)/obj -o bench -j 8 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    tb/sg13g2_slgcp_1.sv $(LEVEL_RTL_$(1)) $(SRAM_MODELS) $(addprefix $(SPILL_PROBE_OUT)/$(1)/,$(BENCH_FILES)) \
+	    checks/head_queue_probe.sv > $(SPILL_PROBE_OUT)/$(1)/build.log 2>&1 \
+	    || { grep -m5 '^%Error' $(SPILL_PROBE_OUT)/$(1)/build.log; exit 1; }
+
+spill-probe-$(1): $(SPILL_PROBE_OUT)/$(1)/obj/bench
+	@printf '%s\n' 'probe_rst_core $(RUN_rst_core)' | checks/bench_runs.sh $$< $(SPILL_PROBE_OUT)/$(1) $(call level_period,$(1)) $(1)
+	@grep 'probe:' $(SPILL_PROBE_OUT)/$(1)/probe_rst_core.log
+endef
+$(foreach level,$(SPILL_PROBE_LEVELS),$(eval $(call spill_probe_rules,$(level))))
+
+spill-probe-bad: $(SPILL_PROBE_OUT)/lc/obj/bench
+	@printf '%s\n' 'probe_no_spill $(RUN_rst_core) +spill_stall_cycles=0' \
+	    | checks/bench_runs.sh $< $(SPILL_PROBE_OUT)/lc 8.474 lc; rc=$$?; \
+	    if [ $$rc -eq 0 ]; then echo "spill-probe: a read-back case without spill passed"; exit 1; fi; \
+	    grep -q 'BENCH FAIL: probe: rst_n fell in the read-back case with no spilled beat' $(SPILL_PROBE_OUT)/lc/probe_no_spill.log \
+	    || { echo "spill-probe: failed for another reason"; exit 1; }
+	@echo "spill-probe: bad input caught"
