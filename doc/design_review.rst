@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before design work, in three pass
      - Q00 wins by split and is merged while Q010, which writes straight into a depth-2 split copy, sends its words. The plan's statements that no decided winner is written before the next CU at its depth is decided, and that a merge needs no interlock, were false.
      - Low
      - The rule is stated as it is built: ``merge_xbar`` holds every port at the chain top's depth and below, and the destination copy, from the cost to the end of the border moves (plan, Ordering on the single ports). The depth-3 alternation is restated for the copies that 8x8 CUs now use.
-     - None. A monitor bound into the block for a trace, outside the bench, counted no cycle in which a word of the CU in progress waited on a port held by a merge, and no cost that waited for a running merge, in any of the twelve runs on release 1.0 and again in full on a copy with the port fix of A2-2 (three runs stop early on release 1.0). This held with every cost beside its last word and with 60% ``ref_ready`` and 80% ``dec_ready`` stalls too. Every CU whose words could meet the hold has its set fetched after the merge has settled, and that set reads the border the merge writes. ``nested`` with ``merge_hold`` and ``cost_beside_last`` comes closest.
+     - None. A monitor bound into the block for a trace, outside the bench, counted no cycle in which a word of the CU in progress waited on a port held by a merge, and no cost that waited for a running merge, in any of the twelve runs on release 1.0 and again in full on a copy with the port fix of A2-2 (three runs stop early on release 1.0). This held with every cost beside its last word and with 60% ``ref_ready`` and 80% ``dec_ready`` stalls too. Every CU whose words could meet the hold has its set fetched after the merge has settled, and that set reads the border the merge writes. ``nested`` with ``merge_hold`` and ``cost_beside_last`` comes closest. Release 1.7 ran the monitor again on stepping C and A0 (498 runs each), A1 and both grades (351 to 426 runs) and A (31 runs), with no held cycle, and made no proof (G3 below).
    * - A1-4
      - The plan's word counts per CU size no longer matched what the copies held.
      - Low
@@ -266,12 +266,12 @@ The plan of the low-cost derivative was reviewed before it was written down here
      - A last flag stored in a slot would be unknown after reset, because the skid buffer loads the head slot while ``ref_valid`` is low.
      - Low
      - ``ref_last`` stays derived from the stream counter and the set's depth.
-     - ``x-after-reset``, ``rst_core``, ``rst_min``
+     - ``x-after-reset``, ``rst_core`` (with ``rst_n`` in a ``ref_ready`` stall and in a read-back of spilled beats since release 1.7, W2), ``rst_min``, ``make spill-probe``
    * - Q6
      - The read-return stages were not in the reset list and cleared only because a reset lasts more than two ``clk`` edges.
      - Low
      - Both stages are reset. Their slot index needs none.
-     - ``rst_core``, ``rst_min``
+     - ``rst_core`` (its reset during a read-back, with 2 reads in flight by ``make spill-probe``, since release 1.7), ``rst_min``. A stage out of the reset list would still clear in any reset of 80 ns, so no run can fail on it (W2).
    * - Q7
      - At ``REF_SETS`` = 2 two sets would share the queue and the SRAM addresses.
      - Low
@@ -493,3 +493,82 @@ Cases worked with no fault:
      - ``make lc-lp-area-gate-stop-bad`` (full blockages 400 um west of the d0 to d2 mouths, and the stage must stop before it writes a floorplan), and ``make lc-lp-area-gate-bad`` (settings that leave the outline free). The first floorplan run started at 0.5518 and kept the outline.
 
 The power record found that A0's tree does not have drive-2 leaves throughout, as the plan and P3 assumed. 208 of its 1,566 leaves are drive 4 or 8, the builder's own choice, and with the larger number of leaves that is the cause of the speed grade's lower tree (record Derivative A0 power by group, Clock trees). The same record puts A0's hold buffers at 0.066 mW, not about 0.3 mW.
+
+Review of release 1.6 and of the verification on every level (P6, W)
+---------------------------------------------------------------------
+
+Release 1.6 signed off the low-power grade on A0's outline. The review of what it landed read the closing record, the README, the layout picture, the settings overlay and the clock-channel check, and ran no flow. It gave P6, which continues the P rows above. A reviewer given the requirements, the plan and the project then read the interface, the testbench and its notes against the requirements' rules on resets, on requests that meet and on a specification complete enough to verify from. It confirmed four gaps carried since release 1.2 and gave W1 to W5. Release 1.7 answers them with no change to any released design. The results on each level are those of the release's clean build (Releases, release 1.7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P6
+     - The plan held the low-power grade both to A0's outline and to the requirements' 56% start. The gates free 27,532 um2 of cells, so the grade starts at 54.8% (55.2% with the mouth blockages), the outline check's band of 56% +/- 1% failed, and ``make signoff`` ended with an error on a release whose every sign-off level passed.
+     - Medium
+     - A level that keeps another level's outline is held to 56% as a ceiling through the area gate, and its start is reported (plan, Derivative low-power grade, Area gate). The grade's outline check holds A0's outline exactly, from the floorplan to the routed layout, and the start with the mouth blockages to at most 0.560 of A0's core.
+     - ``make lc-lp-outline-check`` (0.548, 0.552 with the blockages), with ``make lc-lp-outline-check-bad``: 1,000 unplaced flops (start 0.583) and an outline one site wider, each caught
+   * - W1
+     - A ``COMMIT`` written as ``rst_n`` rises completes with ``pready`` and no ``pslverr``, but the register side holds ``commit_request_q`` in reset through its own synchronizer of the core reset for two ``pclk`` edges, so the commit is dropped. The interface said only that a commit written in reset is cancelled, and the only access after an ``rst_n`` release was a read of ``CTRL``.
+     - High
+     - The interface states the window (Resets, Windows after a release): a commit whose transfer edge falls up to edge 2 after the release is cancelled, ``COMMIT[0]`` reading 0 at once, and one from edge 3 is taken. This follows from the synchronizer's stated depth and shows in ``COMMIT`` and the generation, so it is every stepping's behaviour, not an erratum.
+     - ``rst_core`` (a commit at once after each of five releases), ``rst_min`` (the commit swept over 27 points from the assertion to four cycles after the release: 15 cancelled, 12 taken); faults ``c_core_reset_unsynced``, ``c_commit_window``
+   * - W2
+     - No reset landed while ``ref_ready`` held beats back, so a spill count or read pointer of the derivative's head queue that survived ``rst_n`` would send old beats after the restart and pass all twelve runs. Rows Q5 and Q6 named runs that do not make that case.
+     - High
+     - ``rst_core`` asserts ``rst_n`` for exactly 80 ns while ``ref_ready`` holds a beat inside a set, and again while spilled beats are read back, and the case must pass from its start after each.
+     - ``rst_core`` on every level, ``make spill-probe`` (stall and spill in force on the derivative's four levels, bad input ``spill-probe-bad``); fault ``lc_spill_kept``
+   * - W3
+     - ``presetn`` alone clears the status snapshot, so a read of ``ACTIVE_SIZE`` or ``STATUS`` at once after its release returns 0, where the interface said the active configuration and position are kept. The bench's first read after the release waited past that window.
+     - Medium
+     - The interface states the window: answers at edges 3 to 5 after the release read 0, answers at 6 to 9 a snapshot that can date from the assertion, and from edge 10 the core as at any time. ``presetn`` also clears the read data.
+     - ``rst_apb`` (at-once reads of ``ACTIVE_SIZE`` and ``STATUS``, kept values from answer edge 10, read data 0 from the assertion); fault ``c_snapshot_kept``
+   * - W4
+     - No run reached an enable clear or a commit meeting a CTU start. The interface gave no outcome for the enable and allowed either CTU for the commit, but every commit in traffic landed in mid-CTU, so a take that raced the CTU start or counted the generation twice would pass.
+     - Medium
+     - The interface gives both outcomes of an enable cleared near a CTU start, with ``STATUS`` showing which, and one generation step per commit (Requests that meet). The ``enable`` run clears ``CTRL`` and commits an unchanged set at drawn offsets around CTU starts.
+     - ``enable`` (stops at the CTU 4 times and after it once, commits before the CTU 3 times and before the next twice, on every level); faults ``c_enable_late_start``, ``c_generation_twice``
+   * - W5
+     - After ``presetn`` the bench skipped the wait-state check for any access begun within three edges, and failed ``pready`` only when it rose early, so a register block that stayed in reset for ten cycles passed, and the interface's two ``pclk`` cycles could not fail in functional mode.
+     - Low
+     - Every access must be answered at the first edge at which the register logic is out of reset, edge 3 after the release outside test mode. More wait states and fewer both fail.
+     - Every run (``apb_host``), with the at-once accesses of ``rst_apb`` and ``regs``; fault ``c_apb_reset_deeper``
+   * - G1
+     - Carried gap: no value was stated or checked for ``pready`` and ``pslverr`` between accesses.
+     - Low
+     - The interface's APB timing table gives ``pready``, ``pslverr`` and ``prdata`` in every cycle, and ``apb_host`` checks it in every cycle of every run.
+     - Every run; fault ``c_pslverr_held``
+   * - G2
+     - Carried gap: ``presetn`` clearing the read data was checked only at power-up.
+     - Low
+     - ``rst_apb`` leaves ``PIC_SIZE``'s value in the read data before a ``presetn`` in mid-traffic, and the table check holds it to 0 from the assertion to the first answer.
+     - ``rst_apb``, every run's table check
+   * - G3
+     - Carried gap: no run reaches the merge's port hold (A1-3).
+     - Low
+     - No run was found that reaches it, and no proof was made. A monitor bound into the walk counted no cycle in which a word or cost of the CU in progress waited on a held port in 498 runs on stepping C and A0 (the twelve lines, the seeds of Q2, 60 backpressure seeds a case, 200 runs with heavier stalls and overlaps, and 310 random cases of the model), nor on A1, both grades and A; the closest word came 15 cycles after a hold ended. A proof needs the assembler's ordering of sets against the mover's writes and was judged to take days. With the hold taken out of the walk all twelve runs still pass, so a fault in it would pass the bench. Open.
+     - ``make merge-hold-probe`` (bad input ``merge-hold-probe-bad``); ``tests/cases/c_merge_hold_removed.patch`` passes the bench
+   * - G4
+     - Carried gap: the seven extra backpressure seeds of Q2 ran once and stayed out of every target, because sign-off allows twelve runs.
+     - Low
+     - A project target runs them on stepping C and the derivative's four levels.
+     - ``make bench-q2``; bad input ``bench-q2-bad`` (A0's read-ahead fault fails all seven)
+   * - G5
+     - The speed grade's project simulation targets passed the 8.474 ns period, and the testbench notes did not say that sign-off adds each level's own period to its runs.
+     - Low
+     - ``make bench-lc_fast`` runs the grade at 6.734 ns, as its latency, reset and recode checks already did, and the notes say how sign-off sets the period (Testbench, Running).
+     - ``make bench-lc_fast``
+   * - G6
+     - Nine readings of the specification, test mode among them, stood in the testbench notes and not in the interface.
+     - Low
+     - Each is stated once in the interface (Coding units and visit order, Malformed input, Registers, Resets, Test mode), and the notes point there.
+     - The interface
+
+``apb_rst_core_n``, ``presetn`` synchronized into the ``clk`` domain by ``u_rst_apb_core``, is connected to the register block and read by nothing there. Synthesis removes its two flops (no ``u_rst_apb_core`` cell in the routed netlists of A, C, A0 and the low-power grade of release 1.6). It stays in ``rtl/kosciuszko.sv``, ``rtl_lc/kosciuszko.sv``, ``rtl_lc_fast/kosciuszko.sv`` and ``rtl_lc_lp/kosciuszko.sv`` because the RTL of every released level is frozen. A later stepping can remove it.
+
+Review rows Q5 and Q6 now name ``rst_core``'s reset in a stall and in a read-back, and the spill probe, which showed 21 spilled beats waiting and 2 reads in flight at the second. Q6's fault, a read-return stage out of the reset list, still cannot fail a run, because an 80 ns reset gives nine or more ``clk`` edges, which clear the stage through its input.

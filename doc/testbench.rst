@@ -92,7 +92,8 @@ Checks in every run
 - A set is offered before the previous CU's cost only when its CU is that CU's first child.
 - A decision word is offered only after the last cost of its CTU, and no beat or word is offered beyond the case.
 - While ``rst_n`` is low, ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low. While ``presetn`` is low, and at the first two ``pclk`` edges after its release, ``pready`` is low. In test mode only the first condition holds.
-- An APB access has no wait state outside reset. A write returns read data 0, and a refused access returns ``pslverr`` with read data 0.
+- ``apb_host`` holds ``pready``, ``pslverr`` and ``prdata`` to the interface's APB timing table in every ``pclk`` cycle, half a cycle after each edge. Between accesses, in the setup phase, in wait states and after the transfer edge, ``pready`` and ``pslverr`` are 0 and ``prdata`` holds the data of the last answer, which the host models. While ``presetn`` is low and at edges 1 and 2 after its release all three are 0. A write or a refused access is answered with read data 0. A sample taken in the time step of a ``presetn`` change is not judged, because the reset reaches the outputs only after the bench's processes of that step.
+- Every access is answered at the first edge, from the end of its setup phase, at which the register logic is out of reset: edge 3 after the release of ``presetn`` in functional mode, edge 1 in test mode, else the edge that ends the setup phase. More wait states fail, and so do fewer. A refused access returns ``pslverr`` with read data 0.
 - After the last CTU the core stops, ``STATUS`` shows it idle at the next CTU with the expected generation and error flags, and no further set leaves.
 - A watchdog fails the run after 30,000 ``clk`` cycles without any transfer on any port, or after 6 ms of simulated time.
 
@@ -124,21 +125,21 @@ Each run is one line of plusargs. The design descriptions of both steppings and 
      - Decision 0 stays offered, and no set of CTU 2 leaves while it waits. No cost is taken before the edge after its last word.
      - Handshake rules; Requests that meet (ready low, early valid, ``cost_valid`` early); one decision word waiting; A2-2, C1, C2
    * - ``+test=rst_core +case=defaults``
-     - ``rst_n`` alone during a set of CTU 1 with decision 0 held back, then during the candidate words of a CU with a commit pending. A candidate word is offered from the first cycle after release.
-     - ``STATUS`` and ``ACTIVE_*`` read 0 in reset, a commit pending or written in reset is cancelled, the pending registers keep their values, the core restarts at CTU (0, 0) with the defaults, and the whole case passes from its start.
-     - Resets (``rst_n`` alone, first cycle after release)
+     - ``rst_n`` alone during a set of CTU 1 with decision 0 held back, then during the candidate words of a CU with a commit pending. A candidate word is offered from the first cycle after release. Then ``rst_n`` for exactly 80 ns while ``ref_ready`` holds a drawn beat (5 or later) of a drawn set of CTU 0 or 1 for 20 to 219 cycles, and again, with the core disabled, after CTU 1's 64x64 set (set 85) has been held at beat 0 for 300 to 499 cycles and 9 to 20 of its beats have transferred since, so that on the derivative the beats past the head queue's 8 slots are being read back from the SRAMs. After each of the five releases a ``COMMIT`` of a pending set that is not the default starts in the first ``pclk`` cycle and transfers at edge 2.
+     - ``STATUS`` and ``ACTIVE_*`` read 0 in reset, a commit pending or written in reset is cancelled, the pending registers keep their values, the core restarts at CTU (0, 0) with the defaults, and the whole case passes from its start after every reset. The commit after each release completes without ``pslverr`` and is cancelled: ``COMMIT`` reads 0 at the next access, and ``ACTIVE_*`` show the defaults and the generation 0 after the window. The run prints, for each reset in a stall, the set, the beat, how long ``ref_ready`` was held low and how many beats transferred since.
+     - Resets (``rst_n`` alone, first cycle after release, minimum length in a stall and in a read-back); W1, W2; Q5, Q6
    * - ``+test=rst_apb +case=workload``
-     - First in test mode (``test_mode`` 1, ``scan_en`` 0) before the case: ``presetn`` with an access waiting, ``presetn`` with an access in the first cycle after release, ``rst_n``, and a commit. Then in functional mode, ``presetn`` alone in CTU 1, then with a commit pending in CTU 3 while the engines hold the CTU. APB access in the first cycle after release.
-     - In test mode: ``pready`` low during ``presetn``, the access right after release without wait state, registers and ``STATUS`` at their reset values, and the commit taken. Then registers at reset values, ``COMMIT`` reads 0, the core finishes its CTU and waits, keeps its configuration, position and generation, and resumes when enabled.
-     - Resets (``presetn`` alone); test mode; R9
+     - First in test mode (``test_mode`` 1, ``scan_en`` 0) before the case: ``presetn`` with an access waiting, ``presetn`` with an access in the first cycle after release, ``rst_n``, and a commit. Then in functional mode, ``presetn`` alone in CTU 1, with ``PIC_SIZE``'s value left in the read data before it, then with a commit pending in CTU 3 while the engines hold the CTU. After each release an access starts in the first cycle: a read of ``ACTIVE_SIZE`` after the first, of ``STATUS`` after the second.
+     - In test mode: ``pready`` low during ``presetn``, the access right after release without wait state, registers and ``STATUS`` at their reset values, and the commit taken. Then the read data is 0 from the assertion of ``presetn`` to the first answer, the at-once read is answered at edge 3 with two wait states and reads 0, and from answer edge 10 on ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` show the case's configuration, the CTU in progress, the kept generation and ``running`` 0. The registers read their reset values, ``COMMIT`` reads 0, the core finishes its CTU and waits, keeps its configuration, position and generation, and resumes when enabled.
+     - Resets (``presetn`` alone); test mode; R9; W3, W5
    * - ``+test=rst_min +case=defaults +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
-     - Both resets for exactly 80 ns from a random start. Then ``rst_n``, ``presetn`` and both for exactly 80 ns, each swept from 0.1 ns to 260 ns after the edge that completes a commit, in steps of 2.9 ns, which places the assertion in every cycle of the commit handshake and of a status snapshot transfer. CTU 0 runs after each sweep, the whole case at the end.
-     - After each reset: ``COMMIT`` reads 0, ``ACTIVE_*`` and the generation hold the old or the new set whole (the defaults after ``rst_n``), and a new commit is taken.
-     - Resets (minimum length); R9
+     - Both resets for exactly 80 ns from a random start. Then ``rst_n``, ``presetn`` and both for exactly 80 ns, each swept from 0.1 ns to 260 ns after the edge that completes a commit, in steps of 2.9 ns, which places the assertion in every cycle of the commit handshake and of a status snapshot transfer. CTU 0 runs after each sweep. Then a fourth sweep: ``rst_n`` alone for exactly 80 ns, released away from the ``pclk`` edges, with a ``COMMIT`` of a set that is not the default started at three drawn points of every ``pclk`` cycle from the assertion to four cycles after the release (27 points). The whole case at the end.
+     - After each reset of the first three sweeps: ``COMMIT`` reads 0, ``ACTIVE_*`` and the generation hold the old or the new set whole (the defaults after ``rst_n``), and a new commit is taken. In the fourth, from the commit's transfer edge counted from the release: at edge 2 or earlier it is cancelled (``COMMIT`` reads 0 at once, the defaults and generation 0 after the window), at edge 3 or later it is taken (generation 1 and the new set). The run prints the points of each outcome (15 cancelled, 12 taken).
+     - Resets (minimum length, windows after a release); R9; W1
    * - ``+test=regs +case=commit``
      - Every register, the accesses to ``ID`` below, aliases of ``paddr[1:0]``, unlisted addresses, writes to read-only registers, sizes out of range, ``COMMIT[1]`` alone, 257 commits. Then the case, with the second configuration committed while the engines hold CTU 2.
-     - Reset values, ``pslverr`` with read data 0 and no change, read data held while the bus is idle, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary.
-     - Registers; Identification; Configuration commit; R8, M1
+     - Reset values, ``pslverr`` with read data 0 and no change, read data held while the bus is idle, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary. At the end, a read under way when ``presetn`` is asserted is answered at edge 3 with the reset value, and reads whose setup phase ends at edges 2 and 3 take exactly one and no wait state.
+     - Registers; Identification; Configuration commit; APB timing; R8, M1; W5
    * - ``+test=edges +case=edges_a,edges_b,size_restart``
      - Three cases behind a core reset. In ``edges_a`` and ``edges_b`` a second picture size is committed before their CTU (0, 0), including 8x8 pictures. ``size_restart`` runs 192x128 and commits 128x64 before CTU (1, 1), which lies outside the new size.
      - Beats and decisions at picture edges and with unavailable neighbours. After ``size_restart``'s commit the core starts CTU (0, 0) of a new picture, not CTU (1, 1).
@@ -152,9 +153,9 @@ Each run is one line of plusargs. The design descriptions of both steppings and 
      - Beats and decisions. The later sets show the merged borders and start states, which a candidate write into the copy under merge would change. The run fails unless a CU that closes nodes has its cost offered beside its last word, a root-closing CU beside a paused last word, and an 8x8 CU with its first word after an idle cycle. It prints the cycles in which a cost stood beside a last word with ``cand_ready`` low, and says so when there were none.
      - R1, R2, R3, S1; candidate writes beside merges; A1-3, A2-2, C1, C2
    * - ``+test=enable +case=workload``
-     - ``enable`` cleared with the engines holding CTU 1, cleared and set again within CTU 2, and cleared while decision 4 waits for ``dec_ready``.
-     - ``STATUS`` running and idle, the CTU finishes and its decision is sent, no set of the next CTU leaves, and the core resumes at the next CTU.
-     - Enable
+     - ``enable`` cleared with the engines holding CTU 1, cleared and set again within CTU 2, and cleared while decision 4 waits for ``dec_ready``. Then at CTU starts 6 to 10, and after a minimum ``rst_n`` and a new start at CTU starts 1 to 10: the first start of each pass measures the time from the release of the last cost to the first set, and after it ``CTRL`` clears and commits of the unchanged set alternate, each access's transfer edge placed at a drawn offset of -4 to +4 ``pclk`` cycles around 70 ns before the expected first set.
+     - ``STATUS`` running and idle, the CTU finishes and its decision is sent, no set of the next CTU leaves, and the core resumes at the next CTU. Near a CTU start the core stops either at that boundary (``STATUS`` idle at that CTU, none of its sets) or after that CTU (its sets and decision sent, idle at the next CTU), and no set leaves for 500 cycles after the stop. Each commit steps the generation exactly once, before that CTU or the next, with ``ACTIVE_*`` unchanged and the traffic matching. The run prints the outcomes and fails unless both enable outcomes were seen (4 at the CTU and 1 after it on every level).
+     - Enable; Requests that meet; W4
 
 Stepping C's port rule
 ----------------------
@@ -470,22 +471,92 @@ The project's own checks of the grade (``make checks-lc-lp``) take their planted
 
 The clean build of release 1.6 ran the bench on the grade's RTL and netlists: 16 of 16 bench items and 24 of 24 netlist runs passed, with ``ctu_cycles`` 3,708 and ``copy_fetch_cycles`` 2,066, A0's figures. Coverage was 99.58% of lines (1,421 of 1,427) and 99.58% of branches (712 of 715). All 30 mutants were caught, and 19 of 20 control mutants, the survivor being mutant 92, which ``make mutant-92-proof`` proves equivalent. ``make lc-lp-proof`` passed, and both of its bad inputs failed it.
 
+Resets, APB timing and CTU starts
+---------------------------------
+
+Release 1.7 opened the bench again for the review of release 1.6 (design review, rows W1 to W5). No released design changed. The twelve lines stay as they were, and every check of release 1.6's bench stays in, at least as strict. The checks below are added inside the existing runs (Runs above) and follow the interface's sections APB timing, Windows after a release and Requests that meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - Row
+     - Check and run
+     - Planted fault (stepping C's copy unless named) and the new bench's first failure
+   * - W1
+     - ``rst_core``: a ``COMMIT`` at once after each of the five ``rst_n`` releases is cancelled. ``rst_min``: the commit swept across an 80 ns ``rst_n``, cancelled up to edge 2 after the release and taken from edge 3.
+     - ``c_core_reset_unsynced.patch``, the register side's core reset from the pin: ``rst_min`` "COMMIT reads 0x00000001 at once, expected 0 for a cancelled commit (... transfer at pclk edge 1 after its release)". ``c_commit_window.patch``, that reset through a single flop: ``rst_core`` "COMMIT reads 0x00000001, expected 0x00000000 (commit at pclk edge 2 after rst_n, read at once ...)". Both fail both W1 checks.
+   * - W2
+     - ``rst_core``: ``rst_n`` for exactly 80 ns while ``ref_ready`` holds a beat, and while spilled beats are read back, with the whole case from its start after each.
+     - ``lc_spill_kept.patch`` (A0's RTL), the head queue's spill pointers cleared only when both resets are asserted: ``rst_core`` "reference beat 0 (set 0 beat 0) does not match the expected value", an old beat where the restart's first header belongs.
+   * - W3
+     - ``rst_apb``: ``ACTIVE_SIZE`` and ``STATUS`` read at once after ``presetn`` read 0, and the kept values from answer edge 10. The read data clears at ``presetn``.
+     - ``c_snapshot_kept.patch``, the snapshot registers kept through ``presetn``: ``rst_apb`` "ACTIVE_SIZE reads 0x007800c0, expected 0x00000000 (at once after presetn alone in CTU 1, answered at pclk edge 3)".
+   * - W4
+     - ``enable``: ``CTRL`` cleared and an unchanged set committed at drawn offsets around CTU starts, with both stated outcomes and one generation step per commit.
+     - ``c_enable_late_start.patch``, a start that still sees an enable cleared in the last four cycles: "enable cleared 1 pclk cycles from the start of CTU 9: STATUS shows the core idle at that CTU, but 13 of its sets and 0 decisions followed". ``c_generation_twice.patch``, two generation steps for a take soon after the request: "commit -1 pclk cycles from the start of CTU 7: STATUS.generation moved from 2 to 4, expected one step".
+   * - W5
+     - Every run: each access answered at the first edge at which the register logic is out of reset, no later and no earlier. ``rst_apb`` and ``regs`` make the accesses that start inside the window.
+     - ``c_apb_reset_deeper.patch``, a third stage in the APB reset synchronizer in functional mode: ``rst_apb`` "APB read of 0x014 with its setup phase ended at pclk edge 1 after presetn was released got no answer at edge 3, expected 2 wait states".
+   * - APB timing
+     - Every run: ``pready``, ``pslverr`` and ``prdata`` in every cycle between and inside accesses.
+     - ``c_pslverr_held.patch``, ``pslverr`` loaded only at an answer: ``regs`` "pready 0, pslverr 1, prdata 0x00000000 after pclk edge 155 after presetn was released, after the transfer edge, expected 0, 0 and 0x00000000 held".
+
+Each fault was run with release 1.6's bench (``5ac7147``), which passed all twelve runs under every one of them, and with the new bench, which failed as shown and in no other run than those named. Sign-off's configurations declare them as planted faults against the bench: the seven on stepping C's copy in stepping C's, and ``lc_spill_kept`` in A0's, since it patches A0's own top and assembler.
+
+The new bench on every level's RTL (``make bench-LEVEL`` on commit ``eccc028``, Verilator as sign-off builds it, each level at its own ``clk`` period):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Level
+     - Runs passed
+     - CPU of the twelve runs, and failures
+   * - Steppings A and B (``rtl/``)
+     - 7 of 12
+     - 1.09 s. ``backpressure`` seeds 1 to 3, ``malformed`` and ``nested`` fail with the messages of Misses of steppings A and B, as before.
+   * - Stepping C
+     - 12 of 12
+     - 1.22 s
+   * - Derivative A0
+     - 12 of 12
+     - 1.34 s
+   * - Derivative A1
+     - 12 of 12
+     - 1.76 s
+   * - Speed grade (6.734 ns)
+     - 12 of 12
+     - 1.76 s
+   * - Low-power grade
+     - 12 of 12
+     - 1.41 s
+
+No run showed a released design differing from the interface, so ``tb/pending`` gains no row. Sign-off's results on the netlists, its coverage and mutants on the new bench are those of the clean build of release 1.7 (Releases).
+
+Two probes, which bind a module into the block and so stay out of the sign-off bench, show that the runs reach what the checks aim at:
+
+- ``make spill-probe`` runs ``rst_core`` on the derivative's four levels with ``checks/head_queue_probe.sv`` bound into the head queue. It prints the queue at each fall of ``rst_n`` and fails unless the stall case had a beat waiting at the port and the read-back case had spilled beats waiting or being read. On A0 it printed a beat waiting at the port with 4 beats queued for the first, and 21 spilled beats waiting with 2 reads in flight and 8 beats queued for the second. Its bad input (``make spill-probe-bad``) shortens the read-back stall to nothing, and the probe must fail.
+- ``make merge-hold-probe`` counts, with ``checks/merge_hold_probe.sv`` bound into the walk, the cycles in which a word or cost of the CU in progress waits on a port that a merge holds (A1-3), over the twelve lines, the seeds of review Q2 and 50 random cases of the model, on stepping C and A0. Its bad input gives the runner the bench without the monitor, which must fail.
+
+What the new checks leave out:
+
+- Answers at edges 6 to 9 after ``presetn``, where either snapshot is allowed, and answers at edges 3 to 5 after an ``rst_n`` release are not read.
+- An access during which ``presetn`` is asserted between its answer and its transfer edge is not made. The interface does not state that case.
+- The read-return stages of the head queue (review Q6) would clear during any reset of 80 ns (nine ``clk`` edges or more) even if their reset were lost, so no run can fail on that fault.
+- The merge's port hold is not reached. The probe counted no held word or cost cycle in 498 runs on stepping C and A0 (and in 351 to 426 on A1, both grades and A), and with the hold taken out of the walk (``tests/cases/c_merge_hold_removed.patch``) all twelve runs still pass. A fault in the hold would therefore pass the bench (design review, A1-3).
+- The enable run saw the stop after the CTU once on each level. Its offsets are centred about 1.5 ``pclk`` cycles early, so other draws could miss that outcome, and the run would then fail its own count.
+
 Readings of the specification
 -----------------------------
 
-Some checks rest on a reading that the specification implies rather than states:
-
-- A core that is out of reset and disabled before its first CTU is stopped at a CTU boundary, so ``STATUS.idle`` reads 1.
-- ``STATUS.generation`` belongs to the core, so ``presetn`` alone does not clear it.
-- ``pready`` is checked low at the first two ``pclk`` edges after ``presetn`` rises. The block may raise it from the third.
-- A set is offered when ``ref_valid`` rises for its first beat, and the ordering rule for sets is judged there.
-- With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, except that both resets bypass their synchronizers. The register logic therefore leaves reset as ``presetn`` rises, and an access that starts in that cycle has no wait state.
-- Stepping C's port rule is judged on the transfers. A ``cost_ready`` that is high while no cost is offered changes nothing at the port, so it is not judged.
-- A cost and the next CU's first word transferred on the same edge are in order.
-- While a CU without ``cand_last`` holds the port, ``STATUS`` shows the core running in that CTU with ``err_last`` clear. Stepping C never sets ``err_last``, because no cost of such a CU is taken.
-- The reference model still gives the outcome of steppings A and B for a CU without ``cand_last`` (its cost taken and ``err_last`` set), and the ``malformed`` case data past that CU come from it. The bench on stepping C stops that CU's traffic, resets the core and runs CTU 0 again, so it reads none of those data. The model was not given stepping C's outcome.
+The checks rest on the interface alone. Nine readings that earlier notes listed here, among them test mode, the first ``pclk`` edges after ``presetn`` and the outcome of a CU without ``cand_last`` in stepping C, are now stated in the interface, in its sections Coding units and visit order, Malformed input, Registers, APB timing and Resets.
 
 Running
 -------
 
 ``make bench`` builds the bench with Verilator as sign-off does and runs the twelve lines on ``rtl/``, or on the files that ``BENCH_RTL`` names, such as stepping C's copy from ``make rtl-c``. It fails when a run fails or when the runs take more than 40 s of CPU time together. ``make bench-4state`` runs the same lines in the four-state simulator with the kit's cell models. Both are defined in ``tools/sim.mk``, which also names the simulator. A single run is ``make bench-NAME`` or ``make bench-4state-NAME``, with the run names of that file. ``+cases=DIR`` points the bench at another folder of cases.
+
+``make bench-LEVEL``, with ``LEVEL`` one of ``a``, ``c``, ``lc``, ``lc_a1``, ``lc_fast`` and ``lc_lp``, copies ``tb/`` with that level's expected ``ID`` patched in, builds it on the level's RTL and runs the twelve lines at the level's own ``clk`` period: 6.734 ns for the speed grade and 8.474 ns for the others. ``BENCH_OUT`` names the folder (``build/bench`` by default). Sign-off adds the first clock's period of each level's design description to every run, so its bench and netlist checks run the speed grade at 6.734 ns too, although the twelve lines carry no period of their own.
+
+``make bench-q2`` runs the seven extra backpressure seeds of design review Q2 (seeds 4 to 8 on case ``backpressure``, 5 and 6 on case ``workload``) on stepping C and the derivative's four levels. Sign-off's limit of twelve runs keeps them out of the design descriptions. ``make bench-q2-bad`` runs them on a copy of A0's RTL with the read-ahead fault (``tests/cases/lc_read_before_commit.patch``), and every seed must fail.
