@@ -54,6 +54,12 @@ Make targets
      - Global-route overflow at each channel mouth of the derivative's SRAM column
    * - ``make lc-lp-power-record``
      - A0's workload power by group beside the speed grade's, the register banks' load rates and the low-power grade's budget, from the sign-off runs of a build (``LP_POWER_FROM``)
+   * - ``make bench-LEVEL``, ``make bench-q2``
+     - The bench on one level's RTL (``a``, ``c``, ``lc``, ``lc_a1``, ``lc_fast``, ``lc_lp``) at its own ``clk`` period, with the level's expected ``ID``; review Q2's seven extra backpressure seeds on stepping C and the derivative's four levels (Testbench, Running)
+   * - ``make spill-probe``, ``make merge-hold-probe``
+     - The core reset run with a probe in the derivative's head queue, which fails unless the stall and the read-back are in force when ``rst_n`` falls; the count of cycles in which a word or cost waits on a port held by a merge, over the runs, the Q2 seeds and random cases, on stepping C and A0
+   * - ``make lc-lp-outline-check``
+     - The low-power grade's floorplan and routed layout on A0's outline exactly, and its start at most 0.560 of A0's core with the mouth blockages
    * - ``make -f model/model.mk cases model-check``
      - Regenerates the bench's case data from the reference model and runs the model's self-test
 
@@ -69,6 +75,8 @@ The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/
 - ``mutant-92-proof-bad``, ``mutant-92-proof-lc-bad``
 - ``lc-fast-a0-timing-bad``, ``lc-fast-area-gate-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``
 - ``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-proof-bad``, ``lc-lp-bench-bad``, ``lc-lp-power-record-bad``
+
+Release 1.7 adds ``lc-lp-outline-check-bad`` (within ``checks-lc-lp-bad``), ``bench-q2-bad``, ``spill-probe-bad`` and ``merge-hold-probe-bad``, which its release build ran after ``make handoff`` with the others. The bench's planted faults of the same release are declared to sign-off, which runs them in its fault check.
 
 ``same-design-bad`` alters the routed DEF of each of the six levels that have release digests, and each level's manifest must fail on its own DEF.
 
