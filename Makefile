@@ -338,10 +338,10 @@ eco-c: $(C_BUILD)/final.gds $(C_BUILD)/final.png $(C_BUILD)/synth/$(DESIGN).v $(
 
 # SIGN-OFF
 # Every stepping, the derivative, its metal stepping A1 and its speed and low-power grades are judged
-# side by side, each in a folder and log of its own, and the project's own checks run after the
-# sign-off command whatever its verdicts. Any failure fails. A1's run starts when the derivative's
-# ends, the speed grade's when stepping C's ends and the low-power grade's when stepping A's ends,
-# because five runs at once outgrow the machine's 47 GB and the kernel stops one of them.
+# in three chains side by side, each run in a folder and log of its own, and the project's own checks
+# run after the sign-off command whatever its verdicts. Any failure fails. Four runs at once outgrew
+# the machine's 47 GB, and the kernel stopped stepping C's, so the chains are A then the low-power
+# grade, B then C, and the derivative then A1 and the speed grade.
 # SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
 signoff: final eco eco-c lc-final eco-lc-a1 lc-fast-final tb-lc-fast lc-lp-final tb-lc-lp
@@ -350,17 +350,17 @@ signoff: final eco eco-c lc-final eco-lc-a1 lc-fast-final tb-lc-fast lc-lp-final
 	    { signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff -j 4 > build/signoff-logs/a.log 2>&1; a_status=$$?; \
 	      signoff run $(LP_SIGNOFF_TOML) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_lp=$(LP_ECO_BUILD) --out build/signoff-lc-lp -j 4 \
 	        > build/signoff-logs/lc_lp.log 2>&1 && exit $$a_status; } & a=$$!; \
-	    signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 4 \
-	        > build/signoff-logs/b.log 2>&1 & b=$$!; \
-	    { signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
-	        > build/signoff-logs/c.log 2>&1; c_status=$$?; \
-	      signoff run $(FAST_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_fast=$(FAST_ECO_BUILD) --out build/signoff-lc-fast -j 4 \
-	        > build/signoff-logs/lc_fast.log 2>&1 && exit $$c_status; } & c=$$!; \
+	    { signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_a=$(BUILD) -D flow_b=$(ECO_BUILD) --out build/signoff-b -j 4 \
+	        > build/signoff-logs/b.log 2>&1; b_status=$$?; \
+	      signoff run $(C_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_b=$(ECO_BUILD) -D flow_c=$(C_BUILD) --out build/signoff-c -j 4 \
+	        > build/signoff-logs/c.log 2>&1 && exit $$b_status; } & b=$$!; \
 	    { signoff run $(LC_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) --out build/signoff-lc -j 4 \
 	        > build/signoff-logs/lc.log 2>&1; lc_status=$$?; \
 	      signoff run $(A1_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_a1=$(A1_BUILD) --out build/signoff-lc-a1 -j 4 \
-	        > build/signoff-logs/lc_a1.log 2>&1 && exit $$lc_status; } & lc=$$!; \
-	    for job in $$a $$b $$c $$lc; do wait $$job || status=1; done; \
+	        > build/signoff-logs/lc_a1.log 2>&1 || lc_status=1; \
+	      signoff run $(FAST_SIGNOFF) $(SIGNOFF_FLAGS) -D flow_lc=$(LC_BUILD) -D flow_fast=$(FAST_ECO_BUILD) --out build/signoff-lc-fast -j 4 \
+	        > build/signoff-logs/lc_fast.log 2>&1 && exit $$lc_status; } & lc=$$!; \
+	    for job in $$a $$b $$lc; do wait $$job || status=1; done; \
 	    cat build/signoff-logs/a.log build/signoff-logs/b.log build/signoff-logs/c.log build/signoff-logs/lc.log build/signoff-logs/lc_a1.log \
 	        build/signoff-logs/lc_fast.log build/signoff-logs/lc_lp.log; \
 	    $(MAKE) --no-print-directory checks checks-b checks-c checks-lc checks-lc-a1 checks-lc-fast checks-lc-lp || status=1; \
