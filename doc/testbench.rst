@@ -544,7 +544,7 @@ What the new checks leave out:
 - Answers at edges 6 to 9 after ``presetn``, where either snapshot is allowed, and answers at edges 3 to 5 after an ``rst_n`` release are not read.
 - An access during which ``presetn`` is asserted between its answer and its transfer edge is not made. The interface does not state that case.
 - The read-return stages of the head queue (review Q6) would clear during any reset of 80 ns (nine ``clk`` edges or more) even if their reset were lost, so no run can fail on that fault.
-- The merge's port hold is not reached. The probe counted no held word or cost cycle in 498 runs on stepping C and A0 (and in 351 to 426 on A1, both grades and A), and with the hold taken out of the walk (``tests/cases/c_merge_hold_removed.patch``) all twelve runs still pass. A fault in the hold would therefore pass the bench (design review, A1-3).
+- The merge's port hold is not reached. The probe counted no held word or cost cycle in 498 runs on stepping C and A0, 351 to 426 on A1 and both grades and 31 on A, and with the hold taken out of the walk (``tests/cases/c_merge_hold_removed.patch``) all twelve runs still pass. A fault in the hold would therefore pass the bench (design review, A1-3).
 - The enable run saw the stop after the CTU once on each level. Its offsets are centred about 1.5 ``pclk`` cycles early, so other draws could miss that outcome, and the run would then fail its own count.
 
 Readings of the specification

@@ -10,6 +10,10 @@ The notes of each release give the figures of one clean build of it and what sta
      - Commit
      - Adds
      - Signed off
+   * - `1.7 <release_1_7.rst>`__
+     - ``76f70a4``
+     - Verification closure: the testbench checks APB timing, the windows after each reset and CTU-start outcomes on every level; the low-power grade's outline check as a drop-in
+     - C, A0, A1, both grades
    * - `1.6 <release_1_6.rst>`__
      - ``5ac7147``
      - Low-power grade ``kosciuszko_lc_lp`` at 118 MHz in A0's place, 19.63 mW
