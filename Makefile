@@ -7,6 +7,30 @@ include tools/sim.mk
 DESIGN := kosciuszko
 BUILD := build/flow
 DESIGN_JSON := design.json
+
+# MENDED RTL
+# The register side's view of the core reset and STATUS.idle after a take are mended by the patch
+# in eco/, applied to a copy of the frozen RTL in rtl/ and rtl_lc/. Every level reads the files that
+# the patch changes from the copy. The copy is made before any goal, as an included file, and again
+# whenever the frozen RTL or the patch changes.
+M_RTL := build/rtl_mended
+M_PATCH := eco/core_reset_status.patch
+
+# Makes that start side by side share the copy under a lock.
+$(M_RTL)/applied.mk: FORCE
+	@mkdir -p $(M_RTL); exec 9> $(M_RTL).lock; flock 9; \
+	    sha256sum $(wildcard rtl/*.sv rtl_lc/*.sv) $(M_PATCH) > $(M_RTL)/sig.new; \
+	    if [ -f $@ ] && cmp -s $(M_RTL)/sig.new $(M_RTL)/sig; then rm $(M_RTL)/sig.new; exit 0; fi; \
+	    rm -rf $(M_RTL)/rtl $(M_RTL)/rtl_lc && cp -r rtl rtl_lc $(M_RTL)/ \
+	    && patch -s -d $(M_RTL) -p1 < $(M_PATCH) || { echo "the patch $(M_PATCH) does not apply"; exit 1; }; \
+	    find $(M_RTL) -name '*.orig' -delete; mv $(M_RTL)/sig.new $(M_RTL)/sig; \
+	    echo "rtl-mended: $(M_PATCH) applied to a copy in $(M_RTL)" >&2; \
+	    echo '# made by the Makefile from $(M_PATCH)' > $@
+include $(M_RTL)/applied.mk
+
+.PHONY: rtl-mended
+rtl-mended: $(M_RTL)/applied.mk
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 CONSTRAINTS := constraints/$(DESIGN)
@@ -246,15 +270,16 @@ eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/synth/$(DESIGN).
 # eco/ applied to a copy, which is made again whenever the RTL or the patch changes.
 C_RTL := build/rtl_c
 C_PATCH := eco/cost_ready.patch
-C_RTL_FILES := $(addprefix $(C_RTL)/,$(RTL_FILES))
+C_PATCHES := $(C_PATCH) $(M_PATCH)
+C_RTL_FILES := $(addprefix $(C_RTL)/,$(patsubst $(M_RTL)/%,%,$(RTL_FILES)))
 
 $(C_RTL)/sig: FORCE
-	$(call sign,$(RTL_FILES) $(C_PATCH),)
+	$(call sign,$(wildcard rtl/*.sv rtl_lc/*.sv) $(C_PATCHES),)
 $(C_RTL)/applied: $(C_RTL)/sig
-	@rm -rf $(C_RTL)/rtl && mkdir -p $(C_RTL) && cp -r rtl $(C_RTL)/
-	@patch -s -d $(C_RTL) -p1 < $(C_PATCH) || { echo "the patch $(C_PATCH) does not apply"; exit 1; }
-	@find $(C_RTL)/rtl -name '*.orig' -delete
-	@echo "rtl-c: $(C_PATCH) applied to a copy in $(C_RTL)"
+	@rm -rf $(C_RTL)/rtl $(C_RTL)/rtl_lc && mkdir -p $(C_RTL) && cp -r rtl rtl_lc $(C_RTL)/
+	@for patch in $(C_PATCHES); do patch -s -d $(C_RTL) -p1 < $$patch || { echo "the patch $$patch does not apply"; exit 1; }; done
+	@find $(C_RTL) -name '*.orig' -delete
+	@echo "rtl-c: $(C_PATCHES) applied to a copy in $(C_RTL)"
 	@touch $@
 
 rtl-c: $(C_RTL)/applied
@@ -701,7 +726,8 @@ endef
 
 # RTL copies with a patch from tests/cases
 define patched_rtl
-	@rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(2)
+	@rm -rf $(1) && mkdir -p $(1)/$(dir $(M_RTL)) && cp -r rtl $(1)/ && cp -r $(M_RTL) $(1)/$(dir $(M_RTL)) \
+	    && patch -s -d $(1) -p1 < $(2)
 endef
 
 # SCAN SHIFT
@@ -792,7 +818,7 @@ decision-latency: $(CHECKS)/latency/decision_latency
 decision-latency-bad:
 	$(call patched_rtl,$(CHECKS)/late_first_write,tests/cases/late_first_write.patch)
 	@mkdir -p $(CHECKS)/late_first_write/obj
-	@$(call verilate,decision_latency,$(CHECKS)/late_first_write/obj,$(subst rtl/,$(CHECKS)/late_first_write/rtl/,$(LATENCY_SOURCES))) \
+	@$(call verilate,decision_latency,$(CHECKS)/late_first_write/obj,$(patsubst rtl/%,$(CHECKS)/late_first_write/rtl/%,$(LATENCY_SOURCES))) \
 	    > $(CHECKS)/late_first_write/build.log 2>&1 || { grep -m5 '%Error' $(CHECKS)/late_first_write/build.log; exit 1; }
 	$(call decision_latency,$(CHECKS)/late_first_write/obj/decision_latency,late_first_write)
 	$(call caught,$(CHECKS)/late_first_write.log,decision latency,decision latency of [0-9]+ edges)
@@ -1050,7 +1076,7 @@ lc-early:
 # the derivative's with the patches in eco/ applied (the ID value, and the bench's expected ID),
 # made again whenever a source or a patch changes.
 A1_SOURCES := build/rtl_lc_a1
-A1_PATCHES := eco/lc_a1_id.patch eco/lc_a1_expected_id.patch
+A1_PATCHES := eco/lc_a1_id.patch eco/lc_a1_expected_id.patch $(M_PATCH)
 A1_DESIGN_JSON := eco/kosciuszko_lc_a1.json
 A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN_JSON)"))["files"]))')
 
@@ -1067,12 +1093,12 @@ $(A1_SOURCES)/applied: $(A1_SOURCES)/sig
 rtl-lc-a1: $(A1_SOURCES)/applied
 
 # A1's ECO works on a copy of A0's routed layout in build/flow_lc_a, which must be the released A0:
-# its netlists, DEF and GDS are held to the digests of release 1.3 before the first A1 stage. The
+# its netlists, DEF and GDS are held to the digests of release 1.8 before the first A1 stage. The
 # stages map the netlist change onto A0's spare cells, route the nets that it touches, and then
 # extract, stream and report as the derivative does. Every stage runs with the derivative's settings.
 A1_BUILD := build/flow_lc_a1
 A1_SIGNOFF := signoff/$(DESIGN)_lc_a1.toml
-A0_DIGESTS := runs/release_1.3.sha256
+A0_DIGESTS := runs/release_1.8.sha256
 A1_ENV := FLOW_SETTINGS="$(LC_SETTINGS)"
 
 # $(call a1_stage,SCRIPT,INPUT,OUTPUT) runs a stage, logging to A1's folder.

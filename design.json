@@ -9,13 +9,13 @@
     "rtl/sram_64x64.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_512x32.sv",
-    "rtl/qt_walk.sv",
+    "build/rtl_mended/rtl/qt_walk.sv",
     "rtl/rd_compare.sv",
     "rtl/merge_xbar.sv",
     "rtl/ref_assembler.sv",
     "rtl/line_buffer.sv",
-    "rtl/apb_regs.sv",
-    "rtl/kosciuszko.sv"
+    "build/rtl_mended/rtl/apb_regs.sv",
+    "build/rtl_mended/rtl/kosciuszko.sv"
   ],
   "inc": [],
   "clocks": [

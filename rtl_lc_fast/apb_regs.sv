@@ -72,11 +72,20 @@ module apb_regs (
   // PCLK DOMAIN
   // ===========================================================================
 
-  // The pclk side of both handshakes also clears on the core reset, which
-  // cancels a pending commit and blanks the status snapshot.
-  logic link_rst_n;
+  // The core reset reaches this domain asserted at once, so it is taken
+  // through two more flip-flops on pclk. While their output is low, the pclk
+  // side of both handshakes clears on the clock edge, which cancels a pending
+  // commit and blanks the status snapshot, and COMMIT writes are refused. No
+  // register of this domain is then cleared at once by the core reset, and
+  // the read data loads only from registers of its own reset. The two
+  // flip-flops have no reset, so that presetn alone leaves them as they are.
+  logic core_run_meta_q;
+  logic core_run_q;
 
-  assign link_rst_n = rst_apb_n & core_rst_apb_n;
+  always_ff @(posedge pclk) begin
+    core_run_meta_q <= core_rst_apb_n;
+    core_run_q <= core_run_meta_q;
+  end
 
   logic        pready_q;
   logic        pslverr_q;
@@ -140,7 +149,7 @@ module apb_regs (
         read_value[0] = ctrl_enable_q;
       end
       ADDR_COMMIT: begin
-        writable = 1'b1;
+        writable = core_run_q;
         read_value[0] = commit_pending;
       end
       ADDR_PIC_SIZE: begin
@@ -234,10 +243,12 @@ module apb_regs (
   logic commit_fire;
 
   assign commit_pending = commit_request_q | commit_ack_apb;
-  assign commit_fire = write_fire & (word_address == ADDR_COMMIT) & pwdata[0] & ~commit_pending;
+  assign commit_fire = write_fire & (word_address == ADDR_COMMIT) & pwdata[0] & ~commit_pending & core_run_q;
 
-  always_ff @(posedge pclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge pclk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      commit_request_q <= 1'b0;
+    end else if (!core_run_q) begin
       commit_request_q <= 1'b0;
     end else if (commit_fire) begin
       commit_request_q <= 1'b1;
@@ -260,8 +271,11 @@ module apb_regs (
   // Status snapshot capture
   assign status_capture = status_toggle_apb ^ status_ack_q;
 
-  always_ff @(posedge pclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge pclk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      status_ack_q <= 1'b0;
+      snapshot_q <= '0;
+    end else if (!core_run_q) begin
       status_ack_q <= 1'b0;
       snapshot_q <= '0;
     end else if (status_capture) begin
@@ -377,14 +391,14 @@ module apb_regs (
 
   sync_bit u_commit_ack_sync (
     .clk   (pclk),
-    .rst_n (link_rst_n),
+    .rst_n (rst_apb_n),
     .d     (commit_ack_q),
     .q     (commit_ack_apb)
   );
 
   sync_bit u_status_toggle_sync (
     .clk   (pclk),
-    .rst_n (link_rst_n),
+    .rst_n (rst_apb_n),
     .d     (status_toggle_q),
     .q     (status_toggle_apb)
   );

@@ -103,6 +103,8 @@ module kosciuszko #(
   logic        err_last;
   logic [4:0]  ctu_column;
   logic [4:0]  ctu_row;
+  logic [4:0]  status_column;
+  logic [4:0]  status_row;
   logic        ctu_last;
   logic        ctu_start;
   logic [20:0] crossing_flags;
@@ -305,8 +307,8 @@ module kosciuszko #(
     .status_idle    (status_idle),
     .err_depth      (err_depth),
     .err_last       (err_last),
-    .ctu_column     (ctu_column),
-    .ctu_row        (ctu_row)
+    .ctu_column     (status_column),
+    .ctu_row        (status_row)
   );
 
   qt_walk u_walk (
@@ -323,6 +325,8 @@ module kosciuszko #(
     .err_last            (err_last),
     .ctu_column          (ctu_column),
     .ctu_row             (ctu_row),
+    .status_column       (status_column),
+    .status_row          (status_row),
     .ctu_last            (ctu_last),
     .ctu_start           (ctu_start),
     .crossing_flags      (crossing_flags),
