@@ -701,8 +701,8 @@ CHECKS := build/checks
 CHECKED = $(BUILD)
 .PHONY: checks checks-bad scan-shift x-after-reset hold-buffers decision-latency outline-check
 .PHONY: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad
-checks: scan-shift x-after-reset hold-buffers decision-latency outline-check
-checks-bad: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad
+checks: scan-shift x-after-reset hold-buffers decision-latency outline-check reset-domains
+checks-bad: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad reset-domains-bad
 
 define need
 	@mkdir -p $(CHECKS)
@@ -765,6 +765,49 @@ x-after-reset-bad:
 	$(call patched_rtl,$(CHECKS)/reset_removed,tests/cases/reset_removed.patch)
 	$(call x_after_reset,$(addprefix $(CHECKS)/reset_removed/,$(RTL_FILES)),reset_removed)
 	$(call caught,$(CHECKS)/reset_removed.log,x after reset,is unknown)
+
+# RESET DOMAINS
+# In each clock, a register that a reset clears must not take data from a register that another
+# reset clears at once. Each level's RTL is elaborated by Yosys with the clock gate and the SRAMs
+# as black boxes. The frozen RTL fails, because its read data loads from registers that the core
+# reset clears.
+RESET_DOMAINS = $(CHECKS)/reset_domains
+RESET_BLACK_BOXES := sg13g2_slgcp_1 RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+RESET_LEVELS := a lc lc_fast lc_lp c lc_a1
+RESET_JSON_a := design.json
+RESET_JSON_lc := design_lc.json
+RESET_JSON_lc_fast := design_lc_fast.json
+RESET_JSON_lc_lp := design_lc_lp.json
+RESET_JSON_c := eco/kosciuszko_c.json
+RESET_JSON_lc_a1 := eco/kosciuszko_lc_a1.json
+description_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+define reset_domains
+	@mkdir -p $(RESET_DOMAINS) && rm -f $(RESET_DOMAINS)/$(2).json
+	@yosys -q -l $(RESET_DOMAINS)/$(2).yosys.log -p "read_slang --keep-hierarchy --top $(DESIGN) \
+	    $(addprefix --blackboxed-module ,$(RESET_BLACK_BOXES)) tb/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(1); \
+	    proc; flatten -scopename; memory; opt_clean; write_json $(RESET_DOMAINS)/$(2).json" > $(RESET_DOMAINS)/$(2).log 2>&1 \
+	    && python3 checks/reset_domains.py $(RESET_DOMAINS)/$(2).json >> $(RESET_DOMAINS)/$(2).log 2>&1; \
+	    echo $$? > $(RESET_DOMAINS)/$(2).log.rc
+endef
+
+.PHONY: reset-domains reset-domains-bad $(addprefix reset-domains-,$(RESET_LEVELS))
+reset-domains: $(addprefix reset-domains-,$(RESET_LEVELS))
+
+reset-domains-c: rtl-c
+reset-domains-lc_a1: rtl-lc-a1
+$(addprefix reset-domains-,$(RESET_LEVELS)): reset-domains-%:
+	$(call need,$(call description_files,$(RESET_JSON_$*)),reset domains $*)
+	$(call reset_domains,$(call description_files,$(RESET_JSON_$*)),$*)
+	$(call passed,$(RESET_DOMAINS)/$*.log,reset domains $*,^PASS reset domains: )
+
+# Revision A's frozen RTL, without the mended files
+RESET_FROZEN_FILES = $(patsubst $(M_RTL)/%,%,$(call description_files,design.json))
+reset-domains-bad:
+	$(call need,$(RESET_FROZEN_FILES),reset domains)
+	$(call reset_domains,$(RESET_FROZEN_FILES),frozen)
+	$(call caught,$(RESET_DOMAINS)/frozen.log,reset domains,^FAIL reset domains: u_apb\.prdata_q takes data from .*u_rst_core_apb)
 
 # HOLD BUFFERS
 define hold_buffers
@@ -1860,7 +1903,7 @@ ci-builds: ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fix
     lc-early lc-floorplan-check power-lc-bad lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
     lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
     lc-fast-recode-bench-bad lc-lp-early lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-floorplan-check \
-    lc-lp-check-bad
+    lc-lp-check-bad reset-domains reset-domains-bad
 ci-lp: signoff-lc-lp-ci lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad
 
 ci: rtl-c rtl-lc-a1 tb-lc-fast tb-lc-lp
@@ -1875,7 +1918,7 @@ ci: rtl-c rtl-lc-a1 tb-lc-fast tb-lc-lp
 	    exit $$(( builds || status || lp_status ))
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD) $(FAST_BUILD) $(FAST_ECO_BUILD) \
+	rm -rf $(BUILD) $(ECO_BUILD) $(C_BUILD) $(C_RTL) $(M_RTL) build/flow_lc_a build/flow_lc_b $(A1_SOURCES) $(A1_BUILD) $(FAST_BUILD) $(FAST_ECO_BUILD) \
 	    $(LP_BUILD) $(LP_ECO_BUILD)
 
 FORCE:
