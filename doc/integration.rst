@@ -233,7 +233,7 @@ The chip feeds the block from TopMetal2 by vias onto the TopMetal1 straps. Stati
 Scan
 ----
 
-The block has 17 scan chains with one clock domain each. Chains 0 to 15 are clocked by ``clk`` and hold 620 to 622 flops each. Chain 16 is clocked by ``pclk`` and holds 164 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+The block has 17 scan chains with one clock domain each. Chains 0 to 15 are clocked by ``clk`` and hold 620 to 622 flops each. Chain 16 is clocked by ``pclk`` and holds 166 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 .. list-table::
    :header-rows: 1

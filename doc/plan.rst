@@ -186,11 +186,11 @@ The clocks are asynchronous. The only crossings are in ``apb_regs``, each throug
 
 The commit uses levels rather than toggles. ``presetn`` alone only lowers the request level on the ``pclk`` side, and that reaches ``clk`` through its synchronizer like any other change, so the core either has taken the whole set or drops the request. Clearing the ``clk`` side directly from a synchronized ``presetn`` was tried first and reopens the failure of finding R9, because that reset asserts at any phase of ``clk`` and can cut the request inside the capture edge's setup window. ``COMMIT[0]`` reads 1 until the acknowledge has returned and fallen, about 150 ns after the take.
 
-Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. ``rst_n`` also reaches the ``pclk`` domain through a ``reset_sync`` clocked by ``pclk``, where it cancels a pending commit and clears the status snapshot.
+Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. ``rst_n`` also reaches the ``pclk`` domain through a ``reset_sync`` clocked by ``pclk``, whose output asserts at once. Two more flip-flops on ``pclk``, without reset, take it from there. While their output is low, the ``pclk`` side of both handshakes clears on the clock edge, which cancels a pending commit and blanks the status snapshot, and ``COMMIT`` writes are refused with ``pslverr``. No ``pclk`` register is cleared at once by ``rst_n``, so the read data register, which only ``presetn`` clears, never loads from a register that another reset clears while it loads. ``make reset-domains`` checks this rule in each clock of every level's RTL.
 
 Minimum reset length. A ``reset_sync`` needs its input low over at least two of its clock's edges, and the slower clock has a 20 ns period, so each reset must stay low for four ``pclk`` periods (80 ns). That covers the ``clk`` side (17 ns for two edges) and leaves margin for a reset that starts just after an edge.
 
-All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 620 flops and one ``pclk`` chain of 164. ``test_mode`` bypasses the reset synchronizers. No chain ends on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on each set buffer's beat groups.
+All flops are on scan chains, one domain a chain: 16 ``clk`` chains of about 620 flops and one ``pclk`` chain of 166. ``test_mode`` bypasses the reset synchronizers, except the core reset's synchronizer on ``pclk``, whose output is data for the register side rather than a reset. No chain ends on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test enable from ``scan_en``) sit on each set buffer's beat groups.
 
 RTL freeze
 ----------

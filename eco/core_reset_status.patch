@@ -83,7 +83,21 @@
    );
 --- a/rtl/kosciuszko.sv
 +++ b/rtl/kosciuszko.sv
-@@ -102,6 +102,8 @@
+@@ -67,10 +67,12 @@
+     .rst_n     (rst_apb_n)
+   );
+ 
++  // Its output is data for two flip-flops of the register side, not a reset,
++  // so scan does not bypass it.
+   reset_sync u_rst_core_apb (
+     .clk       (pclk),
+     .arst_n    (rst_n),
+-    .test_mode (test_mode),
++    .test_mode (1'b0),
+     .rst_n     (core_rst_apb_n)
+   );
+ 
+@@ -102,6 +104,8 @@
    logic        err_last;
    logic [4:0]  ctu_column;
    logic [4:0]  ctu_row;
@@ -92,7 +106,7 @@
    logic        ctu_last;
    logic        ctu_start;
    logic [20:0] crossing_flags;
-@@ -298,8 +300,8 @@
+@@ -298,8 +302,8 @@
      .status_idle    (status_idle),
      .err_depth      (err_depth),
      .err_last       (err_last),
@@ -103,7 +117,7 @@
    );
  
    qt_walk u_walk (
-@@ -316,6 +318,8 @@
+@@ -316,6 +320,8 @@
      .err_last            (err_last),
      .ctu_column          (ctu_column),
      .ctu_row             (ctu_row),
@@ -147,7 +161,21 @@
  
 --- a/rtl_lc/kosciuszko.sv
 +++ b/rtl_lc/kosciuszko.sv
-@@ -102,6 +102,8 @@
+@@ -67,10 +67,12 @@
+     .rst_n     (rst_apb_n)
+   );
+ 
++  // Its output is data for two flip-flops of the register side, not a reset,
++  // so scan does not bypass it.
+   reset_sync u_rst_core_apb (
+     .clk       (pclk),
+     .arst_n    (rst_n),
+-    .test_mode (test_mode),
++    .test_mode (1'b0),
+     .rst_n     (core_rst_apb_n)
+   );
+ 
+@@ -102,6 +104,8 @@
    logic        err_last;
    logic [4:0]  ctu_column;
    logic [4:0]  ctu_row;
@@ -156,7 +184,7 @@
    logic        ctu_last;
    logic        ctu_start;
    logic [20:0] crossing_flags;
-@@ -303,8 +305,8 @@
+@@ -303,8 +307,8 @@
      .status_idle    (status_idle),
      .err_depth      (err_depth),
      .err_last       (err_last),
@@ -167,7 +195,7 @@
    );
  
    qt_walk u_walk (
-@@ -321,6 +323,8 @@
+@@ -321,6 +325,8 @@
      .err_last            (err_last),
      .ctu_column          (ctu_column),
      .ctu_row             (ctu_row),

@@ -67,10 +67,12 @@ module kosciuszko #(
     .rst_n     (rst_apb_n)
   );
 
+  // Its output is data for two flip-flops of the register side, not a reset,
+  // so scan does not bypass it.
   reset_sync u_rst_core_apb (
     .clk       (pclk),
     .arst_n    (rst_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst_n     (core_rst_apb_n)
   );
 
