@@ -988,8 +988,8 @@ equiv-c:
 # Steppings A and B are release 1.0's, stepping C release 1.2's, the derivative A0 release 1.3's,
 # its metal stepping A1 release 1.4's and its speed grade release 1.5's (their routed netlists, DEFs
 # and GDS).
-RELEASE_DIGESTS := runs/release_1.0.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256 \
-    runs/release_1.5.sha256
+# The manifests of releases 1.0 to 1.5 hold the frozen RTL's layouts, which the mended RTL replaced.
+RELEASE_DIGESTS := runs/release_1.8.sha256 runs/release_1.8_grades.sha256
 .PHONY: same-design same-design-bad
 
 define same_design
@@ -1005,7 +1005,7 @@ same-design:
 # The same build with one scan flop mirrored in the routed DEF of each level held, and each level's
 # manifest must fail on its own DEF
 SAME_BAD_DEFS := flow/final.def flow_b/final.def flow_c/final.def flow_lc_a/final.def flow_lc_a1/final.def \
-    flow_lc_fast_eco/final.def
+    flow_lc_fast_eco/final.def flow_lc_lp_eco/final.def
 
 same-design-bad:
 	@rm -rf $(CHECKS)/same_bad && mkdir -p $(CHECKS)/same_bad

@@ -16,6 +16,7 @@ Continuous integration
 - the derivative's lock, design, bench, mutant and coverage checks, its flow through detailed placement with the spare cells and sign-off's early check on it, its floorplan check, and the bad input of the power comparison
 - A1's RTL and bench copies with their lock, design, bench, mutant and coverage checks, and the mask list on generated GDS pairs
 - the speed grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the bad inputs of its power limit, and the proof of its λ recode and the check of its products with their bad inputs
+- the reset-domain check of every level's RTL, and its bad input, revision A's frozen RTL
 - the low-power grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the floorplan stage stopped by a missed area gate, and the proof of its clock gates against A1 with its planted faults on the proof and on the bench
 
 ``make ci`` runs three groups side by side: the sign-off command's RTL checks of the six earlier levels, the layouts with their own checks, and the low-power grade's RTL checks, proof and bench faults. On a fresh clone of ``c2130eb`` with an empty home and nothing else running, ``.ci/run`` passed in 14 min 0 s (`release 1.6 <releases/release_1_6.rst>`__). With release 1.7's bench, on a fresh clone of ``76f70a4`` while that release's hand-off checks ran beside it, it passed in 20 min 7 s. The bad inputs that need a routed layout or a sign-off run (``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-power-record-bad``, ``lc-lp-clock-channels-bad``) run in the release build, not in CI.
@@ -28,16 +29,18 @@ Make targets
 
    * - Command
      - What it does
+   * - ``make rtl-mended``
+     - The frozen RTL of ``rtl/`` and ``rtl_lc/`` with ``eco/core_reset_status.patch`` applied, in ``build/rtl_mended/``. Every make call makes it first, as an included file, and again when the RTL or the patch changes. Each level's description reads the files that the patch changes from this copy.
    * - ``make final``
      - Synthesis to routed layout, GDS, picture and final timing reports in ``build/flow/``
    * - ``make eco``
      - Stepping B's ECO on a copy of the routed layout, with its GDS and final timing reports in ``build/flow_b/``
    * - ``make rtl-c``, ``make eco-c``
-     - Stepping C's RTL (the frozen RTL with ``eco/cost_ready.patch``, in ``build/rtl_c/``), and its ECO on a copy of stepping B's routed layout, with its GDS, picture and final timing reports in ``build/flow_c/``
+     - Stepping C's RTL (the frozen RTL with ``eco/cost_ready.patch`` and ``eco/core_reset_status.patch``, in ``build/rtl_c/``), and its ECO on a copy of stepping B's routed layout, with its GDS, picture and final timing reports in ``build/flow_c/``
    * - ``make lc-place``, ``make lc-final``
      - The derivative's layout from synthesis, with its spare cells, to placement or to routed layout, GDS, picture and final timing reports in ``build/flow_lc_a/`` (``LC_ARRANGEMENT=b`` builds the other SRAM arrangement in ``build/flow_lc_b/``)
    * - ``make rtl-lc-a1``, ``make eco-lc-a1``
-     - A1's RTL and bench (copies with the patches in ``eco/``, in ``build/rtl_lc_a1/``), and its metal-only ECO on A0's routed layout once A0 equals its release digests, with its GDS, picture, final timing and changed-net reports in ``build/flow_lc_a1/``
+     - A1's RTL and bench (copies with the patches in ``eco/``, the mend among them, in ``build/rtl_lc_a1/``), and its metal-only ECO on A0's routed layout once A0 equals its digests of release 1.8, with its GDS, picture, final timing and changed-net reports in ``build/flow_lc_a1/``
    * - ``make lc-fast-route``, ``make lc-fast-final``
      - The speed grade's layout from synthesis with its area gate, to routed layout in ``build/flow_lc_fast/``, then stepping B's ECO stages on it, with its GDS, picture and final timing reports in ``build/flow_lc_fast_eco/``; ``make tb-lc-fast`` makes its bench copy in ``build/tb_lc_fast/``
    * - ``make lc-lp-route``, ``make lc-lp-final``
@@ -47,7 +50,9 @@ Make targets
    * - ``make handoff``
      - The views for chip integration of each revision in ``build/handoff/a/``, ``b/`` and ``c/``, and of the derivative in ``lc/`` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order, and the derivative's spare-cell list); ``make view-compare sdc-pessimism mode-pin-arrivals`` check and measure them, ``make view-diff-c handoff-c-same`` compare C's with B's, ``make view-diff-lc`` the derivative's with C's; A1's views, spare list and mask list are in ``lc_a1/``, and ``make view-diff-lc-a1`` compares them with A0's; the speed grade's views and spare list are in ``lc_fast/``, and ``make view-diff-lc-fast`` compares its arcs, outline and pins with A0's; the low-power grade's are in ``lc_lp/``, and ``make view-diff-lc-lp`` lists its changed arcs and holds its outline and pin places to A0's
    * - ``make same-design``
-     - Holds A, B, C, A0, A1 and the speed grade to the digests of their releases (``runs/release_*.sha256``)
+     - Holds every level to the digests of release 1.8 (``runs/release_1.8.sha256``). The manifests of releases 1.0 to 1.5 are kept as records of the frozen RTL's layouts, which the commits of those releases rebuild.
+   * - ``make reset-domains``
+     - In each clock of every level's RTL, no register that one reset clears takes data from a register that another reset clears at once (the first stage of a synchronizer aside); the RTL is elaborated by Yosys
    * - ``make lc-fast-a0-timing``
      - The released A0 timed at 6.734 ns with the speed grade's SDCs, every failing endpoint in a cause group
    * - ``make lc-mouth-overflow``
@@ -66,7 +71,7 @@ Make targets
 Bad inputs
 ----------
 
-The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/`` or generated, by targets ending in ``-bad``. Such a target passes only when its check fails on the bad input with the expected message. CI runs ``check-bad``, ``eco-changes-bad``, ``eco-fixed-bad``, ``eco-c-changes-bad``, ``power-lc-bad``, ``lc-fast-area-gate-bad``, ``power-lc-fast-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``, ``mask-list-ci``, ``lc-lp-area-gate-bad``, ``lc-lp-area-gate-stop-bad``, ``lc-lp-check-bad``, ``lc-lp-proof-bad`` and ``lc-lp-bench-bad``. The release build of release 1.6 also ran these after ``make handoff``, and each bad input was caught:
+The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/`` or generated, by targets ending in ``-bad``. Such a target passes only when its check fails on the bad input with the expected message. CI runs ``check-bad``, ``eco-changes-bad``, ``eco-fixed-bad``, ``eco-c-changes-bad``, ``power-lc-bad``, ``lc-fast-area-gate-bad``, ``power-lc-fast-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``, ``mask-list-ci``, ``lc-lp-area-gate-bad``, ``lc-lp-area-gate-stop-bad``, ``lc-lp-check-bad``, ``lc-lp-proof-bad``, ``lc-lp-bench-bad`` and ``reset-domains-bad``. The release build of release 1.6 also ran these after ``make handoff``, and each bad input was caught:
 
 - ``checks-bad``, ``checks-b-bad``, ``checks-c-bad``, ``checks-lc-fast-bad``
 - ``view-compare-bad``, ``view-diff-c-bad``, ``lef-compare-bad``, ``sdc-pessimism-fast-bad``
@@ -100,7 +105,7 @@ Folders
    * - ``doc/``
      - ``plan.rst`` (the specification: units, memories, floorplan, clocking and budgets), ``interface.rst`` (ports and registers, enough to verify from), ``design_review.rst``, ``testbench.rst``, ``integration.rst``, this page, and the notes of each release in ``releases/``
    * - ``rtl/``
-     - The RTL, one module per file, frozen for steppings A and B
+     - The frozen RTL, one module per file. Every level reads it with the changed files taken from ``build/rtl_mended/``
    * - ``rtl_lc/``, ``design_lc.json``
      - The derivative's RTL files that differ from ``rtl/``, and its design description
    * - ``rtl_lc_fast/``, ``design_lc_fast.json``
@@ -108,7 +113,7 @@ Folders
    * - ``rtl_lc_lp/``, ``design_lc_lp.json``
      - The low-power grade's RTL files that differ from the derivative's, and its design description
    * - ``eco/``
-     - Stepping C's patch to the RTL and its design description; A1's patches to the RTL and the bench, and its design description
+     - The mend of the register side's core reset and of ``STATUS.idle`` (``core_reset_status.patch``), which every level takes; stepping C's patch to the RTL and its design description; A1's patches to the RTL and the bench, and its design description
    * - ``tb/``, ``tests/cases/``
      - The self-checking testbench, its pending list of open items, its case data, generated by ``model/gen_cases.py``, and the planted faults
    * - ``model/``
