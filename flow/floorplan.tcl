@@ -91,7 +91,7 @@ set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 # A layout that should take another's outline keeps its core while the cells, SRAMs and mouth
 # blockages fill at most the target utilization of it. Otherwise the core grows in width by the
 # least number of sites, since the SRAM column sets the height, or the stage stops where the
-# settings fix the outline.
+# settings fix the outline. A core frozen with its RTL is kept whatever the start, which is reported.
 if {[info exists gate_core]} {
     lassign $gate_core gate_width gate_height
     if {abs($height - $gate_height) > 1e-6} { error "core height $height um differs from the gate's $gate_height um" }
@@ -102,6 +102,9 @@ if {[info exists gate_core]} {
         set decision "outline kept"
     } elseif {[info exists gate_outline_fixed] && $gate_outline_fixed} {
         set decision [format "missed by %.0f um2, and the outline may not grow" [expr {$cell_area - $room}]]
+    } elseif {[info exists gate_outline_frozen] && $gate_outline_frozen} {
+        set width $gate_width
+        set decision [format "over by %.0f um2, and the frozen outline is kept" [expr {$cell_area - $room}]]
     } else {
         set width [expr {max($width, $gate_width)}]
         set decision [format "core grown by %d sites to %.2f um" [expr {round(($width - $gate_width) / $site_width)}] $width]

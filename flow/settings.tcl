@@ -11,6 +11,10 @@ set func_sdc constraints/kosciuszko.func.sdc
 # FLOORPLAN
 set utilization 0.56
 set max_aspect 1.3
+# The core frozen with the RTL. A later fix keeps it, so that the block keeps its place in the chip,
+# and the floorplan reports its start.
+set gate_core {1467.36 1803.06}
+set gate_outline_frozen 1
 set core_margin 10.0                    ;# die edge to core edge, um
 set south_band 350.0                    ;# least height of the logic band south of the SRAM column, um
 set channel 100.0                       ;# between the pin rows of a facing pair, um

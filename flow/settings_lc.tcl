@@ -14,6 +14,7 @@ set sram_pairs {
 }
 set channel 90.72                       ;# 24 rows, the least for a copy pair's 288 nets at the mouth
 set south_band 80.0                     ;# east pins and their output registers
+set gate_core {1352.16 1731.24}         ;# frozen with A0's RTL
 
 # SPARE CELLS
 set spare_cluster {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_dfrbpq_1}

@@ -5,6 +5,7 @@ set func_sdc constraints/kosciuszko_lc_fast.func.sdc
 # FLOOR PLAN
 # A0's core, which the fast grade keeps while its cells fit at the target utilization
 set gate_core {1352.16 1731.24}
+set gate_outline_frozen 0
 # Partial blockages west of the d0 to d3 mouths, where A0 and the first trial overflowed
 set mouth_pairs {u_copy_d0_a u_copy_d1_a u_copy_d2_a u_copy_d3_a}
 set mouth_reach 60.0                    ;# um west of the column
