@@ -81,6 +81,12 @@ global_connect
 # Every port that switches gets a buffer of its own, so that its load and drive stay the same
 # whatever the logic behind it.
 buffer_ports
+
+# The reset pins' buffers stay under dont_touch in every later stage. Timing repair otherwise
+# removes them as it removes other buffers, and a clear pin then meets the pin itself.
+foreach port {rst_n presetn} {
+    foreach iterm [[[[block] findBTerm $port] getNet] getITerms] { [$iterm getInst] setDoNotTouch 1 }
+}
 detailed_placement
 estimate_parasitics -placement
 
