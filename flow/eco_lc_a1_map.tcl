@@ -155,10 +155,16 @@ proc estimate {net with} {
 }
 
 # TERM TAP
-# Each candidate is tried on the NOR2 inputs that it would drive, and the one with the lowest
-# estimate is taken.
+# Each candidate that stays within the Liberty fanout limit with the NOR2 inputs added is tried on
+# them, and the one with the lowest estimate is taken.
+set fanout_limit 8
 set choices {}
 foreach tap $term_taps {
+    set loads [llength [lsearch -all [lmap iterm [$tap getITerms] { $iterm isInputSignal }] 1]]
+    if {$loads + [llength $nors] > $fanout_limit} {
+        puts "term tap [$tap getName]: $loads loads, over the fanout limit of $fanout_limit with the NOR2 inputs"
+        continue
+    }
     set ties [lmap item $nors { rewire [[lindex $item 0] findITerm B] $tap }]
     set value [estimate $tap [estimates [list $tap]]]
     lappend choices [list $tap $value]
@@ -166,6 +172,7 @@ foreach tap $term_taps {
         [[[[driver $tap] getInst] getMaster] getName] [dict get $routed [$tap getName]] $value]
     foreach item $nors tie $ties { rewire [[lindex $item 0] findITerm B] $tie }
 }
+if {![llength $choices]} { error "no term tap has room for the NOR2 inputs" }
 lassign [lindex [lsort -real -index 1 $choices] 0] tap tap_estimate
 puts "term tap chosen: [$tap getName]"
 
