@@ -171,6 +171,10 @@ if {[info exists eco_recover_power] && $eco_recover_power} {
     set power_hold [lindex [sta::design_power [sta::cmd_scene]] 3]
     puts [format "power recovery: %d of %d hold buffers removed" [llength $removed_hold] [llength $hold_names]]
     repair_timing -recover_power 100 -setup_margin $eco_recover_setup_margin
+
+    # Downsizing can take a driver over its load's transition limit, such as the SRAM data inputs'
+    # 0.595 ns, so the design rules are repaired again before hold.
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     if {[tcl::mathfunc::min [worst_slack min slow] [worst_slack min fast]] < $hold_floor} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
