@@ -27,6 +27,7 @@ set sram_offset_margin 0.1
 # ECO
 set eco_func_sdc constraints/kosciuszko_lc_lp.func.sdc
 set eco_hold_margin 0.03                ;# ns on top of the 60 ps uncertainty
+set eco_slew_margin 12                  ;# percent: a routed SRAM data input came out 8% over its estimate
 # Power recovery on the extracted layout: hold buffers that hold no longer needs, then downsizing
 set eco_recover_power 1
 set eco_recover_activity 0.1            ;# input activity for the stage's own power estimate
