@@ -166,7 +166,7 @@ A node closes when its last child that is not outside closes, and a depth-3 node
 Candidate words
 ---------------
 
-The engines send the unsplit candidate's state as 64-bit words, each with its address in the copy word map below on ``cand_word``, in any order, ending with ``cand_last``. A word sent twice keeps the later value. Words at addresses that the CU size does not use have no effect. Bytes and records that the size does not use inside a used word (Cb and Cr bytes 4 to 7 and the upper record of words 32 and 36 at ``S = 8``) are ignored.
+The engines send the unsplit candidate's state as 64-bit words, each with its address in the copy word map below on ``cand_word``, in any order, ending with ``cand_last``. A word sent twice keeps the later value. Words at addresses that the CU size does not use have no effect. Words of the map that a CU does not send are undefined in later sets. Bytes and records that the size does not use inside a used word (Cb and Cr bytes 4 to 7 and the upper record of words 32 and 36 at ``S = 8``) are ignored.
 
 Word map for a CU of size ``S`` (``n = S/8``, chroma size ``S/2``):
 
@@ -294,7 +294,7 @@ Start state. The contexts and coder state in a set are those that the CU starts 
 Decision words
 --------------
 
-One word leaves on the east side for each CTU, after its 64x64 node closes, in CTU order. It holds the final quadtree, so an entropy coder can use it as it stands.
+One word leaves on the east side for each CTU, after its 64x64 node closes, in CTU order. When no earlier word waits, ``dec_valid`` rises at the latest on the 7th rising edge of ``clk`` after the transfer of the CTU's last cost (the 8th in steppings A and B when that cost is transferred on the edge of its CU's last word). It holds the final quadtree, so an entropy coder can use it as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ Malformed input
    * - Cost with a depth tag other than the CU's depth
      - The cost is used as if the tag were right, and the status flag ``err_depth`` is set.
    * - CU without ``cand_last``, stepping C
-     - The cost is never accepted. ``cost_ready`` stays low and later candidate words count as the same CU's, so no set, merge or decision follows. Clearing ``enable`` or asserting ``presetn`` does not end this. Only ``rst_n`` recovers the core. ``err_last`` is not set, since no cost of such a CU is taken, so stepping C never sets it. While the CU holds the port, ``STATUS`` shows the core running in that CTU.
+     - The cost is never accepted. ``cost_ready`` stays low and later candidate words count as the same CU's, so no set, merge or decision follows. Clearing ``enable`` or asserting ``presetn`` does not end this. Only ``rst_n`` recovers the core. ``err_last`` is not set, since no cost of such a CU is taken, so stepping C never sets it. While the CU holds the port, ``STATUS`` shows that CTU, with ``running`` 1 while ``enable`` is 1, and neither ``running`` nor ``idle`` once it is 0.
    * - Cost offered before the CU's ``cand_last``, steppings A and B
      - ``cost_ready`` is high during the candidate phase, so the cost is accepted. The candidate phase ends, the words already received stand, and ``err_last`` is set. Words of the CU that were never received leave its state undefined for later sets. This is the erratum of these steppings, and a CU without ``cand_last`` ends the same way.
    * - Candidate word or cost when no CU expects one
@@ -340,7 +340,7 @@ The reference model gives the outcome of steppings A and B for a CU without ``ca
 Registers
 ---------
 
-The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]`` are ignored. An access normally takes two cycles with no wait state: ``pready`` is high in the first cycle of the access phase. While the register logic is in reset (during ``presetn`` and for the two ``pclk`` cycles of its synchronizer after it), ``pready`` stays low and an access waits. An access to an unlisted address, or a write to a read-only register, returns ``pslverr`` with read data 0 and changes nothing.
+The registers sit in the ``pclk`` domain on a 4 KB APB window. Bits ``paddr[1:0]`` are ignored. An access normally takes two cycles with no wait state: ``pready`` is high in the first cycle of the access phase. While the register logic is in reset (during ``presetn`` and for the two ``pclk`` cycles of its synchronizer after it), ``pready`` stays low and an access waits. An access to an unlisted address, a write to a read-only register, or a write to ``COMMIT`` while the register side sees the core in reset (Resets) returns ``pslverr`` with read data 0 and changes nothing.
 
 Read data comes from one register, which is loaded once in each access: on the first rising edge of ``pclk`` at which ``psel`` is high and ``pready`` is low, which is normally the edge that ends the setup phase. A read loads the addressed register's value, and a write or a refused access loads 0. Between accesses the register holds the data of the last access, whatever ``paddr``, ``pwrite`` and ``pwdata`` do while ``psel`` is low, and ``presetn`` clears it to 0.
 
@@ -385,6 +385,8 @@ Read data comes from one register, which is loaded once in each access: on the f
      - RO
      - Part and stepping (Identification)
 
+Bits without a field read 0, and writes to them are ignored.
+
 ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` are snapshots that the core refreshes continuously through a handshake. A change in the core shows in them within 12 ``pclk`` cycles. After a reset they read 0 for a few cycles more (Resets, Windows after a release).
 
 A core that is out of reset and has not been enabled, or has stopped after ``enable`` was cleared, is stopped at a CTU boundary: ``STATUS.running`` reads 0 and ``STATUS.idle`` 1, with the position of the next CTU. ``STATUS.generation`` belongs to the core: only ``rst_n`` clears it.
@@ -416,7 +418,7 @@ Edges are the rising edges of ``pclk``. An access has its setup phase (``psel`` 
      - Held
    * - Access phase after the answer, up to and including the transfer edge
      - 1
-     - 1 for an access to an unlisted address or a write to a read-only register or of a size out of range, else 0
+     - 1 for an access to an unlisted address, a write to a read-only register, a write of a size out of range, or a write to ``COMMIT`` while the register side sees the core in reset, else 0
      - A read: the register's value at the answer edge. A write or a refused access: 0.
    * - After the transfer edge, with the next access's setup phase at once or later
      - 0
@@ -429,11 +431,11 @@ Edges are the rising edges of ``pclk``. An access has its setup phase (``psel`` 
 
 A write takes effect at its transfer edge. ``prdata``, ``pready`` and ``pslverr`` change at no other edge than an answer edge, the edge after it, and ``presetn``.
 
-Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pending set. Writing 1 to ``COMMIT[0]`` copies the pending set into a held register and requests the core. A commit written while ``COMMIT[0]`` reads 1 is ignored, and later writes to the pending set do not change the held copy. The core takes the whole held set in one step at its next CTU boundary: before it starts a CTU, or at once while it is stopped or disabled. The generation count then increments, and ``COMMIT[0]`` clears once the acknowledge has returned. ``COMMIT[0]`` may clear up to 12 ``pclk`` cycles before ``STATUS`` shows the new generation. A commit written while the core is in reset is cancelled at once.
+Configuration commit. Writes to ``PIC_SIZE`` and ``LAMBDA`` change only the pending set. Writing 1 to ``COMMIT[0]`` copies the pending set into a held register and requests the core. A commit written while ``COMMIT[0]`` reads 1 is ignored, and later writes to the pending set do not change the held copy. The core takes the whole held set in one step at its next CTU boundary: before it starts a CTU, or at once while it is stopped. A core that finishes its CTU with ``enable`` 0 takes the set when that CTU ends. A stopped core takes the set at the latest on the 4th rising edge of ``clk`` after the transfer edge of the ``COMMIT`` write. The generation count then increments, and ``COMMIT[0]`` clears once the acknowledge has returned, at the latest on the 8th rising edge of ``pclk`` after the take, so a read answered after that edge returns 0. ``COMMIT[0]`` may clear up to 12 ``pclk`` cycles before ``STATUS`` shows the new generation. While the register side sees the core in reset, a write to ``COMMIT`` is refused with ``pslverr``, and a commit that is pending when it first sees the reset is cancelled (Resets, Windows after a release).
 
 A set taken before CTU (0, 0) applies to the whole picture. A set taken before another CTU applies from that CTU on. If that CTU lies outside the new picture size, it is replaced by CTU (0, 0) of a new picture. Software must change the picture size only with a set taken at CTU (0, 0), because a new size taken elsewhere can make units available that the current picture has not coded, and their values are then undefined.
 
-Enable. While ``enable`` is 0, the core finishes the CTU in progress, sends its decision word and stops at the CTU boundary. Set to 1 again, it resumes at the next CTU. In stepping C a CU without ``cand_last`` keeps its CTU from finishing (Malformed input).
+Enable. While ``enable`` is 0, the core finishes the CTU in progress, sends its decision word and stops at the CTU boundary. It stops at most 67 ``clk`` cycles after the transfer of the CTU's last cost (68 in steppings A and B when that cost is transferred on the edge of its CU's last word), and ``STATUS`` can show it idle from that cycle on. When the decision word of the CTU before still waits at the east port, the count starts at the later transfer of that word instead. Set to 1 again, it resumes at the next CTU. In stepping C a CU without ``cand_last`` keeps its CTU from finishing (Malformed input).
 
 Identification
 ^^^^^^^^^^^^^^
@@ -510,16 +512,16 @@ Both resets are asserted asynchronously and released through a synchronizer in t
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core stops at once. ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low while it is asserted and until the core restarts. Sets and decision words in progress are lost, whether their beats wait at the port, behind a low ``ref_ready``, or inside the block, and so are candidate words and costs in progress. The core restarts at CTU (0, 0) with the default configuration (1920 by 1080, lambda 64) and generation 0 once enabled, and its first set is that CTU's first. APB stays usable: ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0 while the core is in reset, a pending commit is cancelled (``COMMIT[0]`` reads 0), and the pending registers and ``CTRL`` keep their values.
+     - The core stops at once. ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low while it is asserted and until the core restarts. Sets and decision words in progress are lost, whether their beats wait at the port, behind a low ``ref_ready``, or inside the block, and so are candidate words and costs in progress. The core restarts at CTU (0, 0) with the default configuration (1920 by 1080, lambda 64) and generation 0 once enabled, and its first set is that CTU's first. APB stays usable. While the core is in reset, ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0, a write to ``COMMIT`` is refused with ``pslverr``, a pending commit is cancelled (``COMMIT[0]`` reads 0), and the pending registers and ``CTRL`` keep their values. The register side sees the assertion and the release of ``rst_n`` a few ``pclk`` edges late (Windows after a release).
    * - ``presetn`` alone
-     - The registers return to their reset values, so ``enable`` becomes 0, and the read data clears to 0. ``pready`` is low while it is asserted. The core drops a commit that it has not taken, finishes its CTU and then waits for ``enable``. In stepping C a CU without ``cand_last`` keeps the CTU from finishing. Its active configuration, position and generation are kept.
+     - The registers return to their reset values, so ``enable`` becomes 0, and the read data clears to 0. ``pready`` is low while it is asserted. The core drops a commit that it has not taken, finishes its CTU and then waits for ``enable``. In stepping C a CU without ``cand_last`` keeps the CTU from finishing. Its active configuration, position, generation and error flags are kept.
    * - Both
      - Both effects.
 
 Windows after a release
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Each side of the register block sees a reset of the other clock's domain through a two-stage synchronizer of its own, so each reset reaches beyond its release for two edges of each clock. Edges below are rising edges of ``pclk``, counted from the release: edge 1 is the first edge after it. A release close enough to an edge to meet its setup time may count from the edge after; the bench releases the resets away from the edges. These outcomes follow from the synchronizers' depth and hold for every stepping.
+Each side of the register block sees a reset of the other clock's domain through a two-stage synchronizer of its own, so each reset reaches beyond its release for two edges of each clock. The register side sees ``rst_n`` through two more stages, which take its assertion as well as its release on ``pclk`` edges: it sees the assertion after two edges and the release after four. Edges below are rising edges of ``pclk``, counted from the release, or from the assertion where the row says so: edge 1 is the first edge after it. A reset edge close enough to a clock edge to meet its setup time may count from the clock edge after; the bench moves the resets away from the edges. These outcomes follow from the synchronizers' depth and hold for every stepping.
 
 .. list-table::
    :header-rows: 1
@@ -544,14 +546,20 @@ Each side of the register block sees a reset of the other clock's domain through
      - Answers from 10 on
      - They show the core as at any time, within 12 ``pclk`` cycles of a change.
    * - ``rst_n``
-     - From the assertion to edge 2
-     - The register side still holds the core in reset. A write to ``COMMIT`` whose transfer edge falls in this window completes with ``pready`` and no ``pslverr``, and the commit is cancelled: ``COMMIT[0]`` reads 0 at once, no set is taken and the generation stays 0. Reads and the other writes complete as at any time.
+     - Answers at 1 and 2 after the assertion
+     - The register side has not seen the reset yet. A write to ``COMMIT`` completes with ``pready`` and no ``pslverr``, and its commit is cancelled at edge 3 with any other pending commit: no set is taken. Reads and the other writes complete as at any time.
    * - ``rst_n``
-     - Transfer from edge 3 on
-     - A commit is taken as usual.
+     - Answers at 1 to 3 after the assertion
+     - ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` can still show the core's last snapshot before the reset.
    * - ``rst_n``
-     - Answers up to 5
+     - Answers from 3 after the assertion to 4 after the release
+     - A write to ``COMMIT`` is refused with ``pslverr`` and changes nothing. ``COMMIT[0]`` reads 0 from answer edge 4 after the assertion. Reads and the other writes complete as at any time.
+   * - ``rst_n``
+     - Answers from 4 after the assertion to 5 after the release
      - ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` read 0.
+   * - ``rst_n``
+     - Answers from 5 on
+     - A commit is taken as usual.
    * - ``rst_n``
      - Answers from 6 on
      - They show the core, which left reset with the defaults, generation 0 and position (0, 0). The first snapshot may show the core neither running nor idle, the state of its first cycle out of reset; it shows ``running`` or ``idle`` within 12 ``pclk`` cycles of the release.
@@ -561,7 +569,7 @@ On the ``clk`` side the core leaves reset at the third edge of ``clk`` after ``r
 Test mode
 ^^^^^^^^^
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, except that both resets reach their logic straight from the pins and bypass every reset synchronizer. The windows above then close at the release: the register logic answers an access at the first edge after ``presetn`` rises, so an access that starts in the first cycle after the release has no wait state, and a commit whose transfer edge follows the release of ``rst_n`` is taken. The snapshot registers read 0 until the first snapshot arrives through the status handshake's own synchronizers, within 12 ``pclk`` cycles. ``scan_en`` at 1 shifts the scan chains and is outside this specification's functional behaviour.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional mode, except that both resets reach their logic straight from the pins and bypass their reset synchronizers. The windows of ``presetn`` then close at the release: the register logic answers an access at the first edge after ``presetn`` rises, so an access that starts in the first cycle after the release has no wait state. The register side's view of ``rst_n`` is data for its own flip-flops, not a reset, and keeps all four stages, so the windows of ``rst_n`` above hold in test mode too. The snapshot registers read 0 until the first snapshot arrives through the status handshake's own synchronizers, within 12 ``pclk`` cycles. ``scan_en`` at 1 shifts the scan chains and is outside this specification's functional behaviour.
 
 The bench checks in test mode: ``pready`` low while ``presetn`` is asserted, an access waiting through ``presetn`` that completes after it, an access in the first cycle after the release with no wait state, the registers at their reset values, ``STATUS`` during and after ``rst_n``, and a commit taken. It returns to functional mode before the case starts.
 

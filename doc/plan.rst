@@ -184,7 +184,7 @@ Clocks, resets and test
 
 The clocks are asynchronous. The only crossings are in ``apb_regs``, each through a ``sync_bit``: the enable level, a four-phase commit request and acknowledge, and the status toggle with its acknowledge. Two held words, the committed set and the status snapshot, have no reset and are captured only under a synchronized qualifier, while the other side keeps them still.
 
-The commit uses levels rather than toggles. ``presetn`` alone only lowers the request level on the ``pclk`` side, and that reaches ``clk`` through its synchronizer like any other change, so the core either has taken the whole set or drops the request. Clearing the ``clk`` side directly from a synchronized ``presetn`` was tried first and reopens the failure of finding R9, because that reset asserts at any phase of ``clk`` and can cut the request inside the capture edge's setup window. ``COMMIT[0]`` reads 1 until the acknowledge has returned and fallen, about 150 ns after the take.
+The commit uses levels rather than toggles. ``presetn`` alone only lowers the request level on the ``pclk`` side, and that reaches ``clk`` through its synchronizer like any other change, so the core either has taken the whole set or drops the request. Clearing the ``clk`` side directly from a synchronized ``presetn`` was tried first and reopens the failure of finding R9, because that reset asserts at any phase of ``clk`` and can cut the request inside the capture edge's setup window. ``COMMIT[0]`` reads 1 until the acknowledge has returned and fallen.
 
 Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. ``rst_n`` also reaches the ``pclk`` domain through a ``reset_sync`` clocked by ``pclk``, whose output asserts at once. Two more flip-flops on ``pclk``, without reset, take it from there. While their output is low, the ``pclk`` side of both handshakes clears on the clock edge, which cancels a pending commit and blanks the status snapshot, and ``COMMIT`` writes are refused with ``pslverr``. No ``pclk`` register is cleared at once by ``rst_n``, so the read data register, which only ``presetn`` clears, never loads from a register that another reset clears while it loads. ``make reset-domains`` checks this rule in each clock of every level's RTL.
 
