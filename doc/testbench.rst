@@ -93,6 +93,7 @@ Checks in every run
 - A decision word is offered only after the last cost of its CTU, and no beat or word is offered beyond the case.
 - While ``rst_n`` is low, ``cand_ready``, ``cost_ready``, ``ref_valid`` and ``dec_valid`` are low. While ``presetn`` is low, and at the first two ``pclk`` edges after its release, ``pready`` is low. In test mode only the first condition holds.
 - ``apb_host`` holds ``pready``, ``pslverr`` and ``prdata`` to the interface's APB timing table in every ``pclk`` cycle, half a cycle after each edge. Between accesses, in the setup phase, in wait states and after the transfer edge, ``pready`` and ``pslverr`` are 0 and ``prdata`` holds the data of the last answer, which the host models. While ``presetn`` is low and at edges 1 and 2 after its release all three are 0. A write or a refused access is answered with read data 0. A sample taken in the time step of a ``presetn`` change is not judged, because the reset reaches the outputs only after the bench's processes of that step.
+- ``apb_host`` also follows the register side's view of the core reset. The view falls after ``pclk`` edge 2 from the assertion of ``rst_n`` and rises after edge 4 from its release, in test mode as well, counted from the first edge after the change. A ``COMMIT`` write answered while the view is low must return ``pslverr``, and one answered at any other edge must not. When ``rst_n`` changes in the time step of a ``pclk`` edge, the count can be one off, so the answers are judged again only from the sixth edge after that change. The model holds for resets of two ``pclk`` edges or more, and the bench makes no shorter one.
 - Every access is answered at the first edge, from the end of its setup phase, at which the register logic is out of reset: edge 3 after the release of ``presetn`` in functional mode, edge 1 in test mode, else the edge that ends the setup phase. More wait states fail, and so do fewer. A refused access returns ``pslverr`` with read data 0.
 - After the last CTU the core stops, ``STATUS`` shows it idle at the next CTU with the expected generation and error flags, and no further set leaves.
 - A watchdog fails the run after 30,000 ``clk`` cycles without any transfer on any port, or after 6 ms of simulated time.
@@ -125,20 +126,20 @@ Each run is one line of plusargs. The design descriptions of both steppings and 
      - Decision 0 stays offered, and no set of CTU 2 leaves while it waits. No cost is taken before the edge after its last word.
      - Handshake rules; Requests that meet (ready low, early valid, ``cost_valid`` early); one decision word waiting; A2-2, C1, C2
    * - ``+test=rst_core +case=defaults``
-     - ``rst_n`` alone during a set of CTU 1 with decision 0 held back, then during the candidate words of a CU with a commit pending. A candidate word is offered from the first cycle after release. Then ``rst_n`` for exactly 80 ns while ``ref_ready`` holds a drawn beat (5 or later) of a drawn set of CTU 0 or 1 for 20 to 219 cycles, and again, with the core disabled, after CTU 1's 64x64 set (set 85) has been held at beat 0 for 300 to 499 cycles and 9 to 20 of its beats have transferred since, so that on the derivative the beats past the head queue's 8 slots are being read back from the SRAMs. After each of the five releases a ``COMMIT`` of a pending set that is not the default starts in the first ``pclk`` cycle and transfers at edge 2.
-     - ``STATUS`` and ``ACTIVE_*`` read 0 in reset, a commit pending or written in reset is cancelled, the pending registers keep their values, the core restarts at CTU (0, 0) with the defaults, and the whole case passes from its start after every reset. The commit after each release completes without ``pslverr`` and is cancelled: ``COMMIT`` reads 0 at the next access, and ``ACTIVE_*`` show the defaults and the generation 0 after the window. The run prints, for each reset in a stall, the set, the beat, how long ``ref_ready`` was held low and how many beats transferred since.
+     - ``rst_n`` alone during a set of CTU 1 with decision 0 held back, then during the candidate words of a CU with a commit pending. A candidate word is offered from the first cycle after release. Then ``rst_n`` for exactly 80 ns while ``ref_ready`` holds a drawn beat (5 or later) of a drawn set of CTU 0 or 1 for 20 to 219 cycles, and again, with the core disabled, after CTU 1's 64x64 set (set 85) has been held at beat 0 for 300 to 499 cycles and 9 to 20 of its beats have transferred since, so that on the derivative the beats past the head queue's 8 slots are being read back from the SRAMs. After each of the five releases a ``COMMIT`` of a pending set that is not the default starts in the first ``pclk`` cycle, is answered at edge 1 and transfers at edge 2.
+     - ``STATUS`` and ``ACTIVE_*`` read 0 in reset, a commit pending in reset is cancelled, a ``COMMIT`` written in reset is refused with ``pslverr``, the pending registers keep their values, the core restarts at CTU (0, 0) with the defaults, and the whole case passes from its start after every reset. The commit after each release is refused with ``pslverr``: ``COMMIT`` reads 0 at the next access, and ``ACTIVE_*`` show the defaults and the generation 0 after the window. The run prints, for each reset in a stall, the set, the beat, how long ``ref_ready`` was held low and how many beats transferred since.
      - Resets (``rst_n`` alone, first cycle after release, minimum length in a stall and in a read-back); W1, W2; Q5, Q6
    * - ``+test=rst_apb +case=workload``
-     - First in test mode (``test_mode`` 1, ``scan_en`` 0) before the case: ``presetn`` with an access waiting, ``presetn`` with an access in the first cycle after release, ``rst_n``, and a commit. Then in functional mode, ``presetn`` alone in CTU 1, with ``PIC_SIZE``'s value left in the read data before it, then with a commit pending in CTU 3 while the engines hold the CTU. After each release an access starts in the first cycle: a read of ``ACTIVE_SIZE`` after the first, of ``STATUS`` after the second.
-     - In test mode: ``pready`` low during ``presetn``, the access right after release without wait state, registers and ``STATUS`` at their reset values, and the commit taken. Then the read data is 0 from the assertion of ``presetn`` to the first answer, the at-once read is answered at edge 3 with two wait states and reads 0, and from answer edge 10 on ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` show the case's configuration, the CTU in progress, the kept generation and ``running`` 0. The registers read their reset values, ``COMMIT`` reads 0, the core finishes its CTU and waits, keeps its configuration, position and generation, and resumes when enabled.
+     - First in test mode (``test_mode`` 1, ``scan_en`` 0) before the case: ``presetn`` with an access waiting, ``presetn`` with an access in the first cycle after release, ``rst_n`` with a ``COMMIT`` written in it, and a commit. Then five times ``rst_n`` for 80 ns with a ``COMMIT`` answered at edge 1, 2, 3, 4 or 5 after the release. Then in functional mode, ``presetn`` alone in CTU 1, with ``PIC_SIZE``'s value left in the read data before it, then with a commit pending in CTU 3 while the engines hold the CTU. After each release an access starts in the first cycle: a read of ``ACTIVE_SIZE`` after the first, of ``STATUS`` after the second. At the end, with the core stopped, ``presetn`` alone and a ``COMMIT`` started at once after it.
+     - In test mode: ``pready`` low during ``presetn``, the access right after release without wait state, registers and ``STATUS`` at their reset values, the ``COMMIT`` in ``rst_n`` refused, and the commit taken. After the five releases the ``COMMIT`` answered at edges 1 to 4 is refused and the one answered at edge 5 taken, judged 40 ``pclk`` cycles later as in ``rst_min``. Then the read data is 0 from the assertion of ``presetn`` to the first answer, the at-once read is answered at edge 3 with two wait states and reads 0, and from answer edge 10 on ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` show the case's configuration, the CTU in progress, the kept generation and ``running`` 0. The registers read their reset values, ``COMMIT`` reads 0, the core finishes its CTU and waits, keeps its configuration, position and generation, and resumes when enabled. The last ``COMMIT`` is answered at edge 3 and taken.
      - Resets (``presetn`` alone); test mode; R9; W3, W5
    * - ``+test=rst_min +case=defaults +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
-     - Both resets for exactly 80 ns from a random start. Then ``rst_n``, ``presetn`` and both for exactly 80 ns, each swept from 0.1 ns to 260 ns after the edge that completes a commit, in steps of 2.9 ns, which places the assertion in every cycle of the commit handshake and of a status snapshot transfer. CTU 0 runs after each sweep. Then a fourth sweep: ``rst_n`` alone for exactly 80 ns, released away from the ``pclk`` edges, with a ``COMMIT`` of a set that is not the default started at three drawn points of every ``pclk`` cycle from the assertion to four cycles after the release (27 points). The whole case at the end.
-     - After each reset of the first three sweeps: ``COMMIT`` reads 0, ``ACTIVE_*`` and the generation hold the old or the new set whole (the defaults after ``rst_n``), and a new commit is taken. In the fourth, from the commit's transfer edge counted from the release: at edge 2 or earlier it is cancelled (``COMMIT`` reads 0 at once, the defaults and generation 0 after the window), at edge 3 or later it is taken (generation 1 and the new set). The run prints the points of each outcome (15 cancelled, 12 taken).
+     - Both resets for exactly 80 ns from a random start. Then ``rst_n``, ``presetn`` and both for exactly 80 ns, each swept from 0.1 ns to 260 ns after the edge that completes a commit, in steps of 2.9 ns, which places the assertion in every cycle of the commit handshake and of a status snapshot transfer. CTU 0 runs after each sweep. Then a fourth sweep: ``rst_n`` alone for exactly 80 ns, released away from the ``pclk`` edges, with a ``COMMIT`` of a set that is not the default started at three drawn points of every ``pclk`` cycle from the assertion to four cycles after the release (27 points, answered at edges 1 to 4 after the assertion and 1 to 5 after the release). Then ``LAMBDA`` = 300 written and a ``COMMIT`` started while ``rst_n`` is asserted, three times: answered in a reset of 320 ns, transferred at edge 1 after the release of an 80 ns reset, and transferred at edge 2. Then a ``COMMIT`` of a drawn set answered at each edge from 1 to 4 after the assertion of an 80 ns ``rst_n`` and 1 to 8 after its release, twice each (24 points). Then ``ACTIVE_SIZE`` read at each of these 12 edges, each after a drawn set has been taken. The whole case at the end.
+     - After each reset of the first three sweeps: ``COMMIT`` reads 0, ``ACTIVE_*`` and the generation hold the old or the new set whole (the defaults after ``rst_n``), and a new commit is taken. Every ``COMMIT`` of the later parts is judged by its answer edge, counted from the last change of ``rst_n``: at edge 1 or 2 after the assertion it is accepted and cancelled, from edge 3 after the assertion to edge 4 after the release it is refused with ``pslverr``, and from edge 5 after the release it is taken. ``COMMIT`` reads 0 at once after a refused write and 1 after a taken one, and 40 ``pclk`` cycles later ``COMMIT`` reads 0 and ``ACTIVE_*`` and ``STATUS`` show the new set with generation 1 for a taken write, the defaults with generation 0 otherwise. The run prints the points of each outcome: 6 cancelled, 18 refused and 3 taken in the fourth sweep, 4, 12 and 8 in the edge sweep, and the three writes in reset refused. ``ACTIVE_SIZE`` reads the set taken before, the default size or 0 at answer edges 1 to 3 after the assertion, 0 from edge 4, 0 at edges 1 to 5 after the release and the default size from edge 6.
      - Resets (minimum length, windows after a release); R9; W1
    * - ``+test=regs +case=commit``
-     - Every register, the accesses to ``ID`` below, aliases of ``paddr[1:0]``, unlisted addresses, writes to read-only registers, sizes out of range, ``COMMIT[1]`` alone, 257 commits. Then the case, with the second configuration committed while the engines hold CTU 2.
-     - Reset values, ``pslverr`` with read data 0 and no change, read data held while the bus is idle, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary. At the end, a read under way when ``presetn`` is asserted is answered at edge 3 with the reset value, and reads whose setup phase ends at edges 2 and 3 take exactly one and no wait state.
+     - Every register, the accesses to ``ID`` below, aliases of ``paddr[1:0]``, unlisted addresses, writes to read-only registers, sizes out of range, ``COMMIT[1]`` alone, 257 commits. Then 500 takes of the stopped core at CTU (0, 0), each a drawn gap of 0 to 3 ``pclk`` cycles, a ``LAMBDA`` write of a drawn value and a ``COMMIT``, followed by 16 reads of ``STATUS`` back to back. Then the case, with the second configuration committed while the engines hold CTU 2. Then 40 times: a core reset, CTU 0 of the case with ``enable`` cleared while the engines hold its last cost, a pending size of width 8 to 64 that leaves CTU (1, 0) outside the picture, and ``STATUS`` read back to back from the release of that cost until the take has shown four times.
+     - Reset values, ``pslverr`` with read data 0 and no change, read data held while the bus is idle, bits [2:0] and [18:16] of ``PIC_SIZE`` read as zero, generation modulo 256, a second commit while pending ignored, pending writes kept out of the held set, the set taken at the CTU 3 boundary. Around each take of the stopped core every ``STATUS`` read shows ``running`` 0, ``idle`` 1 and CTU (0, 0), with the old generation and then the new, which shows within the 16 reads. Around each take at the end of CTU 0, reads of the old generation show ``running`` 0 in CTU (0, 0) or at CTU (1, 0), and every read of the new generation shows ``running`` 0, ``idle`` 1 and CTU (0, 0) of the new picture, the new set is active, and no set of the next CTU leaves. At the end, a read under way when ``presetn`` is asserted is answered at edge 3 with the reset value, and reads whose setup phase ends at edges 2 and 3 take exactly one and no wait state.
      - Registers; Identification; Configuration commit; APB timing; R8, M1; W5
    * - ``+test=edges +case=edges_a,edges_b,size_restart``
      - Three cases behind a core reset. In ``edges_a`` and ``edges_b`` a second picture size is committed before their CTU (0, 0), including 8x8 pictures. ``size_restart`` runs 192x128 and commits 128x64 before CTU (1, 1), which lies outside the new size.
@@ -484,8 +485,8 @@ Release 1.7 opened the bench again for the review of release 1.6 (design review,
      - Check and run
      - Planted fault (stepping C's copy unless named) and the new bench's first failure
    * - W1
-     - ``rst_core``: a ``COMMIT`` at once after each of the five ``rst_n`` releases is cancelled. ``rst_min``: the commit swept across an 80 ns ``rst_n``, cancelled up to edge 2 after the release and taken from edge 3.
-     - ``c_core_reset_unsynced.patch``, the register side's core reset from the pin: ``rst_min`` "COMMIT reads 0x00000001 at once, expected 0 for a cancelled commit (... transfer at pclk edge 1 after its release)". ``c_commit_window.patch``, that reset through a single flop: ``rst_core`` "COMMIT reads 0x00000001, expected 0x00000000 (commit at pclk edge 2 after rst_n, read at once ...)". Both fail both W1 checks.
+     - ``rst_core``: a ``COMMIT`` at once after each of the five ``rst_n`` releases is refused. ``rst_min``: the commit swept across an 80 ns ``rst_n`` and answered at each edge up to the eighth after the release, refused from edge 3 after the assertion to edge 4 after the release and taken from edge 5. Every run: ``pslverr`` of each ``COMMIT`` write against the register side's view of the core reset.
+     - ``c_core_reset_unsynced.patch``, the register side's core reset from the pin, so its view leaves reset after edge 2: ``rst_min`` "APB write of 0x004 answered at pclk edge 3 after rst_n was released with pslverr 0, expected 1 (the register side sees the core in reset)". ``c_commit_window.patch``, that reset through a single flop, so the view leaves reset after edge 3: ``rst_min`` the same at pclk edge 4.
    * - W2
      - ``rst_core``: ``rst_n`` for exactly 80 ns while ``ref_ready`` holds a beat, and while spilled beats are read back, with the whole case from its start after each.
      - ``lc_spill_kept.patch`` (A0's RTL), the head queue's spill pointers cleared only when both resets are asserted: ``rst_core`` "reference beat 0 (set 0 beat 0) does not match the expected value", an old beat where the restart's first header belongs.
@@ -502,37 +503,7 @@ Release 1.7 opened the bench again for the review of release 1.6 (design review,
      - Every run: ``pready``, ``pslverr`` and ``prdata`` in every cycle between and inside accesses.
      - ``c_pslverr_held.patch``, ``pslverr`` loaded only at an answer: ``regs`` "pready 0, pslverr 1, prdata 0x00000000 after pclk edge 155 after presetn was released, after the transfer edge, expected 0, 0 and 0x00000000 held".
 
-Each fault was run with release 1.6's bench (``5ac7147``), which passed all twelve runs under every one of them, and with the new bench, which failed as shown and in no other run than those named. Sign-off's configurations declare them as planted faults against the bench: the seven on stepping C's copy in stepping C's, and ``lc_spill_kept`` in A0's, since it patches A0's own top and assembler.
-
-The new bench on every level's RTL (``make bench-LEVEL`` on commit ``eccc028``, Verilator as sign-off builds it, each level at its own ``clk`` period):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 48
-
-   * - Level
-     - Runs passed
-     - CPU of the twelve runs, and failures
-   * - Steppings A and B (``rtl/``)
-     - 7 of 12
-     - 1.09 s. ``backpressure`` seeds 1 to 3, ``malformed`` and ``nested`` fail with the messages of Misses of steppings A and B, as before.
-   * - Stepping C
-     - 12 of 12
-     - 1.22 s
-   * - Derivative A0
-     - 12 of 12
-     - 1.34 s
-   * - Derivative A1
-     - 12 of 12
-     - 1.76 s
-   * - Speed grade (6.734 ns)
-     - 12 of 12
-     - 1.76 s
-   * - Low-power grade
-     - 12 of 12
-     - 1.41 s
-
-No run showed a released design differing from the interface, so ``tb/pending`` gains no row. Sign-off's results on the netlists, its coverage and mutants on the new bench are those of the clean build of release 1.7 (Releases).
+Sign-off's configurations declare them as planted faults against the bench: the seven on stepping C's copy in stepping C's, and ``lc_spill_kept`` in A0's, since it patches A0's own top and assembler. Their results on the mended RTL are in the next section.
 
 Two probes, which bind a module into the block and so stay out of the sign-off bench, show that the runs reach what the checks aim at:
 
@@ -541,11 +512,131 @@ Two probes, which bind a module into the block and so stay out of the sign-off b
 
 What the new checks leave out:
 
-- Answers at edges 6 to 9 after ``presetn``, where either snapshot is allowed, and answers at edges 3 to 5 after an ``rst_n`` release are not read.
+- Answers at edges 6 to 9 after ``presetn``, where either snapshot is allowed, are not read.
 - An access during which ``presetn`` is asserted between its answer and its transfer edge is not made. The interface does not state that case.
 - The read-return stages of the head queue (review Q6) would clear during any reset of 80 ns (nine ``clk`` edges or more) even if their reset were lost, so no run can fail on that fault.
 - The merge's port hold is not reached. The probe counted no held word or cost cycle in 498 runs on stepping C and A0, 351 to 426 on A1 and both grades and 31 on A, and with the hold taken out of the walk (``tests/cases/c_merge_hold_removed.patch``) all twelve runs still pass. A fault in the hold would therefore pass the bench (design review, A1-3).
 - The enable run saw the stop after the CTU once on each level. Its offsets are centred about 1.5 ``pclk`` cycles early, so other draws could miss that outcome, and the run would then fail its own count.
+
+Core reset on the register side, and STATUS around a take
+---------------------------------------------------------
+
+The register side sees ``rst_n`` through its reset synchronizer and two more ``pclk`` flip-flops. Counted from the first ``pclk`` edge after ``rst_n`` changes, this view falls after edge 2 and rises after edge 4. While it is low, a ``COMMIT`` write is refused with ``pslverr`` and changes nothing, and the snapshot registers and a pending commit clear on the ``pclk`` edge. ``presetn`` alone leaves the view as it is. The bench checks these rules in four places:
+
+- ``apb_host`` predicts ``pslverr`` for every ``COMMIT`` write of every run (Checks in every run).
+- ``rst_min`` judges each ``COMMIT`` written across an ``rst_n`` by its answer edge: the fourth sweep, three writes started in reset, and the sweep of answer edges 1 to 4 after the assertion and 1 to 8 after the release (Runs). A write answered without ``pslverr`` must be taken, unless it was answered at edge 1 or 2 after the assertion, and a refused write must leave ``COMMIT``, ``STATUS`` and the active set as the reset left them.
+- ``rst_min`` reads ``ACTIVE_SIZE`` at the same edges. At 8.474 ns and at 6.734 ns alike the first snapshot of the core out of reset answers at edge 6 after the release, and earlier answers read 0. At answer edges 1 to 3 after the assertion the register may still hold a snapshot, and the runs saw both the set taken before the reset and the default size of the core in reset there.
+- ``rst_core`` expects a ``COMMIT`` at once after each release, and one written in reset, to be refused. ``rst_apb`` checks the same in test mode, where the view keeps all its stages, and a ``COMMIT`` taken at once after ``presetn`` alone.
+
+A stopped core reads ``running`` 0 and ``idle`` 1 in every ``STATUS`` read, and from the first read that shows a take's generation it shows the position of the CTU that it starts next. The ``regs`` run reads ``STATUS`` back to back around 500 takes of a stopped core and around 40 takes at the end of CTU 0 that leave CTU (1, 0) outside the new picture (Runs). A take by a core that is already stopped follows the transfer edge of its ``COMMIT`` write by a fixed number of edges, and the status handshake is tied to the ``pclk`` edges too, so it never samples the cycle right after such a take. A wrong position in that cycle therefore shows only when the end of a CTU times the take, and the second loop runs CTU 0 forty times for that reason.
+
+Planted faults on stepping C's copy, declared in stepping C's sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Patch in ``tests/cases``
+     - Fault
+     - Runs that fail, and the first failure
+   * - ``c_commit_in_reset.patch``
+     - ``COMMIT`` writable while the view is low, so the write completes and its set is dropped
+     - ``rst_core``, ``rst_apb``, ``rst_min``: "APB write of 0x004 answered at pclk edge 3 after rst_n was asserted with pslverr 0, expected 1 (the register side sees the core in reset)" (``rst_min``)
+   * - ``c_idle_after_take.patch``
+     - ``idle`` from the CTU boundary, which is low in the cycle after a take
+     - ``regs``: "STATUS reads 0x00000200 in read 3 after a COMMIT write to a stopped core, expected 0x00000102 before the take or 0x00000202 after the take (take 1, lambda 39348)"
+   * - ``c_status_position_late.patch``
+     - The ``STATUS`` position from the walk's registers alone, so the cycle after a take shows the new generation with the old position
+     - ``regs``: "STATUS reads 0x00010202 in read 17 after the last cost of CTU 0, expected 0x00000202 from the first read with the new generation (take 7, 16x568 at the end of CTU (0, 0), next CTU (1, 0))". Of the 40 takes, 5 show the old position at 8.474 ns (takes 7, 17, 28, 38 and 39) and 4 at 6.734 ns, in the simulator with the check turned into a count.
+
+The faults of rows W1 and W3 to W5 above patch the mended copy. ``c_core_reset_unsynced`` and ``c_commit_window`` take the register side's core reset from the pin and through a single flop, ``c_snapshot_kept`` moves the snapshot registers out of ``presetn``'s reset, ``c_apb_reset_deeper`` adds its third stage beside the mended synchronizer, and ``c_enable_late_start`` keeps ``idle`` held through a late start. Each applies to a copy of ``build/rtl_c`` without offset or fuzz, and ``c_generation_twice`` and ``c_pslverr_held`` apply with an offset. Each of the ten was built on such a copy and run with the twelve lines:
+
+- ``c_core_reset_unsynced`` and ``c_commit_window`` fail ``rst_apb`` and ``rst_min`` with the messages of row W1.
+- ``c_snapshot_kept`` fails ``rst_apb`` with the message of row W3.
+- ``c_enable_late_start`` and ``c_generation_twice`` fail ``enable`` with the messages of row W4.
+- ``c_apb_reset_deeper`` fails ``rst_apb`` with the message of row W5, and ``regs``: "APB read of 0x00c with its setup phase ended at pclk edge 0 after presetn was released got no answer at edge 3, expected 3 wait states".
+- ``c_pslverr_held`` fails ``rst_core``, ``rst_apb``, ``rst_min`` and ``regs`` with the message of the APB timing row.
+
+The frozen RTL fails the new checks. Stepping C's frozen copy (``rtl/`` and ``rtl_lc/`` with ``eco/cost_ready.patch`` alone) and A0's frozen files (``design_lc.json`` without ``build/rtl_mended/``) fail the same four runs with the same messages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - First failure on the frozen RTL of stepping C and A0
+   * - ``rst_core``
+     - APB write of 0x004 answered at pclk edge 29 after rst_n was asserted with pslverr 0, expected 1 (the register side sees the core in reset)
+   * - ``rst_apb``
+     - The same at pclk edge 17, in test mode
+   * - ``rst_min``
+     - The same at pclk edge 3, in the fourth sweep
+   * - ``regs``
+     - STATUS reads 0x00000200 in read 3 after a COMMIT write to a stopped core, expected 0x00000102 before the take or 0x00000202 after the take (take 1, lambda 39348)
+
+The other eight runs pass on both. Each check also fails on its own when the ones before it are taken out of a scratch copy of the bench, in the simulator on stepping C's frozen copy: without the host's ``pslverr`` model, ``rst_core`` fails with "write of 0x00000001 at 0x004 (COMMIT written during rst_n): pslverr 0, read data 0x00000000, expected pslverr with read data 0" and ``rst_min`` with "COMMIT write of 1448x88, lambda 42673, answered at pclk edge 3 after rst_n was asserted, started 51.20 ns after rst_n was asserted: pslverr 0, expected 1", or without the fourth sweep, "COMMIT write of 1920x1080, lambda 300, answered at pclk edge 5 after rst_n was asserted, started during a reset of 320 ns: pslverr 0, expected 1". Without the 500 takes of a stopped core, ``regs`` fails with "STATUS reads 0x00010202 in read 17 after the last cost of CTU 0, expected 0x00000202 from the first read with the new generation (take 7, 56x312 at the end of CTU (0, 0), next CTU (1, 0))".
+
+Results on every level's mended RTL, built with the Verilator command of ``make bench-LEVEL`` (with ``-j 4``) and run with the twelve lines at each level's own ``clk`` period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Level
+     - Runs passed
+     - CPU of the twelve runs, and failures
+   * - Steppings A and B (``design.json``)
+     - 7 of 12
+     - 1.66 s. ``backpressure`` seeds 1 to 3, ``malformed`` and ``nested`` fail with the messages of Misses of steppings A and B (``tb/pending``).
+   * - Stepping C
+     - 12 of 12
+     - 2.42 s
+   * - Derivative A0
+     - 12 of 12
+     - 2.72 s
+   * - Derivative A1
+     - 12 of 12
+     - 2.52 s
+   * - Speed grade (6.734 ns)
+     - 12 of 12
+     - 2.40 s
+   * - Low-power grade
+     - 12 of 12
+     - 2.94 s
+
+No run showed the mended RTL differing from the bench, so ``tb/pending`` gains no row. Sign-off was not run on this bench.
+
+CPU time of the changed runs in Verilator on stepping C at 8.474 ns, with release 1.7's bench on the frozen RTL, where all twelve pass in 1.81 s together, and with this bench on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Release 1.7's bench, frozen RTL
+     - This bench, mended RTL
+   * - ``rst_core``
+     - 0.121 s
+     - 0.131 s
+   * - ``rst_apb``
+     - 0.145 s
+     - 0.136 s
+   * - ``rst_min``
+     - 0.195 s
+     - 0.245 s
+   * - ``regs``
+     - 0.101 s
+     - 0.648 s
+
+Every run stays far inside sign-off's 40 s. The 40 runs of CTU 0 take most of the time of ``regs``, and the figures move by up to a third with the load of the machine (``regs`` took 0.50 to 0.90 s in the builds of this bench on the six levels).
+
+What these checks leave out:
+
+- At answer edges 1 to 3 after an assertion of ``rst_n``, ``ACTIVE_SIZE`` may read the set from before the reset, the default size or 0, so a snapshot held one edge too long there is not caught.
+- The host's model of the view holds for resets of two ``pclk`` edges or more. The bench makes no shorter reset, so the view after a short pulse is not checked.
+- A take by a stopped core on a ``COMMIT`` write cannot show a wrong position, as said above, and ``c_status_position_late`` is caught only by the takes at the end of CTU 0.
+- That ``presetn`` alone leaves the view is checked by one ``COMMIT`` answered at edge 3 after it, at the end of ``rst_apb``. A scratch fault that clears the view's two flip-flops with ``presetn`` fails there, in the simulator.
+- The first snapshot after an ``rst_n`` release may show the core neither running nor idle, and no read checks ``running`` and ``idle`` in it.
 
 Readings of the specification
 -----------------------------

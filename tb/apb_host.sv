@@ -12,7 +12,8 @@ module apb_host
   input  logic [31:0] prdata,
   input  logic        pready,
   input  logic        pslverr,
-  input  logic        test_mode
+  input  logic        test_mode,
+  input  logic        rst_n
 );
 
   bit armed = 1'b0;            // set by the top once the first reset has acted
@@ -22,6 +23,8 @@ module apb_host
   int last_waits = 0;          // wait states of the last completed access
   int last_answer = 0;         // edge after the release of presetn that answered the last access
   int last_transfer = 0;       // transfer edge of the last access, in edge_count
+  int last_core_edge = 0;      // answer edge of the last access, counted from the last change of rst_n
+  bit last_core_low = 1'b0;    // and whether that change was the assertion
 
   // PREADY DURING AND AFTER RESET
   // The register logic stays in reset for two pclk edges after the release, so pready
@@ -66,6 +69,41 @@ module apb_host
     edge_write = pwrite;
     edge_address = paddr;
     if (psel && !penable) setup_edge = edge_after_release;
+  end
+
+  // CORE RESET AS THE REGISTER SIDE SEES IT
+  // The register side takes rst_n through its reset synchronizer and two more flip-flops, in
+  // test mode too. Its view falls after pclk edge 2 from the assertion and rises after edge 4
+  // from the release, and while it is low a COMMIT write is refused with pslverr. The model
+  // holds for resets of two pclk edges or more. When rst_n changes in the time step of a pclk
+  // edge the count can be one off, so answers are judged again only once the view has settled.
+  int core_edges = 0;          // pclk edges since rst_n changed
+  bit core_view = 1'b0;        // the view that the next edge samples
+  bit core_view_known = 1'b0;
+  realtime core_change = -1.0;
+  realtime pclk_rise = -1.0;
+  int edge_core_edges = 0;     // at the last edge
+  bit edge_core_low = 1'b0;
+  bit edge_core_view = 1'b0;
+  bit edge_core_known = 1'b0;
+
+  always @(rst_n) begin
+    if ($realtime == pclk_rise) core_view_known = 1'b0;
+    core_change = $realtime;
+    core_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+    if ($realtime == core_change) core_view_known = 1'b0;
+    core_edges++;
+    edge_core_edges = core_edges;
+    edge_core_low = !rst_n;
+    edge_core_view = core_view;
+    edge_core_known = core_view_known && armed;
+    if (!rst_n && core_edges == VIEW_FALL_EDGES) core_view = 1'b0;
+    if (rst_n && core_edges == VIEW_RISE_EDGES) core_view = 1'b1;
+    if (core_edges == VIEW_RISE_EDGES + 2) core_view_known = 1'b1;
   end
 
   // TIMING TABLE
@@ -123,6 +161,10 @@ module apb_host
         if ((edge_write || pslverr) && prdata !== 32'h0)
           fail($sformatf("APB %s of 0x%03h answered with pslverr %b and prdata 0x%08h, expected prdata 0",
                          pick(edge_write, "write", "read"), edge_address, pslverr, prdata));
+        if (edge_write && edge_address[11:2] == 10'd1 && edge_core_known && pslverr !== !edge_core_view)
+          fail($sformatf("APB write of 0x%03h answered at pclk edge %0d after rst_n was %s with pslverr %b, expected %b%s",
+                         edge_address, edge_core_edges, pick(edge_core_low, "asserted", "released"), pslverr,
+                         !edge_core_view, pick(edge_core_view, "", " (the register side sees the core in reset)")));
         held_data = prdata;
       end
       ready_before = pready;
@@ -171,6 +213,8 @@ module apb_host
     error = pslverr;
     last_waits = waits;
     last_answer = edge_after_release;
+    last_core_edge = edge_core_edges;
+    last_core_low = edge_core_low;
 
     // The answer comes at the first edge from the end of the setup phase at which the
     // register logic is out of reset, and at no other.

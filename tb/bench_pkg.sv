@@ -25,6 +25,12 @@ package bench_pkg;
   localparam real MIN_RESET_NS    = 80.0;    // four pclk periods
   localparam int  SNAPSHOT_PCLKS  = 12;      // latency of STATUS and ACTIVE_*
 
+  // The register side's view of rst_n, in pclk edges counted from the change of rst_n
+  localparam int  VIEW_FALL_EDGES = 2;       // still high at answer edges 1 and 2 after the assertion
+  localparam int  VIEW_RISE_EDGES = 4;       // still low at answer edges 1 to 4 after the release
+  localparam int  SNAPSHOT_KEPT_EDGES = 3;   // answers after the assertion that may show the old snapshot
+  localparam int  SNAPSHOT_FIRST_EDGE = 6;   // first answer after the release to show the core
+
   function automatic logic [31:0] size_word(int width, int height);
     return {5'd0, height[10:0], 5'd0, width[10:0]};
   endfunction

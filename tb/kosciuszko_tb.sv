@@ -103,7 +103,8 @@ module kosciuszko_tb;
     .prdata    (prdata),
     .pready    (pready),
     .pslverr   (pslverr),
-    .test_mode (test_mode)
+    .test_mode (test_mode),
+    .rst_n     (rst_n)
   );
 
   // RUN OPTIONS
@@ -218,6 +219,15 @@ module kosciuszko_tb;
     if (!error || read_data !== 32'h0)
       fail($sformatf("%s of 0x%08h at 0x%03h (%s): pslverr %b, read data 0x%08h, expected pslverr with read data 0",
                      pick(write, "write", "read"), data, address, why, error, read_data));
+  endtask
+
+  // A write to COMMIT, which the register side refuses while it sees the core in reset. The host
+  // checks pslverr against that view, so the caller gets the answer and judges the outcome.
+  task automatic write_commit(logic [31:0] data, output bit refused, input bit at_once = 1'b0);
+    logic [31:0] read_data;
+    apb.access(1'b1, COMMIT_ADDR, data, read_data, refused, at_once);
+    if (read_data !== 32'h0)
+      fail($sformatf("write of 0x%08h to COMMIT returned read data 0x%08h, expected 0", data, read_data));
   endtask
 
   task automatic poll_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, int limit_pclk, string what);
@@ -722,27 +732,25 @@ module kosciuszko_tb;
   int stall_cycles = 0;
   int stall_end_beats = 0;
 
-  // The register side holds the core in reset up to pclk edge 2 after the release, so a commit
-  // that transfers there completes normally and is cancelled.
+  // The register side sees the core in reset up to pclk edge 4 after the release, so a commit
+  // started at once is answered at edge 1 and refused.
   task automatic commit_after_release(string when);
     realtime released = $realtime;
     realtime transfer;
-    logic [31:0] read_data;
-    bit error;
-    apb.access(1'b1, COMMIT_ADDR, 32'h1, read_data, error, 1'b1);
+    bit refused;
+    write_commit(32'h1, refused, 1'b1);
     transfer = $realtime - PCLK_PERIOD_NS / 2.0;
     if (transfer - released <= PCLK_PERIOD_NS || transfer - released > 2.0 * PCLK_PERIOD_NS)
       fail($sformatf("bench: the commit after rst_n (%s) transferred %0.1f ns after the release, not at pclk edge 2",
                      when, transfer - released));
-    if (error || read_data !== 32'h0)
-      fail($sformatf("commit at pclk edge 2 after rst_n (%s): pslverr %b, read data 0x%08h, expected no pslverr and read data 0",
-                     when, error, read_data));
-    check_register(COMMIT_ADDR, 32'h0, $sformatf("commit at pclk edge 2 after rst_n, read at once (%s)", when),
+    if (!refused)
+      fail($sformatf("commit answered at pclk edge 1 after rst_n (%s) without pslverr, expected it refused", when));
+    check_register(COMMIT_ADDR, 32'h0, $sformatf("commit refused at pclk edge 1 after rst_n, read at once (%s)", when),
                    32'hFFFF_FFFF, 1'b1);
   endtask
 
-  task automatic check_commit_cancelled(string when);
-    string what = $sformatf("commit at pclk edge 2 after rst_n cancelled (%s)", when);
+  task automatic check_commit_refused(string when);
+    string what = $sformatf("commit refused at pclk edge 1 after rst_n (%s)", when);
     wait_pclk(SNAPSHOT_PCLKS + 1);
     check_register(ACTIVE_SIZE_ADDR, DEFAULT_SIZE, what);
     check_register(ACTIVE_LAMBDA_ADDR, DEFAULT_LAMBDA, what);
@@ -791,7 +799,7 @@ module kosciuszko_tb;
     core_reset(MIN_RESET_NS);
     core_reset_case = 0;
     commit_after_release(pick(spill, "spilled beats", "beat held"));
-    check_commit_cancelled(pick(spill, "spilled beats", "beat held"));
+    check_commit_refused(pick(spill, "spilled beats", "beat held"));
     wait_sets(1);
     note($sformatf("restart from CTU (%0d, %0d) after rst_n %s", traffic.ctu_column[0], traffic.ctu_row[0],
                    pick(spill, "during the read-back", "during the stall")));
@@ -822,8 +830,8 @@ module kosciuszko_tb;
     check_register(ACTIVE_LAMBDA_ADDR, 32'h0, "during rst_n");
     check_register(COMMIT_ADDR, 32'h0, "during rst_n");
     check_register(PIC_SIZE_ADDR, DEFAULT_SIZE, "during rst_n");
-    write_register(COMMIT_ADDR, 32'h1);
-    check_register(COMMIT_ADDR, 32'h0, "commit written during rst_n is cancelled at once");
+    check_refused(1'b1, COMMIT_ADDR, 32'h1, "COMMIT written during rst_n");
+    check_register(COMMIT_ADDR, 32'h0, "after a COMMIT refused during rst_n");
     write_register(PIC_SIZE_ADDR, size_word(1280, 720));
     wait_pclk(draw(4));
     #(draw_ns(PCLK_PERIOD_NS));
@@ -831,7 +839,7 @@ module kosciuszko_tb;
     generation = 0;
     commit_after_release("decision 0 held");
     check_register(CTRL_ADDR, 32'h1, "first cycle after rst_n", 32'hFFFF_FFFF, 1'b1);
-    check_commit_cancelled("decision 0 held");
+    check_commit_refused("decision 0 held");
 
     // During the candidate words of a CU in CTU 1, with a commit pending
     cu = ctu_first_set(1) + 10;
@@ -861,7 +869,7 @@ module kosciuszko_tb;
     commit_after_release("commit pending");
     check_active(1920, 1080, 64, "restart after rst_n with a cancelled commit");
     check_register(COMMIT_ADDR, 32'h0, "restart after rst_n");
-    check_register(STATUS_ADDR, 32'h0, "restart after rst_n, commit at pclk edge 2 cancelled", 32'h0000_FF00);
+    check_register(STATUS_ADDR, 32'h0, "restart after rst_n, commit at pclk edge 1 refused", 32'h0000_FF00);
     check_register(PIC_SIZE_ADDR, size_word(64, 64), "pending set kept through rst_n");
     check_register(LAMBDA_ADDR, 32'd100, "pending set kept through rst_n");
 
@@ -875,7 +883,7 @@ module kosciuszko_tb;
     traffic.engines_on = 1'b0;
     core_reset(MIN_RESET_NS);
     commit_after_release("core disabled");
-    check_commit_cancelled("core disabled");
+    check_commit_refused("core disabled");
     traffic.hold_entry = final_hold(traffic.ctu_count - 1);
     traffic.engines_on = 1'b1;
     write_register(CTRL_ADDR, 32'h1);
@@ -921,12 +929,31 @@ module kosciuszko_tb;
     #(draw_ns(clk_period_ns));
     rst_n = 1'b0;
     check_snapshot(STATUS_ADDR, 32'h0, "during rst_n in test mode");
+    check_refused(1'b1, COMMIT_ADDR, 32'h1, "COMMIT written during rst_n in test mode");
     rst_n = 1'b1;
     generation = 0;
     check_snapshot(STATUS_ADDR, status_word(1'b0, 1'b1, 1'b0, 1'b0, 0, 0, 0), "after rst_n in test mode");
     commit_now(64, 64, 77, "in test mode");
     check_active(64, 64, 77, "commit in test mode");
     check_register(STATUS_ADDR, status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, 0, 0), "commit in test mode");
+
+    // COMMIT answered at each edge after the release of rst_n up to the first that takes it. The
+    // register side's view of rst_n keeps all its stages in test mode.
+    for (int answer_edge = 1; answer_edge <= VIEW_RISE_EDGES + 1; answer_edge++) begin
+      logic [31:0] read_data;
+      bit refused;
+      int outcome;
+      @(posedge pclk);
+      #(2.0 + draw_ns(16.0));
+      rst_n = 1'b0;
+      #(MIN_RESET_NS);
+      rst_n = 1'b1;
+      access_at_edge(1'b1, COMMIT_ADDR, 32'h1, answer_edge, read_data, refused);
+      judge_commit(refused, 64, 64, 77, "in test mode", outcome);
+      if (outcome != commit_outcome(1'b0, answer_edge))
+        fail($sformatf("COMMIT write answered at pclk edge %0d after rst_n was released in test mode was %s, expected %s",
+                       answer_edge, outcome_name(outcome), outcome_name(commit_outcome(1'b0, answer_edge))));
+    end
 
     @(negedge pclk);
     test_mode = 1'b0;
@@ -1040,6 +1067,21 @@ module kosciuszko_tb;
     write_register(CTRL_ADDR, 32'h1);
 
     run_through(traffic.ctu_count - 1);
+
+    // presetn alone leaves the register side's view of the core, so a COMMIT of the defaults
+    // started at once after it is answered at edge 3 and taken.
+    #(draw_ns(PCLK_PERIOD_NS));
+    presetn = 1'b0;
+    #(MIN_RESET_NS);
+    presetn = 1'b1;
+    write_register(COMMIT_ADDR, 32'h1, 1'b1);
+    if (apb.last_answer != 3)
+      fail($sformatf("a COMMIT write started at once after presetn was answered at pclk edge %0d after the release, expected 3",
+                     apb.last_answer));
+    poll_register(COMMIT_ADDR, 32'h1, 32'h0, 40, "commit at once after presetn alone");
+    generation = (generation + 1) % 256;
+    check_active(1920, 1080, 64, "commit at once after presetn alone");
+    check_register(STATUS_ADDR, stopped_status(traffic.ctu_count), "commit at once after presetn alone");
   endtask
 
   // MINIMUM RESETS
@@ -1137,17 +1179,88 @@ module kosciuszko_tb;
   endtask
 
   // COMMIT ACROSS A CORE RESET
+  // The register side refuses a COMMIT write with pslverr while it sees the core in reset: from
+  // answer edge 3 after the assertion of rst_n up to edge 4 after its release. A write answered at
+  // edge 1 or 2 after the assertion is accepted and cancelled, because the core is in reset. Any
+  // other write answered without pslverr is taken.
+  localparam int OUTCOME_TAKEN = 0;
+  localparam int OUTCOME_CANCELLED = 1;
+  localparam int OUTCOME_REFUSED = 2;
+  localparam int OUTCOME_WAIT_PCLKS = 40;
+
+  function automatic string outcome_name(int outcome);
+    return pick(outcome == OUTCOME_TAKEN, "taken", pick(outcome == OUTCOME_CANCELLED, "cancelled", "refused"));
+  endfunction
+
+  function automatic int commit_outcome(bit after_assertion, int answer_edge);
+    if (after_assertion) return answer_edge <= VIEW_FALL_EDGES ? OUTCOME_CANCELLED : OUTCOME_REFUSED;
+    return answer_edge <= VIEW_RISE_EDGES ? OUTCOME_REFUSED : OUTCOME_TAKEN;
+  endfunction
+
+  // Starts an access at once when answer_edge - 1 pclk edges have passed since rst_n last
+  // changed, or at the next falling edge where they have, so that it is answered at answer_edge.
+  task automatic access_at_edge(bit write, logic [11:0] address, logic [31:0] data, int answer_edge,
+                                output logic [31:0] read_data, output bit error);
+    #0.01;   // the host counts from a change of rst_n made in this time step
+    while (apb.core_edges < answer_edge - 1) @(negedge pclk);
+    if (apb.core_edges != answer_edge - 1)
+      fail($sformatf("bench: %0d pclk edges passed after rst_n changed, before the access for edge %0d", apb.core_edges, answer_edge));
+    apb.access(write, address, data, read_data, error, 1'b1);
+    if (apb.last_core_edge != answer_edge)
+      fail($sformatf("bench: the access to %s was answered at pclk edge %0d after rst_n changed, not at %0d",
+                     register_name(address), apb.last_core_edge, answer_edge));
+    if (write && read_data !== 32'h0)
+      fail($sformatf("write of 0x%08h to %s returned read data 0x%08h, expected 0", data, register_name(address), read_data));
+  endtask
+
+  // Judges a COMMIT write to a stopped core after a core reset, from its answer, COMMIT read at
+  // once, and COMMIT, the active set and STATUS 40 pclk cycles later.
+  task automatic judge_commit(bit refused, int width, int height, int lambda, string when, output int outcome);
+    bit after_assertion = apb.last_core_low;
+    int answer_edge = apb.last_core_edge;
+    int expected = commit_outcome(after_assertion, answer_edge);
+    logic [31:0] at_once;
+    logic [31:0] commit_read;
+    logic [31:0] size;
+    logic [31:0] lambda_read;
+    logic [31:0] status;
+    logic [31:0] expected_size;
+    logic [31:0] expected_lambda;
+    logic [31:0] expected_status;
+    string what = $sformatf("COMMIT write of %0dx%0d, lambda %0d, answered at pclk edge %0d after rst_n was %s, %s", width, height,
+                            lambda, answer_edge, pick(after_assertion, "asserted", "released"), when);
+    read_register(COMMIT_ADDR, at_once, 1'b1);
+    if (refused != (expected == OUTCOME_REFUSED))
+      fail($sformatf("%s: pslverr %b, expected %b", what, refused, expected == OUTCOME_REFUSED));
+    outcome = refused ? OUTCOME_REFUSED : after_assertion && answer_edge <= VIEW_FALL_EDGES ? OUTCOME_CANCELLED : OUTCOME_TAKEN;
+    if (outcome == OUTCOME_REFUSED && at_once !== 32'h0)
+      fail($sformatf("COMMIT reads 0x%08h at once after a refused write, expected 0 (%s)", at_once, what));
+    if (outcome == OUTCOME_TAKEN && at_once !== 32'h1)
+      fail($sformatf("COMMIT reads 0x%08h at once after an accepted write, expected 1 (%s)", at_once, what));
+    wait_pclk(OUTCOME_WAIT_PCLKS);
+    read_register(COMMIT_ADDR, commit_read);
+    read_register(ACTIVE_SIZE_ADDR, size);
+    read_register(ACTIVE_LAMBDA_ADDR, lambda_read);
+    read_register(STATUS_ADDR, status);
+    generation = outcome == OUTCOME_TAKEN ? 1 : 0;
+    expected_size = outcome == OUTCOME_TAKEN ? size_word(width, height) : DEFAULT_SIZE;
+    expected_lambda = outcome == OUTCOME_TAKEN ? 32'(lambda) : DEFAULT_LAMBDA;
+    expected_status = status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, 0, 0);
+    if (commit_read !== 32'h0 || size !== expected_size || lambda_read !== expected_lambda || status !== expected_status)
+      fail($sformatf("COMMIT 0x%08h, ACTIVE_SIZE 0x%08h, ACTIVE_LAMBDA 0x%08h, STATUS 0x%08h %0d pclk cycles after a %s write, expected 0x00000000, 0x%08h, 0x%08h, 0x%08h (%s)",
+                     commit_read, size, lambda_read, status, OUTCOME_WAIT_PCLKS, pick(refused, "refused", "accepted"),
+                     expected_size, expected_lambda, expected_status, what));
+  endtask
+
   // rst_n alone for exactly the minimum length, asserted a drawn time after a pclk edge, so that
   // its release stays away from the edges. A commit of a drawn set starts at a drawn point of
-  // each pclk cycle from the one of the assertion to the fourth after the release. The register
-  // side holds the core in reset up to edge 2 after the release, so a commit that transfers by
-  // then is cancelled, and one that transfers later is taken.
+  // each pclk cycle from the one of the assertion to the fourth after the release, and so is
+  // answered at edge 1 to 4 after the assertion or 1 to 5 after the release.
   localparam int COMMIT_SWEEP_CYCLES = 9;
   localparam int COMMIT_SWEEP_DRAWS = 3;
 
   task automatic commit_sweep();
-    int cancelled = 0;
-    int taken = 0;
+    int counts [3] = '{0, 0, 0};
     for (int cycle = 0; cycle < COMMIT_SWEEP_CYCLES; cycle++) begin
       for (int point = 0; point < COMMIT_SWEEP_DRAWS; point++) begin
         int width = draw_size(1912);
@@ -1155,18 +1268,8 @@ module kosciuszko_tb;
         int lambda = 65 + draw(65000);
         real assert_ns = 2.0 + draw_ns(16.0);
         real start_ns = PCLK_PERIOD_NS * cycle + draw_ns(PCLK_PERIOD_NS);
-        int release_edge = 0;
-        int transfer = 0;
-        int after_release;
-        bit take;
-        logic [31:0] commit_read;
-        logic [31:0] size;
-        logic [31:0] lambda_read;
-        logic [31:0] status;
-        logic [31:0] expected_size;
-        logic [31:0] expected_lambda;
-        logic [31:0] expected_status;
-        string when;
+        bit refused;
+        int outcome;
 
         write_register(PIC_SIZE_ADDR, size_word(width, height));
         write_register(LAMBDA_ADDR, 32'(lambda));
@@ -1177,41 +1280,153 @@ module kosciuszko_tb;
             rst_n = 1'b0;
             #(MIN_RESET_NS);
             rst_n = 1'b1;
-            release_edge = apb.edge_count;
           end
           begin
             #(start_ns);
-            write_register(COMMIT_ADDR, 32'h1, 1'b1);
-            transfer = apb.last_transfer;
-            read_register(COMMIT_ADDR, commit_read);
+            write_commit(32'h1, refused, 1'b1);
           end
         join
-
-        after_release = transfer - release_edge;
-        take = after_release >= 3;
-        when = $sformatf("commit of %0dx%0d, lambda %0d, started %0.2f ns after rst_n was asserted, transfer at pclk edge %0d after its release",
-                         width, height, lambda, start_ns - assert_ns, after_release);
-        if (!take && commit_read !== 32'h0)
-          fail($sformatf("COMMIT reads 0x%08h at once, expected 0 for a cancelled commit (%s)", commit_read, when));
-        if (take) poll_register(COMMIT_ADDR, 32'h1, 32'h0, 40, when);
-        wait_pclk(SNAPSHOT_PCLKS + 1);
-        read_register(ACTIVE_SIZE_ADDR, size);
-        read_register(ACTIVE_LAMBDA_ADDR, lambda_read);
-        read_register(STATUS_ADDR, status);
-        generation = take ? 1 : 0;
-        expected_size = take ? size_word(width, height) : DEFAULT_SIZE;
-        expected_lambda = take ? 32'(lambda) : DEFAULT_LAMBDA;
-        expected_status = status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, 0, 0);
-        if (size !== expected_size || lambda_read !== expected_lambda || status !== expected_status)
-          fail($sformatf("ACTIVE_SIZE 0x%08h, ACTIVE_LAMBDA 0x%08h, STATUS 0x%08h, expected 0x%08h, 0x%08h, 0x%08h: the commit %s (%s)",
-                         size, lambda_read, status, expected_size, expected_lambda, expected_status,
-                         pick(take, "taken", "cancelled"), when));
-        if (take) taken++;
-        else cancelled++;
+        judge_commit(refused, width, height, lambda, $sformatf("started %0.2f ns after rst_n was asserted", start_ns - assert_ns),
+                     outcome);
+        counts[outcome]++;
       end
     end
-    note($sformatf("commit across the release of rst_n swept over %0d points: %0d cancelled, %0d taken",
-                   cancelled + taken, cancelled, taken));
+    note($sformatf("commit across the release of rst_n swept over %0d points: %0d cancelled, %0d refused, %0d taken",
+                   counts[0] + counts[1] + counts[2], counts[OUTCOME_CANCELLED], counts[OUTCOME_REFUSED], counts[OUTCOME_TAKEN]));
+  endtask
+
+  // LAMBDA written and a COMMIT started while rst_n is asserted: answered in the reset, answered
+  // at the last edge before the release, so that it transfers at edge 1 after it, and answered at
+  // edge 1, so that it transfers at edge 2.
+  task automatic commit_in_reset();
+    for (int variant = 0; variant < 3; variant++) begin
+      real length_ns = variant == 0 ? 4.0 * MIN_RESET_NS : MIN_RESET_NS;
+      bit refused;
+      int outcome;
+      @(posedge pclk);
+      #(2.0 + draw_ns(16.0));
+      rst_n = 1'b0;
+      fork
+        begin
+          #(length_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          write_register(LAMBDA_ADDR, 32'd300);
+          if (variant == 0) begin
+            write_commit(32'h1, refused);
+          end else if (variant == 1) begin
+            logic [31:0] read_data;
+            access_at_edge(1'b1, COMMIT_ADDR, 32'h1, 4, read_data, refused);
+          end else begin
+            logic [31:0] read_data;
+            wait (rst_n === 1'b1);
+            access_at_edge(1'b1, COMMIT_ADDR, 32'h1, 1, read_data, refused);
+          end
+          if (variant != 2 && !apb.last_core_low)
+            fail("bench: the COMMIT write of the reset case was not answered while rst_n was asserted");
+        end
+      join
+      judge_commit(refused, 1920, 1080, 300, pick(variant == 0, "started during a reset of 320 ns",
+                   pick(variant == 1, "transfer at pclk edge 1 after the release", "transfer at pclk edge 2 after the release")),
+                   outcome);
+      if (outcome != OUTCOME_REFUSED)
+        fail($sformatf("the COMMIT write %s was %s, expected refused", pick(variant == 0, "in a reset of 320 ns",
+                       pick(variant == 1, "transferred at pclk edge 1 after rst_n", "transferred at pclk edge 2 after rst_n")),
+                       outcome_name(outcome)));
+    end
+  endtask
+
+  // A COMMIT of a drawn set answered at each pclk edge from the first after the assertion of an
+  // 80 ns rst_n to the eighth after its release, each twice.
+  localparam int WINDOW_FALL_EDGES = 4;
+  localparam int WINDOW_RISE_EDGES = 8;
+
+  task automatic commit_window();
+    int counts [3] = '{0, 0, 0};
+    for (int index = 0; index < 2 * (WINDOW_FALL_EDGES + WINDOW_RISE_EDGES); index++) begin
+      int position = index % (WINDOW_FALL_EDGES + WINDOW_RISE_EDGES);
+      bit after_assertion = position < WINDOW_FALL_EDGES;
+      int answer_edge = after_assertion ? position + 1 : position - WINDOW_FALL_EDGES + 1;
+      int width = draw_size(1912);
+      int height = draw_size(1088);
+      int lambda = 65 + draw(65000);
+      logic [31:0] read_data;
+      bit refused;
+      int outcome;
+
+      write_register(PIC_SIZE_ADDR, size_word(width, height));
+      write_register(LAMBDA_ADDR, 32'(lambda));
+      @(posedge pclk);
+      #(2.0 + draw_ns(16.0));
+      rst_n = 1'b0;
+      fork
+        begin
+          #(MIN_RESET_NS);
+          rst_n = 1'b1;
+        end
+        begin
+          if (!after_assertion) wait (rst_n === 1'b1);
+          access_at_edge(1'b1, COMMIT_ADDR, 32'h1, answer_edge, read_data, refused);
+        end
+      join
+      judge_commit(refused, width, height, lambda, "answer edge swept", outcome);
+      if (outcome != commit_outcome(after_assertion, answer_edge))
+        fail($sformatf("COMMIT write answered at pclk edge %0d after rst_n was %s was %s, expected %s", answer_edge,
+                       pick(after_assertion, "asserted", "released"), outcome_name(outcome),
+                       outcome_name(commit_outcome(after_assertion, answer_edge))));
+      counts[outcome]++;
+    end
+    note($sformatf("COMMIT answered at pclk edges 1 to %0d after the assertion of rst_n and 1 to %0d after its release: %0d cancelled, %0d refused, %0d taken",
+                   WINDOW_FALL_EDGES, WINDOW_RISE_EDGES, counts[OUTCOME_CANCELLED], counts[OUTCOME_REFUSED], counts[OUTCOME_TAKEN]));
+  endtask
+
+  // SNAPSHOTS ACROSS A CORE RESET
+  // ACTIVE_SIZE read at each pclk edge from the first after the assertion of an 80 ns rst_n to
+  // the eighth after its release, after a drawn set has been taken. At answer edges 1 to 3 after
+  // the assertion it may still show a snapshot, which holds that set or the default size of the
+  // core in reset, and from edge 4 it reads 0. After the release it reads 0 up to the first
+  // snapshot of the core out of reset, which shows the default size.
+  task automatic snapshot_window();
+    for (int position = 0; position < WINDOW_FALL_EDGES + WINDOW_RISE_EDGES; position++) begin
+      bit after_assertion = position < WINDOW_FALL_EDGES;
+      int answer_edge = after_assertion ? position + 1 : position - WINDOW_FALL_EDGES + 1;
+      int width = draw_size(1912);
+      int height = draw_size(1088);
+      logic [31:0] size;
+      logic [31:0] expected;
+      bit error;
+
+      commit_now(width, height, 65 + draw(65000), "before a snapshot read across rst_n");
+      wait_pclk(SNAPSHOT_PCLKS + 1);
+      @(posedge pclk);
+      #(2.0 + draw_ns(16.0));
+      rst_n = 1'b0;
+      fork
+        begin
+          #(MIN_RESET_NS);
+          rst_n = 1'b1;
+        end
+        begin
+          if (!after_assertion) wait (rst_n === 1'b1);
+          access_at_edge(1'b0, ACTIVE_SIZE_ADDR, 32'h0, answer_edge, size, error);
+        end
+      join
+      generation = 0;
+      if (error) fail("read of ACTIVE_SIZE returned pslverr");
+      note($sformatf("ACTIVE_SIZE answered at pclk edge %0d after rst_n was %s: 0x%08h", answer_edge,
+                     pick(after_assertion, "asserted", "released"), size));
+      if (after_assertion)
+        expected = answer_edge <= SNAPSHOT_KEPT_EDGES && (size == size_word(width, height) || size == DEFAULT_SIZE) ? size : 32'h0;
+      else
+        expected = answer_edge < SNAPSHOT_FIRST_EDGE ? 32'h0 : DEFAULT_SIZE;
+      if (size !== expected)
+        fail($sformatf("ACTIVE_SIZE reads 0x%08h at pclk edge %0d after rst_n was %s, expected %s", size, answer_edge,
+                       pick(after_assertion, "asserted", "released"),
+                       after_assertion && answer_edge <= SNAPSHOT_KEPT_EDGES ? $sformatf("0x%08h, 0x%08h or 0", size_word(width, height), DEFAULT_SIZE)
+                                                                            : $sformatf("0x%08h", expected)));
+      wait_pclk(SNAPSHOT_PCLKS + 1);
+    end
   endtask
 
   task automatic test_rst_min();
@@ -1231,6 +1446,9 @@ module kosciuszko_tb;
       first_ctu();
     end
     commit_sweep();
+    commit_in_reset();
+    commit_window();
+    snapshot_window();
     commit_now(case_width(), case_height(), case_lambda(), "before the whole case");
     traffic.engines_on = 1'b1;
     write_register(CTRL_ADDR, 32'h1);
@@ -1318,6 +1536,110 @@ module kosciuszko_tb;
     idle_at_id(LAMBDA_ADDR, 1'b0, {"read after a read of LAMBDA, ", when});
     idle_at_id(PIC_SIZE_ADDR, 1'b1, {"write after a read of PIC_SIZE, ", when});
     idle_at_id(CTRL_ADDR, 1'b0, {"read after a read of CTRL, ", when});
+  endtask
+
+  // STATUS AROUND A TAKE
+  // A stopped core reads running 0 and idle 1 in every STATUS read, and from the first read that
+  // shows a take's generation, the position of the CTU that it will start next. STATUS is read
+  // back to back from the end of the COMMIT write, so that every snapshot of the take is seen.
+  localparam int TAKE_READS = 16;
+
+  task automatic reads_around_take(int column, int row, int next_column, int next_row, string when);
+    logic [31:0] status;
+    logic [31:0] old_status = status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, column, row);
+    logic [31:0] new_status = status_word(1'b0, 1'b1, 1'b0, 1'b0, (generation + 1) % 256, next_column, next_row);
+    bit taken = 1'b0;
+    write_register(COMMIT_ADDR, 32'h1);
+    for (int read = 1; read <= TAKE_READS; read++) begin
+      read_register(STATUS_ADDR, status, 1'b1);
+      if (status == new_status) begin
+        taken = 1'b1;
+      end else if (taken || status != old_status) begin
+        fail($sformatf("STATUS reads 0x%08h in read %0d after a COMMIT write to a stopped core, expected %s0x%08h after the take (%s)",
+                       status, read, pick(taken, "", $sformatf("0x%08h before the take or ", old_status)), new_status, when));
+      end
+    end
+    if (!taken)
+      fail($sformatf("STATUS still reads 0x%08h %0d reads after a COMMIT write to a stopped core (%s)", status, TAKE_READS, when));
+    generation = (generation + 1) % 256;
+  endtask
+
+  // A stopped core at CTU (0, 0) takes sets of a drawn lambda, with a drawn gap before each, so that
+  // the take meets the status handshake at other points.
+  localparam int STOPPED_TAKES = 500;
+
+  task automatic takes_of_stopped_core();
+    for (int take = 1; take <= STOPPED_TAKES; take++) begin
+      int lambda = 1 + draw(65535);
+      wait_pclk(draw(4));
+      write_register(LAMBDA_ADDR, 32'(lambda));
+      reads_around_take(0, 0, 0, 0, $sformatf("take %0d, lambda %0d", take, lambda));
+    end
+    check_register(STATUS_ADDR, status_word(1'b0, 1'b1, 1'b0, 1'b0, generation, 0, 0), "after takes of a stopped core");
+    note($sformatf("%0d takes of a stopped core, STATUS read %0d times after each", STOPPED_TAKES, TAKE_READS));
+  endtask
+
+  // CTU 0 of the case runs with enable cleared and a set of a drawn size pending, which leaves CTU 1
+  // outside the picture. The core takes the set where it stops after CTU 0 and then shows CTU
+  // (0, 0) of a new picture. A take by a core that is already stopped follows the COMMIT write by
+  // a fixed number of edges, and the status handshake then never samples the cycle after it, so
+  // here the end of the CTU times the take.
+  localparam int OUTSIDE_TAKES = 40;
+  localparam int OUTSIDE_READS = 200;
+
+  task automatic takes_outside_picture();
+    for (int take = 1; take <= OUTSIDE_TAKES; take++) begin
+      int width = 8 * (1 + draw(64 >> 3));
+      int height = draw_size(1088);
+      logic [31:0] status;
+      logic [31:0] new_status;
+      int shown = 0;
+      int reads = 0;
+      string when;
+
+      traffic.engines_on = 1'b0;
+      core_reset(MIN_RESET_NS);
+      wait_pclk(3);
+      start_case("CTU 0 before a take outside the picture");
+      traffic.hold_entry = last_cost(0);
+      wait_at_hold();
+      disable_in_last_ctu();
+      write_register(PIC_SIZE_ADDR, size_word(width, height));
+      write_register(LAMBDA_ADDR, 32'(case_lambda()));
+      write_register(COMMIT_ADDR, 32'h1);
+      check_register(COMMIT_ADDR, 32'h1, "commit pending until CTU 0 ends");
+      new_status = status_word(1'b0, 1'b1, 1'b0, 1'b0, (generation + 1) % 256, 0, 0);
+      when = $sformatf("take %0d, %0dx%0d at the end of CTU (%0d, %0d), next CTU (%0d, %0d)", take, width, height,
+                       traffic.ctu_column[0], traffic.ctu_row[0], traffic.ctu_column[1], traffic.ctu_row[1]);
+      repeat (draw(4)) @(negedge pclk);
+      traffic.hold_entry = -1;
+
+      // Back to back from the release of the last cost until the take has shown four times
+      while (shown < 4) begin
+        read_register(STATUS_ADDR, status, 1'b1);
+        reads++;
+        if (status[15:8] == new_status[15:8]) begin
+          if (status != new_status)
+            fail($sformatf("STATUS reads 0x%08h in read %0d after the last cost of CTU 0, expected 0x%08h from the first read with the new generation (%s)",
+                           status, reads, new_status, when));
+          shown++;
+        end else if (shown > 0 || status[15:8] != 8'(generation) || status[0] != 1'b0
+                     || !(status[25:16] == 10'd0 && status[1] == 1'b0
+                          || status[20:16] == 5'(traffic.ctu_column[1]) && status[25:21] == 5'(traffic.ctu_row[1]))) begin
+          fail($sformatf("STATUS reads 0x%08h in read %0d after the last cost of CTU 0, expected generation %0d with running 0 in CTU (0, 0) or at CTU (%0d, %0d) before the take (%s)",
+                         status, reads, generation, traffic.ctu_column[1], traffic.ctu_row[1], when));
+        end
+        if (reads == OUTSIDE_READS)
+          fail($sformatf("STATUS still reads 0x%08h %0d reads after the last cost of CTU 0 (%s)", status, reads, when));
+      end
+      generation = (generation + 1) % 256;
+      wait_decisions(1);
+      wait_clk(200);
+      if (traffic.sets_done != traffic.ctu_end_set[0])
+        fail($sformatf("%0d sets left after CTU 0 with enable cleared (%s)", traffic.sets_done - traffic.ctu_end_set[0], when));
+      check_active(width, height, case_lambda(), when);
+    end
+    note($sformatf("%0d takes at the end of CTU 0 of a size that leaves the next CTU outside the picture", OUTSIDE_TAKES));
   endtask
 
   task automatic test_regs();
@@ -1410,6 +1732,7 @@ module kosciuszko_tb;
       end
     end
     note($sformatf("257 commits taken, generation %0d", generation));
+    takes_of_stopped_core();
 
     // Commit at a CTU start, with a second commit and pending writes while it waits
     if (traffic.config_words[4] == 32'hFFFF_FFFF)
@@ -1417,6 +1740,7 @@ module kosciuszko_tb;
     start_case("regs");
     commit_second_set(1'b1);
     run_through(traffic.ctu_count - 1);
+    takes_outside_picture();
 
     // Accesses through presetn and in the window after it
     write_register(LAMBDA_ADDR, 32'd4321);
