@@ -516,7 +516,7 @@ Release 1.6 signed off the low-power grade on A0's outline. The review of what i
    * - W1
      - A ``COMMIT`` written as ``rst_n`` rises completes with ``pready`` and no ``pslverr``, but the register side holds ``commit_request_q`` in reset through its own synchronizer of the core reset for two ``pclk`` edges, so the commit is dropped. The interface said only that a commit written in reset is cancelled, and the only access after an ``rst_n`` release was a read of ``CTRL``.
      - High
-     - The interface states the window (Resets, Windows after a release): a commit whose transfer edge falls up to edge 2 after the release is cancelled, ``COMMIT[0]`` reading 0 at once, and one from edge 3 is taken. This follows from the synchronizer's stated depth and shows in ``COMMIT`` and the generation, so it is every stepping's behaviour, not an erratum.
+     - Stating the drop as a window left a transfer that is accepted and lost. The RTL is mended (K1): the register side refuses a ``COMMIT`` write with ``pslverr`` while it sees the core in reset, and the interface gives the windows (Resets, Windows after a release).
      - ``rst_core`` (a commit at once after each of five releases), ``rst_min`` (the commit swept over 27 points from the assertion to four cycles after the release: 15 cancelled, 12 taken); faults ``c_core_reset_unsynced``, ``c_commit_window``
    * - W2
      - No reset landed while ``ref_ready`` held beats back, so a spill count or read pointer of the derivative's head queue that survived ``rst_n`` would send old beats after the restart and pass all twelve runs. Rows Q5 and Q6 named runs that do not make that case.
@@ -572,3 +572,36 @@ Release 1.6 signed off the low-power grade on A0's outline. The review of what i
 ``apb_rst_core_n``, ``presetn`` synchronized into the ``clk`` domain by ``u_rst_apb_core``, is connected to the register block and read by nothing there. Synthesis removes its two flops (no ``u_rst_apb_core`` cell in the routed netlists of A, C, A0 and the low-power grade of release 1.6). It stays in ``rtl/kosciuszko.sv``, ``rtl_lc/kosciuszko.sv``, ``rtl_lc_fast/kosciuszko.sv`` and ``rtl_lc_lp/kosciuszko.sv`` because the RTL of every released level is frozen. A later stepping can remove it.
 
 Review rows Q5 and Q6 now name ``rst_core``'s reset in a stall and in a read-back, and the spill probe, which showed 21 spilled beats waiting and 2 reads in flight at the second. Q6's fault, a read-return stage out of the reset list, still cannot fail a run, because an 80 ns reset gives nine or more ``clk`` edges, which clear the stage through its input.
+
+Review of release 1.7: the register side's core reset and STATUS.idle (K)
+--------------------------------------------------------------------------
+
+Three faults of release 1.7, against the requirements' reset rule and the interface's register rules, lie in the RTL that every level is built from. None could be stated away as a window, so the frozen RTL is mended by ``eco/core_reset_status.patch`` on a copy, which every level reads, and every level was laid out again (Releases, release 1.8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 28 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With the core stopped and ``enable`` 0, ``rst_n`` alone for 80 ns, then ``LAMBDA`` = 300 and ``COMMIT`` = 1 with its setup phase in the reset or its transfer at the first or second ``pclk`` edge after the release: the write completed with ``pready`` and no ``pslverr``, and the set was never taken (generation 0, ``ACTIVE_LAMBDA`` 64). The register side held ``commit_request_q`` in reset while it answered the write as at any time, against the rule that no port accepts a transfer while the logic behind it is in reset.
+     - High
+     - The register side takes the core reset through two more flip-flops on ``pclk``. While their output is low, ``COMMIT`` writes are refused with ``pslverr`` and change nothing. A commit pending when the register side first sees the reset is still cancelled.
+     - ``rst_core`` (a ``COMMIT`` during ``rst_n`` and at once after each release, refused), ``rst_min`` (the 27-point sweep: 6 cancelled, 18 refused, 3 taken; the case above with its transfer at edges 1 and 2; answer edges 1 to 4 after the assertion and 1 to 8 after the release), ``rst_apb`` in test mode, and ``apb_host``'s ``pslverr`` model in every run; faults ``c_commit_in_reset``, ``c_core_reset_unsynced``, ``c_commit_window``
+   * - K2
+     - ``u_rst_core_apb`` asserted ``core_rst_apb_n`` at once from ``rst_n``, and it cleared ``snapshot_q``, ``status_ack_q``, ``commit_request_q`` and the acknowledge synchronizer through their clear pins, while ``prdata_q``, which only ``presetn`` clears, loaded from them through the read mux. A read answered as ``rst_n`` fell could take a mix of the old snapshot and zeros, or go metastable (a snapshot of generation 0x85 at column 17 reading as 0x05 at column 1). Sign-off's crossing entry for the resets covers their release, not this assertion into another reset's data, and sign-off does not judge reset-domain crossings.
+     - High
+     - No ``pclk`` register is cleared at once by the core reset. The snapshot, the commit request and the handshake flip-flops are cleared on the clock edge by the same two-flip-flop view of the reset as K1, and the two synchronizers of the ``clk`` side's levels take ``presetn``'s reset alone. The core reset's ``pclk`` synchronizer is not bypassed in test mode, because its output is now data.
+     - ``make reset-domains`` (every level passes), ``make reset-domains-bad`` (revision A's frozen RTL: ``prdata_q`` takes data from ``commit_request_q``, ``snapshot_q`` and the acknowledge synchronizer). A zero-delay simulation cannot show the fault.
+   * - K3
+     - After both resets, with ``enable`` 0, ``LAMBDA``, ``COMMIT`` = 1 and 16 reads of ``STATUS``, 500 times: 75 of 8,000 reads, in about one take in seven, showed the new generation with ``running`` 0 and ``idle`` 0. ``idle_q`` was set from the CTU boundary, which excludes the cycle after a take. In the take's own cycle ``STATUS`` could also show the new generation and size with a position outside the new picture.
+     - Medium
+     - ``idle_q`` follows ``in_ctu_q`` alone. ``STATUS`` takes its position from new outputs of the walk, which show CTU (0, 0) in the cycle after a take whose size puts the stopped position outside the picture, so every snapshot shows the next CTU.
+     - ``regs`` (500 takes of a stopped core, each with 16 reads of ``STATUS``, and 40 takes at the end of CTU 0 with a size that puts CTU (1, 0) outside the picture); faults ``c_idle_after_take``, ``c_status_position_late``
+
+The mended RTL added 812 um2 of cells to A0's synthesis, about 280 um2 of them in the two flip-flops and the position selects, the rest being the spread of synthesis. Sized afresh at 56%, revision A's and A0's cores would have grown by one site and their dies over their limits, and every pin of the low-power grade's drop-in would have moved. A fix after the RTL freeze keeps the frozen outline, so A and A0 now start at 0.5603 of their cores, over the requirements' 56% by 740 and 585 um2 of cells. This stays open.
+

@@ -550,7 +550,7 @@ Each side of the register block sees a reset of the other clock's domain through
      - The register side has not seen the reset yet. A write to ``COMMIT`` completes with ``pready`` and no ``pslverr``, and its commit is cancelled at edge 3 with any other pending commit: no set is taken. Reads and the other writes complete as at any time.
    * - ``rst_n``
      - Answers at 1 to 3 after the assertion
-     - ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` can still show the core's last snapshot before the reset.
+     - ``STATUS``, ``ACTIVE_SIZE`` and ``ACTIVE_LAMBDA`` can still show a snapshot from before the reset, or one from its first cycles, with the default configuration and generation 0.
    * - ``rst_n``
      - Answers from 3 after the assertion to 4 after the release
      - A write to ``COMMIT`` is refused with ``pslverr`` and changes nothing. ``COMMIT[0]`` reads 0 from answer edge 4 after the assertion. Reads and the other writes complete as at any time.
