@@ -1592,7 +1592,8 @@ lc-fast-check-bad:
 lc-fast-x-after-reset-bad: CHECKS := $(FAST_CHECKS)
 lc-fast-x-after-reset-bad:
 	@rm -rf $(FAST_CHECKS)/reset_removed && mkdir -p $(FAST_CHECKS)/reset_removed
-	@cp -r rtl rtl_lc rtl_lc_fast $(FAST_CHECKS)/reset_removed/ && patch -s -d $(FAST_CHECKS)/reset_removed -p1 < tests/cases/reset_removed.patch
+	@cp -r rtl rtl_lc rtl_lc_fast $(FAST_CHECKS)/reset_removed/ && mkdir -p $(FAST_CHECKS)/reset_removed/$(dir $(M_RTL)) \
+	    && cp -r $(M_RTL) $(FAST_CHECKS)/reset_removed/$(dir $(M_RTL)) && patch -s -d $(FAST_CHECKS)/reset_removed -p1 < tests/cases/reset_removed.patch
 	$(call x_after_reset,$(addprefix $(FAST_CHECKS)/reset_removed/,$(FAST_RTL_FILES)),reset_removed)
 	$(call caught,$(FAST_CHECKS)/reset_removed.log,x after reset,is unknown)
 
@@ -1805,7 +1806,8 @@ lc-lp-check-bad:
 # $(call lc_lp_patched,FOLDER,PATCH) copies the RTL folders that the low-power grade reads and patches them.
 define lc_lp_patched
 	@rm -rf $(1) && mkdir -p $(1)
-	@cp -r rtl rtl_lc rtl_lc_lp $(1)/ && patch -s -d $(1) -p1 < $(2)
+	@cp -r rtl rtl_lc rtl_lc_lp $(1)/ && mkdir -p $(1)/$(dir $(M_RTL)) && cp -r $(M_RTL) $(1)/$(dir $(M_RTL)) \
+	    && patch -s -d $(1) -p1 < $(2)
 endef
 
 # The skid buffer's output valid register without its reset
@@ -2002,7 +2004,8 @@ FAST_BENCH_FILES := $(addprefix $(FAST_BENCH)/tb/,bench_pkg.sv apb_host.sv neigh
 
 lc-fast-recode-bench-bad: $(FAST_BENCH)/applied
 	@rm -rf $(FAST_CHECKS)/bench_not_reloaded && mkdir -p $(FAST_CHECKS)/bench_not_reloaded
-	@cp -r rtl rtl_lc rtl_lc_fast $(FAST_CHECKS)/bench_not_reloaded/
+	@cp -r rtl rtl_lc rtl_lc_fast $(FAST_CHECKS)/bench_not_reloaded/ && mkdir -p $(FAST_CHECKS)/bench_not_reloaded/$(dir $(M_RTL)) \
+	    && cp -r $(M_RTL) $(FAST_CHECKS)/bench_not_reloaded/$(dir $(M_RTL))
 	@patch -s -d $(FAST_CHECKS)/bench_not_reloaded -p1 < tests/cases/lc_fast_recode_not_reloaded.patch
 	@$(call verilate,kosciuszko_tb,$(FAST_CHECKS)/bench_not_reloaded/obj,$(addprefix $(FAST_CHECKS)/bench_not_reloaded/,$(FAST_RTL_FILES)) \
 	    $(CHECK_SRAM_MODELS) $(FAST_BENCH_FILES)) > $(FAST_CHECKS)/bench_not_reloaded/build.log 2>&1 \
