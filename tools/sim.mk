@@ -133,7 +133,8 @@ bench-q2: bench-q2-c bench-q2-lc bench-q2-lc_a1 bench-q2-lc_fast bench-q2-lc_lp
 
 Q2_BAD := $(BENCH_OUT)/q2_bad
 bench-q2-bad:
-	@rm -rf $(Q2_BAD) && mkdir -p $(Q2_BAD)/src && cp -r rtl rtl_lc $(Q2_BAD)/src/
+	@rm -rf $(Q2_BAD) && mkdir -p $(Q2_BAD)/src/$(dir $(M_RTL)) && cp -r rtl rtl_lc $(Q2_BAD)/src/ \
+	    && cp -r $(M_RTL) $(Q2_BAD)/src/$(dir $(M_RTL))
 	@patch -s -d $(Q2_BAD)/src -p1 < tests/cases/lc_read_before_commit.patch
 	@$(MAKE) --no-print-directory -s bench-q2-lc BENCH_OUT=$(Q2_BAD) LEVEL_RTL_lc="$(addprefix $(Q2_BAD)/src/,$(LEVEL_RTL_lc))" \
 	    > $(Q2_BAD)/verdicts.log 2>&1; true
