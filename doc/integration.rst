@@ -7,6 +7,8 @@ Three revisions are handed off. Revision A is the signed-off layout. Revision B 
 
 The figures below come from the clean build of commit ``e06ede4`` (``make signoff`` and ``make handoff`` in a fresh clone). The scan shift views, the arrivals of ``scan_en`` and ``test_mode`` and the comparison of the views with the block's own timing were added after it. Their figures come from the hand-off run of commit ``28ed2e4``, whose design, constraints and flow are those of ``e06ede4``, on layouts that make rebuilt from it (run record Hand-off views against the block). The clean build of release 1.1 (commit ``55f2105``), whose layouts are those of release 1.0, gave the same largest differences between views and block for every revision, corner and mode, and the same mode pin arrivals and largest SDC pessimism at every corner. The figures change with every layout, so the files in ``build/handoff/`` are the reference and these notes summarize them.
 
+Release 1.8 laid out every level again from the mended RTL, on the same outlines, pin sides and pin orders, except that the speed grade's core grew by one more site. The sections below keep the figures of the releases they name. The hand-off checks of release 1.8 give the current views' figures, and its notes list where they moved (Releases, release 1.8).
+
 Outline
 -------
 
@@ -590,7 +592,7 @@ A1 (``kosciuszko_lc_a1``) is the derivative's first metal stepping. It reads ``I
 - Base layers, outline, pins and grid are A0's. A1 changes only metal and via masks, so A0's LEF, pin file and outline serve A1 unchanged. Its LEF and pin order are the same files, byte for byte, as A0's, and the SDCs of the slow and fast corners are too. Those of the typical corner differ by 0.1 ps in one clock arrival.
 - The masks that change are Metal2, Metal3, Metal4, Via1, Via2 and Via3 (``kosciuszko.masks.tsv``, from a layer-by-layer comparison of A0's released GDS and A1's). Metal1 keeps its shapes, although 11 vias now land on it, and Metal5, TopMetal1 and every base layer are unchanged.
 - Four spare cells near the read-data register are now in use (``spare_2_0``, ``spare_2_1``, ``spare_2_4``, ``spare_2_5``), and A1's spare-cell list holds the 376 spares and 114 ties that remain free.
-- The timing views differ from A0's only on APB arcs, by at most 6.2 ps at the slow corner (``pwdata[0]`` setup), 3.5 ps at the typical and 1.9 ps at the fast one (``make view-diff-lc-a1``). ``make view-compare`` holds A1's views to its own port timing within 10 ps, as for the other revisions.
+- On the layouts of release 1.4 the timing views differed from A0's only on APB arcs, by at most 6.2 ps at the slow corner (``pwdata[0]`` setup), 3.5 ps at the typical and 1.9 ps at the fast one (``make view-diff-lc-a1``). On release 1.8's layouts, where the ECO taps the ID term after its buffer, the views differ on 593 of 2,779 arc tables at the slow corner, on APB, scan and decision ports, by up to 130 ps on APB setup arcs (``pwdata[6]``) and 48 ps on ``scan_out[3]``, and two ``prdata`` transition tables stand on other indices, which fails the check. The cause was not traced, and this stays open. ``make view-compare`` holds A1's views to its own port timing within 10 ps, as for the other revisions.
 - Setup (+1.210 ns at the slow corner), hold (+0.085 ns at the fast corner), static IR drop (0.131% on VDD) and power (28.66 mW) are A0's.
 
 Derivative speed grade

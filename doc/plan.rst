@@ -211,7 +211,7 @@ The change is the patch ``eco/cost_ready.patch`` to a copy of the frozen RTL, an
 Floorplan
 ---------
 
-The outline follows from the cell area after scan and the SRAM area at 56% utilization, near-square, but never lower than the SRAM column plus a 350 um band south of it. ``flow/floorplan.tcl`` computes it from the scan-swapped netlist and fails if the aspect exceeds 1.3.
+The outline follows from the cell area after scan and the SRAM area at 56% utilization, near-square, but never lower than the SRAM column plus a 350 um band south of it. ``flow/floorplan.tcl`` computes it from the scan-swapped netlist and fails if the aspect exceeds 1.3. Once the RTL is frozen, the outline is too, because the chip places the block by it. The settings give the frozen core to the floorplan's area gate, which keeps it whatever the start and reports the start. The mend of release 1.8 (Clocks, resets and test) starts at 0.5603 of revision A's core and of A0's, over the 56% by 740 and 585 um2 of cells.
 
 .. list-table::
    :header-rows: 1
