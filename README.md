@@ -2,7 +2,7 @@
 
 Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it keeps each CU's unsplit candidate and context snapshot in ping-pong SRAM copies, compares the children's summed cost with their parent's and sends the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 with ten single-port SRAMs (twelve in the derivative), clocked at 118 MHz.
 
-Seven levels are built from this repository. Revision A and its long-life timing ECO B came first, and stepping C fixes an erratum of their west port. The low-cost derivative A0 has C's function on a die 11% smaller, A1 is its metal stepping with an `ID` of its own, the speed grade runs A1's function at 148.5 MHz, and the low-power grade runs it at 118 MHz with clock gates, in A0's place and at 19.6 mW against A0's 28.7 mW.
+Seven levels are built from this repository. Revision A and its long-life timing ECO B came first, and stepping C fixes an erratum of their west port. The low-cost derivative A0 has C's function on a die 11% smaller, A1 is its metal stepping with an `ID` of its own, the speed grade runs A1's function at 148.5 MHz, and the low-power grade runs it at 118 MHz with clock gates, in A0's place, in A0's place at lower power. Every level is built from the frozen RTL with one mend of its register side, which refuses a `COMMIT` write while it sees the core in reset, takes the core reset into its own clock before it clears anything that the read data loads from, and keeps `STATUS.idle` high around a take ([Interface](doc/interface.rst), Resets).
 
 ![Low-power grade: six SRAM pairs in the east column, the logic region to their west](doc/layout_small.png)
 
@@ -10,29 +10,31 @@ The picture shows the low-power grade's routed layout. `make lc-lp-final` drew t
 
 ## Targets and results
 
-Every figure below comes from the clean build of release 1.7 (commit `76f70a4`), which ran `make signoff SIGNOFF_FLAGS=--record`; it rebuilt every level and wrote `runs/signoff.csv` unchanged from release 1.6. Release 1.7 changed the testbench and its checks, no design. Setup slack is taken at the slow corner with 250 ps of uncertainty and 5% OCV, hold slack at the fast corner with 40 ps of uncertainty for A and 60 ps for the others, and both must not be negative. Power is the workload run at the typical corner.
+Every figure below comes from the clean build of release 1.8 (commit `e6b99c5`), which ran `make signoff SIGNOFF_FLAGS=--record` and rebuilt every level from the mended RTL. Setup slack is taken at the slow corner with 250 ps of uncertainty and 5% OCV, hold slack at the fast corner with 40 ps of uncertainty for A and 60 ps for the others, and both must not be negative. Power is the workload run at the typical corner.
 
 | Level | Clock | Setup / hold slack | Power (target) | Die area, um2 (limit) | Verdict | Run |
 |---|---|---|---|---|---|---|
-| `kosciuszko` (A) | 8.474 ns (118 MHz) | +0.883 / +0.092 ns | 32.07 mW (none) | 2,715,825 (2,716,000) | SIGNOFF OPEN, 25 passed | release 1.7, `76f70a4` |
-| `kosciuszko_b` (B) | 8.474 ns | +0.883 / +0.072 ns | 32.07 mW (none) | 2,715,825 (2,716,000) | SIGNOFF OPEN, 26 passed | release 1.7, `76f70a4` |
-| `kosciuszko_c` (C) | 8.474 ns | +0.883 / +0.072 ns | 32.08 mW (none) | 2,715,825 (2,716,000) | SIGNOFF PASS, 31 passed | release 1.7, `76f70a4` |
-| `kosciuszko_lc` (A0) | 8.474 ns | +1.210 / +0.085 ns | 28.66 mW (none) | 2,406,939 (2,407,000) | SIGNOFF PASS, 30 passed | release 1.7, `76f70a4` |
-| `kosciuszko_lc_a1` (A1) | 8.474 ns | +1.210 / +0.085 ns | 28.66 mW (A0's) | 2,406,939 (2,407,000) | SIGNOFF PASS, 31 passed | release 1.7, `76f70a4` |
-| `kosciuszko_lc_fast` | 6.734 ns (148.5 MHz) | +0.162 / +0.086 ns | 34.29 mW (36.07 mW) | 2,439,773 (2,444,000) | SIGNOFF PASS, 31 passed | release 1.7, `76f70a4` |
-| `kosciuszko_lc_lp` | 8.474 ns | +0.623 / +0.042 ns | 19.63 mW (26.4 mW) | 2,406,939 (2,407,000) | SIGNOFF PASS, 31 passed | release 1.7, `76f70a4` |
+| `kosciuszko` (A) | 8.474 ns (118 MHz) | +1.315 / +0.084 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF OPEN, 25 passed | release 1.8, `e6b99c5` |
+| `kosciuszko_b` (B) | 8.474 ns | +1.315 / +0.064 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF OPEN, 26 passed | release 1.8, `e6b99c5` |
+| `kosciuszko_c` (C) | 8.474 ns | not judged yet | \- (none) | \- (2,716,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
+| `kosciuszko_lc` (A0) | 8.474 ns | +1.357 / +0.029 ns | 28.50 mW (none) | 2,406,939 (2,407,000) | SIGNOFF PASS, 30 passed | release 1.8, `e6b99c5` |
+| `kosciuszko_lc_a1` (A1) | 8.474 ns | not judged yet | \- (A0's) | \- (2,407,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
+| `kosciuszko_lc_fast` | 6.734 ns (148.5 MHz) | not judged yet | \- (36.07 mW) | \- (2,444,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
+| `kosciuszko_lc_lp` | 8.474 ns | not judged yet | \- (26.4 mW) | \- (2,407,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
 
-The low-power grade keeps A0's outline and starts at 54.8% of its core (55.2% with the mouth blockages), under the 56% ceiling that holds a level in another level's outline. Every level ran the testbench of release 1.7, which checks the interface's APB timing, the windows after each reset and the outcomes near a CTU start in every run ([Testbench](doc/testbench.rst)). Only SIGNOFF PASS is signed off. The notes of each release give its full table of targets, its records and its bad inputs ([Releases](doc/releases/index.rst)).
+The low-power grade keeps A0's outline and starts at 55.0% of its core (55.4% with the mouth blockages), under the 56% ceiling that holds a level in another level's outline. Every level ran the testbench of release 1.8, which checks the register side's windows after `rst_n`, the refused `COMMIT` writes and `STATUS` around a take in every run of the registers ([Testbench](doc/testbench.rst)). Only SIGNOFF PASS is signed off. The notes of each release give its full table of targets, its records and its bad inputs ([Releases](doc/releases/index.rst)); those of release 1.8 are written when its build has ended. No script or patch of an ECO fell out of use: stepping B's timing ECO, stepping C's functional ECO and A1's metal ECO run on the mended layouts of A and A0. The manifests of releases 1.0 to 1.5 in `runs/` describe the frozen RTL's layouts, which the commits of those releases rebuild.
 
 ## Open items
 
 - Steppings A and B are not signed off. They accept a cost while its CU's last candidate word still waits, which `tb/pending` lists and stepping C fixes ([release 1.2](doc/releases/release_1_2.rst)).
-- Every derivative layout started detailed routing with global-route overflow, against the rule to start it only without: A0 and A1 1,195 tracks, the speed grade 1,559, the low-power grade 914. The router ended with no violation on each ([release 1.6](doc/releases/release_1_6.rst), Still open).
-- The speed grade is not a drop-in for A0, because its core is 18.72 um wider and its pins stand at other positions.
+- Revision A and A0 keep the cores frozen with their RTL, and with the mended RTL they start at 0.5603 of them, over the requirements' 56% by 740 and 585 um2 of cells. Sized afresh, each core would grow by a site and both dies would pass their limits ([Layouts of the mended RTL](runs/mended_rtl.rst)).
+- Every layout starts detailed routing with global-route overflow, against the rule to start it only without, revision A now too: the router counts 932 tracks on A, 1,523 on A0, 3,268 on the speed grade and 1,336 on the low-power grade (the channel-mouth check counts 1,468 on A0 and 1,081 on the low-power grade). The router ended each with no violation.
+- A1's timing views differ from A0's on 593 arc tables at the slow corner, by up to 130 ps on APB setup arcs and 48 ps on `scan_out[3]`, and two `prdata` transition tables stand on other indices, so `make view-diff-lc-a1` fails. The cause was not traced.
+- The speed grade is not a drop-in for A0, because its core is 19.2 um wider and its pins stand at other positions.
 - Steppings A, B, C and A0 read `ID` 0x4B4D_0100, an erratum of the released parts.
-- A0 and A1 keep 997 hold buffers, of which 16 are needed on the final layout.
-- No run reaches the merge's port hold (design review A1-3), and no proof shows it unreachable. A probe found no cycle of it in 498 runs on C and A0, and with the hold taken out of the walk every run still passes, so a fault in it would pass the bench.
-- The items carried over from earlier releases stand as listed in the release 1.7 notes. The DRC density rules and the grid's feed points against the chip's real TopMetal2 were not run, and no chip has read the views.
+- No run reaches the merge's port hold (design review A1-3), and no proof shows it unreachable, so a fault in it would pass the bench. The interface's bound on the stop after the last cost rests on the same finding.
+- The bench checks the snapshot registers loosely at answer edges 1 to 3 after `rst_n` falls (the old snapshot, the defaults or 0 are all taken), does not check the running and idle bits of the first snapshot after a release, and finds the position fault of a take in 4 or 5 of its 40 takes at the end of a CTU. The reset-domain check judges registers without a reset only as sources, so it does not judge the register side's two new flip-flops. The two crossing bounds of the interface hold one edge for metastability that no simulation shows.
+- The items carried over from earlier releases stand as listed in the release 1.8 notes. The DRC density rules and the grid's feed points against the chip's real TopMetal2 were not run, and no chip has read the views.
 
 ## Building and testing
 
@@ -47,4 +49,4 @@ The repository needs the machine's `signoff` command, which is the project's sig
 - [Integration notes](doc/integration.rst): port timing, power and hand-off views
 - [Testbench](doc/testbench.rst) and [Design review](doc/design_review.rst)
 - [Runs](runs/README.rst): the run table and the records of the runs that decided something
-- [Releases](doc/releases/index.rst): the notes of releases 1.0 to 1.7
+- [Releases](doc/releases/index.rst): the notes of releases 1.0 to 1.7, and of release 1.8 when its build has ended
