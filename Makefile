@@ -989,7 +989,7 @@ equiv-c:
 # its metal stepping A1 release 1.4's and its speed grade release 1.5's (their routed netlists, DEFs
 # and GDS).
 # The manifests of releases 1.0 to 1.5 hold the frozen RTL's layouts, which the mended RTL replaced.
-RELEASE_DIGESTS := runs/release_1.8.sha256 runs/release_1.8_grades.sha256
+RELEASE_DIGESTS := runs/release_1.8.sha256 runs/release_1.8_a0.sha256 runs/release_1.8_grades.sha256
 .PHONY: same-design same-design-bad
 
 define same_design
@@ -1136,12 +1136,12 @@ $(A1_SOURCES)/applied: $(A1_SOURCES)/sig
 rtl-lc-a1: $(A1_SOURCES)/applied
 
 # A1's ECO works on a copy of A0's routed layout in build/flow_lc_a, which must be the released A0:
-# its netlists, DEF and GDS are held to the digests of release 1.8 before the first A1 stage. The
+# its netlists, DEF and GDS are held to its digests of release 1.8 before the first A1 stage. The
 # stages map the netlist change onto A0's spare cells, route the nets that it touches, and then
 # extract, stream and report as the derivative does. Every stage runs with the derivative's settings.
 A1_BUILD := build/flow_lc_a1
 A1_SIGNOFF := signoff/$(DESIGN)_lc_a1.toml
-A0_DIGESTS := runs/release_1.8.sha256
+A0_DIGESTS := runs/release_1.8_a0.sha256
 A1_ENV := FLOW_SETTINGS="$(LC_SETTINGS)"
 
 # $(call a1_stage,SCRIPT,INPUT,OUTPUT) runs a stage, logging to A1's folder.

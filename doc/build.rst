@@ -50,7 +50,7 @@ Make targets
    * - ``make handoff``
      - The views for chip integration of each revision in ``build/handoff/a/``, ``b/`` and ``c/``, and of the derivative in ``lc/`` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order, and the derivative's spare-cell list); ``make view-compare sdc-pessimism mode-pin-arrivals`` check and measure them, ``make view-diff-c handoff-c-same`` compare C's with B's, ``make view-diff-lc`` the derivative's with C's; A1's views, spare list and mask list are in ``lc_a1/``, and ``make view-diff-lc-a1`` compares them with A0's; the speed grade's views and spare list are in ``lc_fast/``, and ``make view-diff-lc-fast`` compares its arcs, outline and pins with A0's; the low-power grade's are in ``lc_lp/``, and ``make view-diff-lc-lp`` lists its changed arcs and holds its outline and pin places to A0's
    * - ``make same-design``
-     - Holds every level to the digests of release 1.8 (``runs/release_1.8.sha256``). The manifests of releases 1.0 to 1.5 are kept as records of the frozen RTL's layouts, which the commits of those releases rebuild.
+     - Holds every level to the digests of release 1.8 (``runs/release_1.8.sha256`` for A, B and C, ``runs/release_1.8_a0.sha256`` for A0, which A1's ECO gate reads alone, and ``runs/release_1.8_grades.sha256``). The manifests of releases 1.0 to 1.5 are kept as records of the frozen RTL's layouts, which the commits of those releases rebuild.
    * - ``make reset-domains``
      - In each clock of every level's RTL, no register that one reset clears takes data from a register that another reset clears at once (the first stage of a synchronizer aside); the RTL is elaborated by Yosys
    * - ``make lc-fast-a0-timing``
