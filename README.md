@@ -2,7 +2,7 @@
 
 Kosciuszko-MD is the CU partition-decision neighbour stack of a single-channel 1080p60 HEVC encoder. For every 64x64 CTU it keeps each CU's unsplit candidate and context snapshot in ping-pong SRAM copies, compares the children's summed cost with their parent's and sends the final quadtree to the entropy coder. It is one flat block in IHP SG13G2 with ten single-port SRAMs (twelve in the derivative), clocked at 118 MHz.
 
-Seven levels are built from this repository. Revision A and its long-life timing ECO B came first, and stepping C fixes an erratum of their west port. The low-cost derivative A0 has C's function on a die 11% smaller, A1 is its metal stepping with an `ID` of its own, the speed grade runs A1's function at 148.5 MHz, and the low-power grade runs it at 118 MHz with clock gates, in A0's place, in A0's place at lower power. Every level is built from the frozen RTL with one mend of its register side, which refuses a `COMMIT` write while it sees the core in reset, takes the core reset into its own clock before it clears anything that the read data loads from, and keeps `STATUS.idle` high around a take ([Interface](doc/interface.rst), Resets).
+Seven levels are built from this repository. Revision A and its long-life timing ECO B came first, and stepping C fixes an erratum of their west port. The low-cost derivative A0 has C's function on a die 11% smaller, A1 is its metal stepping with an `ID` of its own, the speed grade runs A1's function at 148.5 MHz, and the low-power grade runs it at 118 MHz with clock gates, in A0's place, in A0's place and at 19.39 mW against A0's 28.50 mW. Every level is built from the frozen RTL with one mend of its register side, which refuses a `COMMIT` write while it sees the core in reset, takes the core reset into its own clock before it clears anything that the read data loads from, and keeps `STATUS.idle` high around a take ([Interface](doc/interface.rst), Resets).
 
 ![Low-power grade: six SRAM pairs in the east column, the logic region to their west](doc/layout_small.png)
 
@@ -20,7 +20,7 @@ Every figure below comes from the clean build of release 1.8 (commit `e6b99c5`),
 | `kosciuszko_lc` (A0) | 8.474 ns | +1.357 / +0.029 ns | 28.50 mW (none) | 2,406,939 (2,407,000) | SIGNOFF PASS, 30 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc_a1` (A1) | 8.474 ns | not judged yet | \- (A0's) | \- (2,407,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
 | `kosciuszko_lc_fast` | 6.734 ns (148.5 MHz) | not judged yet | \- (36.07 mW) | \- (2,444,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
-| `kosciuszko_lc_lp` | 8.474 ns | not judged yet | \- (26.4 mW) | \- (2,407,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
+| `kosciuszko_lc_lp` | 8.474 ns | +0.569 / +0.033 ns | 19.39 mW (26.4 mW) | 2,406,939 (2,407,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 
 The low-power grade keeps A0's outline and starts at 55.0% of its core (55.4% with the mouth blockages), under the 56% ceiling that holds a level in another level's outline. Every level ran the testbench of release 1.8, which checks the register side's windows after `rst_n`, the refused `COMMIT` writes and `STATUS` around a take in every run of the registers ([Testbench](doc/testbench.rst)). Only SIGNOFF PASS is signed off. The notes of each release give its full table of targets, its records and its bad inputs ([Releases](doc/releases/index.rst)); those of release 1.8 are written when its build has ended. No script or patch of an ECO fell out of use: stepping B's timing ECO, stepping C's functional ECO and A1's metal ECO run on the mended layouts of A and A0. The manifests of releases 1.0 to 1.5 in `runs/` describe the frozen RTL's layouts, which the commits of those releases rebuild.
 
