@@ -16,7 +16,7 @@ Every figure below comes from the clean build of release 1.8 (commit `e6b99c5`),
 |---|---|---|---|---|---|---|
 | `kosciuszko` (A) | 8.474 ns (118 MHz) | +1.315 / +0.084 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF OPEN, 25 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_b` (B) | 8.474 ns | +1.315 / +0.064 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF OPEN, 26 passed | release 1.8, `e6b99c5` |
-| `kosciuszko_c` (C) | 8.474 ns | not judged yet | \- (none) | \- (2,716,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
+| `kosciuszko_c` (C) | 8.474 ns | +1.315 / +0.064 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc` (A0) | 8.474 ns | +1.357 / +0.029 ns | 28.50 mW (none) | 2,406,939 (2,407,000) | SIGNOFF PASS, 30 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc_a1` (A1) | 8.474 ns | not judged yet | \- (A0's) | \- (2,407,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
 | `kosciuszko_lc_fast` | 6.734 ns (148.5 MHz) | not judged yet | \- (36.07 mW) | \- (2,444,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
