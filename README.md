@@ -19,7 +19,7 @@ Every figure below comes from the clean build of release 1.8 (commit `e6b99c5`),
 | `kosciuszko_c` (C) | 8.474 ns | +1.315 / +0.064 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc` (A0) | 8.474 ns | +1.357 / +0.029 ns | 28.50 mW (none) | 2,406,939 (2,407,000) | SIGNOFF PASS, 30 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc_a1` (A1) | 8.474 ns | not judged yet | \- (A0's) | \- (2,407,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
-| `kosciuszko_lc_fast` | 6.734 ns (148.5 MHz) | not judged yet | \- (36.07 mW) | \- (2,444,000) | sign-off not finished in this build | release 1.8, `e6b99c5` |
+| `kosciuszko_lc_fast` | 6.734 ns (148.5 MHz) | +0.148 / +0.061 ns | 34.36 mW (36.07 mW) | 2,440,615 (2,444,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc_lp` | 8.474 ns | +0.569 / +0.033 ns | 19.39 mW (26.4 mW) | 2,406,939 (2,407,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 
 The low-power grade keeps A0's outline and starts at 55.0% of its core (55.4% with the mouth blockages), under the 56% ceiling that holds a level in another level's outline. Every level ran the testbench of release 1.8, which checks the register side's windows after `rst_n`, the refused `COMMIT` writes and `STATUS` around a take in every run of the registers ([Testbench](doc/testbench.rst)). Only SIGNOFF PASS is signed off. The notes of each release give its full table of targets, its records and its bad inputs ([Releases](doc/releases/index.rst)); those of release 1.8 are written when its build has ended. No script or patch of an ECO fell out of use: stepping B's timing ECO, stepping C's functional ECO and A1's metal ECO run on the mended layouts of A and A0. The manifests of releases 1.0 to 1.5 in `runs/` describe the frozen RTL's layouts, which the commits of those releases rebuild.
