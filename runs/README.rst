@@ -37,7 +37,7 @@ A0 power by group      power record    \-           \-          \-         \-   
 Low-power t1           global route    +0.76        0           +0.08      5,667     \-     \-            ``lc_lp_layout.rst``
 Low-power t12          global route    +0.98        0           +0.07      914       \-     \-            ``lc_lp_layout.rst``
 Low-power run          sign-off        +0.62        0           +0.04      914       0      0.66          ``lc_lp_layout.rst``
-Mended, sized afresh   sign-off groups +0.66        0           +0.07      \-        \-     \-            ``mended_rtl.rst``
+Mended, sized afresh   groups only     +0.66        0           +0.07      \-        \-     \-            ``mended_rtl.rst``
 Mended A, release      sign-off        +1.31        0           +0.08      932       0      0.99          ``mended_rtl.rst``
 Mended A0, release     sign-off        +1.36        0           +0.03      1,523     0      0.70          ``mended_rtl.rst``
 Mended fast, release   sign-off        +0.15        0           +0.06      3,268     0      0.70          ``mended_rtl.rst``
