@@ -13,7 +13,7 @@ The notes of each release give the figures of one clean build of it and what sta
    * - `1.8 <release_1_8.rst>`__
      - ``e6b99c5``
      - The register side refuses ``COMMIT`` in the core reset and takes that reset into ``pclk`` before it clears anything; ``STATUS.idle`` around a take; every level laid out again from the mended RTL on its frozen outline
-     - C, A0, both grades
+     - C, A0, A1, both grades
    * - `1.7 <release_1_7.rst>`__
      - ``76f70a4``
      - Verification closure: the testbench checks APB timing, the windows after each reset and CTU-start outcomes on every level; the low-power grade's outline check as a drop-in

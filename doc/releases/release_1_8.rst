@@ -41,7 +41,7 @@ Verdicts
   kosciuszko_lc_lp: 31 passed``. Steppings A and B stay open on their west-port erratum
   (``tb/pending``): ``SIGNOFF OPEN kosciuszko: 25 passed; open: bench, coverage, mutants, gatesim,
   faults`` and ``SIGNOFF OPEN kosciuszko_b: 26 passed; open: bench, coverage, mutants, gatesim``.
-- A1: the first run in the chain judged A1's faults check an error (1 of 3): its ECO gate read a manifest that also listed A, B and C, whose files sign-off's fault copies lack. With A0's digests in a manifest of their own (``069571c``, no design, layout or bench file changed), A1's whole sign-off was run again in the same build and had passed 30 of its checks, all but the faults, when these notes were written; A1 is not signed off in this release until that run ends.
+- A1: the first run in the chain judged A1's faults check an error (1 of 3): its ECO gate read a manifest that also listed A, B and C, whose files sign-off's fault copies lack. With A0's digests in a manifest of their own (``069571c``, no design, layout or bench file changed), A1's whole sign-off ran again in the same build: ``SIGNOFF PASS kosciuszko_lc_a1: 31 passed``.
 - The speed grade's run is the same command as ``make signoff``'s, run beside its chains into a
   folder of its own to shorten the build. The chain's copy was stopped, so ``make signoff`` cannot end
   with status 0; every other sign-off run is the chain's own.
@@ -127,10 +127,10 @@ in the mended code.
      - 99.582%, 99.585%
      - 100%, 95%
    * - A1 (``kosciuszko_lc_a1``)
-     - not finished
-     - 
-     - 
-     - 
+     - 16 of 16, 24 of 24
+     - 3 of 3
+     - 99.582%, 99.585%
+     - 100%, 95%
    * - Speed grade (``kosciuszko_lc_fast``), 6.734 ns
      - 16 of 16, 24 of 24
      - 4 of 4

@@ -18,11 +18,11 @@ Every figure below comes from the clean build of release 1.8 (commit `e6b99c5`),
 | `kosciuszko_b` (B) | 8.474 ns | +1.315 / +0.064 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF OPEN, 26 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_c` (C) | 8.474 ns | +1.315 / +0.064 ns | 32.45 mW (none) | 2,715,825 (2,716,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc` (A0) | 8.474 ns | +1.357 / +0.029 ns | 28.50 mW (none) | 2,406,939 (2,407,000) | SIGNOFF PASS, 30 passed | release 1.8, `e6b99c5` |
-| `kosciuszko_lc_a1` (A1) | 8.474 ns | not judged yet | \- (A0's) | \- (2,407,000) | not signed off: the chain's run failed on its ECO gate's manifest, and the run again at `069571c` had not ended | release 1.8, `e6b99c5` |
+| `kosciuszko_lc_a1` (A1) | 8.474 ns | +1.357 / +0.029 ns | 28.50 mW (A0's) | 2,406,939 (2,407,000) | SIGNOFF PASS, 31 passed | release 1.8, `069571c` |
 | `kosciuszko_lc_fast` | 6.734 ns (148.5 MHz) | +0.148 / +0.061 ns | 34.36 mW (36.07 mW) | 2,440,615 (2,444,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 | `kosciuszko_lc_lp` | 8.474 ns | +0.569 / +0.033 ns | 19.39 mW (26.4 mW) | 2,406,939 (2,407,000) | SIGNOFF PASS, 31 passed | release 1.8, `e6b99c5` |
 
-The low-power grade keeps A0's outline and starts at 55.0% of its core (55.4% with the mouth blockages), under the 56% ceiling that holds a level in another level's outline. Every level ran the testbench of release 1.8, which checks the register side's windows after `rst_n`, the refused `COMMIT` writes and `STATUS` around a take in every run of the registers ([Testbench](doc/testbench.rst)). Only SIGNOFF PASS is signed off. The notes of each release give its full table of targets, its records and its bad inputs ([Releases](doc/releases/index.rst)). The speed grade's run is `make signoff`'s command run beside its chains, and A1's first run failed its faults check on a manifest that its ECO gate read (fixed at `069571c`, whose design, layout and bench files equal `e6b99c5`'s), so A1 is not signed off in this release ([release 1.8](doc/releases/release_1_8.rst)). No script or patch of an ECO fell out of use: stepping B's timing ECO, stepping C's functional ECO and A1's metal ECO run on the mended layouts of A and A0. The manifests of releases 1.0 to 1.5 in `runs/` describe the frozen RTL's layouts, which the commits of those releases rebuild.
+The low-power grade keeps A0's outline and starts at 55.0% of its core (55.4% with the mouth blockages), under the 56% ceiling that holds a level in another level's outline. Every level ran the testbench of release 1.8, which checks the register side's windows after `rst_n`, the refused `COMMIT` writes and `STATUS` around a take in every run of the registers ([Testbench](doc/testbench.rst)). Only SIGNOFF PASS is signed off. The notes of each release give its full table of targets, its records and its bad inputs ([Releases](doc/releases/index.rst)). The speed grade's run is `make signoff`'s command run beside its chains, and A1's first run failed its faults check on a manifest that its ECO gate read (fixed at `069571c`, whose design, layout and bench files equal `e6b99c5`'s), and A1's run again there is its verdict ([release 1.8](doc/releases/release_1_8.rst)). No script or patch of an ECO fell out of use: stepping B's timing ECO, stepping C's functional ECO and A1's metal ECO run on the mended layouts of A and A0. The manifests of releases 1.0 to 1.5 in `runs/` describe the frozen RTL's layouts, which the commits of those releases rebuild.
 
 ## Open items
 
@@ -30,7 +30,6 @@ The low-power grade keeps A0's outline and starts at 55.0% of its core (55.4% wi
 - Revision A and A0 keep the cores frozen with their RTL, and with the mended RTL they start at 0.5603 of them, over the requirements' 56% by 740 and 585 um2 of cells. Sized afresh, each core would grow by a site and both dies would pass their limits ([Layouts of the mended RTL](runs/mended_rtl.rst)).
 - Every layout starts detailed routing with global-route overflow, against the rule to start it only without, revision A now too: the router counts 932 tracks on A, 1,523 on A0, 3,268 on the speed grade and 1,336 on the low-power grade (the channel-mouth check counts 1,468 on A0 and 1,081 on the low-power grade). The router ended each with no violation.
 - A1's timing views differ from A0's on 593 arc tables at the slow corner, by up to 130 ps on APB setup arcs and 48 ps on `scan_out[3]`, and two `prdata` transition tables stand on other indices, so `make view-diff-lc-a1` fails. The cause was not traced.
-- A1 is not signed off in release 1.8: its run again at `069571c`, after the fix of its ECO gate's manifest, had passed 30 of 31 checks, all but the faults check, which was still running, when the release was written.
 - The speed grade is not a drop-in for A0, because its core is 19.2 um wider and its pins stand at other positions.
 - Steppings A, B, C and A0 read `ID` 0x4B4D_0100, an erratum of the released parts.
 - A0 and A1 keep 917 hold buffers (0.99% of cell area, under the 8% limit), which were not set against need on the mended layout.
