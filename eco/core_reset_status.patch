@@ -1,6 +1,6 @@
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -57,11 +57,20 @@
+@@ -57,11 +57,22 @@
    // PCLK DOMAIN
    // ===========================================================================
  
@@ -8,24 +8,26 @@
 -  // cancels a pending commit and blanks the status snapshot.
 -  logic link_rst_n;
 +  // The core reset reaches this domain asserted at once, so it is taken
-+  // through two more flip-flops on pclk. While their output is low, the pclk
-+  // side of both handshakes clears on the clock edge, which cancels a pending
-+  // commit and blanks the status snapshot, and COMMIT writes are refused. No
++  // through a synchronizer on pclk. While its output is low, the pclk side of
++  // both handshakes clears on the clock edge, which cancels a pending commit
++  // and blanks the status snapshot, and COMMIT writes are refused. No
 +  // register of this domain is then cleared at once by the core reset, and
-+  // the read data loads only from registers of its own reset. The two
-+  // flip-flops have no reset, so that presetn alone leaves them as they are.
-+  logic core_run_meta_q;
++  // the read data loads only from registers of its own reset. The
++  // synchronizer's clear is held inactive, so that presetn alone leaves its
++  // two flip-flops as they are.
 +  logic core_run_q;
  
 -  assign link_rst_n = rst_apb_n & core_rst_apb_n;
-+  always_ff @(posedge pclk) begin
-+    core_run_meta_q <= core_rst_apb_n;
-+    core_run_q <= core_run_meta_q;
-+  end
++  sync_bit u_core_run_sync (
++    .clk   (pclk),
++    .rst_n (1'b1),
++    .d     (core_rst_apb_n),
++    .q     (core_run_q)
++  );
  
    logic        pready_q;
    logic        pslverr_q;
-@@ -125,7 +134,7 @@
+@@ -125,7 +136,7 @@
          read_value[0] = ctrl_enable_q;
        end
        ADDR_COMMIT: begin
@@ -34,7 +36,7 @@
          read_value[0] = commit_pending;
        end
        ADDR_PIC_SIZE: begin
-@@ -219,10 +228,12 @@
+@@ -219,10 +230,12 @@
    logic commit_fire;
  
    assign commit_pending = commit_request_q | commit_ack_apb;
@@ -50,7 +52,7 @@
        commit_request_q <= 1'b0;
      end else if (commit_fire) begin
        commit_request_q <= 1'b1;
-@@ -245,8 +256,11 @@
+@@ -245,8 +258,11 @@
    // Status snapshot capture
    assign status_capture = status_toggle_apb ^ status_ack_q;
  
@@ -64,7 +66,7 @@
        status_ack_q <= 1'b0;
        snapshot_q <= '0;
      end else if (status_capture) begin
-@@ -356,14 +370,14 @@
+@@ -356,14 +372,14 @@
  
    sync_bit u_commit_ack_sync (
      .clk   (pclk),

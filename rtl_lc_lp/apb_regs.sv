@@ -58,19 +58,21 @@ module apb_regs (
   // ===========================================================================
 
   // The core reset reaches this domain asserted at once, so it is taken
-  // through two more flip-flops on pclk. While their output is low, the pclk
-  // side of both handshakes clears on the clock edge, which cancels a pending
-  // commit and blanks the status snapshot, and COMMIT writes are refused. No
+  // through a synchronizer on pclk. While its output is low, the pclk side of
+  // both handshakes clears on the clock edge, which cancels a pending commit
+  // and blanks the status snapshot, and COMMIT writes are refused. No
   // register of this domain is then cleared at once by the core reset, and
-  // the read data loads only from registers of its own reset. The two
-  // flip-flops have no reset, so that presetn alone leaves them as they are.
-  logic core_run_meta_q;
+  // the read data loads only from registers of its own reset. The
+  // synchronizer's clear is held inactive, so that presetn alone leaves its
+  // two flip-flops as they are.
   logic core_run_q;
 
-  always_ff @(posedge pclk) begin
-    core_run_meta_q <= core_rst_apb_n;
-    core_run_q <= core_run_meta_q;
-  end
+  sync_bit u_core_run_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_apb_n),
+    .q     (core_run_q)
+  );
 
   logic        pready_q;
   logic        pslverr_q;
