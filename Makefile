@@ -702,7 +702,7 @@ CHECKED = $(BUILD)
 .PHONY: checks checks-bad scan-shift x-after-reset hold-buffers decision-latency outline-check
 .PHONY: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad
 checks: scan-shift x-after-reset hold-buffers decision-latency outline-check reset-domains
-checks-bad: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad reset-domains-bad
+checks-bad: scan-shift-bad x-after-reset-bad hold-buffers-bad decision-latency-bad outline-check-bad reset-domains-bad reset-domains-inline-bad
 
 define need
 	@mkdir -p $(CHECKS)
@@ -792,7 +792,7 @@ define reset_domains
 	    echo $$? > $(RESET_DOMAINS)/$(2).log.rc
 endef
 
-.PHONY: reset-domains reset-domains-bad $(addprefix reset-domains-,$(RESET_LEVELS))
+.PHONY: reset-domains reset-domains-bad reset-domains-inline-bad $(addprefix reset-domains-,$(RESET_LEVELS))
 reset-domains: $(addprefix reset-domains-,$(RESET_LEVELS))
 
 reset-domains-c: rtl-c
@@ -808,6 +808,13 @@ reset-domains-bad:
 	$(call need,$(RESET_FROZEN_FILES),reset domains)
 	$(call reset_domains,$(RESET_FROZEN_FILES),frozen)
 	$(call caught,$(RESET_DOMAINS)/frozen.log,reset domains,^FAIL reset domains: u_apb\.prdata_q takes data from .*u_rst_core_apb)
+
+# The mended RTL with the core reset's pclk synchronizer written as two plain flip-flops
+RESET_INLINE = $(RESET_DOMAINS)/inline_rtl
+reset-domains-inline-bad: rtl-mended
+	$(call patched_rtl,$(RESET_INLINE),tests/cases/core_run_inline.patch)
+	$(call reset_domains,$(addprefix $(RESET_INLINE)/,$(call description_files,design.json)),inline)
+	$(call caught,$(RESET_DOMAINS)/inline.log,reset domains,^FAIL reset domains: u_apb\.core_run_meta_q takes data from u_rst_core_apb .*not the first stage of a synchronizer wrapper)
 
 # HOLD BUFFERS
 define hold_buffers
@@ -1905,7 +1912,7 @@ ci-builds: ci-flow equiv early floorplan-check check-bad eco-changes-bad eco-fix
     lc-early lc-floorplan-check power-lc-bad lc-fast-early lc-fast-area-gate lc-fast-area-gate-bad \
     lc-fast-floorplan-check power-lc-fast-bad lc-fast-recode-proof lc-fast-recode-proof-bad lc-fast-products lc-fast-products-bad \
     lc-fast-recode-bench-bad lc-lp-early lc-lp-area-gate lc-lp-area-gate-bad lc-lp-area-gate-stop-bad lc-lp-floorplan-check \
-    lc-lp-check-bad reset-domains reset-domains-bad
+    lc-lp-check-bad reset-domains reset-domains-bad reset-domains-inline-bad
 ci-lp: signoff-lc-lp-ci lc-lp-proof lc-lp-proof-bad lc-lp-bench-bad
 
 ci: rtl-c rtl-lc-a1 tb-lc-fast tb-lc-lp

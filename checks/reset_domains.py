@@ -265,13 +265,53 @@ def main():
             if extra and not first_stage:
                 crossings.append((names[flop], names[name], extra))
 
-    print(f"registers with no reset, not judged as destinations: {unreset}")
+    # Every register, with or without reset, that takes data from a register of another clock or from
+    # an asynchronously asserted reset (a reset synchronizer's output, or a port that clears registers)
+    # must be the first stage of a synchronizer wrapper. Data from another clock may also load into a
+    # register whose data or enable also comes from a sync_bit's output in its own clock (a qualified
+    # crossing); that the held data is stable when it loads is not judged here.
+    reset_ports = {root for roots in resets.values() for root in roots if root in netlist.ports}
+
+    def is_sync_output(flop):
+        return scope_type(flop) == "sync_bit" and names[flop].endswith("sync_q")
+
+    def is_first_stage(flop):
+        return scope_type(flop) in SYNCHRONIZERS and names[flop].endswith("meta_q")
+
+    unsynchronized = []
+    first_stages = 0
+    for flop, cell in sorted(netlist.flops.items(), key=lambda item: names[item[0]]):
+        _, data_pins, _ = FLOPS[cell["type"]]
+        data_bits = [bit for pin in data_pins for bit in cell["connections"][pin]]
+        sources = netlist.sources_of(data_bits)
+        qualified = any(kind == "cell" and name in netlist.flops and is_sync_output(name)
+                        and clocks[name] & clocks[flop] for kind, name in sources)
+        asynchronous = []
+        for kind, name in sorted(sources):
+            if kind == "port":
+                if name in reset_ports:
+                    asynchronous.append((f"port {name}", "asserted asynchronously"))
+            elif name in netlist.flops and name != flop:
+                if is_reset_root(name):
+                    asynchronous.append((root(("cell", name)), "asserted asynchronously"))
+                elif not clocks[flop] & clocks[name] and not qualified:
+                    asynchronous.append((names[name], "clocked by " + ", ".join(sorted(clocks[name]))))
+        if is_first_stage(flop):
+            first_stages += 1
+        elif asynchronous:
+            unsynchronized.append((names[flop], asynchronous))
+
+    print(f"registers with no reset, not judged as destinations of a reset crossing: {unreset}")
     for destination, source, extra in crossings:
         clearing = extra[0] + " clears" if len(extra) == 1 else ", ".join(extra[:-1]) + f" and {extra[-1]} clear"
         print(f"FAIL reset domains: {destination} takes data from {source}, which {clearing} and its own reset does not")
-    if crossings:
-        fail(f"{len(crossings)} crossings")
-    print(f"PASS reset domains: {len(netlist.flops)} registers, {pairs} same-clock pairs")
+    for destination, sources in unsynchronized:
+        for source, how in sources:
+            print(f"FAIL reset domains: {destination} takes data from {source} ({how}) and is not the first stage of a synchronizer wrapper")
+    if crossings or unsynchronized:
+        fail(f"{len(crossings)} reset crossings, {len(unsynchronized)} registers outside synchronizer wrappers")
+    print(f"PASS reset domains: {len(netlist.flops)} registers, {pairs} same-clock pairs, "
+          f"{first_stages} synchronizer first stages")
 
 
 if __name__ == "__main__":
