@@ -809,12 +809,16 @@ reset-domains-bad:
 	$(call reset_domains,$(RESET_FROZEN_FILES),frozen)
 	$(call caught,$(RESET_DOMAINS)/frozen.log,reset domains,^FAIL reset domains: u_apb\.prdata_q takes data from .*u_rst_core_apb)
 
-# The mended RTL with the core reset's pclk synchronizer written as two plain flip-flops
+# The mended RTL with the core reset's pclk synchronizer written as two plain flip-flops, and with the
+# commit acknowledge read in pclk without its synchronizer
 RESET_INLINE = $(RESET_DOMAINS)/inline_rtl
 reset-domains-inline-bad: rtl-mended
 	$(call patched_rtl,$(RESET_INLINE),tests/cases/core_run_inline.patch)
 	$(call reset_domains,$(addprefix $(RESET_INLINE)/,$(call description_files,design.json)),inline)
 	$(call caught,$(RESET_DOMAINS)/inline.log,reset domains,^FAIL reset domains: u_apb\.core_run_meta_q takes data from u_rst_core_apb .*not the first stage of a synchronizer wrapper)
+	$(call patched_rtl,$(RESET_DOMAINS)/unsynced_rtl,tests/cases/commit_ack_unsynced.patch)
+	$(call reset_domains,$(addprefix $(RESET_DOMAINS)/unsynced_rtl/,$(call description_files,design.json)),unsynced)
+	$(call caught,$(RESET_DOMAINS)/unsynced.log,reset domains,^FAIL reset domains: u_apb\.commit_request_q takes data from u_apb\.commit_ack_q \(clocked by clk\) and is not the first stage)
 
 # HOLD BUFFERS
 define hold_buffers

@@ -268,12 +268,24 @@ def main():
     # Every register, with or without reset, that takes data from a register of another clock or from
     # an asynchronously asserted reset (a reset synchronizer's output, or a port that clears registers)
     # must be the first stage of a synchronizer wrapper. Data from another clock may also load into a
-    # register whose data or enable also comes from a sync_bit's output in its own clock (a qualified
-    # crossing); that the held data is stable when it loads is not judged here.
+    # register whose data or enable also comes from the output of a sync_bit in its own clock whose
+    # input comes from the source's clock (a qualified crossing); that the held data is stable when it
+    # loads is not judged here.
     reset_ports = {root for roots in resets.values() for root in roots if root in netlist.ports}
 
     def is_sync_output(flop):
         return scope_type(flop) == "sync_bit" and names[flop].endswith("sync_q")
+
+    # Clocks of the registers that feed each sync_bit's first stage
+    origins = {}
+    for flop, cell in netlist.flops.items():
+        if scope_type(flop) == "sync_bit" and names[flop].endswith("meta_q"):
+            _, data_pins, _ = FLOPS[cell["type"]]
+            found = set()
+            for kind, name in netlist.sources_of([bit for pin in data_pins for bit in cell["connections"][pin]]):
+                if kind == "cell" and name in netlist.flops:
+                    found |= clocks[name]
+            origins[netlist.scope(flop)] = frozenset(found)
 
     def is_first_stage(flop):
         return scope_type(flop) in SYNCHRONIZERS and names[flop].endswith("meta_q")
@@ -284,8 +296,9 @@ def main():
         _, data_pins, _ = FLOPS[cell["type"]]
         data_bits = [bit for pin in data_pins for bit in cell["connections"][pin]]
         sources = netlist.sources_of(data_bits)
-        qualified = any(kind == "cell" and name in netlist.flops and is_sync_output(name)
-                        and clocks[name] & clocks[flop] for kind, name in sources)
+        qualifiers = frozenset().union(*[origins.get(netlist.scope(name), frozenset()) for kind, name in sources
+                                         if kind == "cell" and name in netlist.flops and is_sync_output(name)
+                                         and clocks[name] & clocks[flop]])
         asynchronous = []
         for kind, name in sorted(sources):
             if kind == "port":
@@ -294,7 +307,7 @@ def main():
             elif name in netlist.flops and name != flop:
                 if is_reset_root(name):
                     asynchronous.append((root(("cell", name)), "asserted asynchronously"))
-                elif not clocks[flop] & clocks[name] and not qualified:
+                elif not clocks[flop] & clocks[name] and not clocks[name] & qualifiers:
                     asynchronous.append((names[name], "clocked by " + ", ".join(sorted(clocks[name]))))
         if is_first_stage(flop):
             first_stages += 1
