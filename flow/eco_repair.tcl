@@ -65,8 +65,8 @@ foreach line $opened { puts "  $line" }
 
 # ROOM FOR RESIZED CELLS
 # A cell of stepping A that repair makes wider must still fit where it stands, since no cell of
-# stepping A may move. Where it would overlap a neighbour of stepping A, it takes its old size back
-# and is held, and the repairs run again.
+# stepping A may move. Where it would overlap a neighbour of stepping A or pass the end of its row,
+# it takes its old size back and is held, and the repairs run again.
 proc rows_of_start {} {
     set rows {}
     foreach inst [[block] getInsts] {
@@ -75,6 +75,13 @@ proc rows_of_start {} {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
     return $rows
+}
+
+# A row's extent, by its lower edge; a cell that a new size takes past its row's end has no room either
+set row_spans {}
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 proc blocked_resizes {} {
@@ -86,6 +93,16 @@ proc blocked_resizes {} {
         set master [lindex [dict get $::start_insts $name] 0]
         if {[[$inst getMaster] getName] eq $master} continue
         set box [$inst getBBox]
+        if {![dict exists $::row_spans [$box yMin]]} { error "[$inst getName] stands on no row" }
+        set inside 0
+        foreach span [dict get $::row_spans [$box yMin]] {
+            lassign $span row_x0 row_x1
+            if {$row_x0 <= [$box xMin] && [$box xMax] <= $row_x1} { set inside 1 }
+        }
+        if {!$inside} {
+            lappend blocked $inst $master
+            continue
+        }
         foreach cell [dict get $rows [$box yMin]] {
             lassign $cell x0 x1 other
             if {$other ne $inst && $x0 < [$box xMax] && [$box xMin] < $x1} {
