@@ -996,11 +996,10 @@ equiv-c:
 # SAME DESIGN
 # A release that changes no design compares its synthesized and routed netlists and its layouts
 # with the digests of the release that it follows.
-# Steppings A and B are release 1.0's, stepping C release 1.2's, the derivative A0 release 1.3's,
-# its metal stepping A1 release 1.4's and its speed grade release 1.5's (their routed netlists, DEFs
-# and GDS).
-# The manifests of releases 1.0 to 1.5 hold the frozen RTL's layouts, which the mended RTL replaced.
-RELEASE_DIGESTS := runs/release_1.8.sha256 runs/release_1.8_a0.sha256 runs/release_1.8_grades.sha256
+# Every level is release 1.9's (synthesized and routed netlists, DEFs and GDS), whose RTL takes the
+# core reset into pclk through a sync_bit. The manifests of earlier releases hold layouts that later
+# RTL replaced.
+RELEASE_DIGESTS := runs/release_1.9.sha256 runs/release_1.9_a0.sha256 runs/release_1.9_grades.sha256
 .PHONY: same-design same-design-bad
 
 define same_design
@@ -1152,7 +1151,7 @@ rtl-lc-a1: $(A1_SOURCES)/applied
 # extract, stream and report as the derivative does. Every stage runs with the derivative's settings.
 A1_BUILD := build/flow_lc_a1
 A1_SIGNOFF := signoff/$(DESIGN)_lc_a1.toml
-A0_DIGESTS := runs/release_1.8_a0.sha256
+A0_DIGESTS := runs/release_1.9_a0.sha256
 A1_ENV := FLOW_SETTINGS="$(LC_SETTINGS)"
 
 # $(call a1_stage,SCRIPT,INPUT,OUTPUT) runs a stage, logging to A1's folder.
