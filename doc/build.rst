@@ -50,9 +50,9 @@ Make targets
    * - ``make handoff``
      - The views for chip integration of each revision in ``build/handoff/a/``, ``b/`` and ``c/``, and of the derivative in ``lc/`` (GDS, LEF, Liberty of each mode at three corners, netlist, SPEF, SDC of each mode for each corner, pin order, and the derivative's spare-cell list); ``make view-compare sdc-pessimism mode-pin-arrivals`` check and measure them, ``make view-diff-c handoff-c-same`` compare C's with B's, ``make view-diff-lc`` the derivative's with C's; A1's views, spare list and mask list are in ``lc_a1/``, and ``make view-diff-lc-a1`` compares them with A0's; the speed grade's views and spare list are in ``lc_fast/``, and ``make view-diff-lc-fast`` compares its arcs, outline and pins with A0's; the low-power grade's are in ``lc_lp/``, and ``make view-diff-lc-lp`` lists its changed arcs and holds its outline and pin places to A0's
    * - ``make same-design``
-     - Holds every level to the digests of release 1.8 (``runs/release_1.8.sha256`` for A, B and C, ``runs/release_1.8_a0.sha256`` for A0, which A1's ECO gate reads alone, and ``runs/release_1.8_grades.sha256``). The manifests of releases 1.0 to 1.5 are kept as records of the frozen RTL's layouts, which the commits of those releases rebuild.
+     - Holds every level to the digests of release 1.9 (``runs/release_1.9.sha256`` for A, B and C, ``runs/release_1.9_a0.sha256`` for A0, which A1's ECO gate reads alone, and ``runs/release_1.9_grades.sha256``). The manifests of earlier releases are kept as records of their layouts, which the commits of those releases rebuild.
    * - ``make reset-domains``
-     - In each clock of every level's RTL, no register that one reset clears takes data from a register that another reset clears at once (the first stage of a synchronizer aside); the RTL is elaborated by Yosys
+     - In each clock of every level's RTL, no register that one reset clears takes data from a register that another reset clears at once (the first stage of a synchronizer aside); and every register, with or without reset, that takes data from another clock, from a reset synchronizer's output or from a reset pin is the first stage (``meta_q``) of a ``sync_bit`` or ``reset_sync``, unless, for data from another clock, the output of a ``sync_bit`` of its own clock whose input comes from the source's clock also feeds it (a qualified crossing, whose held data is not judged). The RTL is elaborated by Yosys
    * - ``make lc-fast-a0-timing``
      - The released A0 timed at 6.734 ns with the speed grade's SDCs, every failing endpoint in a cause group
    * - ``make lc-mouth-overflow``
@@ -71,7 +71,7 @@ Make targets
 Bad inputs
 ----------
 
-The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/`` or generated, by targets ending in ``-bad``. Such a target passes only when its check fails on the bad input with the expected message. CI runs ``check-bad``, ``eco-changes-bad``, ``eco-fixed-bad``, ``eco-c-changes-bad``, ``power-lc-bad``, ``lc-fast-area-gate-bad``, ``power-lc-fast-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``, ``mask-list-ci``, ``lc-lp-area-gate-bad``, ``lc-lp-area-gate-stop-bad``, ``lc-lp-check-bad``, ``lc-lp-proof-bad``, ``lc-lp-bench-bad`` and ``reset-domains-bad``. The release build of release 1.6 also ran these after ``make handoff``, and each bad input was caught:
+The project's own checks are shown to fail on bad inputs, kept in ``tests/cases/`` or generated, by targets ending in ``-bad``. Such a target passes only when its check fails on the bad input with the expected message. CI runs ``check-bad``, ``eco-changes-bad``, ``eco-fixed-bad``, ``eco-c-changes-bad``, ``power-lc-bad``, ``lc-fast-area-gate-bad``, ``power-lc-fast-bad``, ``lc-fast-recode-proof-bad``, ``lc-fast-products-bad``, ``lc-fast-recode-bench-bad``, ``mask-list-ci``, ``lc-lp-area-gate-bad``, ``lc-lp-area-gate-stop-bad``, ``lc-lp-check-bad``, ``lc-lp-proof-bad``, ``lc-lp-bench-bad``, ``reset-domains-bad`` and ``reset-domains-inline-bad``. The release build of release 1.6 also ran these after ``make handoff``, and each bad input was caught:
 
 - ``checks-bad``, ``checks-b-bad``, ``checks-c-bad``, ``checks-lc-fast-bad``
 - ``view-compare-bad``, ``view-diff-c-bad``, ``lef-compare-bad``, ``sdc-pessimism-fast-bad``

@@ -590,13 +590,13 @@ Three faults of release 1.7, against the requirements' reset rule and the interf
    * - K1
      - With the core stopped and ``enable`` 0, ``rst_n`` alone for 80 ns, then ``LAMBDA`` = 300 and ``COMMIT`` = 1 with its setup phase in the reset or its transfer at the first or second ``pclk`` edge after the release: the write completed with ``pready`` and no ``pslverr``, and the set was never taken (generation 0, ``ACTIVE_LAMBDA`` 64). The register side held ``commit_request_q`` in reset while it answered the write as at any time, against the rule that no port accepts a transfer while the logic behind it is in reset.
      - High
-     - The register side takes the core reset through two more flip-flops on ``pclk``. While their output is low, ``COMMIT`` writes are refused with ``pslverr`` and change nothing. A commit pending when the register side first sees the reset is still cancelled.
+     - The register side takes the core reset through a ``sync_bit`` on ``pclk`` whose clear is held inactive (two flip-flops without reset). While its output is low, ``COMMIT`` writes are refused with ``pslverr`` and change nothing. A commit pending when the register side first sees the reset is still cancelled.
      - ``rst_core`` (a ``COMMIT`` during ``rst_n`` and at once after each release, refused), ``rst_min`` (the 27-point sweep: 6 cancelled, 18 refused, 3 taken; the case above with its transfer at edges 1 and 2; answer edges 1 to 4 after the assertion and 1 to 8 after the release), ``rst_apb`` in test mode, and ``apb_host``'s ``pslverr`` model in every run; faults ``c_commit_in_reset``, ``c_core_reset_unsynced``, ``c_commit_window``
    * - K2
      - ``u_rst_core_apb`` asserted ``core_rst_apb_n`` at once from ``rst_n``, and it cleared ``snapshot_q``, ``status_ack_q``, ``commit_request_q`` and the acknowledge synchronizer through their clear pins, while ``prdata_q``, which only ``presetn`` clears, loaded from them through the read mux. A read answered as ``rst_n`` fell could take a mix of the old snapshot and zeros, or go metastable (a snapshot of generation 0x85 at column 17 reading as 0x05 at column 1). Sign-off's crossing entry for the resets covers their release, not this assertion into another reset's data, and sign-off does not judge reset-domain crossings.
      - High
-     - No ``pclk`` register is cleared at once by the core reset. The snapshot, the commit request and the handshake flip-flops are cleared on the clock edge by the same two-flip-flop view of the reset as K1, and the two synchronizers of the ``clk`` side's levels take ``presetn``'s reset alone. The core reset's ``pclk`` synchronizer is not bypassed in test mode, because its output is now data.
-     - ``make reset-domains`` (every level passes), ``make reset-domains-bad`` (revision A's frozen RTL: ``prdata_q`` takes data from ``commit_request_q``, ``snapshot_q`` and the acknowledge synchronizer). A zero-delay simulation cannot show the fault.
+     - No ``pclk`` register is cleared at once by the core reset. The snapshot, the commit request and the handshake flip-flops are cleared on the clock edge by the same synchronized view of the reset as K1, and the two synchronizers of the ``clk`` side's levels take ``presetn``'s reset alone. The core reset's ``pclk`` synchronizer is not bypassed in test mode, because its output is now data.
+     - ``make reset-domains`` (every level passes), ``make reset-domains-bad`` (revision A's frozen RTL: ``prdata_q`` takes data from ``commit_request_q``, ``snapshot_q`` and the acknowledge synchronizer), ``make reset-domains-inline-bad`` (the view's two flip-flops written outside a synchronizer wrapper, and the commit acknowledge read without its synchronizer). A zero-delay simulation cannot show the fault.
    * - K3
      - After both resets, with ``enable`` 0, ``LAMBDA``, ``COMMIT`` = 1 and 16 reads of ``STATUS``, 500 times: 75 of 8,000 reads, in about one take in seven, showed the new generation with ``running`` 0 and ``idle`` 0. ``idle_q`` was set from the CTU boundary, which excludes the cycle after a take. In the take's own cycle ``STATUS`` could also show the new generation and size with a position outside the new picture.
      - Medium

@@ -186,7 +186,7 @@ The clocks are asynchronous. The only crossings are in ``apb_regs``, each throug
 
 The commit uses levels rather than toggles. ``presetn`` alone only lowers the request level on the ``pclk`` side, and that reaches ``clk`` through its synchronizer like any other change, so the core either has taken the whole set or drops the request. Clearing the ``clk`` side directly from a synchronized ``presetn`` was tried first and reopens the failure of finding R9, because that reset asserts at any phase of ``clk`` and can cut the request inside the capture edge's setup window. ``COMMIT[0]`` reads 1 until the acknowledge has returned and fallen.
 
-Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. ``rst_n`` also reaches the ``pclk`` domain through a ``reset_sync`` clocked by ``pclk``, whose output asserts at once. Two more flip-flops on ``pclk``, without reset, take it from there. While their output is low, the ``pclk`` side of both handshakes clears on the clock edge, which cancels a pending commit and blanks the status snapshot, and ``COMMIT`` writes are refused with ``pslverr``. No ``pclk`` register is cleared at once by ``rst_n``, so the read data register, which only ``presetn`` clears, never loads from a register that another reset clears while it loads. ``make reset-domains`` checks this rule in each clock of every level's RTL.
+Each reset is asserted asynchronously and released by a ``reset_sync`` in its own domain. ``rst_n`` also reaches the ``pclk`` domain through a ``reset_sync`` clocked by ``pclk``, whose output asserts at once. A ``sync_bit`` on ``pclk`` in the register side, ``u_core_run_sync``, takes it from there as data; its clear is held inactive, so its two flip-flops have no reset and ``presetn`` leaves them as they are. As with every synchronizer, the scan stitch puts its second flip-flop right after its first, so no chain ends on the first. While its output is low, the ``pclk`` side of both handshakes clears on the clock edge, which cancels a pending commit and blanks the status snapshot, and ``COMMIT`` writes are refused with ``pslverr``. No ``pclk`` register is cleared at once by ``rst_n``, so the read data register, which only ``presetn`` clears, never loads from a register that another reset clears while it loads. ``make reset-domains`` checks this rule in each clock of every level's RTL, and that every register that takes data from another clock, from a reset synchronizer's output or from a reset pin is the first stage of a synchronizer wrapper, unless, for data from another clock, a ``sync_bit`` of its own clock whose input comes from the source's clock also feeds it.
 
 Minimum reset length. A ``reset_sync`` needs its input low over at least two of its clock's edges, and the slower clock has a 20 ns period, so each reset must stay low for four ``pclk`` periods (80 ns). That covers the ``clk`` side (17 ns for two edges) and leaves margin for a reset that starts just after an edge.
 
