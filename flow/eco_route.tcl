@@ -17,6 +17,14 @@ global_connect
 check_placement -verbose
 stop_on_loose_supplies
 
+# ANTENNAS
+# Where the settings ask, the routed ECO keeps the margin below the antenna ratios that global
+# routing keeps, with metal bridges alone, since fill holds the free sites. The router's check and
+# sign-off's split a net's wire among its layers differently, by a few percent of the ratio.
+if {$eco_antenna_bridges} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin -jumper_only
+}
+
 # CHECKS
 detailed_route -check_only -output_drc $violations
 check_antennas

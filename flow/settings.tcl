@@ -127,6 +127,7 @@ set eco_slew_margin 5                   ;# percent of the 0.75 ns limit, over ex
 set eco_cap_margin 5                    ;# percent of the capacitance limits
 set eco_hold_margin 0.02                ;# ns on top of stepping B's 60 ps
 set eco_fill_prefix ECO_FILL_
+set eco_antenna_bridges 0               ;# 1: the routed ECO bridges every net within antenna_margin of a ratio
 
 # OVERLAYS
 # Another layout from the same flow names its own settings files, which are sourced after these.

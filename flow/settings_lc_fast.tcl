@@ -25,3 +25,7 @@ set sram_offset_margin 0.1
 # ECO
 set eco_func_sdc constraints/kosciuszko_lc_fast.func.sdc
 set eco_hold_margin 0.03                ;# ns on top of the 60 ps uncertainty
+# The routed ECO keeps global routing's margin below the antenna ratios. Without it, the SRAM
+# address net to u_lb_pix.u_macro A_ADDR[3] stands at 203.35 against the ratio of 200 in sign-off's
+# check, and at 197.05 in the router's.
+set eco_antenna_bridges 1
