@@ -19,7 +19,7 @@ Continuous integration
 - the reset-domain check of every level's RTL, and its bad input, revision A's frozen RTL
 - the low-power grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the floorplan stage stopped by a missed area gate, and the proof of its clock gates against A1 with its planted faults on the proof and on the bench
 
-``make ci`` runs three groups side by side: the sign-off command's RTL checks of the six earlier levels, the layouts with their own checks, and the low-power grade's RTL checks, proof and bench faults. On a fresh clone of ``c2130eb`` with an empty home and nothing else running, ``.ci/run`` passed in 14 min 0 s (`release 1.6 <releases/release_1_6.rst>`__). With release 1.7's bench, on a fresh clone of ``76f70a4`` while that release's hand-off checks ran beside it, it passed in 20 min 7 s. With release 1.8's bench and reset-domain check, on fresh clones of ``1c9bbe4`` and ``069571c`` while that release's build ran its sign-off beside it, it passed in 47 min 16 s and 48 min 35 s. The bad inputs that need a routed layout or a sign-off run (``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-power-record-bad``, ``lc-lp-clock-channels-bad``) run in the release build, not in CI.
+``make ci`` runs three groups side by side: the sign-off command's RTL checks of the six earlier levels, the layouts with their own checks, and the low-power grade's RTL checks, proof and bench faults. On a fresh clone of ``c2130eb`` with an empty home and nothing else running, ``.ci/run`` passed in 14 min 0 s (`release 1.6 <releases/release_1_6.rst>`__). With release 1.7's bench, on a fresh clone of ``76f70a4`` while that release's hand-off checks ran beside it, it passed in 20 min 7 s. With release 1.8's bench and reset-domain check, on fresh clones of ``1c9bbe4`` and ``069571c`` while that release's build ran its sign-off beside it, it passed in 47 min 16 s and 48 min 35 s. With release 1.9's reset-domain rules, on a fresh clone of ``17e0f18`` with an empty environment, it passed in 45 min 41 s. The bad inputs that need a routed layout or a sign-off run (``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-power-record-bad``, ``lc-lp-clock-channels-bad``) run in the release build, not in CI.
 
 Make targets
 ------------
@@ -40,7 +40,7 @@ Make targets
    * - ``make lc-place``, ``make lc-final``
      - The derivative's layout from synthesis, with its spare cells, to placement or to routed layout, GDS, picture and final timing reports in ``build/flow_lc_a/`` (``LC_ARRANGEMENT=b`` builds the other SRAM arrangement in ``build/flow_lc_b/``)
    * - ``make rtl-lc-a1``, ``make eco-lc-a1``
-     - A1's RTL and bench (copies with the patches in ``eco/``, the mend among them, in ``build/rtl_lc_a1/``), and its metal-only ECO on A0's routed layout once A0 equals its digests of release 1.8, with its GDS, picture, final timing and changed-net reports in ``build/flow_lc_a1/``
+     - A1's RTL and bench (copies with the patches in ``eco/``, the mend among them, in ``build/rtl_lc_a1/``), and its metal-only ECO on A0's routed layout once A0 equals its digests of release 1.9, with its GDS, picture, final timing and changed-net reports in ``build/flow_lc_a1/``
    * - ``make lc-fast-route``, ``make lc-fast-final``
      - The speed grade's layout from synthesis with its area gate, to routed layout in ``build/flow_lc_fast/``, then stepping B's ECO stages on it, with its GDS, picture and final timing reports in ``build/flow_lc_fast_eco/``; ``make tb-lc-fast`` makes its bench copy in ``build/tb_lc_fast/``
    * - ``make lc-lp-route``, ``make lc-lp-final``
@@ -88,7 +88,7 @@ Release 1.7 adds ``lc-lp-outline-check-bad`` (within ``checks-lc-lp-bad``), ``be
 Layout pictures
 ---------------
 
-``make lc-lp-final`` draws the low-power grade's routed layout as ``build/flow_lc_lp_eco/final.png``, and ``doc/layout_lc_lp.png`` is that picture from the release build of release 1.8. The other pictures in ``doc/`` are of earlier releases' layouts, such as ``doc/layout_lc_fast.png``, the speed grade's from release 1.5. The README shows a copy scaled to 400 pixels wide, ``doc/layout_small.png``, made from it with ImageMagick::
+``make lc-lp-final`` draws the low-power grade's routed layout as ``build/flow_lc_lp_eco/final.png``, and ``doc/layout_lc_lp.png`` is that picture from the release build of release 1.9. The other pictures in ``doc/`` are of earlier releases' layouts, such as ``doc/layout_lc_fast.png``, the speed grade's from release 1.5. The README shows a copy scaled to 400 pixels wide, ``doc/layout_small.png``, made from it with ImageMagick::
 
    convert doc/layout_lc_lp.png -resize 400x -strip doc/layout_small.png
 

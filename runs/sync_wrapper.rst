@@ -70,3 +70,22 @@ starts detailed routing with overflow, and the router ended each with no violati
 release 1.9's clean build equal these runs' files (``make same-design``: 11, 4 and 9 files equal to
 the three manifests), and their flow reports give the same slacks and overflow. The sign-off
 figures are those of that build (Releases, release 1.9).
+
+Speed grade's antennas
+----------------------
+
+In the clean build of ``17e0f18`` the speed grade's sign-off failed its antenna item on one net,
+``net19085``, the SRAM address net to ``u_lb_pix.u_macro`` ``A_ADDR[3]``: a cumulative Metal3 ratio
+of 203.35 against 200. The router's own check of the same DEF gives that net 197.05, because it
+counts the net's wire on Metal3 alone where sign-off's check splits it between Metal2 and Metal3,
+and the flow keeps its 10% margin below the ratios at global routing only. The run was stopped after
+that verdict.
+
+``flow/eco_route.tcl`` now bridges, with metal alone, every net within that margin of a ratio
+where the settings ask (``eco_antenna_bridges``), and the speed grade's settings ask. The routed ECO
+bridged 35 nets and ended with no router violation, and sign-off's antenna item passed on it
+(``--only antenna`` in the development build). The flow's slack stayed +0.215 / +0.037 ns. The
+speed grade's DEF and GDS changed and its netlist did not; every other level leaves the step off,
+and its files equal the digests of ``17e0f18``'s build. The other layouts keep no antenna margin
+after detailed routing and passed sign-off's antenna item in release 1.9's build.
+
