@@ -19,7 +19,7 @@ Continuous integration
 - the reset-domain check of every level's RTL, and its bad input, revision A's frozen RTL
 - the low-power grade's lock, design, bench, mutant and coverage checks on its bench copy, its flow through detailed placement with sign-off's early check, its area gate and floorplan checks with their bad inputs, the floorplan stage stopped by a missed area gate, and the proof of its clock gates against A1 with its planted faults on the proof and on the bench
 
-``make ci`` runs three groups side by side: the sign-off command's RTL checks of the six earlier levels, the layouts with their own checks, and the low-power grade's RTL checks, proof and bench faults. On a fresh clone of ``c2130eb`` with an empty home and nothing else running, ``.ci/run`` passed in 14 min 0 s (`release 1.6 <releases/release_1_6.rst>`__). With release 1.7's bench, on a fresh clone of ``76f70a4`` while that release's hand-off checks ran beside it, it passed in 20 min 7 s. With release 1.8's bench and reset-domain check, on fresh clones of ``1c9bbe4`` and ``069571c`` while that release's build ran its sign-off beside it, it passed in 47 min 16 s and 48 min 35 s. With release 1.9's reset-domain rules, on a fresh clone of ``17e0f18`` with an empty environment, it passed in 45 min 41 s. The bad inputs that need a routed layout or a sign-off run (``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-power-record-bad``, ``lc-lp-clock-channels-bad``) run in the release build, not in CI.
+``make ci`` runs three groups side by side: the sign-off command's RTL checks of the six earlier levels, the layouts with their own checks, and the low-power grade's RTL checks, proof and bench faults. On a fresh clone of ``c2130eb`` with an empty home and nothing else running, ``.ci/run`` passed in 14 min 0 s (`release 1.6 <releases/release_1_6.rst>`__). With release 1.7's bench, on a fresh clone of ``76f70a4`` while that release's hand-off checks ran beside it, it passed in 20 min 7 s. With release 1.8's bench and reset-domain check, on fresh clones of ``1c9bbe4`` and ``069571c`` while that release's build ran its sign-off beside it, it passed in 47 min 16 s and 48 min 35 s. With release 1.9's reset-domain rules, on a fresh clone of ``17e0f18`` with an empty environment, it passed in 45 min 41 s, and on fresh clones of ``7f22ce2`` and ``06a8f3f`` while release 1.9's sign-off runs shared the machine, in 50 min 18 s and 59 min 48 s. The bad inputs that need a routed layout or a sign-off run (``checks-lc-lp-bad``, ``lc-lp-drop-in-bad``, ``lc-lp-power-record-bad``, ``lc-lp-clock-channels-bad``) run in the release build, not in CI.
 
 Make targets
 ------------
