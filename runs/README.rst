@@ -42,4 +42,9 @@ Mended A, release      sign-off        +1.31        0           +0.08      932  
 Mended A0, release     sign-off        +1.36        0           +0.03      1,523     0      0.70          ``mended_rtl.rst``
 Mended fast, release   sign-off        +0.15        0           +0.06      3,268     0      0.70          ``mended_rtl.rst``
 Mended low-power       sign-off        +0.57        0           +0.03      1,336     0      0.66          ``mended_rtl.rst``
+Core sync A, release   sign-off        +1.02        0           +0.03      871       0      0.98          ``sync_wrapper.rst``
+Core sync A0, release  sign-off        +0.92        0           +0.07      1,662     0      0.69          ``sync_wrapper.rst``
+Core sync fast, 1st    antenna fail    \-           \-          \-         2,519     \-     \-            ``sync_wrapper.rst``
+Core sync fast         sign-off        +0.22        0           +0.04      2,519     0      0.70          ``sync_wrapper.rst``
+Core sync low-power    sign-off        +0.86        0           +0.04      2,107     0      0.67          ``sync_wrapper.rst``
 =====================  ==============  ===========  ==========  =========  ========  =====  ============  ============================

@@ -10,6 +10,10 @@ The notes of each release give the figures of one clean build of it and what sta
      - Commit
      - Adds
      - Signed off
+   * - `1.9 <release_1_9.rst>`__
+     - ``06a8f3f``
+     - The register side's copy of the core reset in a synchronizer wrapper, which the scan stitch pairs and the reset-domain check requires; every level laid out again
+     - C, A0, A1, both grades
    * - `1.8 <release_1_8.rst>`__
      - ``e6b99c5``
      - The register side refuses ``COMMIT`` in the core reset and takes that reset into ``pclk`` before it clears anything; ``STATUS.idle`` around a take; every level laid out again from the mended RTL on its frozen outline
